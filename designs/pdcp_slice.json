@@ -1,0 +1,85 @@
+{
+  "top": "pdcp_slice",
+  "files": [
+    "rtl/pdcp_slice_first16.sv",
+    "rtl/pdcp_slice_picker.sv",
+    "rtl/pdcp_slice_pool.sv",
+    "rtl/pdcp_slice_entries.sv",
+    "rtl/pdcp_slice_wheel.sv",
+    "rtl/pdcp_slice_ingress.sv",
+    "rtl/pdcp_slice_reader.sv",
+    "rtl/pdcp_slice_freewalk.sv",
+    "rtl/pdcp_sram_256x128.sv",
+    "rtl/pdcp_sram_256x64.sv",
+    "rtl/pdcp_sram_256x32.sv",
+    "rtl/pdcp_sram_64x256.sv",
+    "rtl/pdcp_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.9524,
+      "target_ns": 0.9524
+    }
+  ],
+  "reset": {
+    "port": "rst_core",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "pdcp_tb",
+    "files": [
+      "rtl/pdcp_reset_sync.sv",
+      "rtl/pdcp_reset_pipe.sv",
+      "rtl/pdcp_clock_gate.sv",
+      "rtl/pdcp_hub_frame.sv",
+      "rtl/pdcp_hub_regs.sv",
+      "rtl/pdcp_axil_slave.sv",
+      "rtl/pdcp_hub_free.sv",
+      "rtl/pdcp_hub_leg.sv",
+      "rtl/pdcp_hub_ingress.sv",
+      "rtl/pdcp_top.sv",
+      "tb/pdcp_ref_model.sv",
+      "tb/pdcp_agents.sv",
+      "tb/pdcp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=events",
+      "+test=timers",
+      "+test=storm",
+      "+test=limits",
+      "+test=resets",
+      "+test=axil",
+      "+test=registers",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/microarchitecture.rst",
+  "model": "tb/pdcp_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/pdcp_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

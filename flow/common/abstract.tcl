@@ -1,0 +1,32 @@
+# Block abstract, one corner a session
+
+set corner $::env(ABSTRACT_CORNER)
+set stage $::env(ABSTRACT_SOURCE)
+set design $::env(DESIGN_NAME)
+
+# Read the block at the chosen stage with this corner's libraries alone
+read_db $::env(RESULTS_DIR)/$stage.odb
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+
+# Read the constraints without input drivers, which a timing model would
+# count into every arc.
+set ::env(SDC_WITHOUT_DRIVERS) 1
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+read_sdc $::env(CONSTRAINTS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Write the timing view, and the LEF once
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
+puts "abstract: wrote ${design}_$corner.lib from $stage"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+  puts "abstract: wrote $design.lef from $stage"
+}

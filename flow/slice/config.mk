@@ -1,0 +1,66 @@
+# pdcp_slice layout settings
+
+export DESIGN_NAME = pdcp_slice
+export PLATFORM = asap7
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RTL_FILELIST = $(PROJECT_ROOT)/rtl/pdcp_slice.f
+
+# Libraries
+# The first threshold (LVT) gives the flops and the clock tree. Synthesis and
+# repair may also use RVT and SLVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Keep DFFHQx4 out, which has no scan twin. The platform sets this list after
+# the design's settings, so it is held with override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Constraints
+# The flow leaves scan_en and scan_mode free, so that repair sees the shift
+# paths as well as the functional ones.
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/pdcp_slice.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SDC_SCAN_FREE = 1
+
+# Floorplan, from the generator
+-include $(WORK_HOME)/plan/pdcp_slice.mk
+export FLOORPLAN_PLAN = $(WORK_HOME)/plan/pdcp_slice.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_SKIP = *reset_sync*
+export SCAN_CHAINS_PLAN = 0 clk_core 1 clk_core 2 clk_core 3 clk_core
+export SCAN_CHAIN_LIMIT = 2000
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
+
+# Clock tree and timing repair
+# Repair waits for the tree, so that port budgets count from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Abstract for the top
+export ABSTRACT_SOURCE ?= 6_final

@@ -1,0 +1,5 @@
+export DESIGN_NAME = pdcp_slice
+export CORE_UTILIZATION = 63
+export MACRO_PLACE_HALO = 1 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
