@@ -19,14 +19,14 @@ Sizes
 =========================  ======================================  =========
 item                       value                                   parameter
 =========================  ======================================  =========
-slices                     8 (5 to 8 accepted)                     ``NUM_SLICES``
+slices                     6 (5 to 8 accepted)                     ``NUM_SLICES``
 entries (SDUs) per slice   256
 chunks per slice           256 of 64 bytes (4 beats)
 beat                       128 bits, 16 bytes
 SDU length                 1 to 9,000 bytes (at most 563 beats)
 bearers                    32
 discard timer              0 (none) or 1 to 1,023 ticks
-scan chains                ``4 * NUM_SLICES + 3`` (35 for 8 slices)  ``SCAN_CHAINS``
+scan chains                ``4 * NUM_SLICES + 4`` (28 for 6 slices)  ``SCAN_CHAINS``
 =========================  ======================================  =========
 
 Handles are ``{slice[2:0], entry[7:0]}``. A handle whose slice field is
@@ -256,7 +256,9 @@ A burst is answered with a single error beat (kind 2, ``legX_last`` and
   released,
 * the leg is not pending for the SDU (it has already reported, or the bearer
   is not duplicated and the leg is not its primary leg),
-* the token's chunk does not belong to the SDU (a stale token),
+* the token's chunk does not belong to the SDU (a stale token), including a
+  chunk that has been freed, or taken by another SDU whose beats are still
+  being written,
 * head is 0 and beats is 0.
 
 If the SDU is released while a burst of it is being sent, the beats already
@@ -302,7 +304,11 @@ port                       dir  description
 =========================  ===  =====================================================
 
 Status 1 is delivered and 2 is dropped. Each leg reports every SDU that it
-is pending for exactly once, whether or not it has received a notice. A report
+is pending for exactly once, whether or not it has received a notice. A leg
+must not report an SDU while a burst of that SDU that it requested is still
+queued or being sent, that is, before the burst's last beat has arrived.
+Otherwise the handle can be returned and reissued while the request waits, and
+the burst would then read the new SDU. A report
 is taken every cycle in which it is offered and reaches the slice's state
 within 6 cycles. It is dropped, and counted in the leg's
 ``DROPPED_REPORTS`` register, when the handle's slice is not present, the
@@ -325,7 +331,12 @@ A notice is owed to leg X for an SDU when:
 * its timer expires while X is still pending.
 
 A notice is sent at most once per owed event, at most one per cycle per leg,
-and never waits behind data. An owed notice is cancelled when leg X reports the
+and never waits behind data. A notice can arrive before PDCP has passed the
+handle to the leg (an expiry held over filling is applied when the handle is
+issued), after the leg's own report (a report takes up to 6 cycles to reach the
+slice), and twice for one SDU (an expiry, then the other leg's delivery). The
+leg ignores a notice for an SDU that it has already reported, and otherwise
+reports the SDU once it holds the handle. An owed notice is cancelled when leg X reports the
 SDU itself, and when the SDU's storage is released and the handle returned. A
 notice therefore never names a handle that has since been reissued. A leg that
 gets a notice must still report the SDU (normally as dropped).
@@ -441,8 +452,8 @@ port                     dir  description
 ``scan_out[SCAN_CHAINS-1:0]``  out  chain outputs
 =======================  ===  ========================================================
 
-Chain ``4s + k`` (``k`` of 0 to 3) runs through slice ``s``. The last three
-chains hold the top's own flip-flops: two on ``clk_core`` and one on
+Chain ``4s + k`` (``k`` of 0 to 3) runs through slice ``s``. The last four
+chains hold the top's own flip-flops: three on ``clk_core`` and one on
 ``clk_axil``. Every flip-flop but those of the reset synchronizers is on a
 chain. Shift runs at 100 MHz on both clocks, with ``rst_core_n`` and
 ``rst_axil_n`` high. In function, hold ``scan_mode`` and ``scan_en`` low.

@@ -1,0 +1,345 @@
+Bus plan
+========
+
+Five buses connect the hub at the west end with the eight slices, and each of
+them runs most of the block's length. The ingress spine runs east along the
+middle corridor. Each leg has a command bus that runs east in its own side
+channel (leg A in the south channel, leg B in the north) and a westbound bus
+that returns the slices' beats and answers in the same channel. Each signal is
+launched by a flop at one end and captured by a flop at the other, with no
+station between, and each slice is therefore one cycle from the hub each way.
+You find the signals and their meaning in the "Microarchitecture" chapter,
+sections "Hub to slice" and "Slice to hub", and the floorplan and the slice
+budget in the "Specification" chapter.
+
+The figures in this chapter are planned. The measured wire lengths, repeater
+counts and slacks are recorded in ``runs/``.
+
+Buses
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 22 22 15 15
+
+   * - bus
+     - width
+     - direction
+     - corridor and layers
+     - repeaters
+     - stations
+     - feedthroughs
+   * - ingress spine (``ing_*``, ``tick_advance``, ``tick_now``, ``frame``)
+     - 220
+     - east
+     - spine, 126 signals on M4 and 94 on M6, with a 12-um M5 stub at each
+       column to the two opposite slice pins
+     - SLVT ``BUFx12f`` every 110 um on M4 and 150 um on M6, and one tap
+       buffer per column
+     - hub command flop, slice input flop
+     - none
+   * - leg A commands, reports and polls (``a_cmd_*``, ``a_ack_*``,
+       ``a_poll_*``)
+     - 45
+     - east
+     - south channel on M4 and M6, then at each column a 118-um climb on M7
+       over the bottom-row slice to the spine
+     - as the spine, with the tap buffer driving the climb
+     - hub command flop, slice input flop
+     - none
+   * - leg A westbound (data, notices, freed handles, chunk credits,
+       ``a_out_*``, ``a_rep_*``)
+     - 170
+     - west
+     - spine at each column, a 124-um drop on M7 over the bottom-row slice,
+       then the south channel on M4 and M6 to the west edge
+     - one OR2 per column in the spine, one OR2 per column in the channel
+       (columns 0 to 2), SLVT ``BUFx12f`` between them as for the spine
+     - slice output flop, leg A port flop
+     - none
+   * - leg B commands, reports and polls (``b_cmd_*``, ``b_ack_*``,
+       ``b_poll_slice``)
+     - 44
+     - east
+     - north channel on M4 and M6, then a 118-um climb on M7 over the
+       top-row slice
+     - as leg A
+     - hub command flop, slice input flop
+     - none
+   * - leg B westbound (data and notices, ``b_out_*``, ``b_rep_*``)
+     - 157
+     - west
+     - spine at each column, a 124-um rise on M7 over the top-row slice, then
+       the north channel on M4 and M6 to the leg B pins in the west third
+     - as leg A westbound
+     - slice output flop, leg B port flop
+     - none
+   * - clocks (``clk_core``, ``clk_axil``)
+     - 2
+     - west
+     - south channel on M6 from the southeast corner, ``clk_core`` up the
+       gap west of column 2 on M7 and balanced along the spine on M6,
+       ``clk_axil`` on to the hub, both with double spacing
+     - clock buffers every 150 um
+     - none
+     - none
+   * - resets, scan control and scan chains
+     - 74
+     - both
+     - south channel for the resets, ``scan_en``, ``scan_mode`` and the 35
+       chain inputs, north channel for the 35 chain outputs, M7 climbs at each
+       column
+     - RVT buffers every 150 um
+     - the reset pipeline's flops only
+     - none
+
+The widths are counted from the signal tables of the "Microarchitecture"
+chapter. Leg A's buses are wider than leg B's by ``a_poll_free`` eastbound and
+by the freed-handle and chunk-credit answers westbound (13 signals).
+
+Westbound buses
+~~~~~~~~~~~~~~~
+
+Each slice drives zeros on its westbound outputs unless it is sending a beat or
+answering a poll, and the hub's view of a westbound bus is the OR of all the
+slices' outputs. That OR is built in the corridors and not at the hub, and each
+corridor therefore carries a single copy of each westbound bus. The two slices
+of a column have their pins opposite each other across the spine, and an OR2
+there joins them. The result crosses a slice on M7 to the side channel, where
+an OR2 at each column joins it to the bus that comes from the columns further
+east. The OR gates take the place of repeaters at those points. The RTL writes
+the OR column by column, from east to west, so that each gate of the netlist
+has a place in this plan.
+
+Leg A's westbound bus ends at leg A's port flops on the west edge. Leg B's ends
+at leg B's port flops, which are placed under the leg B pins in the west third
+of the north edge, and it is about 130 um shorter (646 um from the east
+column).
+
+Stations
+~~~~~~~~
+
+No bus has an intermediate station. Because the read latency must be equal for
+all slices, a station on any hub-to-slice bus would cost each of them a cycle.
+The worst read latency is 12 cycles against the specification's 14, and the two
+spare cycles are kept for the case in which a routed bus cannot close without a
+station. The timing below shows that all buses close without one, with at least
+76 ps to spare at the east end.
+
+Feedthroughs
+~~~~~~~~~~~~
+
+No bus feeds through a slice. All slice pins face the spine, and a bus that
+entered a slice would leave it on the same edge and would still need a jumper
+across the spine at each slice boundary, which gives no capacity back. A
+feedthrough would also be present in all eight instances, including those whose
+place does not use it. The buses that must cross a slice (the leg buses between
+the spine and their side channel) do so on M7, which the slices leave to the
+top, and each crossing is short enough to need no repeater.
+
+Repeater spacing
+----------------
+
+The spacing is derived from the kit's typical layer resistance and capacitance
+(the figures that the flow uses before extraction) and from the Liberty table
+of the repeater at the slow corner. It is a planning figure. The flow's timing
+repair places the repeaters, and the extracted parasitics decide.
+
+=====  ===========  ===========  ==================================
+layer  r (ohm/um)   c (fF/um)    0.38 r c (ps/um2)
+=====  ===========  ===========  ==================================
+M4     20.3         0.189        1.46e-3
+M6     11.9         0.176        0.79e-3
+M7     12.5         0.147        0.70e-3
+=====  ===========  ===========  ==================================
+
+The repeater is an SLVT ``BUFx12f``. At SS with a 20-ps input slew its table
+gives a drive resistance R of 0.76 kohm (the delay's slope against load), an
+unloaded delay t0 of 15.9 ps and an input capacitance Cin of 2.34 fF. A segment
+of length L then takes t0 + R (c L + Cin) + r L Cin + 0.38 r c L^2. The delay
+per um is least for
+
+    L = sqrt((t0 + R Cin) / (0.38 r c)),
+
+and is then 2 sqrt(0.38 r c (t0 + R Cin)) + R c + r Cin.
+
+=====  ==============  ==============  ===================================
+layer  L, SLVT (um)    delay (ps/um)   for comparison, RVT (um, ps/um)
+=====  ==============  ==============  ===================================
+M4     110             0.514           136, 0.653
+M6     149             0.399           185, 0.515
+M7     159             0.364           197, 0.466
+=====  ==============  ==============  ===================================
+
+Repeaters are spaced at 110 um on M4 and 150 um on M6. The M7 crossings of 118
+to 124 um are shorter than the 159 um at which a repeater would pay, so they
+are driven by the tap buffer or the OR2 alone. A 736-um run needs 6 repeaters
+on M4 or 4 on M6, and the OR2s of a westbound bus count among its repeaters.
+SLVT is chosen because the RVT buffer adds about 100 ps over the length of the
+block, more than the margin at the east end. With the tap buffers and OR gates,
+the buses take about 5,900 cells:
+
+==================  =====  ============================================  =============
+bus                 width  cells per signal                              planned cells
+==================  =====  ============================================  =============
+ingress spine       220    5.1 repeaters, 4 tap buffers                  2,010
+leg A commands      45     5.1 repeaters, 4 tap buffers                  410
+leg A westbound     170    4 OR2 in the spine, 6.1 cells in the channel  1,720
+leg B commands      44     5.1 repeaters, 4 tap buffers                  400
+leg B westbound     157    4 OR2 in the spine, 4.6 cells in the channel  1,350
+total               636                                                  5,890
+==================  =====  ============================================  =============
+
+The repeaters per signal are averaged over the M4 and M6 shares. The resets and
+scan wires add about 100 RVT buffers.
+
+Corridor capacity
+-----------------
+
+A 12-um corridor holds 12 / 0.048 = 250 tracks on M4 and 12 / 0.064 = 187
+tracks on M6, 437 in all (the pitches are those of the kit's technology LEF).
+The global router keeps a quarter of each layer in reserve for vias and pin
+access. That leaves 187 tracks on M4 and 140 on M6, 328 in all. Each corridor's
+signals are shared between M4 and M6 in that proportion (57% and 43%).
+
+===============  =========================================  =======  ==============  =====
+corridor         buses                                      signals  with clocks,    use
+                                                                     resets, scan
+===============  =========================================  =======  ==============  =====
+spine            ingress spine                              220      220             67%
+south channel    leg A commands, leg A westbound            215      252             77%
+north channel    leg B commands, leg B westbound            201      228             70%
+===============  =========================================  =======  ==============  =====
+
+The figures with clocks, resets and scan are the peak, at the east end, where
+the chain wires of the slices further west are added (24 in each side channel,
+and the top's own 3). The two clocks count 3 tracks each in the south channel
+for their double spacing, and the resets and scan control 4 more. The load
+falls towards the west as the chain wires leave for their slices. Over the
+slices, each column carries at most 215 leg signals on M7 (170 westbound and 45
+commands over the bottom row), against 178 / 0.064 = 2,781 M7 tracks across a
+slice.
+
+Slice budget in every place
+---------------------------
+
+The budget is the one given in the "Specification" chapter, section "Slice
+budget". Inputs are stable by 0.65 ns and outputs by 0.25 ns after the slice's
+mean clock arrival, with 60 ps of hub-to-slice skew. For each place, the table
+gives the top's side of the three kinds of path at SS, on M4 (the slower
+layer), with SLVT repeaters:
+
+* Eastbound, the path is the launch flop's clock-to-output (66 ps for an SLVT
+  ``DFFHQNx2``), 0.514 ps/um over the run from the hub strip (x = 40 um) to the
+  farthest pin of the column, and 20 ps for the tap buffer and stub on the
+  spine, or 40 ps for the tap buffer and the M7 climb of a command bus. The
+  skew (60 ps) and the clock OCV (30 ps) are added, and the arrival is held
+  against 650 ps.
+* Westbound, the path is 20 ps for the OR2 in the spine, 45 ps for the M7
+  crossing, 30 ps for the channel OR2s over plain repeaters, and 0.514 ps/um
+  over the run to leg A's port flops on the west edge. It is held against
+  0.9524 - 0.25 - 0.03 - 0.01 - 0.06 - 0.03 = 0.572 ns (period, output budget,
+  uncertainty, setup, skew and OCV). Leg B's westbound path is shorter.
+
+The two slices of a column share their numbers, because their pins are opposite
+each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 10 8 13 13 8 13 10
+
+   * - slice
+     - row, orientation
+     - column (x, um)
+     - spine run (um)
+     - spine arrival, margin (ps)
+     - command arrival, margin (ps)
+     - westbound run (um)
+     - westbound path, margin (ps)
+     - worst margin (ps)
+   * - 0
+     - north, R0
+     - 0 (46 to 224)
+     - 184
+     - 271, 379
+     - 291, 359
+     - 224
+     - 210, 362
+     - 359
+   * - 1
+     - north, R0
+     - 1 (230 to 408)
+     - 368
+     - 365, 285
+     - 385, 265
+     - 408
+     - 305, 267
+     - 265
+   * - 2
+     - north, R0
+     - 2 (414 to 592)
+     - 552
+     - 460, 190
+     - 480, 170
+     - 592
+     - 399, 173
+     - 170
+   * - 3
+     - north, R0
+     - 3 (598 to 776)
+     - 736
+     - 554, 96
+     - 574, 76
+     - 776
+     - 494, 78
+     - 76
+   * - 4
+     - south, MX
+     - 0 (46 to 224)
+     - 184
+     - 271, 379
+     - 291, 359
+     - 224
+     - 210, 362
+     - 359
+   * - 5
+     - south, MX
+     - 1 (230 to 408)
+     - 368
+     - 365, 285
+     - 385, 265
+     - 408
+     - 305, 267
+     - 265
+   * - 6
+     - south, MX
+     - 2 (414 to 592)
+     - 552
+     - 460, 190
+     - 480, 170
+     - 592
+     - 399, 173
+     - 170
+   * - 7
+     - south, MX
+     - 3 (598 to 776)
+     - 736
+     - 554, 96
+     - 574, 76
+     - 776
+     - 494, 78
+     - 76
+
+On M6 each path is faster by about 0.115 ps/um, which adds about 85 ps of
+margin at the east places.
+
+Hold is set by the nearest places (slices 0 and 4). At FF on M6, the launch
+flop and the 184-um run take about 100 ps, against the 60 ps by which a slice's
+clock can be later than the hub's, so no input changes before the slice's mean
+clock arrival, as the minimum input delay of 0 ns requires. The flow adds hold
+buffers at the taps where the extracted figure falls short.
+
+The eight places meet one budget with at least 76 ps to spare at SS. The slice
+is therefore hardened once and used in all places. Flat timing across both
+levels, with extracted parasitics, checks all eight places, and ``runs/``
+records its slacks.

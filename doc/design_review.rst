@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second round of cases
+came from the same kind of reading later. Each row gives the failing case as
+found, its severity, the fix now in the specification or the reason for none,
+and the test or run that covers it. Test names are the testbench's runs
+(``+test=NAME``); run names are records in ``runs/``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A timer of 100 ticks. SDU 1 takes entry 7 at tick 0 (row 36) and is
+       freed at tick 10. Entry 7 is reused at tick 64 with expiry 164, row 36
+       again. At tick 100 the scan drops bit 7 as stale, so SDU 2 never
+       expires. A serial retire before the write-back also loses every timer
+       of 64 ticks or more.
+     - high
+     - All 256 bits of the row are decided at once after the scan read:
+       retire if live and due now, keep if live and due in this row on a
+       later lap, clear otherwise.
+     - pipeline model; ``timers`` (64, 100 and 1,000 ticks, reused entry)
+   * - 2
+     - A timer of 64 ticks and an allocation to the row under scan in the
+       same frame. The scan's older copy, written back at phase 3, loses the
+       allocation's bit written at phase 2.
+     - high
+     - Allocations to the scanned row since its read are ORed into the
+       write-back.
+     - pipeline model; ``timers``
+   * - 3
+     - Leg A delivered 0x123, leg B is pending and the timer expires. The
+       handle returns and is reissued, then B's late drop clears the new
+       SDU's pending bit and B's old token reads another SDU's chunk.
+     - high
+     - An expiry owes a notice to each pending leg, and the handle returns
+       only after those legs report. The link word names its owning entry,
+       and a foreign token ends the burst with an error beat. A core reset
+       voids every handle.
+     - message model; ``collide`` (expiry with a pending leg, stale token)
+   * - 4
+     - 20 SDUs of 24 chunks expire in one slice at one tick. The walk needs
+       about 1,900 cycles, but the handles return at once, a new SDU
+       overwrites a waiting descriptor, and the walk frees the live SDU's
+       chunks.
+     - high
+     - A handle returns only after its walk, and chunks are credited to the
+       hub as they are freed.
+     - ``storm`` (expiry storm with ingress running)
+   * - 5
+     - Token ``{chunk c, beat 3}`` arrives after leg A's link slot. The next
+       chunk is known four cycles late, which costs about 3 cycles a burst.
+     - high
+     - Every chunk command reaches the slice at the leg's link slot, and a
+       start at beat ``b`` follows ``b`` cycles later.
+     - ``latency`` (every start beat, no gap, latency figures)
+   * - 6
+     - A bearer served by leg A alone never gets leg B's report, so each SDU
+       waits for its timer and the 2,048 chunks fill in 7.8 us.
+     - high
+     - Duplication enable and primary leg per bearer. Only the serving leg's
+       pending bit is set and no notice is owed.
+     - ``dupoff``
+   * - 7
+     - Both legs deliver 0x045 in one cycle. Each is owed a notice while the
+       entry is freed, and the notices leave after reuse. A leg streaming
+       bursts back to back leaves a notice waiting.
+     - medium
+     - A leg's report clears its own owed notice, allocation and release
+       clear both, and notices have their own output on each leg.
+     - ``collide`` (both legs in one cycle); ``workload``
+   * - 8
+     - Every chunk starts in bank 0 at global phase 0, so each SDU and each
+       burst waits 0 to 3 cycles. The workload reaches 0.95 to 0.97 beats a
+       cycle.
+     - medium
+     - Slice frames are staggered by slice number, each SDU starts on a
+       slice at phase 0, and the header beat comes from the slot before
+       bank 0.
+     - ``workload`` figures
+   * - 9
+     - A request queued behind a 95-beat burst reads about 105 cycles of
+       latency against a limit of 14.
+     - medium
+     - Latency counts from the acceptance of a request that finds its leg
+       idle with credits held. Queue time is reported apart.
+     - ``latency``
+   * - 10
+     - East slice with the spine on M4 and SLVT repeaters: 452 ps of path,
+       120 ps of hub-to-slice skew and 30 ps of clock OCV make 602 ps
+       against the top's 550 ps.
+     - high
+     - Slice inputs arrive by 0.65 ns and outputs leave by 0.25 ns. Hub to
+       slice skew is held to 60 ps.
+     - flat timing across both levels (``scripts/flat_timing``), open
+       until the top is routed
+   * - 11
+     - 290 signals against about 328 usable M4 and M6 tracks in the spine,
+       88% before repeater and pin vias.
+     - medium
+     - Each leg's commands, reports and polls move to its own side channel,
+       so the spine carries about 215 signals.
+     - top global-route congestion report, open until the top is routed
+   * - 12
+     - 939 SRAM inputs a slice, each about 30 ps short of hold at FF, need
+       1,900 to 4,700 hold cells a slice that the estimate left out.
+     - medium
+     - About 2,500 hold cells a slice are budgeted, and the slice count is
+       checked again against the placed cell count.
+     - placed cell count per level (``runs/``)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - PDCP starts a 1,500-byte SDU, pauses after 4 beats, and a leg reads
+       the whole SDU. The slice follows a stale link left by an earlier SDU
+       and sends old payload as good data. An expiry during the pause frees
+       other SDUs' chunks through the same stale link.
+     - high
+     - An entry is filling until its last beat is written. The handle is
+       issued only then, and an expiry during filling is held until the
+       fill ends.
+     - ``timers`` (expiry while filling); message model
+   * - 14
+     - 100 single-chunk SDUs of one slice expire at one tick and are
+       retired one a cycle. Entry 99 is released by its reports first,
+       reissued by cycle 40, and discarded by its stale queued expiry at
+       cycle 99.
+     - high
+     - A queued expiry is cancelled in the cycle in which the entry's
+       release starts, whatever the cause, and at allocation.
+     - ``storm``; pipeline model
+   * - 15
+     - A leg with a 64-beat buffer requests 563 data beats. The hub waits
+       for 564 credits that the leg can never grant, and the read port
+       hangs.
+     - high
+     - Credits are reserved per chunk command, and a burst pauses for whole
+       frames when they run out. Credits are 0 after a core reset.
+     - ``full`` (5-beat buffer, long burst)
+   * - 16
+     - A read address is accepted on ``clk_axil`` and a core reset clears
+       the request before the answer returns. RVALID never comes and the
+       master hangs.
+     - high
+     - The outstanding access is kept on the ``clk_axil`` side and answered
+       with SLVERR. An interrupted write has no lasting effect, because the
+       core reset restores every register.
+     - ``reset_core`` (core reset in each cycle of a transfer)
+   * - 17
+     - The top's IR-drop check sees eight slices and no power figure for
+       them, so the top can meet 1.5% with its own 32,000 cells while the
+       real grid carries 276 mW of SRAM power alone.
+     - medium
+     - The top's sign-off configuration gives ``macro_mw`` for
+       ``pdcp_slice`` from the slice's workload power, and the item stays
+       open until that figure exists.
+     - top sign-off ``ir``; ``signoff/pending``
+   * - 18
+     - A one-tick timer. The wheel advances to ``T+1`` while the allocation
+       is on its way, so the row is scanned before its bit is written, and
+       the SDU expires only at ``T+1025``.
+     - medium
+     - An allocation whose expiry tick the scan has already reached, or is
+       scanning in that frame, is queued for expiry at once.
+     - ``timers`` (one-tick timer); pipeline model
