@@ -393,8 +393,10 @@ A tick counter (``TICK_NOW``, 10 bits) advances every ``TICK_PERIOD + 1``
 cycles. An SDU whose bearer has a timer of ``N`` ticks (``N`` of 1 to 1,023)
 expires when the tick counter reaches ``T0 + N`` (modulo 1,024), where ``T0`` is
 its value in the cycle in which the first beat is taken. The release starts at
-most ``4 + K`` cycles after that tick, where ``K`` is the number of other SDUs of
-the same slice expiring at the same tick. A timer of 0 means that the SDU never
+most ``32 + K`` cycles after that tick, where ``K`` is the number of other SDUs of
+the same slice expiring at the same tick, or when the SDU's last beat is
+written, if that is later. Owed notices then leave as the slice is polled, one
+per 8 cycles per slice and leg at the slowest. A timer of 0 means that the SDU never
 expires.
 
 Registers

@@ -1,0 +1,21 @@
+// SRAM wrapper, 64 words of 256 bits
+
+module pdcp_sram_64x256 (
+  input  logic          clk,
+  input  logic          ce,
+  input  logic          we,
+  input  logic [5:0]    addr,
+  input  logic [255:0]  wd,
+  output logic [255:0]  rd
+);
+
+  fakeram7_64x256 macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wd),
+    .rd_out  (rd)
+  );
+
+endmodule
