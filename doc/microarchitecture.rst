@@ -72,7 +72,16 @@ The link word of chunk ``c`` holds ``next[7:0]`` (the following chunk),
 ``owner[7:0]`` (the entry that owns ``c``), ``last`` (``c`` is the SDU's last
 chunk), ``last_beat[1:0]`` (index of the SDU's final beat within ``c``, valid
 with ``last``) and ``bytes[3:0]`` (the final beat's byte count, valid with
-``last``). The exact bit positions are set in ``pdcp_slice_ingress``.
+``last``). Bits 7:0 hold ``next`` (0 on the last chunk), 15:8 ``owner``,
+16 ``last``, 18:17 ``last_beat`` and 22:19 ``bytes``; bits 31:23 are zero.
+
+A per-chunk ``linked`` flop is set by the chunk's link write and cleared when
+the free walk frees the chunk. A read passes the ownership check only when the
+chunk is linked and its owner is the request's entry. Without it, a token kept
+from an earlier SDU of the same entry passes the owner check on a freed chunk,
+or on a chunk that another SDU is still filling, and returns stale payload.
+An entry allocated in the frame of a wheel scan has its bit in the scanned
+word masked, so an unwritten row never retires it.
 
 Hub to slice
 ------------
