@@ -1,8 +1,8 @@
 // weta-PDCP top level
 
 module pdcp_top #(
-  parameter int NUM_SLICES = 8,
-  parameter int SCAN_CHAINS = 4 * NUM_SLICES + 3
+  parameter int NUM_SLICES = 6,
+  parameter int SCAN_CHAINS = 4 * NUM_SLICES + 4
 ) (
   // Clocks and resets
   input  logic                   clk_core,

@@ -493,7 +493,7 @@ def first_index(name):
 def check_chains(check, block, level, slices):
     check.group("scan chains")
     inputs = sorted((term for term in block.getBTerms() if term.getName().startswith("scan_in")), key=lambda term: bit_index(term.getName()))
-    wanted = 4 if level == "slice" else 4 * len(slices) + 3
+    wanted = 4 if level == "slice" else 4 * len(slices) + 4
     check.item("chain count", len(inputs) == wanted, f"{len(inputs)} scan inputs, {wanted} wanted")
     on_chain = set()
     slice_number = {inst.getName(): first_index(inst.getName()) for inst in slices}

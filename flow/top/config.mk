@@ -4,7 +4,7 @@ export DESIGN_NAME = pdcp_top
 export PLATFORM = asap7
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export RTL_FILELIST = $(PROJECT_ROOT)/rtl/pdcp_top.f
-export NUM_SLICES ?= 8
+export NUM_SLICES ?= 6
 export SYNTH_PARAMETERS = NUM_SLICES=$(NUM_SLICES)
 export SYNTH_BLACKBOXES = pdcp_slice
 
@@ -38,13 +38,13 @@ export MACRO_ROWS_HALO_Y = 0.5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Scan, with the top's own flops on the last three chains
+# Scan, with the top's own flops on the last four chains
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_SKIP = *reset_sync*
 SCAN_FIRST_OWN = $(shell echo $$((4 * $(NUM_SLICES))))
 export SCAN_CHAINS_PLAN = $(SCAN_FIRST_OWN) clk_core $(shell echo $$(($(SCAN_FIRST_OWN) + 1))) clk_core \
-	$(shell echo $$(($(SCAN_FIRST_OWN) + 2))) clk_axil
+	$(shell echo $$(($(SCAN_FIRST_OWN) + 2))) clk_core $(shell echo $$(($(SCAN_FIRST_OWN) + 3))) clk_axil
 export SCAN_CHAIN_LIMIT = 2000
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 

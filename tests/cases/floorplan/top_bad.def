@@ -6,17 +6,18 @@ UNITS DISTANCE MICRONS 1000 ;
 
 DIEAREA ( 0 0 ) ( 80000 76000 ) ;
 
-COMPONENTS 7 ;
+COMPONENTS 8 ;
 - g_slice\[0\].u_slice pdcp_slice + PLACED ( 40000 46000 ) N ;
 - g_slice\[1\].u_slice pdcp_slice + PLACED ( 40000 12000 ) FS ;
 - u_hub.chain8_reg SDFHx1_ASAP7_75t_R + PLACED ( 2000 2000 ) N ;
 - u_hub.chain9_reg SDFHx1_ASAP7_75t_R + PLACED ( 4000 2000 ) N ;
-- u_axil.chain10_reg SDFHx1_ASAP7_75t_R + PLACED ( 6000 2000 ) N ;
+- u_hub.chain10_reg SDFHx1_ASAP7_75t_R + PLACED ( 6000 2000 ) N ;
+- u_axil.chain11_reg SDFHx1_ASAP7_75t_R + PLACED ( 8000 2000 ) N ;
 - u_core_reset_sync.stage_n_reg\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 76000 2000 ) N ;
 - clock_buffer BUFx4_ASAP7_75t_R + PLACED ( 74000 2000 ) N ;
 END COMPONENTS
 
-PINS 32 ;
+PINS 34 ;
 - pdcp_valid + NET pdcp_valid + DIRECTION INPUT + USE SIGNAL
   + LAYER M4 ( 0 -12 ) ( 100 12 ) + PLACED ( 0 60000 ) N ;
 - lega_valid + NET lega_valid + DIRECTION OUTPUT + USE SIGNAL
@@ -81,15 +82,19 @@ PINS 32 ;
   + LAYER M5 ( -18 0 ) ( 18 100 ) + PLACED ( 60000 0 ) N ;
 - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
   + LAYER M5 ( -18 0 ) ( 18 100 ) + PLACED ( 66000 0 ) N ;
+- scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
+  + LAYER M5 ( -18 0 ) ( 18 100 ) + PLACED ( 60000 0 ) N ;
+- scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
+  + LAYER M5 ( -18 0 ) ( 18 100 ) + PLACED ( 66000 0 ) N ;
 END PINS
 
-NETS 34 ;
+NETS 36 ;
 - clk_core ( PIN clk_core ) ( clock_buffer A ) ;
-- clk_core_tree ( clock_buffer Y ) ( g_slice\[0\].u_slice clk_core ) ( g_slice\[1\].u_slice clk_core ) ( u_hub.chain8_reg CLK ) ( u_hub.chain9_reg CLK ) ( u_core_reset_sync.stage_n_reg\[0\] CLK ) + USE CLOCK ;
-- clk_axil ( PIN clk_axil ) ( u_axil.chain10_reg CLK ) + USE CLOCK ;
+- clk_core_tree ( clock_buffer Y ) ( g_slice\[0\].u_slice clk_core ) ( g_slice\[1\].u_slice clk_core ) ( u_hub.chain8_reg CLK ) ( u_hub.chain9_reg CLK ) ( u_hub.chain10_reg CLK ) ( u_core_reset_sync.stage_n_reg\[0\] CLK ) + USE CLOCK ;
+- clk_axil ( PIN clk_axil ) ( u_axil.chain11_reg CLK ) + USE CLOCK ;
 - rst_core_n ( PIN rst_core_n ) ( u_core_reset_sync.stage_n_reg\[0\] D ) ;
 - rst_axil_n ( PIN rst_axil_n ) ;
-- scan_en ( PIN scan_en ) ( u_hub.chain8_reg SE ) ( u_hub.chain9_reg SE ) ( u_axil.chain10_reg SE ) ;
+- scan_en ( PIN scan_en ) ( u_hub.chain8_reg SE ) ( u_hub.chain9_reg SE ) ( u_hub.chain10_reg SE ) ( u_axil.chain11_reg SE ) ;
 - scan_mode ( PIN scan_mode ) ;
 - pdcp_valid ( PIN pdcp_valid ) ;
 - lega_valid ( PIN lega_valid ) ;
@@ -116,8 +121,10 @@ NETS 34 ;
 - scan_in[9] ( PIN scan_in[9] ) ( u_hub.chain9_reg SI ) ;
 - sync_scan ( u_hub.chain9_reg QN ) ( u_core_reset_sync.stage_n_reg\[0\] SI ) ;
 - scan_out[9] ( PIN scan_out[9] ) ( u_core_reset_sync.stage_n_reg\[0\] QN ) ;
-- scan_in[10] ( PIN scan_in[10] ) ( u_axil.chain10_reg SI ) ;
-- scan_out[10] ( PIN scan_out[10] ) ( u_axil.chain10_reg QN ) ;
+- scan_in[10] ( PIN scan_in[10] ) ( u_hub.chain10_reg SI ) ;
+- scan_out[10] ( PIN scan_out[10] ) ( u_hub.chain10_reg QN ) ;
+- scan_in[11] ( PIN scan_in[11] ) ( u_axil.chain11_reg SI ) ;
+- scan_out[11] ( PIN scan_out[11] ) ( u_axil.chain11_reg QN ) ;
 END NETS
 
 SPECIALNETS 2 ;
