@@ -185,3 +185,51 @@ Second round
      - An allocation whose expiry tick the scan has already reached, or is
        scanning in that frame, is queued for expiry at once.
      - ``timers`` (one-tick timer); pipeline model
+
+Protocol models
+---------------
+
+The protocol models (see the Models chapter) found these cases before the
+slice's state RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - Leg A holds back a head read of SDU X for want of credits and then
+       reports X dropped. X is released and its entry reissued for SDU Y, and
+       the waiting read returns Y's header and data as X's.
+     - high
+     - A leg reports an SDU only after its own bursts of it have ended. The
+       interface specification states the rule, the testbench's legs keep
+       it, and the message model checks it.
+     - message model; no hardware check (the rule is the leg's)
+   * - 20
+     - A token kept from an entry's previous SDU names a chunk that is now
+       free, or that another SDU is filling. The owner field still names the
+       entry, so old or foreign payload leaves as good data.
+     - high
+     - A linked bit per chunk, set by the link write and cleared by the free
+       walk, joins the ownership check.
+     - message model; ``events`` (stale token)
+   * - 21
+     - A single-leg SDU's report reaches the entry in the cycle in which the
+       scan marks it for expiry. If the mark wins, the queued expiry outlives
+       the release and discards the entry's next SDU.
+     - high
+     - A release or an allocation clears the queued bit and overrides a mark
+       made in the same cycle.
+     - pipeline model
+   * - 22
+     - A one-tick timer whose tick reaches the slice at phase 2 starts its
+       release 5 cycles after the tick, so a bound of 4 cycles is not met.
+     - low
+     - The interface specification allows 32 + K cycles, K being the other
+       expiries of the slice at that tick.
+     - pipeline model; ``timers``
