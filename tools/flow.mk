@@ -77,7 +77,7 @@ synth-$(1):
 floorplan-$(1): synth-$(1)
 	$$(call run_stage,$(1),floorplan,$(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_2_yosys.sdc \
 		$(flow_root)/flow/floorplan.py $(flow_root)/flow/$(1)/config.mk $(flow_root)/flow/$(1)/pins.tcl \
-		$(flow_root)/flow/$(1)/macros.tcl $(flow_root)/flow/$(1)/pdn.tcl $(common_tcl)/scan_swap.tcl \
+		$(flow_root)/flow/$(1)/macros.tcl $(flow_root)/flow/$(1)/pdn.tcl $(common_tcl)/scan_swap.tcl $(common_tcl)/dont_use.tcl \
 		$$(plan_inputs_$(1)),$(call results,$(1))/2_floorplan.odb,\
 		$$(plan_command_$(1)) && $(call orfs,$(1)) do-floorplan)
 
@@ -111,7 +111,7 @@ plan_inputs_slice =
 plan_command_slice = $(PYTHON) $(flow_root)/flow/floorplan.py slice \
 	--netlist $(call results,slice)/1_2_yosys.v --lef-dir $(platform_lefs) \
 	--out $(FLOW_WORK)/slice/plan
-plan_inputs_top = $(call results,slice)/pdcp_slice.lef
+plan_inputs_top = $(call results,slice)/pdcp_slice.lef $(flow_root)/flow/top/regions.tcl
 plan_command_top = $(PYTHON) $(flow_root)/flow/floorplan.py top \
 	--netlist $(call results,top)/1_2_yosys.v --lef-dir $(platform_lefs) \
 	--slice-lef $(call results,slice)/pdcp_slice.lef --out $(FLOW_WORK)/top/plan
