@@ -10,6 +10,7 @@ SIM_BUILD := build/sim
 
 include tools/flow.mk
 include tools/eqcheck.mk
+include tools/sim.mk
 include model/model.mk
 
 .PHONY: help sim slice top levels views signoff ci ci-function ci-flow ci-early ci-checks clean
@@ -49,11 +50,11 @@ ci-function:
 
 ci-flow:
 	$(MAKE) $(CI_SLICE_STAGE)-slice
-	python3 scripts/flow_gate.py --level slice
+	OPENROAD_EXE=$(LAYPNR) python3 scripts/flow_gate.py --level slice
 	$(MAKE) eqcheck-slice
 	$(MAKE) abstract-slice ABSTRACT_SOURCE=$(CI_SLICE_ABSTRACT)
 	$(MAKE) $(CI_TOP_STAGE)-top
-	python3 scripts/flow_gate.py --level top
+	OPENROAD_EXE=$(LAYPNR) python3 scripts/flow_gate.py --level top
 
 ci-early:
 	signoff run signoff/pdcp_slice.toml --early $(call results,slice)/3_place.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.early

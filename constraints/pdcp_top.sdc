@@ -96,9 +96,15 @@ port_budget $axil_clock [expr {0.2 * $axil_period}] [list "scan_in\[$last\]" "sc
 
 # Resets
 foreach reset {rst_core_n rst_axil_n} {
-    # The reset is asserted asynchronously and feeds only its synchronizer by the pins, so its wire is bounded
-    # instead of timed against a clock.
-    set_max_delay -ignore_clock_latency 400 -from [get_ports $reset]
+    # Test modes take the reset past its synchronizers straight to the flops behind them, as far as the AXI4-Lite
+    # slave at the west edge. The reset changes only between tests there, so the path gets the share of the period
+    # that the scan ports leave.
+    set_max_delay -ignore_clock_latency [expr {0.8 * $core_period}] -from [get_ports $reset] \
+        -to [all_registers -data_pins]
+    # The reset is asserted asynchronously and enters the asynchronous clear of its synchronizers, so that wire is
+    # bounded instead of timed against a clock. This bound comes last, because the data pins above include the
+    # clear pins.
+    set_max_delay -ignore_clock_latency 400 -from [get_ports $reset] -to [all_registers -async_pins]
     # Drop the hold check of the asynchronous reset, whose synchronizer takes any arrival.
     set_false_path -hold -from [get_ports $reset]
 }

@@ -33,7 +33,10 @@ SLICE_PIN_GAP = 2.0
 SLICE_MAX_PIN_TRACKS = 6
 
 # Top shape
-HUB_WIDTH = 40.0
+# The hub strip is sized for a low density, because every bus and the west
+# and north ports converge on it.
+HUB_MIN_WIDTH = 40.0
+HUB_DENSITY = 0.32
 CHANNEL = 12.0
 TOP_MARGIN = 1.08
 
@@ -319,25 +322,31 @@ def plan_top(args, sizes):
     if not 5 <= slices <= 8:
         fail(f"{slices} slices in the netlist, 5 to 8 are accepted")
     columns = math.ceil(slices / 2)
+    hub_cells = {m: c for m, c in cells.items() if m != "pdcp_slice"}
+    hub_area, missing = standard_cell_area(hub_cells, sizes)
+    if missing:
+        fail(f"no LEF size for {sorted(missing)[:5]}")
+    hub_growth, _ = scan_growth(hub_cells, sizes)
 
     # Rooms from south to north, with the hub strip at the west end
     channel = snap_down(CHANNEL, ROW)
     gap = snap_down(channel / 2, SITE)
     die_h = 3 * channel + 2 * slice_h
-    die_w = snap_up(HUB_WIDTH + columns * (gap + slice_w) + gap, 0.432)
+    hub_width = max(HUB_MIN_WIDTH, snap_up((hub_area + hub_growth) / (HUB_DENSITY * die_h), SITE))
+    die_w = snap_up(hub_width + columns * (gap + slice_w) + gap, 0.432)
     die = (0.0, 0.0, die_w, die_h)
     core = (TOP_MARGIN, TOP_MARGIN, die_w - TOP_MARGIN, die_h - TOP_MARGIN)
     bottom_y = channel
     spine_y = channel + slice_h
     top_y = spine_y + channel
     rooms = {
-        "hub": (0.0, 0.0, HUB_WIDTH, die_h),
-        "south_channel": (HUB_WIDTH, 0.0, die_w, channel),
-        "spine": (HUB_WIDTH, spine_y, die_w, top_y),
-        "north_channel": (HUB_WIDTH, top_y + slice_h, die_w, die_h),
+        "hub": (0.0, 0.0, hub_width, die_h),
+        "south_channel": (hub_width, 0.0, die_w, channel),
+        "spine": (hub_width, spine_y, die_w, top_y),
+        "north_channel": (hub_width, top_y + slice_h, die_w, die_h),
     }
     places = []
-    x = HUB_WIDTH
+    x = hub_width
     for column in range(columns):
         rooms[f"gap_top_{column}"] = (x, top_y, x + gap, top_y + slice_h)
         rooms[f"gap_bottom_{column}"] = (x, bottom_y, x + gap, spine_y)
@@ -391,11 +400,17 @@ def plan_top(args, sizes):
         "gap_um": gap,
         "rooms": {name: [round(v, 3) for v in box] for name, box in rooms.items()},
         "slice_places": [{"index": i, "x": round(x, 3), "y": round(y, 3), "orient": o} for i, x, y, o in places],
-        "top_cells": sum(c for m, c in cells.items() if m != "pdcp_slice"),
+        "top_cells": sum(hub_cells.values()),
+        "hub_width_um": round(hub_width, 3),
+        "hub_area_um2": round(hub_area, 1),
+        "hub_scan_growth_um2": round(hub_growth, 1),
+        "hub_density_planned": round((hub_area + hub_growth) / (hub_width * die_h), 4),
     }
     write_outputs(Path(args.out), "pdcp_top", die, core, tcl, summary)
     print(f"floorplan: top die {die_w:.3f} x {die_h:.3f} um ({die_w / die_h:.2f}:1), "
           f"{slices} slices of {slice_w:.3f} x {slice_h:.3f} um, channels {channel:.2f} um")
+    print(f"floorplan: hub strip {hub_width:.3f} um wide for {sum(hub_cells.values())} cells of {hub_area:.0f} um2 "
+          f"and {hub_growth:.0f} um2 of scan growth, {summary['hub_density_planned']:.3f} dense")
     print(f"floorplan: {len(rooms)} rooms tile the die, every slice abuts the spine")
 
 

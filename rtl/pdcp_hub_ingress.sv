@@ -77,6 +77,10 @@ module pdcp_hub_ingress #(
 
   // Allocator
   logic [NUM_SLICES-1:0][255:0]      entry_free;
+  logic [NUM_SLICES-1:0][255:0]      entry_free_next;
+  logic [NUM_SLICES-1:0]             group_free_any;
+  logic [NUM_SLICES-1:0][14:0]       group_free;
+  logic [NUM_SLICES-1:0][15:0][3:0]  group_lowest;
   logic [NUM_SLICES-1:0]             candidate_valid;
   logic [NUM_SLICES-1:0][7:0]        candidate_entry;
   logic [NUM_SLICES-1:0][8:0]        chunk_count;
@@ -134,21 +138,6 @@ module pdcp_hub_ingress #(
     quarter = lowest16[2] ? half[6:4] : half[2:0];
     lowest16[1] = (quarter[1:0] == 2'd0);
     lowest16[0] = lowest16[1] ? !quarter[2] : !quarter[0];
-  endfunction
-
-  // Find the lowest set bit of 256 in groups of 16
-  function automatic logic [7:0] lowest256(input logic [254:0] bits);
-    logic [14:0]      group_any;
-    logic [15:0][3:0] group_index;
-    logic [3:0]       group;
-    for (int g = 0; g < 15; g++) begin
-      group_any[g] = (bits[16*g +: 16] != 16'd0);
-    end
-    for (int g = 0; g < 16; g++) begin
-      group_index[g] = lowest16(bits[16*g +: 15]);
-    end
-    group = lowest16(group_any);
-    lowest256 = {group, group_index[group]};
   endfunction
 
   // Capture the port
@@ -253,33 +242,59 @@ module pdcp_hub_ingress #(
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_mirror
     logic allocate;
     logic release_entry;
+    logic [3:0] first_group;
 
     assign allocate = take_port && beat_first && beat_slice == 3'(s);
     assign release_entry = free_taken && free_handle[10:8] == 3'(s);
+
+    always_comb begin
+      for (int e = 0; e < 256; e++) begin
+        if (allocate && beat_entry == 8'(e)) begin
+          entry_free_next[s][e] = 1'b0;
+        end else if (release_entry && free_handle[7:0] == 8'(e)) begin
+          entry_free_next[s][e] = 1'b1;
+        end else begin
+          entry_free_next[s][e] = entry_free[s][e];
+        end
+      end
+    end
 
     always_ff @(posedge clk_core) begin
       if (rst) begin
         entry_free[s] <= '1;
       end else begin
-        for (int e = 0; e < 256; e++) begin
-          if (allocate && beat_entry == 8'(e)) begin
-            entry_free[s][e] <= 1'b0;
-          end else if (release_entry && free_handle[7:0] == 8'(e)) begin
-            entry_free[s][e] <= 1'b1;
-          end
+        entry_free[s] <= entry_free_next[s];
+      end
+    end
+
+    // Search the mirror in two stages, the first on its next value, so that
+    // the candidate still follows the mirror by one cycle. An entry taken at
+    // one phase 0 is then never offered at the slice's next.
+    always_ff @(posedge clk_core) begin
+      if (rst) begin
+        group_free_any[s] <= 1'b1;
+        group_free[s] <= '1;
+        group_lowest[s] <= '0;
+      end else begin
+        group_free_any[s] <= (entry_free_next[s] != '0);
+        for (int g = 0; g < 15; g++) begin
+          group_free[s][g] <= (entry_free_next[s][16*g +: 16] != 16'd0);
+        end
+        for (int g = 0; g < 16; g++) begin
+          group_lowest[s][g] <= lowest16(entry_free_next[s][16*g +: 15]);
         end
       end
     end
 
-    // Find the next free entry in one cycle, so that an entry taken at one
-    // phase 0 is never offered at the slice's next.
+    assign first_group = lowest16(group_free[s]);
+
     always_ff @(posedge clk_core) begin
       if (rst) begin
         candidate_valid[s] <= 1'b1;
         candidate_entry[s] <= 8'd0;
       end else begin
-        candidate_valid[s] <= (entry_free[s] != '0);
-        candidate_entry[s] <= lowest256(entry_free[s][254:0]);
+        candidate_valid[s] <= group_free_any[s];
+        candidate_entry[s] <= {first_group, group_lowest[s][first_group]};
       end
     end
   end

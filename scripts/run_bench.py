@@ -48,7 +48,8 @@ def main():
         start = time.time()
         run = subprocess.run([str(build / f"V{bench['top']}"), *entry.split(), f"+period_ns={period}"],
                              cwd=ROOT, capture_output=True, text=True)
-        lines = [line for line in run.stdout.splitlines() if line.strip()]
+        # Drop the simulator's own closing lines, which follow $finish
+        lines = [line for line in run.stdout.splitlines() if line.strip() and not line.startswith("- ")]
         ok = run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS"
         for line in lines:
             if line.startswith("FIGURE"):

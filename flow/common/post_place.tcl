@@ -1,9 +1,18 @@
 # Setup repair after placement
 
 # Repair setup on the placed design, so that the clock tree starts from
-# timing that the placement can hold; hold waits for the tree.
+# timing that the placement can hold; hold waits for the tree. The stage
+# that runs this hook does not load the list of cells to avoid, so set it
+# here, or repair resizes to the weak cells that the platform bars.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Repair once more where ends still miss. A pass that starts far from the
+# target takes fewer steps, and the second starts near it.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

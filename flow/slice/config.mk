@@ -30,6 +30,7 @@ export SDC_SCAN_FREE = 1
 
 # Floorplan, from the generator
 -include $(WORK_HOME)/plan/pdcp_slice.mk
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
 export FLOORPLAN_PLAN = $(WORK_HOME)/plan/pdcp_slice.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl

@@ -28,9 +28,11 @@ export SDC_SCAN_FREE = 1
 
 # Floorplan, from the generator
 -include $(WORK_HOME)/plan/pdcp_top.mk
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
 export FLOORPLAN_PLAN = $(WORK_HOME)/plan/pdcp_top.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/regions.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.5

@@ -1,0 +1,191 @@
+# Top placement regions
+
+source $::env(FLOORPLAN_PLAN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Look up a room of the plan
+set rooms [dict create]
+foreach room $plan_rooms {
+  dict set rooms [lindex $room 0] [lrange $room 1 end]
+}
+
+# Make an inclusive region over a box in microns, clipped to the core, and
+# group the given instances into it. Repair buffers may still enter it.
+proc make_region {block name box members} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {max(round($x0 * $dbu), [$core xMin])}]
+  set y0 [expr {max(round($y0 * $dbu), [$core yMin])}]
+  set x1 [expr {min(round($x1 * $dbu), [$core xMax])}]
+  set y1 [expr {min(round($y1 * $dbu), [$core yMax])}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "regions: %s holds %d cells in %.2f %.2f %.2f %.2f" $name [llength $members] \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
+# The instance that drives a net, or an empty string
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Sort the slices, the reset flops and the other cells. The synchronizers
+# and the first stage of every reset pipeline enter the block at its
+# southeast corner. The hub's last stage belongs to the hub.
+set slices [dict create]
+set entry [dict create]
+set slice_stages [dict create]
+set outside [dict create]
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[$master getName] eq "pdcp_slice"} {
+    regexp {g_slice\[(\d+)\]} $name -> index
+    dict set slices $index $inst
+    dict set outside $inst 1
+  } elseif {[string match *reset_sync* $name] || [regexp {reset_pipe\.stage\[0\]} $name]} {
+    dict set entry $inst 1
+    dict set outside $inst 1
+  } elseif {[regexp {g_slice\[(\d+)\]\.u_reset_pipe\.stage\[(\d+)\]} $name -> index stage]} {
+    dict lappend slice_stages $index [list $stage $inst]
+    dict set outside $inst 1
+  } elseif {[string match *reset_pipe.stage* $name]} {
+    dict set outside $inst 1
+  } elseif {![$master isBlock] && ![$inst isFixed] && ![string match TAPCELL* [$master getName]]} {
+    lappend cells $inst
+  }
+}
+
+# Add the gates ahead of the first pipeline stages, back to ports and flops.
+# They hold the synchronizers' test bypass.
+set pending {}
+dict for {inst flag} $entry {
+  if {![string match *reset_sync* [$inst getName]]} {
+    lappend pending $inst
+  }
+}
+while {[llength $pending]} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || [dict exists $entry $driver] || [[$driver getMaster] isSequential]} {
+      continue
+    }
+    dict set entry $driver 1
+    dict set outside $driver 1
+    lappend pending $driver
+  }
+}
+
+# Leave out the gates fed only by cells outside the hub: the westbound merge
+# gates behind the slices and the inverters between reset stages. They find
+# their places along the corridors.
+set followers 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst $cells {
+    if {[dict exists $outside $inst]} {
+      continue
+    }
+    set inputs 0
+    set fed_outside 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr inputs
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "" || ![dict exists $outside $driver]} {
+        set fed_outside 0
+        break
+      }
+    }
+    if {$inputs > 0 && $fed_outside} {
+      dict set outside $inst 1
+      incr followers
+      set changed 1
+    }
+  }
+}
+
+# Leave out the tie cells that drive slice pins alone, such as the slice numbers
+set ties 0
+foreach inst $cells {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set slice_only 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "pdcp_slice"} {
+        set slice_only 0
+      }
+    }
+  }
+  if {$slice_only} {
+    dict set outside $inst 1
+    incr ties
+  }
+}
+
+# Hold the hub's own logic in its strip
+set hub_cells {}
+foreach inst $cells {
+  if {![dict exists $outside $inst]} {
+    lappend hub_cells $inst
+  }
+}
+puts "regions: $followers gates behind slices and reset stages and $ties slice tie cells left free"
+make_region $block hub [dict get $rooms hub] $hub_cells
+
+# Keep the synchronizers, their bypass and the first pipeline stages at the
+# southeast corner, next to the reset pins
+set south [dict get $rooms south_channel]
+set east [lindex $plan_die 2]
+make_region $block reset_entry [list [expr {$east - 24.0}] [lindex $south 1] $east [lindex $south 3]] [dict keys $entry]
+
+# Put the last stage of each slice's top pipeline next to its reset pin, in
+# the half of the spine on the slice's side. The two slices of a column face
+# each other, and regions must not overlap.
+lassign [dict get $rooms spine] spine_x0 spine_y0 spine_x1 spine_y1
+set spine_middle [expr {($spine_y0 + $spine_y1) / 2.0}]
+dict for {index stages} $slice_stages {
+  set last [lindex [lsort -integer -index 0 $stages] end 1]
+  set pin [[dict get $slices $index] findITerm rst_core]
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    error "regions: no place for rst_core of slice $index"
+  }
+  set x [expr {$x / double($dbu)}]
+  if {$y / double($dbu) > $spine_middle} {
+    set box [list [expr {$x - 6.0}] $spine_middle [expr {$x + 6.0}] $spine_y1]
+  } else {
+    set box [list [expr {$x - 6.0}] $spine_y0 [expr {$x + 6.0}] $spine_middle]
+  }
+  make_region $block reset_slice_$index $box [list $last]
+}
