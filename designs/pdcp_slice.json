@@ -59,7 +59,8 @@
       "+test=resets",
       "+test=axil",
       "+test=registers",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/microarchitecture.rst",

@@ -98,7 +98,7 @@ def read_pending(path):
 # same libraries, LEFs and constraints as the flow.
 def flow_settings(level, flow_home, flow_work):
     names = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "SLOW_LIB_FILES", "SDC_FILE",
-             "RESULTS_DIR", "REPORTS_DIR", "LOG_DIR"]
+             "RESULTS_DIR", "REPORTS_DIR", "LOG_DIR", "PLATFORM_DIR"]
     command = ["make", "--no-print-directory", "-f", str(flow_home / "Makefile"),
                f"DESIGN_CONFIG={ROOT / 'flow' / level / 'config.mk'}",
                f"WORK_HOME={flow_work / level}"] + [f"print-{name}" for name in names]
@@ -148,6 +148,12 @@ def probe_script(layout, settings, sdc, stage, layout_checks):
         'puts "gate: unconstrained begin"',
         "check_setup -verbose -unconstrained_endpoints",
         'puts "gate: unconstrained end"',
+        "",
+        "# Time the mode at the slow corner, with wires estimated from the placement",
+        f"source {{{settings['PLATFORM_DIR'][0]}/setRC.tcl}}",
+        "estimate_parasitics -placement",
+        'puts "gate: setup [sta::format_time [sta::worst_slack_cmd max] 3]"',
+        'puts "gate: hold [sta::format_time [sta::worst_slack_cmd min] 3]"',
     ]
 
     if layout_checks:
@@ -376,6 +382,29 @@ def judge_timing(verdicts, report):
         verdicts.judge("hold", hold >= 0, f"worst slack {hold:g} ps in {report.name}")
 
 
+def judge_probe_timing(verdicts, runs):
+    # The flow's own report after the tree predates the post-tree repair and
+    # frees the scan pins, so the slack is measured in the probe, mode by mode.
+    for item in ("setup", "hold"):
+        figures, worst, ok = [], None, True
+        for mode, (lines, problem) in runs.items():
+            values = tagged(lines, item) if lines is not None else []
+            if lines is None or len(values) != 1:
+                ok = False
+                figures.append(f"{mode}: not measured ({problem or 'no figure'})")
+                continue
+            try:
+                slack = float(values[0]) * 1000.0 if "e" in values[0] else float(values[0])
+            except ValueError:
+                ok = False
+                figures.append(f"{mode}: unreadable figure {values[0]}")
+                continue
+            figures.append(f"{mode} {slack:g} ps")
+            worst = slack if worst is None else min(worst, slack)
+        ok = ok and worst is not None and worst >= 0
+        verdicts.judge(item, ok, "worst slack at the slow corner: " + ", ".join(figures))
+
+
 def judge_drc(verdicts, report, log):
     if not report.is_file():
         verdicts.judge("drc", False, f"no router DRC report {report}")
@@ -484,7 +513,10 @@ def main():
     else:
         verdicts.skip("drc", f"{stage} is before routing")
 
-    judge_timing(verdicts, args.report or reports / TIMING_REPORTS[stage])
+    if args.report:
+        judge_timing(verdicts, args.report)
+    else:
+        judge_probe_timing(verdicts, runs)
 
     # Point out rows of this level that cover nothing
     for pattern, _ in rows:

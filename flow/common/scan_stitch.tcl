@@ -167,3 +167,6 @@ foreach clock [dict keys $chains] {
     puts "scan: chain $index on $clock holds [llength $chain] flops"
   }
 }
+
+# Tie the new port buffers to the supplies
+global_connect
