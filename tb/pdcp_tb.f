@@ -1,0 +1,3 @@
+tb/pdcp_ref_model.sv
+tb/pdcp_agents.sv
+tb/pdcp_tb.sv

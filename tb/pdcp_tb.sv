@@ -1,0 +1,2130 @@
+// weta-PDCP top-level testbench
+
+module pdcp_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pdcp_ref_pkg::*;
+  import pdcp_agent_pkg::*;
+
+  localparam int RESET_WINDOW = RESET_ACT;
+  localparam int AXIL_RESET_WINDOW = 2;
+  localparam int AXIL_RESTART_LIMIT = 4;
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int AXIL_RESET_CYCLES = 16;
+
+  // ====================================================================
+  // Clocks and resets
+
+  real period_ns;
+  logic clk_core;
+  logic clk_axil;
+  logic rst_core_n;
+  logic rst_axil_n;
+
+  initial begin
+    clk_core = 1'b0;
+    clk_axil = 1'b0;
+    rst_core_n = 1'b0;
+    rst_axil_n = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9524;
+    // Toggle clk_axil on every rising clk_core edge, in the same time step, so the two stay aligned.
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_axil = ~clk_axil;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // ====================================================================
+  // Design
+
+  logic pdcp_valid;
+  logic pdcp_ready;
+  logic [127:0] pdcp_data;
+  logic [47:0] pdcp_desc;
+  logic pdcp_last;
+  logic [3:0] pdcp_bytes;
+  logic pdcp_handle_valid;
+  logic [10:0] pdcp_handle;
+  logic pdcp_free_valid;
+  logic pdcp_free_ready;
+  logic [10:0] pdcp_free_handle;
+  logic [1:0] pdcp_free_cause;
+
+  logic lega_req_valid;
+  logic lega_req_ready;
+  logic [31:0] lega_req;
+  logic lega_valid;
+  logic [127:0] lega_data;
+  logic [1:0] lega_kind;
+  logic lega_last;
+  logic lega_end;
+  logic [3:0] lega_bytes;
+  logic [9:0] lega_token;
+  logic lega_credit;
+  logic lega_ack_valid;
+  logic lega_ack_ready;
+  logic [15:0] lega_ack;
+  logic lega_notice_valid;
+  logic [10:0] lega_notice_handle;
+
+  logic legb_req_valid;
+  logic legb_req_ready;
+  logic [31:0] legb_req;
+  logic legb_valid;
+  logic [127:0] legb_data;
+  logic [1:0] legb_kind;
+  logic legb_last;
+  logic legb_end;
+  logic [3:0] legb_bytes;
+  logic [9:0] legb_token;
+  logic legb_credit;
+  logic legb_ack_valid;
+  logic legb_ack_ready;
+  logic [15:0] legb_ack;
+  logic legb_notice_valid;
+  logic [10:0] legb_notice_handle;
+
+  logic axil_awvalid;
+  logic axil_awready;
+  logic [11:0] axil_awaddr;
+  logic axil_wvalid;
+  logic axil_wready;
+  logic [31:0] axil_wdata;
+  logic [3:0] axil_wstrb;
+  logic axil_bvalid;
+  logic axil_bready;
+  logic [1:0] axil_bresp;
+  logic axil_arvalid;
+  logic axil_arready;
+  logic [11:0] axil_araddr;
+  logic axil_rvalid;
+  logic axil_rready;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+
+  pdcp_top dut (
+    .clk_core           (clk_core),
+    .clk_axil           (clk_axil),
+    .rst_core_n         (rst_core_n),
+    .rst_axil_n         (rst_axil_n),
+    .pdcp_valid         (pdcp_valid),
+    .pdcp_ready         (pdcp_ready),
+    .pdcp_data          (pdcp_data),
+    .pdcp_desc          (pdcp_desc),
+    .pdcp_last          (pdcp_last),
+    .pdcp_bytes         (pdcp_bytes),
+    .pdcp_handle_valid  (pdcp_handle_valid),
+    .pdcp_handle        (pdcp_handle),
+    .pdcp_free_valid    (pdcp_free_valid),
+    .pdcp_free_ready    (pdcp_free_ready),
+    .pdcp_free_handle   (pdcp_free_handle),
+    .pdcp_free_cause    (pdcp_free_cause),
+    .lega_req_valid     (lega_req_valid),
+    .lega_req_ready     (lega_req_ready),
+    .lega_req           (lega_req),
+    .lega_valid         (lega_valid),
+    .lega_data          (lega_data),
+    .lega_kind          (lega_kind),
+    .lega_last          (lega_last),
+    .lega_end           (lega_end),
+    .lega_bytes         (lega_bytes),
+    .lega_token         (lega_token),
+    .lega_credit        (lega_credit),
+    .lega_ack_valid     (lega_ack_valid),
+    .lega_ack_ready     (lega_ack_ready),
+    .lega_ack           (lega_ack),
+    .lega_notice_valid  (lega_notice_valid),
+    .lega_notice_handle (lega_notice_handle),
+    .legb_req_valid     (legb_req_valid),
+    .legb_req_ready     (legb_req_ready),
+    .legb_req           (legb_req),
+    .legb_valid         (legb_valid),
+    .legb_data          (legb_data),
+    .legb_kind          (legb_kind),
+    .legb_last          (legb_last),
+    .legb_end           (legb_end),
+    .legb_bytes         (legb_bytes),
+    .legb_token         (legb_token),
+    .legb_credit        (legb_credit),
+    .legb_ack_valid     (legb_ack_valid),
+    .legb_ack_ready     (legb_ack_ready),
+    .legb_ack           (legb_ack),
+    .legb_notice_valid  (legb_notice_valid),
+    .legb_notice_handle (legb_notice_handle),
+    .axil_awvalid       (axil_awvalid),
+    .axil_awready       (axil_awready),
+    .axil_awaddr        (axil_awaddr),
+    .axil_awprot        (3'b000),
+    .axil_wvalid        (axil_wvalid),
+    .axil_wready        (axil_wready),
+    .axil_wdata         (axil_wdata),
+    .axil_wstrb         (axil_wstrb),
+    .axil_bvalid        (axil_bvalid),
+    .axil_bready        (axil_bready),
+    .axil_bresp         (axil_bresp),
+    .axil_arvalid       (axil_arvalid),
+    .axil_arready       (axil_arready),
+    .axil_araddr        (axil_araddr),
+    .axil_arprot        (3'b000),
+    .axil_rvalid        (axil_rvalid),
+    .axil_rready        (axil_rready),
+    .axil_rdata         (axil_rdata),
+    .axil_rresp         (axil_rresp),
+    .scan_mode          (1'b0),
+    .scan_en            (1'b0),
+    .scan_in            ('0),
+    .scan_out           ()
+  );
+
+  // ====================================================================
+  // Bench state
+
+  pdcp_ref_model model;
+  pdcp_random rng;
+  pdcp_source source;
+  pdcp_leg legs[2];
+  pdcp_axil_master axil;
+  pdcp_sdu issued_list[$];
+
+  event step_done;
+  longint cycle;
+  longint axil_cycle;
+  bit axil_step;
+  string test_name;
+  int seed;
+  longint watchdog;
+
+  // free port
+  localparam int FREE_ALWAYS = 0;
+  localparam int FREE_RANDOM = 1;
+  localparam int FREE_NEVER = 2;
+  int free_mode;
+  int free_percent;
+  bit free_held;
+  logic [10:0] free_held_handle;
+  logic [1:0] free_held_cause;
+
+  // core reset tracking
+  localparam int PHASE_RUN = 0;
+  localparam int PHASE_RESET = 1;
+  localparam int PHASE_LEAVING = 2;
+  int core_phase;
+  longint core_reset_start;
+  longint core_release;
+  longint core_leave;
+  bit core_leave_missed;
+  bit reset_acted_once;
+  int core_resets_seen;
+
+  // AXI4-Lite reset tracking, in clk_axil cycles
+  int axil_phase;
+  longint axil_reset_start;
+  longint axil_release;
+  bit axil_restart_pending;
+  bit core_restart_pending;
+  longint axil_restart_deadline;
+  bit axil_reset_acted_once;
+  int axil_resets_seen;
+
+  // ====================================================================
+  // Checks on reset behaviour and unknown values
+
+  function automatic bit any_core_ready();
+    return pdcp_ready || lega_req_ready || legb_req_ready || lega_ack_ready || legb_ack_ready;
+  endfunction
+
+  function automatic void check_core_quiet();
+    if (pdcp_ready !== 1'b0 || lega_req_ready !== 1'b0 || legb_req_ready !== 1'b0 || lega_ack_ready !== 1'b0
+        || legb_ack_ready !== 1'b0)
+      model.fail($sformatf("a ready output is high during the core reset (pdcp %b, req %b%b, ack %b%b)",
+                           pdcp_ready, lega_req_ready, legb_req_ready, lega_ack_ready, legb_ack_ready));
+    if (pdcp_handle_valid !== 1'b0 || pdcp_free_valid !== 1'b0 || lega_valid !== 1'b0 || legb_valid !== 1'b0
+        || lega_notice_valid !== 1'b0 || legb_notice_valid !== 1'b0)
+      model.fail($sformatf("a valid output is high during the core reset (handle %b, free %b, leg %b%b, notice %b%b)",
+                           pdcp_handle_valid, pdcp_free_valid, lega_valid, legb_valid, lega_notice_valid,
+                           legb_notice_valid));
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown({pdcp_ready, pdcp_handle_valid, pdcp_free_valid, lega_req_ready, lega_valid, lega_ack_ready,
+                    lega_notice_valid, legb_req_ready, legb_valid, legb_ack_ready, legb_notice_valid}))
+      model.fail("a control output of the core ports is unknown");
+    if (pdcp_handle_valid === 1'b1 && $isunknown(pdcp_handle))
+      model.fail("pdcp_handle is unknown while valid");
+    if (pdcp_free_valid === 1'b1 && $isunknown({pdcp_free_handle, pdcp_free_cause}))
+      model.fail("the free port's handle or cause is unknown while valid");
+    if (lega_valid === 1'b1 && $isunknown({lega_data, lega_kind, lega_last, lega_end, lega_bytes, lega_token}))
+      model.fail("a leg A beat is unknown");
+    if (legb_valid === 1'b1 && $isunknown({legb_data, legb_kind, legb_last, legb_end, legb_bytes, legb_token}))
+      model.fail("a leg B beat is unknown");
+    if (lega_notice_valid === 1'b1 && $isunknown(lega_notice_handle))
+      model.fail("a leg A notice handle is unknown");
+    if (legb_notice_valid === 1'b1 && $isunknown(legb_notice_handle))
+      model.fail("a leg B notice handle is unknown");
+  endfunction
+
+  function automatic void check_axil_known();
+    if ($isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
+      model.fail("a control output of the AXI4-Lite port is unknown");
+    if (axil_bvalid === 1'b1 && $isunknown(axil_bresp))
+      model.fail("axil_bresp is unknown while valid");
+    if (axil_rvalid === 1'b1 && $isunknown({axil_rresp, axil_rdata}))
+      model.fail("the AXI4-Lite read response is unknown while valid");
+  endfunction
+
+  // ====================================================================
+  // One clk_core cycle of the bench, run at the falling edge
+
+  task automatic core_reset_tracking();
+    if (rst_core_n !== 1'b1) begin
+      if (core_phase == PHASE_RUN) begin
+        core_phase = PHASE_RESET;
+        core_reset_start = cycle;
+        core_resets_seen++;
+        model.core_reset_begin();
+        source.abort();
+        source.hold = 1;
+        foreach (legs[i]) begin
+          legs[i].abort();
+          legs[i].hold = 1;
+        end
+        axil.core_resets.push_back(cycle);
+        free_held = 0;
+        issued_list.delete();
+      end else if (core_phase == PHASE_LEAVING) begin
+        core_phase = PHASE_RESET;
+      end
+    end else if (core_phase == PHASE_RESET) begin
+      core_phase = PHASE_LEAVING;
+      core_release = cycle;
+      core_leave_missed = 0;
+    end
+
+    if (core_phase != PHASE_RUN && cycle == core_reset_start + RESET_WINDOW) begin
+      reset_acted_once = 1;
+      source.hold = 0;
+      foreach (legs[i])
+        legs[i].hold = 0;
+    end
+
+    if (core_phase == PHASE_LEAVING && any_core_ready() === 1'b1 && cycle >= core_reset_start + RESET_WINDOW) begin
+      if (!(pdcp_ready && lega_req_ready && legb_req_ready && lega_ack_ready && legb_ack_ready))
+        model.fail($sformatf("the core ports leave reset in different cycles (pdcp %b, req %b%b, ack %b%b)",
+                             pdcp_ready, lega_req_ready, legb_req_ready, lega_ack_ready, legb_ack_ready));
+      if (cycle > core_release + RESET_WINDOW)
+        model.fail($sformatf("the core left reset %0d cycles after the first edge that sampled rst_core_n high",
+                             cycle - core_release));
+      core_phase = PHASE_RUN;
+      core_leave = cycle;
+      model.core_reset_end(cycle);
+      $display("[%0d] core out of reset (%0d cycles after release)", cycle, cycle - core_release);
+    end else if (core_phase == PHASE_LEAVING && cycle > core_release + RESET_WINDOW && !core_leave_missed) begin
+      core_leave_missed = 1;
+      model.fail("the core did not leave reset within 8 cycles of its release");
+    end
+
+    if (core_phase != PHASE_RUN && cycle >= core_reset_start + RESET_WINDOW)
+      check_core_quiet();
+    if (reset_acted_once && !(core_phase != PHASE_RUN && cycle < core_reset_start + RESET_WINDOW))
+      check_known();
+
+    if (core_phase == PHASE_RUN && cycle == core_leave + 2)
+      foreach (legs[i])
+        legs[i].start_credits();
+  endtask
+
+  task automatic axil_reset_tracking();
+    if (rst_axil_n !== 1'b1) begin
+      if (axil_phase == PHASE_RUN) begin
+        axil_phase = PHASE_RESET;
+        axil_reset_start = axil_cycle;
+        axil_resets_seen++;
+        axil.abort();
+        axil.hold = 1;
+      end else if (axil_phase == PHASE_LEAVING) begin
+        axil_phase = PHASE_RESET;
+      end
+    end else if (axil_phase == PHASE_RESET) begin
+      axil_phase = PHASE_LEAVING;
+      axil_release = axil_cycle;
+      axil.hold = 0;
+      axil_restart_pending = 1;
+      axil_restart_deadline = axil_cycle + AXIL_RESTART_LIMIT;
+    end
+    if (axil_phase == PHASE_LEAVING && axil_cycle >= axil_release + AXIL_RESTART_LIMIT)
+      axil_phase = PHASE_RUN;
+
+    if (axil_phase == PHASE_RESET && axil_cycle >= axil_reset_start + AXIL_RESET_WINDOW) begin
+      axil_reset_acted_once = 1;
+      if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0 || axil_bvalid !== 1'b0
+          || axil_rvalid !== 1'b0)
+        model.fail($sformatf("AXI4-Lite outputs high during its reset (awready %b, wready %b, arready %b, bvalid %b, rvalid %b)",
+                             axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
+    end
+    if (axil_reset_acted_once && !(axil_phase == PHASE_RESET && axil_cycle < axil_reset_start + AXIL_RESET_WINDOW))
+      check_axil_known();
+  endtask
+
+  task automatic bench_step();
+    pdcp_sdu s;
+    pdcp_burst b;
+    bit core_run;
+    bit leg_valid[2];
+    logic [127:0] leg_data[2];
+    logic [1:0] leg_kind[2];
+    bit leg_last[2];
+    bit leg_end[2];
+    logic [3:0] leg_bytes[2];
+    logic [9:0] leg_token[2];
+    bit notice_valid[2];
+    logic [10:0] notice_handle[2];
+    bit req_ready[2];
+    bit ack_ready[2];
+    bit free_take;
+    bit accepted_access;
+
+    cycle++;
+    model.cycle = cycle;
+    axil_step = clk_axil == 1'b0;
+    if (axil_step)
+      axil_cycle++;
+
+    core_reset_tracking();
+    if (axil_step)
+      axil_reset_tracking();
+    core_run = core_phase == PHASE_RUN;
+
+    leg_valid[0] = lega_valid === 1'b1;
+    leg_data[0] = lega_data;
+    leg_kind[0] = lega_kind;
+    leg_last[0] = lega_last;
+    leg_end[0] = lega_end;
+    leg_bytes[0] = lega_bytes;
+    leg_token[0] = lega_token;
+    leg_valid[1] = legb_valid === 1'b1;
+    leg_data[1] = legb_data;
+    leg_kind[1] = legb_kind;
+    leg_last[1] = legb_last;
+    leg_end[1] = legb_end;
+    leg_bytes[1] = legb_bytes;
+    leg_token[1] = legb_token;
+    notice_valid[0] = lega_notice_valid === 1'b1;
+    notice_valid[1] = legb_notice_valid === 1'b1;
+    notice_handle[0] = lega_notice_handle;
+    notice_handle[1] = legb_notice_handle;
+    req_ready[0] = lega_req_ready === 1'b1;
+    req_ready[1] = legb_req_ready === 1'b1;
+    ack_ready[0] = lega_ack_ready === 1'b1;
+    ack_ready[1] = legb_ack_ready === 1'b1;
+
+    // Watch the outputs
+    if (core_run) begin
+      model.check_handle_deadline();
+      if (pdcp_handle_valid === 1'b1) begin
+        s = model.handle_issued(int'(pdcp_handle));
+        if (s != null) begin
+          issued_list.push_back(s);
+          foreach (legs[i])
+            legs[i].issued(s);
+        end
+      end
+      for (int leg = 0; leg < 2; leg++) begin
+        if (notice_valid[leg]) begin
+          s = model.notice(leg, int'(notice_handle[leg]));
+          legs[leg].noticed(s);
+        end
+        if (leg_valid[leg]) begin
+          b = model.beat(leg, leg_data[leg], int'(leg_kind[leg]), leg_last[leg], leg_end[leg],
+                         int'(leg_bytes[leg]), int'(leg_token[leg]));
+          legs[leg].beat_received();
+          if (b != null)
+            legs[leg].burst_done(b);
+        end
+        if (!ack_ready[leg] && cycle > core_leave)
+          model.fail($sformatf("leg %s ack_ready low outside a core reset", leg ? "B" : "A"));
+        if (!req_ready[leg] && legs[leg].idle() && model.last_burst_end[leg] < cycle - 2 && cycle > core_leave + 1)
+          model.fail($sformatf("leg %s req_ready low with no request held", leg ? "B" : "A"));
+      end
+      if (free_held && (pdcp_free_valid !== 1'b1 || pdcp_free_handle !== free_held_handle
+                        || pdcp_free_cause !== free_held_cause))
+        model.fail($sformatf("free port dropped or changed handle %03h before it was taken", free_held_handle));
+      if (cycle % 16 == 0)
+        model.check_expiry_notices();
+    end
+
+    // Drive the inputs
+    source.drive();
+    foreach (legs[i])
+      legs[i].drive();
+    case (free_mode)
+      FREE_ALWAYS: pdcp_free_ready = 1'b1;
+      FREE_NEVER: pdcp_free_ready = 1'b0;
+      default: pdcp_free_ready = rng.chance(free_percent);
+    endcase
+    pdcp_valid = source.valid;
+    pdcp_data = source.data;
+    pdcp_desc = source.desc;
+    pdcp_last = source.last;
+    pdcp_bytes = source.bytes;
+    lega_req_valid = legs[0].req_valid;
+    lega_req = legs[0].req;
+    lega_ack_valid = legs[0].ack_valid;
+    lega_ack = legs[0].ack;
+    lega_credit = legs[0].credit_pulse;
+    legb_req_valid = legs[1].req_valid;
+    legb_req = legs[1].req;
+    legb_ack_valid = legs[1].ack_valid;
+    legb_ack = legs[1].ack;
+    legb_credit = legs[1].credit_pulse;
+    if (axil_step) begin
+      axil.drive();
+      axil_awvalid = axil.awvalid;
+      axil_awaddr = axil.awaddr;
+      axil_wvalid = axil.wvalid;
+      axil_wdata = axil.wdata;
+      axil_wstrb = axil.wstrb;
+      axil_bready = axil.bready;
+      axil_arvalid = axil.arvalid;
+      axil_araddr = axil.araddr;
+      axil_rready = axil.rready;
+    end
+
+    // Handshakes of this cycle
+    if (core_run) begin
+      if (pdcp_valid && pdcp_ready === 1'b1)
+        source.taken();
+      for (int leg = 0; leg < 2; leg++) begin
+        if (legs[leg].req_valid && req_ready[leg])
+          legs[leg].request_taken();
+        if (legs[leg].ack_valid && ack_ready[leg])
+          legs[leg].report_taken();
+        if (legs[leg].credit_pulse)
+          legs[leg].credit_sent();
+        model.note_credit_level(leg);
+      end
+      free_take = pdcp_free_valid === 1'b1 && pdcp_free_ready;
+      if (free_take) begin
+        s = model.freed_handle(int'(pdcp_free_handle), int'(pdcp_free_cause));
+        free_held = 0;
+      end else begin
+        free_held = pdcp_free_valid === 1'b1;
+        free_held_handle = pdcp_free_handle;
+        free_held_cause = pdcp_free_cause;
+      end
+    end
+
+    if (axil_step) begin
+      accepted_access = (axil_awvalid && axil_awready === 1'b1) || (axil_arvalid && axil_arready === 1'b1);
+      if (core_phase != PHASE_RUN && cycle >= core_reset_start + RESET_WINDOW && accepted_access)
+        model.fail("the AXI4-Lite port accepted an access during a core reset");
+      if (axil_phase == PHASE_RESET && accepted_access)
+        model.fail("the AXI4-Lite port accepted an access during its own reset");
+      if (core_phase == PHASE_RUN && cycle >= core_leave && cycle <= core_leave + 1 && (axil.awvalid || axil.arvalid))
+        core_restart_pending = 1;
+      if (core_restart_pending && accepted_access)
+        core_restart_pending = 0;
+      if (core_restart_pending && cycle > core_leave + 2 * AXIL_RESTART_LIMIT + 2) begin
+        core_restart_pending = 0;
+        model.fail($sformatf("the AXI4-Lite port took no access within %0d clk_axil cycles of the core reset",
+                             AXIL_RESTART_LIMIT));
+      end
+      if (axil_restart_pending && accepted_access)
+        axil_restart_pending = 0;
+      if (axil_restart_pending && axil_cycle >= axil_restart_deadline) begin
+        axil_restart_pending = 0;
+        if (axil.awvalid || axil.arvalid)
+          model.fail($sformatf("the AXI4-Lite port took no access within %0d clk_axil cycles of its reset",
+                               AXIL_RESTART_LIMIT));
+      end
+      if (axil_phase != PHASE_RESET)
+        axil.exchange(axil_awready === 1'b1, axil_wready === 1'b1, axil_bvalid === 1'b1, axil_bresp,
+                      axil_arready === 1'b1, axil_rvalid === 1'b1, axil_rdata, axil_rresp);
+    end
+
+    if (cycle > watchdog) begin
+      model.fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
+      finish_bench();
+    end
+    if (model.errors >= 5)
+      finish_bench();
+    ->step_done;
+  endtask
+
+  initial begin
+    cycle = 0;
+    axil_cycle = 0;
+    forever begin
+      @(negedge clk_core);
+      bench_step();
+    end
+  end
+
+  // ====================================================================
+  // Scenario helpers
+
+  task automatic finish_bench();
+    if (model.errors != 0) begin
+      dump_state();
+      $display("BENCH FAIL %0d errors in test %s", model.errors, test_name);
+      $fatal(1, "pdcp_tb failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic void dump_state();
+    int shown;
+    $display("[%0d] state: held %0d, waiting %0d, source busy %0b, leg A bursts %0d, leg B bursts %0d",
+             cycle, model.held_count, model.waiting.size(), source.busy(), model.bursts[0].size(),
+             model.bursts[1].size());
+    foreach (legs[i])
+      $display("  leg %s: offer %0b (%08h), ready %b, manual %0d, reads %0d, reports %0d, credits held %0d, buffer %0d/%0d",
+               legs[i].name(), legs[i].offering, legs[i].req, i ? legb_req_ready : lega_req_ready,
+               legs[i].manual.size(), legs[i].reads.size(), legs[i].reports.size(), model.credits_held(i),
+               legs[i].occupancy, legs[i].buffer);
+    foreach (legs[i])
+      for (int r = 0; r < legs[i].reads.size() && r < 4; r++)
+        $display("  leg %s reads %s: next %0d, started %0b, busy %0b, stop %0b, chunk %0d", legs[i].name(),
+                 legs[i].reads[r].sdu.name(), legs[i].reads[r].next, legs[i].reads[r].started, legs[i].reads[r].busy,
+                 legs[i].reads[r].stop, legs[i].reads[r].sdu.chunk_of[legs[i].reads[r].next / 4]);
+    shown = 0;
+    for (int h = 0; h < HANDLES && shown < 8; h++)
+      if (model.by_handle[h] != null) begin
+        pdcp_sdu s;
+        s = model.by_handle[h];
+        $display("  %s beats %0d bearer %0d timer %0d serve %0b%0b reported %0b%0b notices %0d/%0d issued %0d",
+                 s.name(), s.beats, s.bearer, s.timer, s.serve[0], s.serve[1], s.reported[0], s.reported[1],
+                 s.notices[0], s.notices[1], s.issue_cycle);
+        shown++;
+      end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(step_done);
+  endtask
+
+  task automatic wait_axil_edge();
+    @(step_done);
+    while (!axil_step)
+      @(step_done);
+  endtask
+
+  task automatic note(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endtask
+
+  // Wait until every SDU has been returned and the agents have nothing left to do.
+  task automatic wait_quiet(string what, int limit = 200000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (source.busy() || source.valid || model.filling != null || model.waiting.size() != 0
+           || model.held_count != 0 || !legs[0].quiet() || !legs[1].quiet() || free_held
+           || pdcp_free_valid === 1'b1) begin
+      if (cycle > deadline) begin
+        model.fail($sformatf("%s did not finish within %0d cycles", what, limit));
+        dump_state();
+        finish_bench();
+      end
+      @(step_done);
+    end
+    wait_cycles(16);
+  endtask
+
+  task automatic wait_issued(pdcp_item item, int limit = 20000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (item.sdu == null || item.sdu.state == SDU_FILLING || item.sdu.state == SDU_WAITING) begin
+      if (cycle > deadline) begin
+        model.fail("an SDU was not issued in time");
+        finish_bench();
+      end
+      @(step_done);
+    end
+  endtask
+
+  task automatic wait_returned(pdcp_sdu s, int limit = 50000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (s.state == SDU_LIVE) begin
+      if (cycle > deadline) begin
+        model.fail($sformatf("%s was not returned in time", s.name()));
+        dump_state();
+        finish_bench();
+      end
+      @(step_done);
+    end
+  endtask
+
+  task automatic wait_cycle(longint at);
+    while (cycle < at)
+      @(step_done);
+  endtask
+
+  function automatic pdcp_plan plan_of(int policy_a, int policy_b);
+    pdcp_plan plan;
+    plan = new();
+    plan.policy[0] = policy_a;
+    plan.policy[1] = policy_b;
+    return plan;
+  endfunction
+
+  function automatic pdcp_plan random_plan(int deliver_percent, int head_max, int cont_max, int delay_max);
+    pdcp_plan plan;
+    plan = new();
+    for (int leg = 0; leg < 2; leg++) begin
+      plan.status[leg] = rng.chance(deliver_percent) ? STATUS_DELIVERED : STATUS_DROPPED;
+      plan.head_max[leg] = rng.range(0, head_max);
+      plan.cont_max[leg] = rng.range(1, cont_max);
+      plan.delay[leg] = rng.range(0, delay_max);
+    end
+    return plan;
+  endfunction
+
+  function automatic pdcp_item make_item(int bytes, int bearer, pdcp_plan plan);
+    pdcp_item item;
+    item = new();
+    item.bytes = bytes;
+    item.bearer = bearer;
+    item.opaque = 29'(rng.next());
+    item.plan = plan;
+    return item;
+  endfunction
+
+  function automatic pdcp_item send(int bytes, int bearer, pdcp_plan plan, longint not_before = 0);
+    pdcp_item item;
+    item = make_item(bytes, bearer, plan);
+    item.not_before = not_before;
+    source.items.push_back(item);
+    return item;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Register access
+
+  task automatic axil_run(pdcp_axil_op op, int limit = 2000);
+    longint deadline;
+    deadline = cycle + limit;
+    axil.ops.push_back(op);
+    while (!op.done) begin
+      if (cycle > deadline) begin
+        model.fail($sformatf("AXI4-Lite access to %03h not answered within %0d cycles",
+                             op.do_write ? op.write_address : op.read_address, limit));
+        finish_bench();
+      end
+      @(step_done);
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes = 4'hF);
+    pdcp_axil_op op;
+    op = new();
+    op.do_write = 1;
+    op.write_address = address;
+    op.write_data = data;
+    op.strobes = strobes;
+    axil_run(op);
+    if (op.write_response != 2'b00)
+      model.fail($sformatf("write of %03h answered with %0d", address, op.write_response));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input bit check = 1);
+    pdcp_axil_op op;
+    op = new();
+    op.do_read = 1;
+    op.read_address = address;
+    op.check = check;
+    axil_run(op);
+    data = op.read_data;
+    if (op.read_response != 2'b00)
+      model.fail($sformatf("read of %03h answered with %0d", address, op.read_response));
+    if (check && {address[11:2], 2'b00} == ADDR_TICK_NOW)
+      check_tick_read(data, op.read_accept, op.read_answer);
+  endtask
+
+  function automatic void check_tick_read(logic [31:0] value, longint accept, longint answer);
+    longint low;
+    longint high;
+    bit matched;
+    if (!model.tick_valid)
+      return;
+    if (value[31:10] != 0)
+      model.fail($sformatf("TICK_NOW reads %08h, with bits above 9 set", value));
+    low = model.tick_low(accept - 2);
+    high = model.tick_high(answer);
+    matched = 0;
+    for (longint t = low; t <= high; t++)
+      if (t[9:0] == value[9:0])
+        matched = 1;
+    if (!matched)
+      model.fail($sformatf("TICK_NOW reads %0d between cycles %0d and %0d, expected %0d to %0d (modulo 1024)",
+                           value[9:0], accept, answer, low, high));
+  endfunction
+
+  task automatic set_bearer(int bearer, int timer, bit dup, bit primary);
+    reg_write(ADDR_BEARER + 12'(4 * bearer), {14'd0, primary, dup, 6'd0, 10'(timer)});
+    wait_cycles(3);
+  endtask
+
+  task automatic read_id();
+    logic [31:0] value;
+    reg_read(ADDR_ID, value, 0);
+    if (value[31:8] != ID_BASE[31:8])
+      model.fail($sformatf("ID reads %08h", value));
+    if (value[7:0] < 5 || value[7:0] > 8)
+      model.fail($sformatf("ID gives %0d slices, outside 5 to 8", value[7:0]));
+    else
+      model.num_slices = int'(value[7:0]);
+    note($sformatf("ID %08h, %0d slices", value, model.num_slices));
+  endtask
+
+  task automatic check_counters(string when);
+    logic [11:0] address;
+    logic [31:0] value;
+    longint expected;
+    for (address = ADDR_SDUS_IN; address <= ADDR_ERROR_BEATS_B; address += 4) begin
+      reg_read(address, value);
+      expected = model.counter_value(address);
+      if (value != 32'(expected))
+        model.fail($sformatf("%s: counter at %03h reads %0d, expected %0d", when, address, value, expected));
+    end
+    note($sformatf("%s: counters match (SDUs %0d, freed %0d/%0d/%0d, dropped reports %0d/%0d, error beats %0d/%0d)",
+                   when, model.sdus_in, model.freed[0], model.freed[1], model.freed[2], model.dropped_reports[0],
+                   model.dropped_reports[1], model.error_beats[0], model.error_beats[1]));
+  endtask
+
+  // Find where ticks start by polling TICK_NOW, once the written period is in effect.
+  task automatic calibrate_ticks(int ticks = 3);
+    logic [31:0] value;
+    pdcp_axil_op op;
+    longint low;
+    longint high;
+    longint length;
+    longint absolute;
+    longint reference;
+    longint previous;
+    longint last_change;
+    int changes;
+    length = tick_cycles(model.tick_period);
+    low = -(1 << 40);
+    high = 1 << 40;
+    changes = 0;
+    previous = -1;
+    absolute = 0;
+    reference = -1;
+    last_change = cycle;
+    while (changes < 2 + ticks) begin
+      if (cycle > last_change + 4 * length + 2200) begin
+        model.fail($sformatf("TICK_NOW stays at %0d for %0d cycles with TICK_PERIOD %0d", previous,
+                             cycle - last_change, model.tick_period));
+        return;
+      end
+      op = new();
+      op.do_read = 1;
+      op.read_address = ADDR_TICK_NOW;
+      op.check = 0;
+      axil_run(op);
+      value = op.read_data;
+      if (previous < 0)
+        absolute = value[9:0];
+      else if (value[9:0] != previous[9:0]) begin
+        changes++;
+        last_change = cycle;
+        absolute += (value[9:0] - previous[9:0]) & 10'h3FF;
+      end
+      previous = value[9:0];
+      if (changes >= 2) begin
+        if (reference < 0)
+          reference = absolute;
+        // tick 'absolute' started at or before the answer and tick 'absolute + 1' after the acceptance
+        if (op.read_answer - (absolute - reference) * length < high)
+          high = op.read_answer - (absolute - reference) * length;
+        if (op.read_accept - 2 - (absolute + 1 - reference) * length + 1 > low)
+          low = op.read_accept - 2 - (absolute + 1 - reference) * length + 1;
+      end
+    end
+    if (low > high)
+      model.fail($sformatf("TICK_NOW does not advance every %0d cycles (window %0d to %0d)", length, low, high));
+    model.tick_calibrated(reference, (low + high) / 2, (high - low) / 2 + 4);
+    note($sformatf("ticks of %0d cycles, tick %0d starts in cycle %0d give or take %0d", length, reference,
+                   (low + high) / 2, (high - low) / 2 + 4));
+  endtask
+
+  // Offer a request so that it is taken in the given cycle.
+  task automatic request_at(int leg, logic [31:0] word, longint at);
+    void'(legs[leg].queue_request(word, at));
+  endtask
+
+  task automatic wait_leg_idle(int leg, int limit = 5000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!legs[leg].idle()) begin
+      if (cycle > deadline) begin
+        model.fail($sformatf("leg %s did not finish its bursts", leg ? "B" : "A"));
+        finish_bench();
+      end
+      @(step_done);
+    end
+  endtask
+
+  function automatic logic [31:0] head_request(pdcp_sdu s, int beats);
+    return {11'(s.handle), 1'b1, 8'd0, 2'd0, 10'(beats)};
+  endfunction
+
+  function automatic logic [31:0] token_request(pdcp_sdu s, int index, int beats);
+    return {11'(s.handle), 1'b0, 8'(s.chunk_of[index / 4]), 2'(index % 4), 10'(beats)};
+  endfunction
+
+  // Read the SDU on one leg until every chunk of it is known.
+  task automatic learn_chunks(int leg, pdcp_sdu s);
+    request_at(leg, head_request(s, 4), cycle + 1);
+    wait_leg_idle(leg);
+    for (int index = 4; index < s.beats; index += 4) begin
+      request_at(leg, token_request(s, index, 4), cycle + 1);
+      wait_leg_idle(leg);
+    end
+    request_at(leg, head_request(s, 0), cycle + 1);
+    wait_leg_idle(leg);
+  endtask
+
+  task automatic report_both(pdcp_sdu s, int status_a, int status_b, longint at);
+    legs[0].queue_report(s.handle, status_a, at, s);
+    legs[1].queue_report(s.handle, status_b, at, s);
+  endtask
+
+  task automatic release_held(int status = STATUS_DELIVERED);
+    pdcp_sdu s;
+    longint at;
+    at = cycle + 1;
+    for (int h = 0; h < HANDLES; h++) begin
+      s = model.by_handle[h];
+      if (s == null)
+        continue;
+      for (int leg = 0; leg < 2; leg++)
+        if (s.serve[leg] && !s.reported[leg] && !s.report_queued[leg])
+          legs[leg].queue_report(s.handle, status, at, s);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset(int length = CORE_RESET_CYCLES, int offset_ps = 0);
+    if (offset_ps > 0)
+      #(offset_ps * 1ps);
+    rst_core_n = 1'b0;
+    wait_cycles(length);
+    wait_axil_edge();
+    rst_core_n = 1'b1;
+    while (core_phase != PHASE_RUN)
+      @(step_done);
+  endtask
+
+  task automatic axil_reset(int length = AXIL_RESET_CYCLES, int offset_ps = 0);
+    if (offset_ps > 0)
+      #(offset_ps * 1ps);
+    rst_axil_n = 1'b0;
+    wait_cycles(2 * length);
+    wait_axil_edge();
+    rst_axil_n = 1'b1;
+    wait_axil_edge();
+  endtask
+
+  task automatic power_up();
+    wait_cycles(40);
+    wait_axil_edge();
+    rst_core_n = 1'b1;
+    rst_axil_n = 1'b1;
+    while (core_phase != PHASE_RUN)
+      @(step_done);
+    wait_cycles(4);
+    read_id();
+  endtask
+
+  // ====================================================================
+  // Tests
+
+  // ---------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    int count;
+    real ingress;
+    real beats_a;
+    real beats_b;
+    real acks;
+    if (!$value$plusargs("sdus=%d", count))
+      count = 120;
+    power_up();
+
+    // configure bearers, every fourth one served by a single leg
+    for (int b = 0; b < 32; b++)
+      if (b % 4 == 3)
+        set_bearer(b, (b >= 24) ? 1000 : 0, 1'b0, 1'(b / 4 % 2));
+      else
+        set_bearer(b, (b >= 24) ? 1000 : 0, 1'b1, 1'b0);
+    model.chunks_peak = 0;
+    model.slice_chunks_peak = 0;
+    model.burst_beats[0] = 0;
+    model.burst_beats[1] = 0;
+    model.burst_cycles[0] = 0;
+    model.burst_cycles[1] = 0;
+    note($sformatf("offering %0d SDUs", count));
+
+    // offer every SDU back to back
+    source.measure = 1;
+    for (int i = 0; i < count; i++)
+      void'(send(rng.range(40, 1500), rng.range(0, 31), random_plan(90, 8, 48, 8)));
+    while (source.busy())
+      @(step_done);
+    source.measure = 0;
+    note($sformatf("ingress done: %0d beats in %0d offered cycles, at most %0d of %0d chunks held, %0d in one slice",
+                   source.taken_beats, source.offered_cycles, model.chunks_peak, CHUNKS * model.num_slices,
+                   model.slice_chunks_peak));
+    if (model.slice_chunks_peak >= CHUNKS)
+      model.fail("a slice filled during the measured window, so the workload is too long to measure ingress");
+    wait_quiet("workload");
+    check_counters("workload");
+
+    // report the figures
+    ingress = real'(source.taken_beats) / real'(source.offered_cycles);
+    beats_a = real'(model.burst_beats[0]) / real'(model.burst_cycles[0]);
+    beats_b = real'(model.burst_beats[1]) / real'(model.burst_cycles[1]);
+    acks = real'(legs[0].reports_taken + legs[1].reports_taken)
+         / real'(legs[0].reports_offered_cycles + legs[1].reports_offered_cycles);
+    $display("FIGURE ingress_beats_per_cycle %0.4f", ingress);
+    $display("FIGURE lega_beats_per_burst_cycle %0.4f", beats_a);
+    $display("FIGURE legb_beats_per_burst_cycle %0.4f", beats_b);
+    $display("FIGURE acks_per_offered_cycle %0.4f", acks);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Read latency over every slice, phase, head and start beat
+
+  task automatic test_latency();
+    pdcp_sdu pick[MAX_SLICES];
+    pdcp_item item;
+    pdcp_sdu s;
+    int found;
+    int spread;
+    int missing;
+    longint at;
+    logic [31:0] word;
+    legs[0].buffer = 32;
+    legs[1].buffer = 32;
+    power_up();
+
+    // place a multi-chunk SDU in every slice
+    found = 0;
+    for (int round = 0; round < 24 && found < model.num_slices; round++) begin
+      for (int i = 0; i < 32; i++)
+        item = send(16 * (8 + i % 5), 0, plan_of(POL_NONE, POL_NONE));
+      wait_issued(item);
+      foreach (issued_list[i]) begin
+        s = issued_list[i];
+        if (pick[s.slice] == null && s.beats >= 8) begin
+          pick[s.slice] = s;
+          found++;
+        end
+      end
+    end
+    if (found < model.num_slices) begin
+      model.fail($sformatf("SDUs reached only %0d of %0d slices", found, model.num_slices));
+      return;
+    end
+    note($sformatf("%0d SDUs placed, one picked in each slice", issued_list.size()));
+
+    // learn the chunks of each picked SDU
+    for (int slice = 0; slice < model.num_slices; slice++)
+      learn_chunks(slice % 2, pick[slice]);
+
+    // time one request of each kind at each phase
+    for (int leg = 0; leg < 2; leg++)
+      for (int slice = 0; slice < model.num_slices; slice++)
+        for (int phase = 0; phase < 4; phase++)
+          for (int kind = 0; kind < 5; kind++) begin
+            wait_leg_idle(leg);
+            at = cycle + 3;
+            while ((at - model.leave_cycle + slice) % 4 != phase)
+              at++;
+            word = (kind == 0) ? head_request(pick[slice], 3) : token_request(pick[slice], 3 + kind, 3);
+            request_at(leg, word, at);
+            wait_cycle(at + 1);
+            if (legs[leg].last_taken == null || legs[leg].last_taken.taken_cycle != at)
+              model.fail($sformatf("leg %s request was not taken in cycle %0d on an idle leg", leg ? "B" : "A",
+                                   at));
+          end
+    wait_leg_idle(0);
+    wait_leg_idle(1);
+
+    // every combination must have been timed
+    missing = 0;
+    for (int leg = 0; leg < 2; leg++)
+      for (int phase = 0; phase < 4; phase++)
+        for (int slice = 0; slice < model.num_slices; slice++) begin
+          if (model.latency_min_table[leg][phase][1][0][slice] < 0)
+            missing++;
+          for (int beat = 0; beat < 4; beat++)
+            if (model.latency_min_table[leg][phase][0][beat][slice] < 0)
+              missing++;
+        end
+    if (missing != 0)
+      model.fail($sformatf("%0d combinations of leg, phase, slice, head and start beat were not timed", missing));
+    spread = model.latency_spread();
+    for (int leg = 0; leg < 2; leg++)
+      for (int phase = 0; phase < 4; phase++)
+        $display("[%0d] leg %s phase %0d: head %0d, start beat 0..3: %0d %0d %0d %0d", cycle, leg ? "B" : "A", phase,
+                 model.latency_max_table[leg][phase][1][0][0], model.latency_max_table[leg][phase][0][0][0],
+                 model.latency_max_table[leg][phase][0][1][0], model.latency_max_table[leg][phase][0][2][0],
+                 model.latency_max_table[leg][phase][0][3][0]);
+    $display("FIGURE read_latency_cycles %0d", model.latency_max);
+    $display("FIGURE read_latency_slice_spread_cycles %0d", spread);
+    if (spread != 0)
+      model.fail($sformatf("read latency differs by %0d cycles between slices", spread));
+    release_held();
+    wait_quiet("latency");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Events that meet on one entry
+
+  task automatic events_collision();
+    pdcp_item items[$];
+    pdcp_sdu s;
+    longint t0;
+    longint expiry;
+    longint first_tick;
+    int offset;
+    int by_expiry;
+    int by_reports;
+    int count;
+    note("report and expiry in one cycle, swept over the expiry");
+    reg_write(ADDR_TICK_PERIOD, 63);
+    calibrate_ticks();
+    set_bearer(1, 3, 1'b1, 1'b0);
+    count = 122;
+    first_tick = model.tick_high(cycle) + 3;
+    for (int i = 0; i < count; i++)
+      items.push_back(send(16, 1, plan_of(POL_NONE, POL_NONE),
+                           (model.tick_start_low(first_tick + i) + model.tick_start_high(first_tick + i)) / 2 + 32));
+    foreach (items[i]) begin
+      wait_issued(items[i]);
+      s = items[i].sdu;
+      t0 = model.tick_at(s.first_cycle);
+      if (t0 < 0)
+        model.fail($sformatf("bench: first beat of %s too near a tick", s.name()));
+      expiry = (model.tick_start_low(t0 + 3) + model.tick_start_high(t0 + 3)) / 2;
+      offset = -30 + i / 2;
+      if (i % 2 == 0) begin
+        legs[0].queue_report(s.handle, STATUS_DELIVERED, cycle + 1, s);
+        legs[1].queue_report(s.handle, STATUS_DROPPED, expiry + offset, s);
+      end else begin
+        legs[0].queue_report(s.handle, STATUS_DELIVERED, expiry + offset, s);
+        legs[1].queue_report(s.handle, STATUS_DROPPED, expiry + offset + 80, s);
+      end
+    end
+    wait_quiet("collision sweep");
+    by_expiry = 0;
+    by_reports = 0;
+    foreach (items[i])
+      if (i % 2 == 0) begin
+        if (items[i].sdu.return_cause == CAUSE_EXPIRED)
+          by_expiry++;
+        else
+          by_reports++;
+      end else if (items[i].sdu.return_cause != CAUSE_EXPIRED)
+        model.fail($sformatf("%s expired with a leg pending but came back with cause %0d", items[i].sdu.name(),
+                             items[i].sdu.return_cause));
+    note($sformatf("last report against expiry: %0d released by reports, %0d by the timer", by_reports, by_expiry));
+    if (by_expiry == 0 || by_reports == 0)
+      model.fail("the sweep did not cross the expiry");
+  endtask
+
+  task automatic events_both_legs();
+    pdcp_item items[$];
+    int status_a[4] = '{STATUS_DELIVERED, STATUS_DROPPED, STATUS_DELIVERED, STATUS_DROPPED};
+    int status_b[4] = '{STATUS_DELIVERED, STATUS_DROPPED, STATUS_DROPPED, STATUS_DELIVERED};
+    note("both legs report one entry in one cycle");
+    for (int i = 0; i < 8; i++)
+      items.push_back(send(48 + 16 * i, 0, plan_of(POL_NONE, POL_NONE)));
+    foreach (items[i]) begin
+      wait_issued(items[i]);
+      report_both(items[i].sdu, status_a[i % 4], status_b[i % 4], cycle + 4 + 3 * i);
+    end
+    wait_quiet("reports in one cycle");
+    foreach (items[i])
+      if (items[i].sdu.notices[0] != 0 || items[i].sdu.notices[1] != 0)
+        model.fail($sformatf("%s got a notice after both legs reported in one cycle", items[i].sdu.name()));
+  endtask
+
+  task automatic events_not_pending();
+    pdcp_item item;
+    pdcp_sdu s;
+    int unused;
+    note("reports that find no pending leg");
+    item = send(300, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+    s = item.sdu;
+    legs[0].queue_report(s.handle, STATUS_DELIVERED, cycle + 2, s);
+    legs[0].queue_report(s.handle, STATUS_DELIVERED, cycle + 20, null);
+    legs[1].queue_report(s.handle, 0, cycle + 24, null);
+    legs[1].queue_report(s.handle, 3, cycle + 26, null);
+    wait_cycles(40);
+    if (s.state != SDU_LIVE)
+      model.fail("an SDU was released with a leg still pending");
+    legs[1].queue_report(s.handle, STATUS_DROPPED, cycle + 2, s);
+    wait_returned(s);
+    if (s.return_cause != CAUSE_DELIVERED)
+      model.fail("an SDU delivered on one leg came back with another cause");
+
+    // report handles that no SDU holds
+    unused = -1;
+    for (int h = 0; h < HANDLES && unused < 0; h++)
+      if ((h >> 8) < model.num_slices && model.by_handle[h] == null)
+        unused = h;
+    legs[0].queue_report(unused, STATUS_DELIVERED, cycle + 2, null);
+    legs[1].queue_report(unused, STATUS_DROPPED, cycle + 2, null);
+    legs[0].queue_report(s.handle, STATUS_DROPPED, cycle + 4, null);
+    if (model.num_slices < MAX_SLICES) begin
+      legs[0].queue_report(11'h700, STATUS_DELIVERED, cycle + 6, null);
+      legs[1].queue_report(11'h7FF, STATUS_DROPPED, cycle + 6, null);
+    end
+    wait_quiet("reports without a pending leg");
+  endtask
+
+  task automatic events_dup_off();
+    pdcp_item items[$];
+    pdcp_sdu s;
+    pdcp_plan plan;
+    int other;
+    note("duplication off, primary A and primary B");
+    set_bearer(2, 0, 1'b0, 1'b0);
+    set_bearer(3, 0, 1'b0, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      plan = random_plan(70, 4, 12, 4);
+      plan.policy[(i % 2) ? 0 : 1] = POL_NONE;
+      items.push_back(send(rng.range(100, 700), 2 + i % 2, plan));
+    end
+    foreach (items[i]) begin
+      wait_issued(items[i]);
+      s = items[i].sdu;
+      other = s.primary ? 0 : 1;
+      if (s.serve[other] || s.dup)
+        model.fail($sformatf("bench: bearer %0d is not single-leg", s.bearer));
+      request_at(other, head_request(s, 2), cycle + 1);
+      legs[other].queue_report(s.handle, STATUS_DELIVERED, cycle + 3, null);
+    end
+    wait_quiet("single-leg bearers");
+  endtask
+
+  task automatic events_errors();
+    pdcp_item items[$];
+    pdcp_sdu in_slice[MAX_SLICES][$];
+    pdcp_sdu x;
+    pdcp_sdu y;
+    pdcp_sdu z;
+    int slice;
+    int unused;
+    note("stale tokens and reads of released handles");
+    for (int i = 0; i < 24; i++)
+      items.push_back(send(16 * (9 + i % 4), 0, plan_of(POL_NONE, POL_NONE)));
+    foreach (items[i]) begin
+      wait_issued(items[i]);
+      in_slice[items[i].sdu.slice].push_back(items[i].sdu);
+    end
+    slice = -1;
+    for (int s = 0; s < MAX_SLICES; s++)
+      if (slice < 0 && in_slice[s].size() >= 3)
+        slice = s;
+    if (slice < 0) begin
+      model.fail("no slice took three of 24 SDUs");
+      return;
+    end
+    x = in_slice[slice][0];
+    y = in_slice[slice][1];
+    z = in_slice[slice][2];
+    learn_chunks(0, y);
+    learn_chunks(1, z);
+
+    // a token of another SDU
+    request_at(0, {11'(x.handle), 1'b0, 8'(y.chunk_of[1]), 2'd0, 10'd4}, cycle + 1);
+    request_at(1, {11'(x.handle), 1'b0, 8'(y.chunk_of[0]), 2'd2, 10'd4}, cycle + 1);
+    // continuation with no beats
+    request_at(0, {11'(x.handle), 1'b0, 8'(y.chunk_of[0]), 2'd0, 10'd0}, cycle + 2);
+    request_at(1, {11'(y.handle), 1'b0, 8'(y.chunk_of[1]), 2'd1, 10'd0}, cycle + 2);
+    wait_leg_idle(0);
+    wait_leg_idle(1);
+
+    // a released handle, with and without its old token
+    report_both(z, STATUS_DELIVERED, STATUS_DELIVERED, cycle + 1);
+    wait_returned(z);
+    request_at(0, {11'(z.handle), 1'b1, 8'd0, 2'd0, 10'd4}, cycle + 1);
+    request_at(1, {11'(z.handle), 1'b0, 8'(z.chunk_of[1]), 2'd0, 10'd4}, cycle + 1);
+
+    // a handle never issued, and a slice that is not present
+    unused = -1;
+    for (int h = HANDLES - 1; h >= 0 && unused < 0; h--)
+      if ((h >> 8) < model.num_slices && model.by_handle[h] == null && h != z.handle)
+        unused = h;
+    request_at(0, {11'(unused), 1'b1, 8'd0, 2'd0, 10'd1}, cycle + 2);
+    if (model.num_slices < MAX_SLICES)
+      request_at(1, {11'h7F0, 1'b1, 8'd0, 2'd0, 10'd1}, cycle + 2);
+    wait_leg_idle(0);
+    wait_leg_idle(1);
+
+    // a read after the leg's own report
+    legs[1].queue_report(x.handle, STATUS_DELIVERED, cycle + 1, x);
+    wait_cycles(20);
+    request_at(1, head_request(x, 2), cycle + 1);
+    wait_leg_idle(1);
+    release_held();
+    wait_quiet("error beats");
+  endtask
+
+  task automatic test_events();
+    power_up();
+    events_both_legs();
+    events_not_pending();
+    events_dup_off();
+    events_errors();
+    check_counters("events");
+    events_collision();
+    check_counters("collision sweep");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Discard timers
+
+  task automatic test_timers();
+    pdcp_item items[$];
+    pdcp_item first_round[$];
+    pdcp_item second_round[$];
+    pdcp_item item;
+    pdcp_plan plan;
+    pdcp_sdu s;
+    int timers[3] = '{64, 100, 1000};
+    int capacity;
+    int filler;
+    longint tick;
+    longint start;
+    bit found;
+    power_up();
+    reg_write(ADDR_TICK_PERIOD, 7);
+    calibrate_ticks();
+
+    // one-tick timers, started in every cycle of the tick
+    note("one-tick timers");
+    set_bearer(4, 1, 1'b1, 1'b0);
+    for (int i = 0; i < 48; i++)
+      items.push_back(send(16, 4, plan_of(POL_NOTICE, POL_NOTICE)));
+    for (int i = 0; i < 16; i++)
+      items.push_back(send(16 * (2 + i % 6), 4, plan_of(POL_NOTICE, POL_NOTICE), cycle + 200 + 13 * i));
+    wait_quiet("one-tick timers");
+    foreach (items[i])
+      if (items[i].sdu.return_cause != CAUSE_EXPIRED)
+        model.fail($sformatf("%s with a one-tick timer came back with cause %0d", items[i].sdu.name(),
+                             items[i].sdu.return_cause));
+    items.delete();
+
+    // expiry while the SDU is still filling
+    note("expiry while filling");
+    set_bearer(5, 2, 1'b1, 1'b0);
+    for (int i = 0; i < 6; i++) begin
+      item = make_item(160, 5, plan_of((i % 2) ? POL_READ : POL_NOTICE, POL_NOTICE));
+      item.gap_beat = 3 + i % 5;
+      item.gap_cycles = 40 + 7 * i;
+      source.items.push_back(item);
+      items.push_back(item);
+    end
+    wait_quiet("expiry while filling");
+    foreach (items[i])
+      if (items[i].sdu.return_cause != CAUSE_EXPIRED)
+        model.fail($sformatf("%s expired while filling but came back with cause %0d", items[i].sdu.name(),
+                             items[i].sdu.return_cause));
+
+    // fill all but eight entries so the next SDUs must reuse them
+    capacity = ENTRIES * model.num_slices;
+    filler = capacity - 8;
+    note($sformatf("holding %0d entries", filler));
+    for (int i = 0; i < filler; i++)
+      item = send(16, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+
+    foreach (timers[t]) begin
+      note($sformatf("timer of %0d ticks, freed early, entry reused 64 ticks later", timers[t]));
+      set_bearer(6, timers[t], 1'b1, 1'b0);
+      first_round.delete();
+      second_round.delete();
+      tick = model.tick_high(cycle) + 2;
+      for (int i = 0; i < 8; i++)
+        first_round.push_back(send(16, 6, plan_of(POL_NONE, POL_NONE), model.tick_start_high(tick) + 1));
+      foreach (first_round[i])
+        wait_issued(first_round[i]);
+      wait_cycle(model.tick_start_high(tick + 10));
+      foreach (first_round[i])
+        report_both(first_round[i].sdu, STATUS_DELIVERED, STATUS_DROPPED, cycle + 1 + i);
+      foreach (first_round[i])
+        wait_returned(first_round[i].sdu);
+      start = (model.tick_start_low(tick + 64) + model.tick_start_high(tick + 64)) / 2 - 4;
+      for (int i = 0; i < 8; i++)
+        second_round.push_back(send(16, 6, plan_of(POL_NOTICE, POL_NOTICE), start));
+      foreach (second_round[i]) begin
+        wait_issued(second_round[i]);
+        found = 0;
+        foreach (first_round[j])
+          if (first_round[j].sdu.handle == second_round[i].sdu.handle)
+            found = 1;
+        if (!found)
+          model.fail($sformatf("%s took an entry that was not free", second_round[i].sdu.name()));
+      end
+      foreach (second_round[i]) begin
+        wait_returned(second_round[i].sdu, 20 * timers[t] * 8 + 2000);
+        if (second_round[i].sdu.return_cause != CAUSE_EXPIRED)
+          model.fail($sformatf("%s came back with cause %0d", second_round[i].sdu.name(),
+                               second_round[i].sdu.return_cause));
+      end
+    end
+    release_held();
+    wait_quiet("timers");
+    check_counters("timers");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Expiry storm with ingress running
+
+  task automatic test_storm();
+    pdcp_item storm[$];
+    pdcp_item later[$];
+    pdcp_sdu by_slice[MAX_SLICES][$];
+    pdcp_sdu raced[$];
+    pdcp_sdu s;
+    int capacity;
+    int total;
+    longint tick;
+    longint expiry;
+    int picked;
+    int by_expiry;
+    int by_reports;
+    int raced_expired;
+    power_up();
+    set_bearer(8, 3, 1'b1, 1'b0);
+    set_bearer(9, 2, 1'b1, 1'b0);
+    set_bearer(10, 1, 1'b1, 1'b0);
+    set_bearer(11, 2, 1'b1, 1'b0);
+    capacity = ENTRIES * model.num_slices;
+    total = capacity - 48;
+
+    // offer one-beat SDUs whose timers all end at tick 3
+    note($sformatf("%0d SDUs expiring at tick 3", total));
+    while (storm.size() < total) begin
+      if (!source.busy() && !source.valid) begin
+        tick = model.tick_at(cycle + 1);
+        if (tick >= 0 && tick == model.tick_at(cycle + 4)) begin
+          if (tick > 2) begin
+            model.fail("bench: the storm SDUs did not fit in three ticks");
+            return;
+          end
+          storm.push_back(send(16, 8 + int'(tick), plan_of(POL_NOTICE, POL_NOTICE)));
+        end
+      end
+      @(step_done);
+    end
+
+    // keep offering SDUs with timers and plain ones behind the storm
+    for (int i = 0; i < 600; i++)
+      if (i % 2 == 0)
+        later.push_back(send(16, 11, plan_of(POL_NOTICE, POL_NOTICE)));
+      else
+        later.push_back(send(rng.range(40, 200), 0, random_plan(50, 4, 8, 4)));
+    foreach (storm[i])
+      wait_issued(storm[i]);
+
+    // report the first and last entries of each slice around the expiry
+    foreach (storm[i])
+      by_slice[storm[i].sdu.slice].push_back(storm[i].sdu);
+    for (int slice = 0; slice < MAX_SLICES; slice++)
+      by_slice[slice].sort(x) with (x.handle);
+    expiry = (model.tick_start_low(3) + model.tick_start_high(3)) / 2;
+    picked = 0;
+    for (int rank = 0; rank < 12; rank++)
+      for (int slice = 0; slice < MAX_SLICES; slice++) begin
+        if (by_slice[slice].size() <= 2 * rank + 1)
+          continue;
+        s = by_slice[slice][by_slice[slice].size() - 1 - rank];
+        report_both(s, STATUS_DELIVERED, STATUS_DROPPED, expiry - 8 + picked);
+        raced.push_back(s);
+        picked++;
+        s = by_slice[slice][rank];
+        report_both(s, STATUS_DROPPED, STATUS_DROPPED, expiry - 8 + picked);
+        raced.push_back(s);
+        picked++;
+      end
+    note($sformatf("%0d SDUs reported around the expiry in cycle %0d", picked, expiry));
+    wait_quiet("storm", 400000);
+
+    by_expiry = 0;
+    by_reports = 0;
+    raced_expired = 0;
+    foreach (storm[i])
+      if (storm[i].sdu.return_cause == CAUSE_EXPIRED)
+        by_expiry++;
+      else
+        by_reports++;
+    foreach (raced[i])
+      if (raced[i].return_cause == CAUSE_EXPIRED)
+        raced_expired++;
+    note($sformatf("storm: %0d expired, %0d released by reports (%0d of %0d raced SDUs expired)", by_expiry,
+                   by_reports, raced_expired, raced.size()));
+    foreach (later[i])
+      if (later[i].bearer == 11 && later[i].sdu.return_cause != CAUSE_EXPIRED)
+        model.fail($sformatf("%s came back with cause %0d", later[i].sdu.name(), later[i].sdu.return_cause));
+    check_counters("storm");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Full storage, short credits and a blocked free port
+
+  task automatic wait_stalled(string what);
+    longint last_count;
+    longint still;
+    last_count = -1;
+    still = 0;
+    while (still < 300) begin
+      if (model.sdus_in == last_count && source.busy())
+        still++;
+      else
+        still = 0;
+      last_count = model.sdus_in;
+      @(step_done);
+      if (cycle > watchdog - 1000) begin
+        model.fail($sformatf("%s never stalled", what));
+        return;
+      end
+    end
+    note($sformatf("%s: ingress stalled with %0d SDUs held", what, model.held_count));
+  endtask
+
+  task automatic test_limits();
+    pdcp_plan plan;
+    int capacity;
+    legs[0].buffer = 5;
+    legs[0].drain_every = 3;
+    legs[1].buffer = 5;
+    legs[1].drain_every = 1;
+    power_up();
+    capacity = ENTRIES * model.num_slices;
+
+    // long bursts through five-beat buffers
+    note("long bursts with five credits");
+    for (int i = 0; i < 4; i++) begin
+      plan = random_plan(80, 400, 600, 2);
+      void'(send(rng.range(2000, 4000), 0, plan));
+    end
+    wait_quiet("long bursts");
+    legs[0].drain_every = 1;
+    legs[0].grow_buffer(64);
+    legs[1].grow_buffer(64);
+
+    // every entry in use
+    note("all entries in use");
+    legs[0].enabled = 0;
+    legs[1].enabled = 0;
+    for (int i = 0; i < capacity + 40; i++) begin
+      plan = random_plan(80, 2, 2, 2);
+      if (i % 8 != 0)
+        plan.set_both(POL_REPORT);
+      void'(send(16, i % 4, plan));
+    end
+    wait_stalled("entries full");
+    if (model.held_count != capacity)
+      model.fail($sformatf("ingress stalled with %0d of %0d entries held", model.held_count, capacity));
+    legs[0].enabled = 1;
+    legs[1].enabled = 1;
+    wait_quiet("entries full");
+
+    // every chunk in use
+    note("all chunks in use");
+    legs[0].enabled = 0;
+    legs[1].enabled = 0;
+    for (int i = 0; i < capacity / 16 + 12; i++) begin
+      plan = random_plan(80, 16, 64, 2);
+      if (i % 4 != 0)
+        plan.set_both(POL_REPORT);
+      void'(send(1024, 0, plan));
+    end
+    wait_stalled("chunks full");
+    legs[0].enabled = 1;
+    legs[1].enabled = 1;
+    wait_quiet("chunks full");
+
+    // free port held off
+    note("free port back-pressured");
+    free_mode = FREE_NEVER;
+    for (int i = 0; i < capacity + 20; i++) begin
+      plan = plan_of(POL_REPORT, POL_REPORT);
+      plan.delay[0] = rng.range(0, 4);
+      plan.delay[1] = rng.range(0, 4);
+      void'(send(16, 0, plan));
+    end
+    wait_stalled("free port blocked");
+    if (model.held_count != capacity)
+      model.fail($sformatf("ingress stalled with %0d of %0d handles out", model.held_count, capacity));
+    free_mode = FREE_RANDOM;
+    free_percent = 15;
+    wait_cycles(2000);
+    free_mode = FREE_ALWAYS;
+    wait_quiet("free port back-pressured");
+    check_counters("limits");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+
+  bit traffic_on;
+  bit axil_traffic_on;
+  int traffic_gap_percent;
+
+  task automatic traffic();
+    pdcp_plan plan;
+    pdcp_item item;
+    forever begin
+      if (traffic_on && core_phase == PHASE_RUN && source.items.size() < 2) begin
+        plan = random_plan(80, 6, 16, 6);
+        if (rng.chance(25))
+          plan.policy[rng.range(0, 1)] = POL_REPORT;
+        item = make_item(rng.range(16, 600), rng.range(0, 3), plan);
+        if (rng.chance(traffic_gap_percent)) begin
+          item.gap_beat = rng.range(1, 30);
+          item.gap_cycles = rng.range(1, 9);
+        end
+        source.items.push_back(item);
+      end
+      @(step_done);
+    end
+  endtask
+
+  task automatic axil_traffic();
+    pdcp_axil_op op;
+    logic [11:0] addresses[6] = '{ADDR_ID, ADDR_TICK_PERIOD, ADDR_BEARER, ADDR_BEARER + 12'h07C, 12'h00C, 12'h200};
+    forever begin
+      if (axil_traffic_on && !axil.busy() && axil_phase != PHASE_RESET) begin
+        op = new();
+        op.do_read = 1;
+        op.read_address = addresses[rng.range(0, 5)];
+        axil.ops.push_back(op);
+      end
+      @(step_done);
+    end
+  endtask
+
+  // Hold one transfer on every core port through the reset, to be taken when it ends.
+  task automatic offer_through_reset();
+    pdcp_axil_op op;
+    pdcp_request request;
+    while (core_phase == PHASE_RUN)
+      @(step_done);
+    wait_cycle(core_reset_start + RESET_WINDOW + 1);
+    void'(send(40, 0, plan_of(POL_READ, POL_READ)));
+    request = legs[0].queue_request({11'h000, 1'b1, 8'd0, 2'd0, 10'd2}, cycle);
+    legs[1].queue_report(0, STATUS_DELIVERED, cycle, null);
+    op = new();
+    op.do_read = 1;
+    op.read_address = ADDR_TICK_PERIOD;
+    axil.ops.push_back(op);
+    while (core_phase != PHASE_RUN)
+      @(step_done);
+    wait_cycles(12);
+    if (model.sdus_in == 0 || issued_list.size() == 0 || issued_list[0].first_cycle != core_leave)
+      model.fail($sformatf("the PDCP beat offered through the reset was not taken in cycle %0d, the first after it",
+                           core_leave));
+    if (request.burst == null || request.burst.taken_cycle != core_leave)
+      model.fail($sformatf("the read request offered through the reset was taken in cycle %0d, not %0d",
+                           request.burst == null ? -1 : request.burst.taken_cycle, core_leave));
+    if (legs[1].last_report_cycle != core_leave)
+      model.fail($sformatf("the report offered through the reset was taken in cycle %0d, not %0d",
+                           legs[1].last_report_cycle, core_leave));
+  endtask
+
+  task automatic settle(string what);
+    traffic_on = 0;
+    axil_traffic_on = 0;
+    wait_quiet(what);
+    check_counters(what);
+    traffic_on = 1;
+    axil_traffic_on = 1;
+  endtask
+
+  task automatic test_resets();
+    power_up();
+    traffic_gap_percent = 0;
+    fork
+      traffic();
+      axil_traffic();
+    join_none
+    traffic_on = 1;
+    axil_traffic_on = 1;
+
+    note("core reset alone in mid-traffic");
+    wait_cycles(rng.range(600, 1200));
+    fork
+      core_reset();
+      offer_through_reset();
+    join
+    wait_cycles(1500);
+    settle("after the core reset");
+
+    note("AXI4-Lite reset alone in mid-traffic");
+    wait_cycles(rng.range(300, 900));
+    axil_reset(AXIL_RESET_CYCLES, rng.range(1, 900));
+    wait_cycles(1000);
+    settle("after the AXI4-Lite reset");
+
+    note("both resets together at their minimum length");
+    wait_cycles(rng.range(300, 900));
+    fork
+      core_reset();
+      axil_reset();
+      offer_through_reset();
+    join
+    wait_cycles(1500);
+    settle("after both resets");
+
+    note("core reset from a random state");
+    traffic_gap_percent = 30;
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(rng.range(200, 1500));
+      if (i == 2)
+        fork
+          core_reset(CORE_RESET_CYCLES, rng.range(1, 900));
+          axil_reset(AXIL_RESET_CYCLES + rng.range(0, 8), rng.range(1, 900));
+        join
+      else
+        core_reset(CORE_RESET_CYCLES + rng.range(0, 20), rng.range(1, 900));
+    end
+    wait_cycles(1500);
+    traffic_on = 0;
+    axil_traffic_on = 0;
+    wait_quiet("resets");
+    check_counters("resets");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets during AXI4-Lite transfers
+
+  task automatic test_axil_resets();
+    pdcp_axil_op op;
+    pdcp_axil_op check;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] wanted;
+    int refused;
+    int aborted;
+    int offset;
+    refused = 0;
+    aborted = 0;
+    power_up();
+
+    note("core reset in each cycle of a write and of a read");
+    for (int step = 0; step < 48; step++) begin
+      // the reset starts from eight cycles before the access is offered to fifteen after
+      offset = step / 2 - 8;
+      wait_axil_edge();
+      op = new();
+      if (step % 2 == 0) begin
+        op.do_write = 1;
+        op.write_address = ADDR_BEARER + 12'h01C;
+        op.write_data = 32'h0002_0100 + 32'(step);
+      end else begin
+        op.do_read = 1;
+        op.read_address = ADDR_BEARER + 12'h01C;
+      end
+      if (offset >= 0) begin
+        axil.ops.push_back(op);
+        wait_cycles(offset);
+      end
+      fork
+        core_reset();
+        begin
+          if (offset < 0) begin
+            wait_cycles(-offset);
+            axil.ops.push_back(op);
+          end
+          while (core_phase == PHASE_RUN)
+            @(step_done);
+          wait_cycle(core_reset_start + RESET_WINDOW + 1);
+          check = new();
+          check.do_read = 1;
+          check.read_address = ADDR_BEARER + 12'h01C;
+          axil.ops.push_back(check);
+        end
+      join
+      wait_cycles(60);
+      if (!op.done)
+        model.fail($sformatf("an AXI4-Lite %s offered %0d cycles after a core reset started was never answered",
+                             op.do_write ? "write" : "read", -offset));
+      if (!check.done)
+        model.fail("the AXI4-Lite read offered through the core reset was never answered");
+      if ((op.do_write ? op.write_response : op.read_response) == 2'b10)
+        refused++;
+      note($sformatf("%s accepted in cycle %0d, answered in cycle %0d with %0d; core reset from cycle %0d",
+                     op.do_write ? "write" : "read", op.do_write ? op.write_accept : op.read_accept,
+                     op.do_write ? op.write_answer : op.read_answer,
+                     op.do_write ? op.write_response : op.read_response, core_reset_start));
+    end
+    note($sformatf("%0d of 48 accesses answered with SLVERR", refused));
+    if (refused == 0)
+      model.fail("no access was interrupted by the core reset");
+
+    note("AXI4-Lite reset in each cycle of a write and of a read");
+    for (int offset = 0; offset < 24; offset++) begin
+      wait_axil_edge();
+      old_value = model.bearer_value[8];
+      wanted = 32'h0002_0000 + 32'(offset * 5 + 1);
+      op = new();
+      if (offset % 2 == 0) begin
+        op.do_write = 1;
+        op.write_address = ADDR_BEARER + 12'h020;
+        op.write_data = wanted;
+      end else begin
+        op.do_read = 1;
+        op.read_address = ADDR_TICK_PERIOD;
+      end
+      axil.ops.push_back(op);
+      wait_cycles(offset / 2);
+      rst_axil_n = 1'b0;
+      wait_cycles(2 * AXIL_RESET_CYCLES);
+      check = new();
+      check.do_read = 1;
+      check.read_address = ADDR_BEARER + 12'h020;
+      check.check = 0;
+      axil.ops.push_back(check);
+      wait_axil_edge();
+      rst_axil_n = 1'b1;
+      while (!check.done)
+        @(step_done);
+      value = check.read_data;
+      if (op.do_write) begin
+        if (op.done && !op.aborted) begin
+          if (value != wanted)
+            model.fail($sformatf("BEARER[8] reads %08h after an answered write of %08h", value, wanted));
+        end else if (!op.write_taken) begin
+          if (value != old_value)
+            model.fail($sformatf("BEARER[8] reads %08h after a write that was never taken", value));
+        end else if (value != old_value && value != wanted) begin
+          model.fail($sformatf("BEARER[8] reads %08h, neither %08h nor %08h", value, old_value, wanted));
+        end
+        model.bearer_settle(8, value);
+      end
+      if (op.do_read && op.done && !op.aborted && op.read_response != 2'b00)
+        model.fail("a read answered across an AXI4-Lite reset was not OKAY");
+      if (op.aborted)
+        aborted++;
+    end
+    note($sformatf("%0d of 24 accesses aborted by the AXI4-Lite reset", aborted));
+    if (aborted == 0)
+      model.fail("no access was aborted by the AXI4-Lite reset");
+    check_counters("AXI4-Lite resets");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Registers
+
+  task automatic test_registers();
+    pdcp_axil_op op;
+    pdcp_item item;
+    pdcp_plan plan;
+    pdcp_sdu s;
+    logic [31:0] value;
+    logic [11:0] unmapped[6] = '{12'h00C, 12'h030, 12'h0FC, 12'h180, 12'h800, 12'hFFC};
+    logic [11:0] read_only[4] = '{ADDR_ID, ADDR_TICK_NOW, ADDR_SDUS_IN, ADDR_ERROR_BEATS_B};
+    power_up();
+
+    // reset values
+    note("reset values");
+    reg_read(ADDR_ID, value);
+    reg_read(ADDR_TICK_PERIOD, value);
+    reg_read(ADDR_TICK_NOW, value);
+    for (int b = 0; b < 32; b++)
+      reg_read(ADDR_BEARER + 12'(4 * b), value);
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], value);
+      if (value != 0)
+        model.fail($sformatf("unmapped address %03h reads %08h", unmapped[i], value));
+    end
+    check_counters("reset values");
+
+    // byte strobes
+    note("writes with byte strobes");
+    // A new period only counts from the next tick, so the period is kept short here.
+    reg_write(ADDR_TICK_PERIOD, 32'hA5C3_9E17, 4'b0001);
+    reg_read(ADDR_TICK_PERIOD, value);
+    reg_write(ADDR_TICK_PERIOD, 32'h1200_0178, 4'b0110);
+    reg_read(ADDR_TICK_PERIOD, value);
+    reg_write(ADDR_TICK_PERIOD, 32'hFFFF_FFFF, 4'b1000);
+    reg_read(ADDR_TICK_PERIOD, value);
+    for (int i = 0; i < 24; i++) begin
+      reg_write(ADDR_BEARER + 12'(4 * rng.range(0, 31)), 32'(rng.next()), 4'(rng.range(1, 15)));
+      reg_read(ADDR_BEARER + 12'(4 * rng.range(0, 31)), value);
+    end
+    for (int b = 0; b < 32; b++)
+      reg_read(ADDR_BEARER + 12'(4 * b), value);
+
+    // read-only and unmapped addresses ignore writes, low address bits are ignored
+    note("read-only, unmapped and unaligned addresses");
+    foreach (read_only[i])
+      reg_write(read_only[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i])
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+    reg_read(ADDR_ID, value);
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], value);
+      if (value != 0)
+        model.fail($sformatf("unmapped address %03h reads %08h after a write", unmapped[i], value));
+    end
+    reg_write(ADDR_BEARER + 12'h00B, 32'h0003_0155);
+    reg_read(ADDR_BEARER + 12'h009, value);
+    reg_read(ADDR_BEARER + 12'h008, value);
+    reg_read(12'h003, value);
+    check_counters("after writes to read-only registers");
+
+    // a read and a write in one cycle, to one address and to two
+    note("read and write in one cycle");
+    for (int i = 0; i < 6; i++) begin
+      op = new();
+      op.do_write = 1;
+      op.do_read = 1;
+      op.write_address = (i < 3) ? ADDR_BEARER + 12'h024 : ADDR_TICK_PERIOD;
+      op.write_data = (i < 3) ? 32'(rng.next()) : 32'(rng.range(7, 2000));
+      op.strobes = (i < 3) ? 4'(rng.range(1, 15)) : 4'b0011;
+      op.read_address = (i % 3 == 2) ? ADDR_BEARER + 12'h028 : op.write_address;
+      axil_run(op);
+    end
+
+    // address and data offered apart, and slow response acceptance
+    note("address and data apart, responses held");
+    for (int i = 0; i < 8; i++) begin
+      op = new();
+      op.do_write = 1;
+      op.write_address = ADDR_BEARER + 12'(4 * (12 + i));
+      op.write_data = 32'(rng.next());
+      op.data_delay = (i % 2 == 0) ? rng.range(1, 4) : 0;
+      op.address_delay = (i % 2 == 1) ? rng.range(1, 4) : 0;
+      axil_run(op);
+    end
+    axil.ready_percent = 25;
+    for (int i = 0; i < 16; i++) begin
+      if (i % 2 == 0)
+        reg_write(ADDR_BEARER + 12'(4 * rng.range(12, 20)), 32'(rng.next()));
+      else
+        reg_read(ADDR_BEARER + 12'(4 * rng.range(12, 20)), value);
+    end
+    axil.ready_percent = 100;
+
+    // tick periods, including one below the minimum
+    for (int i = 0; i < 3; i++) begin
+      value = (i == 0) ? 32'd3 : (i == 1) ? 32'd0 : 32'd100;
+      note($sformatf("tick period written as %0d", value));
+      reg_write(ADDR_TICK_PERIOD, value);
+      calibrate_ticks(2);
+      for (int j = 0; j < 12; j++) begin
+        wait_cycles(rng.range(5, 60));
+        reg_read(ADDR_TICK_NOW, value);
+      end
+    end
+
+    // a bearer change takes effect from the second cycle after its response
+    note("bearer change boundary");
+    reg_write(ADDR_TICK_PERIOD, 15);
+    calibrate_ticks(1);
+    set_bearer(12, 0, 1'b1, 1'b0);
+    op = new();
+    op.do_write = 1;
+    op.write_address = ADDR_BEARER + 12'h030;
+    op.write_data = 32'h0002_0000;
+    axil_run(op);
+    item = send(100, 12, plan_of(POL_NONE, POL_READ), cycle + 1);
+    wait_issued(item);
+    s = item.sdu;
+    if (s.first_cycle != model.bearer_effect_cycle[12])
+      model.fail($sformatf("bench: the boundary SDU started in cycle %0d, not %0d", s.first_cycle,
+                           model.bearer_effect_cycle[12]));
+    request_at(0, head_request(s, 2), cycle + 1);
+    legs[0].queue_report(s.handle, STATUS_DELIVERED, cycle + 2, null);
+    wait_quiet("bearer change");
+
+    // counters after mixed traffic
+    note("counters after mixed traffic");
+    set_bearer(13, 2, 1'b1, 1'b0);
+    set_bearer(14, 0, 1'b0, 1'b1);
+    for (int i = 0; i < 60; i++) begin
+      plan = random_plan(60, 4, 12, 6);
+      if (i % 5 == 0)
+        plan.set_both(POL_NOTICE);
+      void'(send(rng.range(16, 400), (i % 5 == 0) ? 13 : 12 + i % 3, plan));
+    end
+    wait_quiet("mixed traffic", 40000);
+    check_counters("mixed traffic");
+
+    // the top byte of the period, last because a long period holds the next tick back
+    reg_write(ADDR_TICK_PERIOD, 32'h5A12_3456, 4'b0100);
+    reg_read(ADDR_TICK_PERIOD, value);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Random traffic
+
+  task automatic test_random();
+    int count;
+    int bearer;
+    int bytes;
+    int timer[32];
+    bit dup[32];
+    bit locked[32];
+    pdcp_plan plan;
+    pdcp_item item;
+    pdcp_axil_op op;
+    logic [31:0] value;
+    if (!$value$plusargs("sdus=%d", count))
+      count = 300;
+    for (int leg = 0; leg < 2; leg++) begin
+      legs[leg].buffer = rng.range(5, 48);
+      legs[leg].drain_every = rng.range(1, 3);
+    end
+    power_up();
+    free_mode = FREE_RANDOM;
+    free_percent = rng.range(30, 100);
+    axil.ready_percent = rng.range(40, 100);
+    note($sformatf("buffers %0d and %0d, drain every %0d and %0d cycles, free port ready %0d%%",
+                   legs[0].buffer, legs[1].buffer, legs[0].drain_every, legs[1].drain_every, free_percent));
+    reg_write(ADDR_TICK_PERIOD, 31);
+    calibrate_ticks(2);
+    for (int b = 0; b < 32; b++) begin
+      timer[b] = rng.chance(40) ? rng.range(1, 40) : 0;
+      dup[b] = rng.chance(75);
+      set_bearer(b, timer[b], dup[b], 1'(rng.range(0, 1)));
+    end
+
+    for (int i = 0; i < count; i++) begin
+      // change a bearer now and then, never under an SDU that uses it
+      if (i % 100 == 50) begin
+        bearer = rng.range(0, 31);
+        while (source.busy() || source.valid)
+          @(step_done);
+        timer[bearer] = rng.chance(50) ? rng.range(1, 40) : 0;
+        dup[bearer] = rng.chance(75);
+        set_bearer(bearer, timer[bearer], dup[bearer], 1'(rng.range(0, 1)));
+      end
+      if (i % 37 == 0) begin
+        op = new();
+        op.do_read = 1;
+        op.read_address = rng.chance(50) ? ADDR_TICK_NOW : ADDR_ID;
+        axil.ops.push_back(op);
+      end
+      while (source.items.size() >= 2)
+        @(step_done);
+      bearer = rng.range(0, 31);
+      case (rng.range(0, 19))
+        0: bytes = 9000;
+        1, 2, 3, 4, 5: bytes = rng.range(257, 2000);
+        default: bytes = rng.range(1, 256);
+      endcase
+      plan = random_plan(70, 20, 64, 30);
+      for (int leg = 0; leg < 2; leg++)
+        case (rng.range(0, 9))
+          0, 1: plan.policy[leg] = POL_REPORT;
+          2: plan.policy[leg] = (timer[bearer] != 0 && dup[bearer]) ? POL_NOTICE : POL_READ;
+          default: plan.policy[leg] = POL_READ;
+        endcase
+      item = make_item(bytes, bearer, plan);
+      if (rng.chance(20)) begin
+        item.gap_beat = rng.range(1, (bytes + 15) / 16);
+        item.gap_cycles = rng.range(1, 40);
+      end
+      if (rng.chance(10))
+        item.length_field = rng.range(0, 16383);
+      source.items.push_back(item);
+    end
+    wait_quiet("random traffic", 300000);
+    free_mode = FREE_ALWAYS;
+    axil.ready_percent = 100;
+    check_counters("random traffic");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "events": test_events();
+      "timers": test_timers();
+      "storm": test_storm();
+      "limits": test_limits();
+      "resets": test_resets();
+      "axil": test_axil_resets();
+      "registers": test_registers();
+      "random": test_random();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = new(longint'(seed));
+    source = new(model, rng);
+    legs[0] = new(0, model, rng);
+    legs[1] = new(1, model, rng);
+    axil = new(model, rng);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    watchdog = 400000;
+    free_mode = FREE_ALWAYS;
+    free_percent = 100;
+    free_held = 0;
+    core_phase = PHASE_RESET;
+    core_reset_start = 0;
+    core_release = 0;
+    core_leave = 0;
+    axil_phase = PHASE_RESET;
+    axil_reset_start = 0;
+    reset_acted_once = 0;
+    axil_reset_acted_once = 0;
+    source.hold = 1;
+    legs[0].hold = 1;
+    legs[1].hold = 1;
+    axil.hold = 1;
+    pdcp_valid = 1'b0;
+    pdcp_data = '0;
+    pdcp_desc = '0;
+    pdcp_last = 1'b0;
+    pdcp_bytes = '0;
+    pdcp_free_ready = 1'b0;
+    lega_req_valid = 1'b0;
+    lega_req = '0;
+    lega_ack_valid = 1'b0;
+    lega_ack = '0;
+    lega_credit = 1'b0;
+    legb_req_valid = 1'b0;
+    legb_req = '0;
+    legb_ack_valid = 1'b0;
+    legb_ack = '0;
+    legb_credit = 1'b0;
+    axil_awvalid = 1'b0;
+    axil_awaddr = '0;
+    axil_wvalid = 1'b0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_bready = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_araddr = '0;
+    axil_rready = 1'b0;
+    $display("[0] test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, period_ns);
+    run_test();
+    finish_bench();
+  end
+
+endmodule
