@@ -1,7 +1,7 @@
 Bus plan
 ========
 
-Five buses connect the hub at the west end with the eight slices, and each of
+Five buses connect the hub at the west end with the six slices, and each of
 them runs most of the block's length. The ingress spine runs east along the
 middle corridor. Each leg has a command bus that runs east in its own side
 channel (leg A in the south channel, leg B in the north) and a westbound bus
@@ -12,8 +12,18 @@ You find the signals and their meaning in the "Microarchitecture" chapter,
 sections "Hub to slice" and "Slice to hub", and the floorplan and the slice
 budget in the "Specification" chapter.
 
-The figures in this chapter are planned. The measured wire lengths, repeater
-counts and slacks are recorded in ``runs/``.
+The slices stand in three columns:
+
+======  ================  ==================  ======================
+column  slices            x (um)              clock pin x (about, um)
+======  ================  ==================  ======================
+0       0 (R0), 3 (MX)    45.94 to 250.28     148
+1       1 (R0), 4 (MX)    256.22 to 460.55    358
+2       2 (R0), 5 (MX)    466.49 to 670.83    569
+======  ================  ==================  ======================
+
+The figures in this chapter are planned unless a run is named. No level has
+been routed, so wire lengths and slacks after routing are not yet known.
 
 Buses
 -----
@@ -53,8 +63,8 @@ Buses
      - west
      - spine at each column, a 124-um drop on M7 over the bottom-row slice,
        then the south channel on M4 and M6 to the west edge
-     - one OR2 per column in the spine, one OR2 per column in the channel
-       (columns 0 to 2), SLVT ``BUFx12f`` between them as for the spine
+     - an OR tree of the six slices' outputs, then SLVT ``BUFx12f`` as for
+       the spine
      - slice output flop, leg A port flop
      - none
    * - leg B commands, reports and polls (``b_cmd_*``, ``b_ack_*``,
@@ -70,7 +80,7 @@ Buses
      - 157
      - west
      - spine at each column, a 124-um rise on M7 over the top-row slice, then
-       the north channel on M4 and M6 to the leg B pins in the west third
+       the north channel on M4 and M6 to the hub strip
      - as leg A westbound
      - slice output flop, leg B port flop
      - none
@@ -84,10 +94,10 @@ Buses
      - none
      - none
    * - resets, scan control and scan chains
-     - 74
+     - 60
      - both
-     - south channel for the resets, ``scan_en``, ``scan_mode`` and the 35
-       chain inputs, north channel for the 35 chain outputs, M7 climbs at each
+     - south channel for the resets, ``scan_en``, ``scan_mode`` and the 28
+       chain inputs, north channel for the 28 chain outputs, M7 climbs at each
        column
      - RVT buffers every 150 um
      - the reset pipeline's flops only
@@ -103,18 +113,17 @@ Westbound buses
 Each slice drives zeros on its westbound outputs unless it is sending a beat or
 answering a poll, and the hub's view of a westbound bus is the OR of all the
 slices' outputs. That OR is built in the corridors and not at the hub, and each
-corridor therefore carries a single copy of each westbound bus. The two slices
-of a column have their pins opposite each other across the spine, and an OR2
-there joins them. The result crosses a slice on M7 to the side channel, where
-an OR2 at each column joins it to the bus that comes from the columns further
-east. The OR gates take the place of repeaters at those points. The RTL writes
-the OR column by column, from east to west, so that each gate of the netlist
-has a place in this plan.
+corridor therefore carries a single copy of each westbound bus. The RTL writes
+the OR as one reduction over the slices, and synthesis builds it as a tree of
+wide OR gates (``OR5x1`` and ``OR2x2`` on the paths of top run 4). The
+placement script leaves these gates out of the hub's region, because they are
+fed only by slice outputs, so the placer puts them near the slice pins. The OR
+gates take the place of repeaters where they stand.
 
-Leg A's westbound bus ends at leg A's port flops on the west edge. Leg B's ends
-at leg B's port flops, which are placed under the leg B pins in the west third
-of the north edge, and it is about 130 um shorter (646 um from the east
-column).
+Both westbound buses end at their leg's port flops in the hub strip, because
+the hub's region holds every port flop. Leg B's port outputs then run from the
+strip to the leg B pins, which reach 225 um east along the north edge. They
+must be stable by 432 ps, and top run 8 meets them at placement.
 
 Stations
 ~~~~~~~~
@@ -124,7 +133,7 @@ all slices, a station on any hub-to-slice bus would cost each of them a cycle.
 The worst read latency is 12 cycles against the specification's 14, and the two
 spare cycles are kept for the case in which a routed bus cannot close without a
 station. The timing below shows that all buses close without one, with at least
-76 ps to spare at the east end.
+130 ps to spare at the east end.
 
 Feedthroughs
 ~~~~~~~~~~~~
@@ -132,7 +141,7 @@ Feedthroughs
 No bus feeds through a slice. All slice pins face the spine, and a bus that
 entered a slice would leave it on the same edge and would still need a jumper
 across the spine at each slice boundary, which gives no capacity back. A
-feedthrough would also be present in all eight instances, including those whose
+feedthrough would also be present in all six instances, including those whose
 place does not use it. The buses that must cross a slice (the leg buses between
 the spine and their side channel) do so on M7, which the slices leave to the
 top, and each crossing is short enough to need no repeater.
@@ -173,52 +182,79 @@ M7     159             0.364           197, 0.466
 
 Repeaters are spaced at 110 um on M4 and 150 um on M6. The M7 crossings of 118
 to 124 um are shorter than the 159 um at which a repeater would pay, so they
-are driven by the tap buffer or the OR2 alone. A 736-um run needs 6 repeaters
-on M4 or 4 on M6, and the OR2s of a westbound bus count among its repeaters.
-SLVT is chosen because the RVT buffer adds about 100 ps over the length of the
-block, more than the margin at the east end. With the tap buffers and OR gates,
-the buses take about 5,900 cells:
+are driven by the tap buffer or an OR gate alone. The 631-um run from the hub
+strip to the east column needs 5 repeaters on M4 or 4 on M6, 4.6 on average
+over the two layers' shares. SLVT is chosen because the RVT buffer adds about
+90 ps over that run, more than half the margin at the east end. With the tap
+buffers and OR gates, the buses are planned at about 4,800 cells:
 
 ==================  =====  ============================================  =============
 bus                 width  cells per signal                              planned cells
 ==================  =====  ============================================  =============
-ingress spine       220    5.1 repeaters, 4 tap buffers                  2,010
-leg A commands      45     5.1 repeaters, 4 tap buffers                  410
-leg A westbound     170    4 OR2 in the spine, 6.1 cells in the channel  1,720
-leg B commands      44     5.1 repeaters, 4 tap buffers                  400
-leg B westbound     157    4 OR2 in the spine, 4.6 cells in the channel  1,350
-total               636                                                  5,890
+ingress spine       220    4.6 repeaters, 3 tap buffers                  1,670
+leg A commands      45     4.6 repeaters, 3 tap buffers                  340
+leg A westbound     170    about 3 OR gates, 4.6 repeaters               1,290
+leg B commands      44     4.6 repeaters, 3 tap buffers                  330
+leg B westbound     157    about 3 OR gates, 4.6 repeaters               1,190
+total               636                                                  4,820
 ==================  =====  ============================================  =============
 
-The repeaters per signal are averaged over the M4 and M6 shares. The resets and
-scan wires add about 100 RVT buffers.
+The resets and scan wires add about 100 RVT buffers.
+
+Placed buses
+~~~~~~~~~~~~
+
+The placed top of run 8 has 9,109 cells outside the hub strip, of which 8,186
+are buffers and 836 are OR or NOR gates (record top-placement). That is nearly
+twice the plan. Most of these buffers were inserted by the timing repair on
+the long nets, where the plan counts repeaters at their best spacing. The
+placer also put them almost all in the spine:
+
+================  ======  ========  ===============  ===============
+room              cells   buffers   OR and NOR       area used
+================  ======  ========  ===============  ===============
+spine             7,304   6,431     819              8.6%
+gaps              1,408   1,386     17               3.3%
+south channel     332     307       0                0.5%
+north channel     56      56        0                0.1%
+east strip        9       6         0                0.1%
+================  ======  ========  ===============  ===============
+
+Nothing in the flow yet holds the leg buses to their side channels. The
+placer takes the shortest way from the hub to the slice pins, which all face
+the spine. If the router follows the cells, the spine carries the leg buses as
+well, up to 636 signals against 324 usable tracks. The global route's
+congestion report decides this, and it does not exist yet. If the spine
+overflows, the leg buses' repeaters must be held in their side channels.
 
 Corridor capacity
 -----------------
 
-A 12-um corridor holds 12 / 0.048 = 250 tracks on M4 and 12 / 0.064 = 187
-tracks on M6, 437 in all (the pitches are those of the kit's technology LEF).
-The global router keeps a quarter of each layer in reserve for vias and pin
-access. That leaves 187 tracks on M4 and 140 on M6, 328 in all. Each corridor's
-signals are shared between M4 and M6 in that proportion (57% and 43%).
+An 11.88-um corridor holds 11.88 / 0.048 = 247 tracks on M4 and 11.88 / 0.064
+= 185 tracks on M6, 432 in all (the pitches are those of the kit's technology
+LEF). The global router keeps a quarter of each layer in reserve for vias and
+pin access. That leaves 185 tracks on M4 and 139 on M6, 324 in all. Each
+corridor's signals are shared between M4 and M6 in that proportion (57% and
+43%).
 
 ===============  =========================================  =======  ==============  =====
 corridor         buses                                      signals  with clocks,    use
                                                                      resets, scan
 ===============  =========================================  =======  ==============  =====
-spine            ingress spine                              220      220             67%
-south channel    leg A commands, leg A westbound            215      252             77%
-north channel    leg B commands, leg B westbound            201      228             70%
+spine            ingress spine                              220      220             68%
+south channel    leg A commands, leg A westbound            215      245             76%
+north channel    leg B commands, leg B westbound            201      221             68%
 ===============  =========================================  =======  ==============  =====
 
 The figures with clocks, resets and scan are the peak, at the east end, where
-the chain wires of the slices further west are added (24 in each side channel,
-and the top's own 3). The two clocks count 3 tracks each in the south channel
+the chain wires of the slices further west are added (16 in each side channel,
+and the top's own 4). The two clocks count 3 tracks each in the south channel
 for their double spacing, and the resets and scan control 4 more. The load
 falls towards the west as the chain wires leave for their slices. Over the
 slices, each column carries at most 215 leg signals on M7 (170 westbound and 45
-commands over the bottom row), against 178 / 0.064 = 2,781 M7 tracks across a
-slice.
+commands over the bottom row), against 204.3 / 0.064 = 3,192 M7 tracks across a
+slice. These loads hold only if the buses are routed in their planned
+corridors (see `Placed buses`_).
 
 Slice budget in every place
 ---------------------------
@@ -235,111 +271,73 @@ layer), with SLVT repeaters:
   spine, or 40 ps for the tap buffer and the M7 climb of a command bus. The
   skew (60 ps) and the clock OCV (30 ps) are added, and the arrival is held
   against 650 ps.
-* Westbound, the path is 20 ps for the OR2 in the spine, 45 ps for the M7
-  crossing, 30 ps for the channel OR2s over plain repeaters, and 0.514 ps/um
-  over the run to leg A's port flops on the west edge. It is held against
+* Westbound, the path is 20 ps for the OR gate in the spine, 45 ps for the M7
+  crossing, 30 ps for the further OR gates over plain repeaters, and 0.514
+  ps/um over the run to the port flops at the west edge. It is held against
   0.9524 - 0.25 - 0.03 - 0.01 - 0.06 - 0.03 = 0.572 ns (period, output budget,
-  uncertainty, setup, skew and OCV). Leg B's westbound path is shorter.
+  uncertainty, setup, skew and OCV).
 
 The two slices of a column share their numbers, because their pins are opposite
 each other.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 10 10 8 13 13 8 13 10
+   :widths: 8 10 8 13 13 8 13 10
 
-   * - slice
-     - row, orientation
-     - column (x, um)
+   * - slices
+     - column
      - spine run (um)
      - spine arrival, margin (ps)
      - command arrival, margin (ps)
      - westbound run (um)
      - westbound path, margin (ps)
      - worst margin (ps)
-   * - 0
-     - north, R0
-     - 0 (46 to 224)
-     - 184
-     - 271, 379
-     - 291, 359
-     - 224
-     - 210, 362
-     - 359
-   * - 1
-     - north, R0
-     - 1 (230 to 408)
-     - 368
-     - 365, 285
-     - 385, 265
-     - 408
-     - 305, 267
-     - 265
-   * - 2
-     - north, R0
-     - 2 (414 to 592)
-     - 552
-     - 460, 190
-     - 480, 170
-     - 592
-     - 399, 173
-     - 170
-   * - 3
-     - north, R0
-     - 3 (598 to 776)
-     - 736
-     - 554, 96
-     - 574, 76
-     - 776
-     - 494, 78
-     - 76
-   * - 4
-     - south, MX
-     - 0 (46 to 224)
-     - 184
-     - 271, 379
-     - 291, 359
-     - 224
-     - 210, 362
-     - 359
-   * - 5
-     - south, MX
-     - 1 (230 to 408)
-     - 368
-     - 365, 285
-     - 385, 265
-     - 408
-     - 305, 267
-     - 265
-   * - 6
-     - south, MX
-     - 2 (414 to 592)
-     - 552
-     - 460, 190
-     - 480, 170
-     - 592
-     - 399, 173
-     - 170
-   * - 7
-     - south, MX
-     - 3 (598 to 776)
-     - 736
-     - 554, 96
-     - 574, 76
-     - 776
-     - 494, 78
-     - 76
+   * - 0 and 3
+     - 0
+     - 210
+     - 284, 366
+     - 304, 346
+     - 250
+     - 224, 348
+     - 346
+   * - 1 and 4
+     - 1
+     - 421
+     - 392, 258
+     - 412, 238
+     - 461
+     - 332, 240
+     - 238
+   * - 2 and 5
+     - 2
+     - 631
+     - 500, 150
+     - 520, 130
+     - 671
+     - 440, 132
+     - 130
 
-On M6 each path is faster by about 0.115 ps/um, which adds about 85 ps of
+On M6 each path is faster by about 0.115 ps/um, which adds about 75 ps of
 margin at the east places.
 
-Hold is set by the nearest places (slices 0 and 4). At FF on M6, the launch
-flop and the 184-um run take about 100 ps, against the 60 ps by which a slice's
+Hold is set by the nearest places (slices 0 and 3). At FF on M6, the launch
+flop and the 210-um run take about 100 ps, against the 60 ps by which a slice's
 clock can be later than the hub's, so no input changes before the slice's mean
 clock arrival, as the minimum input delay of 0 ns requires. The flow adds hold
 buffers at the taps where the extracted figure falls short.
 
-The eight places meet one budget with at least 76 ps to spare at SS. The slice
-is therefore hardened once and used in all places. Flat timing across both
-levels, with extracted parasitics, checks all eight places, and ``runs/``
-records its slacks.
+The six places meet one budget with at least 130 ps to spare at SS, as
+planned. The slice is therefore hardened once and used in all places.
+
+Measured so far, as estimates on placement parasitics and the slice's
+abstract (record top-placement):
+
+* Top run 4 missed by 116.6 ps on leg B's westbound bus from slice 5, on a
+  path of weak buffers that the repair should not have used. Runs 7 and 8
+  fixed the cause.
+* Top run 8 meets every path at placement (worst +30.1 ps, on a hub counter)
+  and after the stock clock tree (+1.2 ps, at leg B's input ports, where hold
+  buffers take the setup margin).
+
+Flat timing across both levels, with extracted parasitics, checks all six
+places. It has not been run.

@@ -1,8 +1,8 @@
 Integration
 ===========
 
-``pdcp_top`` is delivered as a hard block of about 776 x 260 um in ASAP7, with
-eight hardened ``pdcp_slice`` instances and a hub inside. It runs on
+``pdcp_top`` is delivered as a hard block of 676.944 x 259.2 um in ASAP7, with
+six hardened ``pdcp_slice`` instances and a hub inside. It runs on
 ``clk_core`` at 1.05 GHz and on ``clk_axil`` at half that rate. You place it as
 one macro, feed it both clocks from one source, connect its ports, and tie its
 grid to your bumps on M9. Its behaviour at the ports and registers is specified
@@ -37,7 +37,9 @@ Instantiation
 -------------
 
 Instantiate ``pdcp_top`` without overriding its parameters. The views are built
-with ``NUM_SLICES`` = 8, which gives 35 scan chains.
+with ``NUM_SLICES`` = 6, which gives 28 scan chains (``SCAN_CHAINS`` =
+``4 * NUM_SLICES + 4``). The block holds 1,536 SDUs and issues no handle whose
+slice field is 6 or 7.
 
 .. code-block:: systemverilog
 
@@ -61,10 +63,13 @@ Clocks and resets
 
 You provide both clocks. Divide ``clk_core`` by 2 outside the block to make
 ``clk_axil``, so that every rising edge of ``clk_axil`` coincides with a rising
-edge of ``clk_core`` at the block's pins. The block's constraints define
-``clk_axil`` on its own port with twice the period, aligned with ``clk_core``,
-and time the paths between the two clocks as synchronous. Any offset that your
-tree leaves between the two pins comes off the slack of those paths.
+edge of ``clk_core`` at the block's pins. The block's constraints declare
+``clk_axil`` as a clock of its own on its port, with twice the period and its
+first rising edge at time zero, and time the paths between the two clocks as
+synchronous. A generated clock is not used, because the divider is in your
+logic and no path inside the block leads from one clock port to the other. Any
+offset that your tree leaves between the two pins comes off the slack of those
+paths.
 
 Both clocks enter at the southeast corner and reach the port registers on the
 west edge through the block's own tree. The Liberty views carry the measured
@@ -75,8 +80,12 @@ from the clock pins.
 
 Both resets are active low and may be asserted and released at any time. Hold
 each one low for at least the minimum length given in the "Interface" chapter,
-section "Minimum reset length". The block synchronizes them itself. Keep both
-resets high while scan shifts.
+section "Minimum reset length". The block synchronizes them itself, at the
+southeast corner next to the pins. Inside the block, each reset pin reaches
+its synchronizers' clear pins within 400 ps. In test modes (``scan_mode``
+high) the synchronizers pass the pins straight through to the flops behind
+them, as far as the AXI4-Lite slave at the west edge. Change the resets only
+between tests in those modes, and keep both resets high while scan shifts.
 
 Port timing budgets
 -------------------
@@ -121,17 +130,24 @@ layers from M1 to M9. Do not route your signals over it.
 The static IR drop inside the block is held to 2.5% of the supply per rail,
 counted from the M9 feed points, and shared between its levels (1.0% in a slice
 and 1.5% at the top). Your grid's drop down to M9 comes on top of it. The SRAMs
-draw an estimated 276 mW in all, which rests on typical-only SRAM views. The
-logic's power comes from the testbench workload and is recorded in ``runs/``.
+draw an estimated 207 mW in all, which rests on typical-only SRAM views. The
+logic's power will come from the testbench workload, and it has not been
+measured yet.
 
 Scan
 ----
 
-The block has 35 scan chains: four through each slice (chain ``4s + k`` for
-slice ``s``) and three through the top's own flip-flops, two on ``clk_core``
-and one on ``clk_axil``. Each chain holds at most 2,000 flip-flops of one clock
-domain. Every flip-flop is on a chain except those of the two reset
-synchronizers.
+The block has 28 scan chains. Each chain holds at most 2,000 flip-flops of one
+clock domain. Every flip-flop is on a chain except those of the three reset
+synchronizers (six in all).
+
+===========  ===================  ============  ==============================
+chains       flip-flops of        clock         length (measured, final RTL)
+===========  ===================  ============  ==============================
+0 to 23      slice s, chain 4s+k  ``clk_core``  1,935 or 1,936
+24 to 26     the top              ``clk_core``  1,496 or 1,497
+27           the top              ``clk_axil``  132
+===========  ===================  ============  ==============================
 
 =======================  ==========================================================
 mode                     settings
@@ -142,20 +158,27 @@ shift                    ``scan_mode`` and ``scan_en`` high, both clocks at 100 
 =======================  ==========================================================
 
 ``scan_en`` is also the test enable of each clock gate, and gated flip-flops
-shift with the rest. The block is timed in ``func`` and ``shift`` only. The
-measured chain lengths are recorded in ``runs/``.
+shift with the rest. The block is timed in ``func`` and ``shift`` only.
 
 Known limitations
 -----------------
 
-* The block's sign-off status is stated in the README, and each measured
-  figure comes from the records in ``runs/``. Where a figure is still planned,
-  the "Specification" chapter says so.
+* The block is not signed off, and neither level has been routed. The figures
+  in the "Specification" chapter are marked as planned, measured or estimates,
+  and each measured one names its record in ``runs/``.
 * The SRAM views are typical-only. Timing and power figures that rest on them
   are estimates, and the SRAMs are derated by 10% in timing.
-* The top is signed off with the slices as Liberty models, so its own timing
-  report leaves out the paths inside a slice. The hub-to-slice paths of all
-  eight places are checked by a flat timing run across both levels.
+* The top is timed with the slices as abstracts, so its own timing report
+  leaves out the paths inside a slice. The hub-to-slice paths of all six
+  places will be checked by a flat timing run across both levels, which has
+  not been run.
+* The clock tree built so far is the stock one. It places ``clk_core`` at the
+  top's flip-flops between 473 and 736 ps, against the specification's 650 ps
+  of insertion and 120 ps of skew. The Liberty views carry its insertion delay
+  until the designed trunk replaces it.
+* In test modes the path from ``rst_axil_n`` through the synchronizer's
+  bypass to the AXI4-Lite slave takes about 1.24 ns on the placed top. The
+  constraint meant to hold it to 0.8 of the core period is not applied yet.
 * The top's IR-drop figure counts each slice with the power of its own
   workload run. Until that run exists, the figure is an estimate.
-* The views are built for eight slices only.
+* The views are built for six slices only.

@@ -10,9 +10,19 @@ built in ASAP7 for a core clock of 1.05 GHz at the slow corner
 
 You find the ports and registers in the "Interface" chapter, and the
 hub-to-slice signals, slot tables and latency steps in the "Microarchitecture"
-chapter. The figures in this chapter are planned. The measured ones are
-recorded in ``runs/`` as the runs are made, and `Planned and measured figures`_
-says which run gives each of them.
+chapter.
+
+Figures in this chapter are of three kinds, and each is marked as such:
+
+* planned figures, derived here before the layout existed,
+* measured figures, with the run record in ``runs/`` that gives them (for
+  example, the record top-placement),
+* estimates, which are measured but rest on a model that sign-off will
+  replace. Every top-level timing figure is an estimate, because the top is
+  timed against the slice's abstract, taken from the slice's database after
+  clock tree synthesis. Every timing figure of a path into or out of an SRAM
+  is an estimate, because the SRAM views are typical-only. No level has been
+  routed, so all timing figures use placement parasitics.
 
 Levels and sizes
 ----------------
@@ -21,31 +31,55 @@ The block has two levels. The top level ``pdcp_top`` holds the hub (port flops,
 allocator, read schedulers, acknowledgment decode, registers, clock and reset
 entry) and the repeaters of the long buses. It instantiates ``NUM_SLICES``
 copies of the hardened slice ``pdcp_slice``, which stores up to 256 SDUs in 256
-chunks of 64 bytes and keeps their state.
+chunks of 64 bytes and keeps their state. ``NUM_SLICES`` is 6.
 
-=========  ===============  =========  =======================  ====================
-level      module           instances  planned cells (placed)   macros
-=========  ===============  =========  =======================  ====================
-top        ``pdcp_top``     1          32,000 of its own        8 slices
-slice      ``pdcp_slice``   8          34,000 each              7 SRAMs each
-block      (both)                      304,000                  56 SRAMs
-=========  ===============  =========  =======================  ====================
+Cell counts are given as placed and without tap cells, because tap cells are a
+fixed fill of the rows and carry no logic.
 
-The 34,000 cells of a slice include about 2,500 hold buffers at the SRAM inputs
-("Design review", case 12). The top's 32,000 include about 5,900 bus repeaters
-and OR gates (see the "Bus plan" chapter), which leaves about 26,100 cells for
-the hub.
+=========  ===============  =========  ============  =====================  ===============
+level      module           instances  planned       measured, placed       macros
+=========  ===============  =========  ============  =====================  ===============
+slice      ``pdcp_slice``   6          34,000 each   45,993 each            7 SRAMs each
+top        ``pdcp_top``     1          32,000        26,153 of its own      6 slices
+block      (both)                      304,000       302,111                42 SRAMs
+=========  ===============  =========  ============  =====================  ===============
+
+The slice figure comes from the final slice run and the top figure from top
+run 8 (records slice-placement and top-placement). A slice synthesizes to
+40,798 cells (7,743 registers) and places at 45,993, of which 2,261 are
+buffers. The top synthesizes to 16,872 cells of its own (4,628 registers) and
+places at 26,153, of which 9,020 are buffers. Counting tap cells, the block
+places at 6 x 49,315 + 35,138 = 331,028 cells. After clock tree synthesis and
+hold repair it holds about 313,000 cells without taps.
 
 Number of slices
 ~~~~~~~~~~~~~~~~
 
 ``NUM_SLICES`` sets both the capacity and the size of the block. The
-specification accepts 5 to 8. Eight slices give 8 x 34,000 + 32,000 = 304,000
-cells, which is the planned total, and a capacity of 2,048 SDUs and 2,048
-chunks (128 KiB of payload). The count is checked again once the first placed
-cell counts of both levels exist. If a slice places well above 34,000 cells,
-the count is set to the value within 5 to 8 whose total comes nearest 304,000,
-and the outline is derived again. The hand-off views are built with 8.
+specification accepts 5 to 8 and sizes the block at about 304,000 cells as
+placed. The plan took 8, from an estimate of 34,000 cells per slice, and
+left the count to be set again from the first placed cell counts of both
+levels.
+
+The slice places at 45,993 cells, 35% above the estimate. A scratch top with
+eight slices, placed with stock settings, held 41,049 cells of its own. The
+totals are then:
+
+======  ============================================  ===========  ================
+slices  slices and top (placed, without taps)         total        against 304,000
+======  ============================================  ===========  ================
+5       5 x 45,993 + 26,153                           256,118      -16%
+6       6 x 45,993 + 26,153                           302,111      -1%
+7       7 x 45,993 + 26,153                           348,104      +15%
+8       8 x 45,993 + 41,049                           408,993      +35%
+======  ============================================  ===========  ================
+
+The top figures for five and seven slices are estimates taken from the
+six-slice top. The eight-slice top was placed with stock settings and is an
+upper figure, but eight slices alone place at 367,944 cells, 21% above the
+specification's size. Six slices come nearest it and are used.
+The block then holds 1,536 SDUs and 1,536 chunks (96 KiB of payload). The
+record num-slices gives the runs behind the decision.
 
 Memories
 ~~~~~~~~
@@ -74,11 +108,12 @@ clock           port          period (func)    source
 ==============  ============  ===============  ===============================================
 
 Every rising edge of ``clk_axil`` coincides with a rising edge of ``clk_core``.
-Because the divider is outside the block and no path joins the two clock ports
-inside it, the constraints define ``clk_axil`` as a clock of its own on its
-port, with twice the period and aligned with ``clk_core``, and time the two
-together. The block has no asynchronous crossing. Only the AXI4-Lite slave and
-its port flops run on ``clk_axil``.
+The constraints declare ``clk_axil`` as a clock of its own on its port, with
+twice the period and its first rising edge at time zero, and time it together
+with ``clk_core``. A generated clock cannot be used, because the divider is
+outside the block and no path inside the block leads from the ``clk_core``
+port to the ``clk_axil`` port. The block has no asynchronous crossing. Only the
+AXI4-Lite slave and its port flops run on ``clk_axil``.
 
 The block has two modes:
 
@@ -94,17 +129,46 @@ view, are derated by 10%.
 Resets
 ~~~~~~
 
-Both resets (``rst_core_n`` and ``rst_axil_n``) enter at the southeast corner
-and pass through a two-stage synchronizer wrapper there. The synchronizer flops
-are the only ones outside the scan chains. Functional flops use a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one.
+Both resets (``rst_core_n`` and ``rst_axil_n``) enter at the southeast corner.
+Three synchronizer wrappers sit there: one for the core reset on
+``clk_core``, one for the core reset on ``clk_axil`` and one for the AXI4-Lite
+reset. Their flops are the only ones outside the scan chains. Functional flops
+use a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+In test modes (``scan_mode`` high) each wrapper passes its pin straight to its
+output, so that the reset stays controllable.
 
 The core reset is carried from the synchronizer to its destinations by a
-pipelined reset of four stages on each path. Two stages are in the top, and the
-last two sit inside each slice and inside the hub. The hub and all slices
-therefore leave reset in the same cycle, whatever their distance from the
-corner. Each stage is an ordinary one-cycle path between flops, so the 800-um
-run from the corner to the far slices needs no exception.
+pipelined reset of four stages on each path. The hub's four stages are all in
+the top. Each slice's path has two stages in the top and the last two inside
+the slice. The hub and all slices therefore leave reset in the same cycle,
+whatever their distance from the corner. Each stage is an ordinary one-cycle
+path between flops, so the run of about 640 um from the corner to the hub and
+the west slices needs no exception. The placement regions that hold these
+stages are listed under `Placement regions`_.
+
+The reset pins have two bounds in the constraints, both without clock latency:
+
+================================================  ================  ==========================================
+path                                              bound             reason
+================================================  ================  ==========================================
+reset pin to the synchronizers' clear pins        400 ps            asynchronous assertion, no clock to time it
+reset pin to flop data pins                       0.8 x 0.9524 ns   test bypass, as far as the AXI4-Lite slave
+================================================  ================  ==========================================
+
+The second bound covers the test modes, in which ``rst_axil_n`` reaches the
+AXI4-Lite slave at the west edge through the bypass. The reset changes only
+between tests there, so it gets the share of the period that the scan ports
+leave. Hold is not checked from the reset pins, because the synchronizers take
+any arrival.
+
+The two bounds share their start point, and the data pins include the clear
+pins. In the runs so far the timer kept only the later of two such bounds, for
+all of its end points. The constraint file writes the 400-ps bound last, so the
+clear pins are held to it, but the data-pin bound is lost. On the placed top of
+run 8 the bypass path from ``rst_axil_n`` to the AXI4-Lite slave's state flops
+is reported as unconstrained and takes 1,237 ps, against the 762 ps intended
+(record top-placement). The constraints must name the data pins without the
+clear pins before this bound can be checked.
 
 The minimum lengths are given in the "Interface" chapter, section "Minimum
 reset length" (32 ``clk_core`` cycles and 16 ``clk_axil`` cycles). They suffice
@@ -142,20 +206,23 @@ one end and the capture flop at the other. Each slice is therefore one cycle
 from the hub each way wherever it is placed, and the read latency is the same
 for all slices:
 
-=====================================================  ======  =========
-path                                                   worst   limit
-=====================================================  ======  =========
-read request to first data beat (idle leg, credits)    12      14
-read request to header beat (head burst)               11      14
-acknowledgment to slice entry state                    4       6
-=====================================================  ======  =========
+=====================================================  =======  =========  ======
+path                                                   planned  measured   limit
+=====================================================  =======  =========  ======
+read request to first data beat (idle leg, credits)    12       12         14
+read request to header beat (head burst)               11                  14
+acknowledgment to slice entry state                    4                   6
+difference between slices (same phase, start beat)     0        0          0
+=====================================================  =======  =========  ======
 
-The steps of each path are listed in the "Microarchitecture" chapter, section
-"Read latency", and the conditions under which the limit holds in the
-"Interface" chapter, section "Read latency". The two spare cycles of the read
-path are kept for one intermediate station on a long bus. Such a station would
-cost all slices a cycle, because the latency must be equal for all of them, so
-none is planned (see the "Bus plan" chapter).
+The measured figures come from the testbench's latency run on the RTL, which
+times every slice, phase, head and start beat. The steps of each path are
+listed in the "Microarchitecture" chapter, section "Read latency", and the
+conditions under which the limit holds in the "Interface" chapter, section
+"Read latency". The two spare cycles of the read path are kept for one
+intermediate station on a long bus. Such a station would cost all slices a
+cycle, because the latency must be equal for all of them, so none is planned
+(see the "Bus plan" chapter).
 
 Throughput
 ----------
@@ -166,27 +233,41 @@ sustained workload run (SDU lengths uniform from 40 to 1,500 bytes, bearers
 mixed, both legs reading each SDU in bursts and acknowledging it) and prints
 these figures:
 
-======================================  ==============================================================  ==========
-figure                                  meaning                                                         target
-======================================  ==============================================================  ==========
-``ingress_beats_per_cycle``             ingress beats taken per cycle while PDCP always offers          1.0
-``lega_beats_per_burst_cycle``          leg A beats per cycle from each burst's first beat to its last  1.0
-``legb_beats_per_burst_cycle``          the same on leg B                                               1.0
-``acks_per_offered_cycle``              acknowledgments taken per cycle in which one is offered         1.0
-``read_latency_cycles``                 longest first-beat latency of an idle-leg request               at most 14
-``read_latency_slice_spread_cycles``    largest difference between slices for one phase and start beat  0
-======================================  ==============================================================  ==========
+======================================  ==============================================================  ==========  ========
+figure                                  meaning                                                         target      measured
+======================================  ==============================================================  ==========  ========
+``ingress_beats_per_cycle``             ingress beats taken per cycle while PDCP always offers          1.0         1.0000
+``lega_beats_per_burst_cycle``          leg A beats per cycle from each burst's first beat to its last  1.0         1.0000
+``legb_beats_per_burst_cycle``          the same on leg B                                               1.0         1.0000
+``acks_per_offered_cycle``              acknowledgments taken per cycle in which one is offered         1.0         1.0000
+``read_latency_cycles``                 longest first-beat latency of an idle-leg request               at most 14  12
+``read_latency_slice_spread_cycles``    largest difference between slices for one phase and start beat  0           0
+======================================  ==============================================================  ==========  ========
+
+The workload offers 120 SDUs, so that no slice fills while ingress is
+measured. A leg waits about 12 cycles between its bursts, so the legs read
+below one beat a cycle over a long run, and a longer workload fills the slices
+and measures their rate instead of the ingress path. The record
+workload-sizing gives the sizing and what it leaves unmeasured.
 
 Floorplan
 ---------
 
-The outline is about 776 x 260 um (3.0:1), with the long axis east-west. The
-slices stand in two rows of four along a central spine. The bottom row is
+The outline is 676.944 x 259.2 um (2.6:1), with the long axis east-west. The
+slices stand in two rows of three along a central spine. The bottom row is
 flipped about the x axis (orientation MX), so that the pins of both rows face
 the spine and the pins of the two slices in one column sit directly opposite
-each other across it. The top row holds slices 0 to 3 from west to east and the
-bottom row slices 4 to 7. The hub fills a strip at the west end, over the full
-height.
+each other across it. The top row holds slices 0 to 2 from west to east and the
+bottom row slices 3 to 5. The hub fills a strip at the west end, over the full
+height. The floorplan generator derives every size below from the synthesized
+netlists and the macros' LEF, and checks that the rooms tile the die and that
+each slice abuts the spine along its width.
+
+.. image:: images/top_place_west.png
+   :width: 60%
+
+The picture shows the west end of the placed top (run 8): the hub strip,
+column 0 and the two reset-stage regions in the spine.
 
 Rooms from north to south:
 
@@ -194,64 +275,125 @@ Rooms from north to south:
 room               height (um)  contents
 =================  ===========  ==================================================
 north channel      11.88        leg B buses, scan outputs
-top row            112          slices 0 to 3, orientation R0
-spine              11.88        ingress spine, tap buffers and OR gates
-bottom row         112          slices 4 to 7, orientation MX
+top row            111.78       slices 0 to 2, orientation R0
+spine              11.88        ingress spine, tap buffers, westbound merge gates
+bottom row         111.78       slices 3 to 5, orientation MX
 south channel      11.88        leg A buses, clocks, resets, scan inputs
-total              259.6
+total              259.2
 =================  ===========  ==================================================
 
 Slice size
 ~~~~~~~~~~
 
-The slice's standard cells are sized with a planned average cell area of 0.128
-um2. About one cell in six is a flip-flop of 0.29 um2 (``DFFHQNx1`` is 1.08 x
-0.27 um), and the rest average 0.093 um2. The placed slice then holds:
+The slice is sized from its synthesized netlist at a utilization of 63%,
+counting macros as the placer does:
 
-* 34,000 x 0.128 = 4,352 um2 of cells,
+* 40,791 standard cells of 5,355 um2, an average of 0.131 um2,
+* 565 um2 more when the 7,743 flops become scan flops,
 * 8,227 um2 of SRAM (see `Memories`_),
-* 12,579 um2 in all.
+* 14,147 um2 in all, so the core needs 14,147 / 0.63 = 22,455 um2.
 
-At the starting utilization of 63%, counting macros as the placer does, the
-slice needs 12,579 / 0.63 = 19,967 um2. Its height is 112 um, set by the 84-um
-payload banks placed along the far edge plus a 28-um logic band along the spine
-edge, in which a flop sits within 30 um of each pin. The width is then 19,967 /
-112 = 178 um, and 178 x 112 = 19,936 um2 gives 63.1%. The macros stand in five
-columns along the far edge (two pairs of banks, the descriptor table stacked on
-the chunk-link list, and the timer wheel) and take 116.9 um of that width. The
-remaining 60 um form three channels of about 20 um, into which the pins of
-facing macros point. The measured utilization is recorded in ``runs/``.
+The core height is 110.70 um, the planned 112 um less two margins of 0.54 um,
+snapped to whole row pairs. It is set by the 84-um payload banks placed along
+the north edge and a logic band of about 27 um along the south (spine) edge,
+in which a flop sits within 30 um of each pin. The core width is then 22,455 /
+110.70 = 202.85 um. The SRAM row takes 116.85 um of it, and the remaining 86.0
+um form three channels of 28.674 um. With the margins the die is 204.336 x
+111.78 um, and the planned utilization is 62.9%. The final slice run places at
+65% and reaches 66% after the tree (record slice-placement).
+
+.. image:: images/slice_place.png
+   :width: 70%
+
+The picture shows the placed slice of the final run. The SRAMs stand along the
+north edge. Each west macro of a pair is mirrored
+(MY), because the macro's pins stand on its left edge and must face the
+channel:
+
+======================  =====================  ===========  ===========
+macro                   x, y (um)              orientation  faces
+======================  =====================  ===========  ===========
+payload bank 0          0.540, 27.216          MY           channel 1
+payload bank 1          45.934, 27.216         R0           channel 1
+payload bank 2          62.654, 27.216         MY           channel 2
+payload bank 3          108.048, 27.216        R0           channel 2
+descriptor table        124.768, 69.216        MY           channel 3
+chunk-link list         133.128, 27.216        MY           channel 3
+timer wheel             170.162, 64.416        R0           channel 3
+======================  =====================  ===========  ===========
+
+The descriptor table is stacked over the chunk-link list, and both face the
+timer wheel across the third channel.
 
 Outline
 ~~~~~~~
 
-* Height: three corridors and two 112-um rows. Each corridor is 12 um snapped
+* Height: three corridors and two slice rows. Each corridor is 12 um snapped
   down to whole cell rows (44 rows of 0.27 um, 11.88 um), so the height is 3 x
-  11.88 + 2 x 112 = 259.6 um.
-* Width: the 40-um hub strip and four columns, each a 6-um gap and a 178-um
-  slice, 40 + 4 x (6 + 178) = 776 um.
+  11.88 + 2 x 111.78 = 259.2 um.
+* Width: the hub strip and three columns, each a 5.94-um gap and a 204.336-um
+  slice, and a last gap at the east end, 40 + 3 x (5.94 + 204.336) + 5.94 =
+  676.768 um, rounded up to the 0.432-um grid (676.944 um).
+
+The plan's 3:1 came from four columns of 178-um slices. Six slices stand in
+three columns, and each slice is 204 um wide because it holds more cells than
+planned. The ratio follows from those two facts and is not set on its own. An
+outline of 3:1 at this height would be 778 um wide and would leave about 100
+um of empty rows.
 
 The gaps, half a corridor wide, keep each slice apart from its western
-neighbor, and the one west of column 2 carries the clock trunk from the south
-channel to the spine. The corridors and gaps stay within the specification's 12
-um for top channels.
+neighbor. The corridors and gaps stay within the specification's 12 um for top
+channels.
 
-The hub strip holds about 26,100 cells, or 3,340 um2 at the same average cell
-area. Its 40 x 260 = 10,400 um2 puts the hub at about 32% utilization, lower
-than the slices because all the block's buses and all 746 west and north port
-signals converge on it, and its vertical layers (M5 and M7) carry each bus
-between its corridor and its port flops.
+The hub strip is max(40, A / (0.32 x H)) wide, where A is the hub's cell area
+with scan flops and H the die height. The top's 16,872 synthesized cells take
+2,569 um2, and scan flops add 337 um2, which gives 35.0 um, so the strip is 40
+um wide at a density of 0.28. The low density is kept because all the block's
+buses and all the west and north port signals converge on the strip. The
+placed hub strip holds 17,044 cells of 2,935 um2, 28.3% of its area (top run 8,
+record top-placement).
 
-Each 12-um corridor has 12 / 0.048 = 250 tracks on M4 and 12 / 0.064 = 187 on
-M6, 437 in all. The global router keeps a quarter of each layer in reserve,
-which leaves 328 usable tracks (324 in the 11.88-um corridor). The "Bus plan"
-chapter gives each corridor's load against that figure.
+Each 11.88-um corridor has 11.88 / 0.048 = 247 tracks on M4 and 11.88 / 0.064
+= 185 on M6, 432 in all. The global router keeps a quarter of each layer in
+reserve, which leaves 324 usable tracks. The "Bus plan" chapter gives each
+corridor's load against that figure.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The top's placement script holds groups of cells in regions, which it finds by
+query after the macros are placed:
+
+=====================  =====================================  ==============================================
+region                 box                                    cells
+=====================  =====================================  ==============================================
+``hub``                the hub strip, 0 to 40 um, full        the hub's logic, that is, every cell of the
+                       height                                 top not named below
+``reset_entry``        the last 24 um of the south channel    the three reset synchronizers, their test
+                       at the southeast corner                bypass gates and the first stage of every reset
+                                                              pipeline
+``reset_slice_<s>``    12 um of the spine, centred on slice   the last top-level reset stage of slice s
+                       s's ``rst_core`` pin, in the half of
+                       the spine on that slice's side
+(none)                 anywhere                               the westbound merge gates, the inverters
+                                                              between reset stages, the hub's middle reset
+                                                              stages and the tie cells of the slice numbers
+=====================  =====================================  ==============================================
+
+Cells left free are those fed only by cells outside the hub, and tie cells
+that drive slice pins alone. They would otherwise be drawn into the hub strip
+and pull their paths through it. Repair buffers may enter any region. Top runs
+1 to 3 show why each region is there (record top-placement).
 
 Pins
 ~~~~
 
-All slice pins are on the slice's spine edge, on M5. Top-level pins are placed
-on these edges:
+All slice pins are on the slice's south edge, on M5, at a pitch of 0.288 um
+(six M5 tracks). The 651 pins run from west to east in this order: leg A
+outputs, leg A inputs, the spine bus with ``clk_core`` at its centre, leg B
+inputs and leg B outputs.
+
+Top-level pins are placed on these edges:
 
 ===================================  ===============================================  =====  ====
 edge and span                        groups                                           layer  pins
@@ -259,21 +401,20 @@ edge and span                        groups                                     
 west, from 55% of the height up      ``pdcp_*``                                       M4     210
 west, from 10% to 55%                ``lega_*``                                       M4     212
 west, below 10%                      ``axil_*``                                       M4     112
-north, west third                    ``legb_*``                                       M5     212
-south, 120 to 12 um from east end    ``scan_*``                                       M5     72
+north, 2 to 225 um                   ``legb_*``                                       M5     212
+south, 120 to 12 um from east end    ``scan_*``                                       M5     58
 south, last 10 um                    ``clk_core``, ``clk_axil``, ``rst_core_n``,      M5     4
                                      ``rst_axil_n``
 ===================================  ===============================================  =====  ====
 
 ``pdcp_*`` sits just above the spine that it feeds, and ``lega_*`` between the
-spine and the south channel that carries its buses. The clocks enter far from
-the hub's port flops, which is why the clock tree is planned by hand (see
-`Clock tree`_).
+spine and the south channel. The clocks enter far from the hub's port flops,
+which is why the clock trunk is planned by hand (see `Clock tree`_).
 
 Slice budget
 ------------
 
-One budget holds for all eight places. It is counted from the mean clock
+One budget holds for all six places. It is counted from the mean clock
 arrival at the slice's registers:
 
 =========================  ==========  ==============================================
@@ -285,53 +426,68 @@ minimum input delay        0.0 ns      no input changes before the slice's clock
 hub-to-slice skew          60 ps       mean arrival at the hub against each slice's
 =========================  ==========  ==============================================
 
-The figures follow from the path of the east slices (3 and 7), which is the
-longest. On M4 with SLVT repeaters, the hub's launch flop, 736 um of spine and
-the tap at the slice take about 464 ps at SS ("Bus plan" chapter, section
+The figures follow from the path of the east slices (2 and 5), which is the
+longest. On M4 with SLVT repeaters, the hub's launch flop, 631 um of spine and
+the tap at the slice take about 410 ps at SS ("Bus plan" chapter, section
 "Slice budget in every place"). The skew of 60 ps and 30 ps of clock OCV (5% of
-the planned insertion delay) bring the arrival to 554 ps, which leaves 96 ps
+the planned insertion delay) bring the arrival to 500 ps, which leaves 150 ps
 against 0.65 ns. The "Design review" chapter (case 10) shows the same path
 failing with the full 120 ps of skew, which is why the hub-to-slice skew is
 held to half of the total. The slice keeps 0.9524 - 0.65 - 0.03 = 0.272 ns for
 the path from its pin to its input flop. The outputs leave the top 0.9524 -
 0.25 - 0.03 - 0.01 - 0.06 - 0.03 = 0.572 ns for the westbound path to the hub's
 port flop (clock period, output budget, uncertainty, setup, skew and OCV),
-against about 494 ps at the east place.
+against about 440 ps at the east place. These are planned figures.
 
-Flat timing across both levels, with extracted parasitics, is what shows that
-the budget holds in all eight places. The figures above are planning estimates.
+The slice's side is measured with placement parasitics. In slice run B its
+outputs met the 0.25-ns budget with 54.9 ps to spare and its inputs the
+0.65-ns budget with 76.2 ps. The final run's worst path at placement is an
+output at +57.1 ps, and after the tree the slice meets every path with +21.3 ps
+(record slice-placement). The top's side is an estimate. Top run 8 meets
+every path, the hub-to-slice and slice-to-hub paths included, at placement
+(+30.1 ps worst, on a hub counter) and after the tree (+1.2 ps worst, from
+leg B's input ports). That tree is the stock one, not the planned trunk, so
+the 60 ps of skew is not yet met (see `Clock tree`_). Flat timing across both
+levels, with extracted parasitics, is what shows that the budget holds in all
+six places, and it has not been run.
 
 Clock tree
 ----------
 
-The core clock's trunk is designed by hand and not left to the tree builder. It
-runs from the southeast corner west along the south channel to the gap west of
-column 2 (365 um), north up the gap to the spine (124 um), and then along the
-spine as a balanced tree with equal branches of 276 um to the clock pins at the
-middle of each slice's spine edge. The hub takes its clock from the west branch
-point and runs its own tree, which is balanced against the slices' internal
-latency. ``clk_axil`` follows the south channel to the hub's AXI4-Lite slave
-(about 870 um) and is balanced to the hub's ``clk_core`` arrival.
+The core clock's trunk is designed by hand and not left to the tree builder.
+For three columns it runs from the southeast corner west along the south
+channel to the gap west of column 2 (about 210 um), north up the gap to the
+spine (about 120 um), and west along the spine to the middle column's clock pin
+(about 105 um). From that point it branches along the spine with equal
+branches of about 210 um to the clock pins of columns 0 and 2, and a matched
+stub to column 1. The hub takes its clock from the west branch and runs its
+own tree, which is balanced against the slices' internal latency.
+``clk_axil`` follows the south channel to the hub's AXI4-Lite slave (about 640
+um) and is balanced to the hub's ``clk_core`` arrival.
 
 Trunk buffers sit at about 150 um, as for the repeaters of M6 (see the "Bus
 plan" chapter), and the trunk uses M6 and M7 with double spacing.
 
-====================================  ==================  ===========
-item                                  planned             limit
-====================================  ==================  ===========
-trunk, corner to slice pin (771 um)   at most 380 ps
-slice internal tree                   at most 220 ps
-``clk_core`` insertion                at most 600 ps      650 ps
-``clk_axil`` insertion                about 600 ps        760 ps
-hub-to-slice mean offset              at most 60 ps
-skew inside a slice, inside the hub   at most 40 ps each
-skew across both levels               at most 100 ps      120 ps
-====================================  ==================  ===========
+====================================  ==================  ==================  ===========
+item                                  planned             measured            limit
+====================================  ==================  ==================  ===========
+trunk, corner to slice pin (640 um)   at most 380 ps      not built
+slice internal tree                   at most 220 ps      not reported
+``clk_core`` insertion, top flops     at most 600 ps      473 to 736 ps       650 ps
+``clk_axil`` insertion                about 600 ps        561 to 612 ps       760 ps
+hub-to-slice mean offset              at most 60 ps       not reported
+skew inside a slice                   at most 40 ps       not reported
+skew at the top's own flops           at most 40 ps       263 ps
+skew across both levels               at most 100 ps      not measured        120 ps
+====================================  ==================  ==================  ===========
 
-The skew across both levels is the hub-to-slice offset plus half of each
-level's own skew, 60 + 20 + 20 = 100 ps. The hub's port flops are kept within
-30 ps of their mean arrival, because the port budgets count from that mean. The
-measured insertion delay and skew are recorded in ``runs/``.
+The measured figures come from the stock clock tree of top run 8 (record
+top-placement) and are estimates. They miss both the insertion limit and the
+skew limit, and they will be replaced when the designed trunk is built. The
+skew across both levels is planned as the hub-to-slice offset plus half of
+each level's own skew, 60 + 20 + 20 = 100 ps. The hub's port flops are kept
+within 30 ps of their mean arrival, because the port budgets count from that
+mean.
 
 Power
 -----
@@ -363,9 +519,9 @@ total                                7      34.5
 =====================  ============  =====  ===============
 
 The SRAMs of one slice draw about 49 mA at 0.70 V, and those of the block
-276 mW (394 mA). The logic's power comes from the testbench workload's activity and
-is recorded in ``runs/``. The top's IR check counts each slice with the power
-of its own workload run.
+207 mW (296 mA). The logic's power comes from the testbench workload's
+activity. It has not been measured, and the top's IR check counts each slice
+with the power of its own workload run once that exists.
 
 Scan
 ----
@@ -373,23 +529,23 @@ Scan
 Every flop except those of the reset synchronizers is on a scan chain, and each
 chain holds the flops of one clock domain, at most 2,000 of them. Each clock
 gate (the ``ICGx1`` wrapper) takes ``scan_en`` on its test enable, so the gated
-flops shift. Chains are stitched after synthesis.
+flops shift. Chains are stitched after global placement.
 
-===========  ======  ============  =====================  ================
-level        chains  clock         planned flops          per chain
-===========  ======  ============  =====================  ================
-each slice   4       ``clk_core``  about 6,300            about 1,600
-top          2       ``clk_core``  about 4,300            over 2,000
-top          1       ``clk_axil``  about 200              about 200
-===========  ======  ============  =====================  ================
+``SCAN_CHAINS`` is ``4 * NUM_SLICES + 4``, 28 for six slices. Chain ``4s + k``
+runs through slice ``s``, and the last four hold the top's own flops. The top
+needs three ``clk_core`` chains, because it holds about 4,500 ``clk_core``
+flops, mostly the entry mirrors, the port flops and the bus launch flops.
 
-A slice's flops are mostly its entry state (256 entries of about 17 bits), its
-chunk pool and its 636 input and output flops. The top's are mostly the entry
-mirrors (2,048 bits), the port flops and the bus launch flops. Two chains hold
-at most 4,000 flops, so the top needs a third ``clk_core`` chain unless
-synthesis gives fewer flops than planned. That chain would make ``SCAN_CHAINS``
-equal to ``4 * NUM_SLICES + 4``. The measured chain lengths are recorded in
-``runs/``.
+===========  ======  ============  =========  =======================
+level        chains  clock         flops      per chain (measured)
+===========  ======  ============  =========  =======================
+each slice   4       ``clk_core``  7,743      1,936, 1,936, 1,936, 1,935
+top          3       ``clk_core``  4,490      1,497, 1,497, 1,496
+top          1       ``clk_axil``  132        132
+===========  ======  ============  =========  =======================
+
+The chain lengths are those of the final RTL, as stitched by the placement
+runs. The top's six synchronizer flops are on no chain.
 
 Threshold voltages
 ------------------
@@ -397,8 +553,18 @@ Threshold voltages
 SLVT cells, the fastest and leakiest of the kit, are used where timing needs
 them, mainly for the repeaters and the launch and capture flops of the long
 buses. They make up at most 35% of the cells at each level and in the block as
-a whole. The bus repeaters alone are about 2% of the block's cells. The
-measured share is recorded in ``runs/``.
+a whole.
+
+=========  ==============  ===================  =======
+level      at placement    after the tree       limit
+=========  ==============  ===================  =======
+slice      3.7%            3.5%                 35%
+top        21.3%           22.3%                35%
+block      5.2%                                 35%
+=========  ==============  ===================  =======
+
+The shares are of the cells without taps, from the final slice run and top
+run 8. They must be measured again after routing.
 
 Verification
 ------------
@@ -414,35 +580,40 @@ Verification
   "Interface" chapter. Its runs cover latency from each slice, phase and start
   beat, timers, collisions, expiry storms, duplication off, a full block, each
   reset alone and together, and the sustained workload that gives the figures
-  in `Throughput`_ and the activity for power.
+  in `Throughput`_ and the activity for power. All 11 runs pass on the RTL.
 * Each level is signed off on its own, with its testbench on RTL and on
   netlists, equivalence, timing in each corner and mode, the layout checks and
-  static IR drop.
+  static IR drop. The slice's placed netlist has been proved equal to its RTL.
+  Nothing else on this list has been run on a netlist yet.
 * A flat timing run of the project's own reads both levels' final netlists and
-  parasitics and times the hub-to-slice and slice-to-hub paths of all eight
+  parasitics and times the hub-to-slice and slice-to-hub paths of all six
   places at SS and FF. This is the check of the slice budget.
 * A flat gate-level simulation of the latency run shows the same latency from
-  all eight slices.
+  all six slices.
 * A scan shift simulation passes a pattern through each chain, and a short
   four-state simulation shows that no control output is unknown after reset.
 
 Planned and measured figures
 ----------------------------
 
-The table lists the main figures with the run that measures each of them. You
-find the measured values in ``runs/`` and the block's sign-off status in the
-README.
+You find the block's sign-off status in the README. No level has been routed,
+so every measured layout figure below comes from placement or from the stock
+clock tree.
 
-====================================  ================  ==========================
-figure                                planned           measured
-====================================  ================  ==========================
-placed cells, slice                   34,000            from the slice's place run
-placed cells, top (own)               32,000            from the top's place run
-slice utilization                     63%               from the slice's place run
-worst read latency                    12 cycles         from the latency run
-``clk_core`` insertion delay          at most 600 ps    from the top's clock run
-skew across both levels               at most 100 ps    from flat timing
-hub-to-slice path, east place         464 ps            from flat timing
-static IR drop, slice and top         1.0%, 1.5%        from each level's sign-off
-SLVT share                            below 35%         from each level's route run
-====================================  ================  ==========================
+====================================  ================  ========================  ==================================
+figure                                planned           measured                  source and kind
+====================================  ================  ========================  ==================================
+placed cells, slice                   34,000            45,993                    slice-placement, final run
+placed cells, top (own)               32,000            26,153                    top-placement, run 8
+placed cells, block                   304,000           302,111                   both records
+slice utilization                     63%               65% (66% after tree)      slice-placement, final run
+slice setup slack after tree                            +21.3 ps                  slice-placement, estimate (SRAMs)
+top setup slack after tree                              +1.2 ps                   top-placement, estimate
+worst read latency                    12 cycles         12 cycles                 testbench on RTL
+``clk_core`` insertion delay          at most 600 ps    up to 736 ps              top-placement, stock tree
+skew across both levels               at most 100 ps    not measured              flat timing, not run
+hub-to-slice path, east place         410 ps            not measured              flat timing, not run
+static IR drop, slice and top         1.0%, 1.5%        not measured              each level's sign-off
+SLVT share, slice and top             below 35%         3.5%, 22.3% (after tree)  both records
+scan chains                           28                28                        placement runs
+====================================  ================  ========================  ==================================
