@@ -49,11 +49,12 @@ ci-function:
 	signoff run signoff/pdcp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.function
 
 ci-flow:
-	$(MAKE) $(CI_SLICE_STAGE)-slice
+	$(MAKE) $(CI_SLICE_STAGE)-slice def-slice
 	OPENROAD_EXE=$(LAYPNR) python3 scripts/flow_gate.py --level slice
 	$(MAKE) eqcheck-slice
 	$(MAKE) abstract-slice ABSTRACT_SOURCE=$(CI_SLICE_ABSTRACT)
-	$(MAKE) $(CI_TOP_STAGE)-top
+	$(MAKE) $(CI_TOP_STAGE)-top def-top
+	$(MAKE) eqcheck-top
 	OPENROAD_EXE=$(LAYPNR) python3 scripts/flow_gate.py --level top
 
 ci-early:
@@ -72,7 +73,7 @@ ci-checks:
 # Stages that CI reaches at each level, until the level first routes
 CI_SLICE_STAGE ?= cts
 CI_SLICE_ABSTRACT ?= 4_cts
-CI_TOP_STAGE ?= place
+CI_TOP_STAGE ?= cts
 
 # Sign-off from a clean build
 signoff:

@@ -95,16 +95,27 @@ port_budget $core_clock [expr {0.2 * $core_period}] $core_chains
 port_budget $axil_clock [expr {0.2 * $axil_period}] [list "scan_in\[$last\]" "scan_out\[$last\]"]
 
 # Resets
+# Keep the clear pins apart from the data pins: two bounds from one port do not
+# stack, and the later one would replace the other on every endpoint.
+set clear_pins [all_registers -async_pins]
+set clear_names [dict create]
+foreach pin $clear_pins {
+    dict set clear_names [get_full_name $pin] 1
+}
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+    if {![dict exists $clear_names [get_full_name $pin]]} {
+        lappend data_pins $pin
+    }
+}
 foreach reset {rst_core_n rst_axil_n} {
     # Test modes take the reset past its synchronizers straight to the flops behind them, as far as the AXI4-Lite
     # slave at the west edge. The reset changes only between tests there, so the path gets the share of the period
     # that the scan ports leave.
-    set_max_delay -ignore_clock_latency [expr {0.8 * $core_period}] -from [get_ports $reset] \
-        -to [all_registers -data_pins]
+    set_max_delay -ignore_clock_latency [expr {0.8 * $core_period}] -from [get_ports $reset] -to $data_pins
     # The reset is asserted asynchronously and enters the asynchronous clear of its synchronizers, so that wire is
-    # bounded instead of timed against a clock. This bound comes last, because the data pins above include the
-    # clear pins.
-    set_max_delay -ignore_clock_latency 400 -from [get_ports $reset] -to [all_registers -async_pins]
+    # bounded instead of timed against a clock.
+    set_max_delay -ignore_clock_latency 400 -from [get_ports $reset] -to $clear_pins
     # Drop the hold check of the asynchronous reset, whose synchronizer takes any arrival.
     set_false_path -hold -from [get_ports $reset]
 }

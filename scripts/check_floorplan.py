@@ -195,6 +195,9 @@ def check_keepouts(check, block, settings):
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
+        # Row-end and tap cells close the rows that stop at the halo's edge
+        if inst.getMaster().getType() in ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"):
+            continue
         box = outline(inst)
         for name, zone in zones:
             if box.overlap(zone) > 0:

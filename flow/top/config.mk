@@ -35,8 +35,8 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/regions.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 0.5
-export MACRO_ROWS_HALO_Y = 0.5
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
