@@ -67,7 +67,7 @@ synth_inputs_top = $(addprefix $(flow_root)/,$(call rtl_files,rtl/pdcp_top.f)) \
 	$(flow_root)/constraints/pdcp_top.sdc $(slice_abstract)
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) def-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) clean-$(1)
 
 synth-$(1):
 	$$(call run_stage,$(1),synth,$$(synth_inputs_$(1)) $(flow_root)/tools/synth.tcl \
@@ -85,6 +85,11 @@ place-$(1): floorplan-$(1)
 	$$(call run_stage,$(1),place,$(call results,$(1))/2_floorplan.odb $(flow_root)/flow/$(1)/config.mk \
 		$(common_tcl)/scan_stitch.tcl $(common_tcl)/post_place.tcl,$(call results,$(1))/3_place.odb,\
 		$(call orfs,$(1)) do-place)
+
+def-$(1): place-$(1)
+	$$(call run_stage,$(1),def,$(call results,$(1))/3_place.odb,$(call results,$(1))/3_place.def,\
+		echo 'read_db $(call results,$(1))/3_place.odb; write_def $(call results,$(1))/3_place.def' \
+		> $(FLOW_WORK)/$(1)/write_def.tcl && $(LAYPNR) -exit -no_init $(FLOW_WORK)/$(1)/write_def.tcl)
 
 cts-$(1): place-$(1)
 	$$(call run_stage,$(1),cts,$(call results,$(1))/3_place.odb $(flow_root)/flow/$(1)/config.mk \
@@ -140,7 +145,7 @@ gatesyn-netlist:
 # Each corner's timing view is written in a session of its own, so that the
 # fast view does not take the slow clock-to-output.
 abstract-views:
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner $(OPENROAD_CMD) $(flow_root)/flow/common/abstract.tcl \
 	    2>&1 | tee $(LOG_DIR)/7_abstract_$$corner.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
