@@ -82,7 +82,8 @@ floorplan-$(1): synth-$(1)
 		$$(plan_command_$(1)) && $(call orfs,$(1)) do-floorplan)
 
 place-$(1): floorplan-$(1)
-	$$(call run_stage,$(1),place,$(call results,$(1))/2_floorplan.odb $(flow_root)/flow/$(1)/config.mk \
+	$$(call run_stage,$(1),place,$(call results,$(1))/2_floorplan.odb $(call results,$(1))/1_2_yosys.sdc \
+		$(flow_root)/flow/$(1)/config.mk \
 		$(common_tcl)/scan_stitch.tcl $(common_tcl)/post_place.tcl,$(call results,$(1))/3_place.odb,\
 		$(call orfs,$(1)) do-place)
 
@@ -92,7 +93,8 @@ def-$(1): place-$(1)
 		> $(FLOW_WORK)/$(1)/write_def.tcl && $(LAYPNR) -exit -no_init $(FLOW_WORK)/$(1)/write_def.tcl)
 
 cts-$(1): place-$(1)
-	$$(call run_stage,$(1),cts,$(call results,$(1))/3_place.odb $(flow_root)/flow/$(1)/config.mk \
+	$$(call run_stage,$(1),cts,$(call results,$(1))/3_place.odb $(flow_root)/constraints/pdcp_$(1).sdc \
+		$(flow_root)/flow/$(1)/config.mk \
 		$(common_tcl)/post_cts.tcl,$(call results,$(1))/4_cts.odb,\
 		$(call orfs,$(1)) do-cts)
 
