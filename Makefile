@@ -41,7 +41,7 @@ views: levels
 	python3 scripts/collect_views.py --out build/views
 
 # Continuous integration
-ci: ci-function ci-flow ci-early ci-checks
+ci: ci-flow ci-function ci-early ci-checks
 	@echo "ci: every step passed"
 
 ci-function:

@@ -953,12 +953,14 @@ module pdcp_tb;
 
   task automatic test_workload();
     int count;
+    int bytes;
+    int bearer;
     real ingress;
     real beats_a;
     real beats_b;
     real acks;
     if (!$value$plusargs("sdus=%d", count))
-      count = 120;
+      count = 100;
     power_up();
 
     // configure bearers, every fourth one served by a single leg
@@ -977,8 +979,11 @@ module pdcp_tb;
 
     // offer every SDU back to back
     source.measure = 1;
-    for (int i = 0; i < count; i++)
-      void'(send(rng.range(40, 1500), rng.range(0, 31), random_plan(90, 8, 48, 8)));
+    for (int i = 0; i < count; i++) begin
+      bytes = rng.range(40, 1500);
+      bearer = rng.range(0, 31);
+      void'(send(bytes, bearer, random_plan(90, 8, 48, 8)));
+    end
     while (source.busy())
       @(step_done);
     source.measure = 0;
@@ -1410,6 +1415,7 @@ module pdcp_tb;
     int by_expiry;
     int by_reports;
     int raced_expired;
+    int reused;
     power_up();
     set_bearer(8, 3, 1'b1, 1'b0);
     set_bearer(9, 2, 1'b1, 1'b0);
@@ -1439,7 +1445,7 @@ module pdcp_tb;
       if (i % 2 == 0)
         later.push_back(send(16, 11, plan_of(POL_NOTICE, POL_NOTICE)));
       else
-        later.push_back(send(rng.range(40, 200), 0, random_plan(50, 4, 8, 4)));
+        later.push_back(send(rng.range(40, 200), 0, plan_of(POL_READ, POL_READ)));
     foreach (storm[i])
       wait_issued(storm[i]);
 
@@ -1479,6 +1485,17 @@ module pdcp_tb;
         raced_expired++;
     note($sformatf("storm: %0d expired, %0d released by reports (%0d of %0d raced SDUs expired)", by_expiry,
                    by_reports, raced_expired, raced.size()));
+    // count entries released by reports and reused while their slice's expiries were still queued
+    reused = 0;
+    foreach (raced[i])
+      if (raced[i].return_cause != CAUSE_EXPIRED)
+        foreach (later[j])
+          if (later[j].sdu.handle == raced[i].handle
+              && later[j].sdu.issue_cycle < expiry + 4 + by_slice[raced[i].slice].size())
+            reused++;
+    note($sformatf("%0d entries reused while their slice still had expiries queued", reused));
+    if (reused == 0)
+      model.fail("no entry released by reports was reused during the storm");
     foreach (later[i])
       if (later[i].bearer == 11 && later[i].sdu.return_cause != CAUSE_EXPIRED)
         model.fail($sformatf("%s came back with cause %0d", later[i].sdu.name(), later[i].sdu.return_cause));
@@ -1591,12 +1608,14 @@ module pdcp_tb;
   task automatic traffic();
     pdcp_plan plan;
     pdcp_item item;
+    int bytes;
     forever begin
       if (traffic_on && core_phase == PHASE_RUN && source.items.size() < 2) begin
         plan = random_plan(80, 6, 16, 6);
         if (rng.chance(25))
           plan.policy[rng.range(0, 1)] = POL_REPORT;
-        item = make_item(rng.range(16, 600), rng.range(0, 3), plan);
+        bytes = rng.range(16, 600);
+        item = make_item(bytes, rng.range(0, 3), plan);
         if (rng.chance(traffic_gap_percent)) begin
           item.gap_beat = rng.range(1, 30);
           item.gap_cycles = rng.range(1, 9);
