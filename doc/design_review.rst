@@ -6,7 +6,7 @@ requirements and working concrete cases through it. A second round of cases
 came from the same kind of reading later. Each row gives the failing case as
 found, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it. Test names are the testbench's runs
-(``+test=NAME``); run names are records in ``runs/``.
+(``+test=NAME`` in ``tb/runs.txt``); run names are records in ``runs/``.
 
 First round
 -----------
@@ -48,7 +48,7 @@ First round
        only after those legs report. The link word names its owning entry,
        and a foreign token ends the burst with an error beat. A core reset
        voids every handle.
-     - message model; ``collide`` (expiry with a pending leg, stale token)
+     - message model; ``events`` (expiry with a pending leg, stale token)
    * - 4
      - 20 SDUs of 24 chunks expire in one slice at one tick. The walk needs
        about 1,900 cycles, but the handles return at once, a new SDU
@@ -71,7 +71,7 @@ First round
      - high
      - Duplication enable and primary leg per bearer. Only the serving leg's
        pending bit is set and no notice is owed.
-     - ``dupoff``
+     - ``events`` (duplication off, primary A and B)
    * - 7
      - Both legs deliver 0x045 in one cycle. Each is owed a notice while the
        entry is freed, and the notices leave after reuse. A leg streaming
@@ -79,7 +79,7 @@ First round
      - medium
      - A leg's report clears its own owed notice, allocation and release
        clear both, and notices have their own output on each leg.
-     - ``collide`` (both legs in one cycle); ``workload``
+     - ``events`` (both legs in one cycle); ``workload``
    * - 8
      - Every chunk starts in bank 0 at global phase 0, so each SDU and each
        burst waits 0 to 3 cycles. The workload reaches 0.95 to 0.97 beats a
@@ -103,8 +103,8 @@ First round
      - high
      - Slice inputs arrive by 0.65 ns and outputs leave by 0.25 ns. Hub to
        slice skew is held to 60 ps.
-     - flat timing across both levels (``scripts/flat_timing``), open
-       until the top is routed
+     - flat timing across both levels, open until the top is
+       routed
    * - 11
      - 290 signals against about 328 usable M4 and M6 tracks in the spine,
        88% before repeater and pin vias.
@@ -158,7 +158,7 @@ Second round
      - high
      - Credits are reserved per chunk command, and a burst pauses for whole
        frames when they run out. Credits are 0 after a core reset.
-     - ``full`` (5-beat buffer, long burst)
+     - ``limits`` (5-beat buffer, long burst)
    * - 16
      - A read address is accepted on ``clk_axil`` and a core reset clears
        the request before the answer returns. RVALID never comes and the
@@ -167,7 +167,7 @@ Second round
      - The outstanding access is kept on the ``clk_axil`` side and answered
        with SLVERR. An interrupted write has no lasting effect, because the
        core reset restores every register.
-     - ``reset_core`` (core reset in each cycle of a transfer)
+     - ``axil`` (core reset in each cycle of a write and a read)
    * - 17
      - The top's IR-drop check sees eight slices and no power figure for
        them, so the top can meet 1.5% with its own 32,000 cells while the
