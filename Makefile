@@ -45,8 +45,8 @@ ci: ci-flow ci-function ci-early ci-checks
 	@echo "ci: every step passed"
 
 ci-function:
-	signoff run signoff/pdcp_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.function
-	signoff run signoff/pdcp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.function
+	signoff run signoff/pdcp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.function
+	signoff run signoff/pdcp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.function
 
 ci-flow:
 	$(MAKE) $(CI_SLICE_STAGE)-slice def-slice

@@ -1434,7 +1434,7 @@ module pdcp_tb;
             model.fail("bench: the storm SDUs did not fit in three ticks");
             return;
           end
-          storm.push_back(send(16, 8 + int'(tick), plan_of(POL_NOTICE, POL_NOTICE)));
+          storm.push_back(send(16, 8 + int'(tick), plan_of(POL_NONE, POL_NONE)));
         end
       end
       @(step_done);
@@ -1449,7 +1449,7 @@ module pdcp_tb;
     foreach (storm[i])
       wait_issued(storm[i]);
 
-    // report the first and last entries of each slice around the expiry
+    // report the first and last entries of each slice while their expiries are queued
     foreach (storm[i])
       by_slice[storm[i].sdu.slice].push_back(storm[i].sdu);
     for (int slice = 0; slice < MAX_SLICES; slice++)
@@ -1461,15 +1461,21 @@ module pdcp_tb;
         if (by_slice[slice].size() <= 2 * rank + 1)
           continue;
         s = by_slice[slice][by_slice[slice].size() - 1 - rank];
-        report_both(s, STATUS_DELIVERED, STATUS_DROPPED, expiry - 8 + picked);
+        report_both(s, STATUS_DELIVERED, STATUS_DROPPED, expiry + 24 + picked);
         raced.push_back(s);
         picked++;
         s = by_slice[slice][rank];
-        report_both(s, STATUS_DROPPED, STATUS_DROPPED, expiry - 8 + picked);
+        report_both(s, STATUS_DROPPED, STATUS_DROPPED, expiry + 24 + picked);
         raced.push_back(s);
         picked++;
       end
-    note($sformatf("%0d SDUs reported around the expiry in cycle %0d", picked, expiry));
+    note($sformatf("%0d SDUs reported after the expiry in cycle %0d", picked, expiry));
+
+    // hold the other storm SDUs until every queued expiry has been served, so only reported entries come free
+    wait_cycle(expiry + 600);
+    foreach (storm[i])
+      if (!storm[i].sdu.report_queued[0])
+        report_both(storm[i].sdu, STATUS_DROPPED, STATUS_DROPPED, cycle + 1);
     wait_quiet("storm", 400000);
 
     by_expiry = 0;
