@@ -42,7 +42,7 @@ views: levels
 
 # Continuous integration
 ci: ci-flow ci-function ci-early ci-checks
-	@echo "ci: every step passed"
+	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/pdcp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.function
