@@ -314,6 +314,24 @@ without tap cells, and the SLVT share is of the cells without taps.
      - 22.3%
      - 21
      - top-placement
+   * - top
+     - 9: reset bounds split, 1 um row halo
+     - place / tree
+     - +9.1 / -8.7
+     - not kept
+     - +28.8 / +21.0
+     - not routed
+     - not routed
+     - 81%
+     -
+     -
+     -
+     -
+     - 37 / 22
+     - top-placement
+
+Run 9's slacks are those that the flow gate measures in its own session at the
+slow corner, in the func mode, with placement parasitics.
 
 Run A's cell counts come from its placement report. It synthesized to 42,194
 cells. The final slice synthesizes to 40,798 cells (7,743 registers) and the
@@ -328,6 +346,6 @@ record                 subject
 =====================  ===============================================================
 slice-placement        the ``slice_id`` input paths of slice run A, and runs B and final
 num-slices             the choice of six slices from the placed cell counts
-top-placement          the scratch top and top runs 1 to 8
+top-placement          the scratch top and top runs 1 to 9
 workload-sizing        the 0.59 ingress figure of a 320-SDU workload, and the 120-SDU run
 =====================  ===============================================================

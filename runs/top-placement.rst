@@ -235,3 +235,30 @@ What failed or was not checked
 * The top is timed against the slice's abstract, and the SRAMs have
   typical-only views. The flat timing across both levels has not been run.
 * Hold was repaired and checked with placement parasitics only.
+
+Run 9
+-----
+
+The constraints now name the data pins without the clear pins, so both reset
+bounds hold, and the top's rows stop 1 um from the slices, as its placement
+halo already did (the floorplan check had found cells in the halo band). The
+placed top loses 21 ps against run 8 and misses by 8.7 ps after the tree, on
+hub-to-slice paths of the spine:
+
+.. code-block:: text
+
+   Endpoint                               Delay   Delay   Slack
+   g_slice[5].u_slice/b_poll_slice[1] (pdcp_slice) 1404.34 1413.05   -8.71 (VIOLATED)
+   g_slice[2].u_slice/b_poll_slice[1] (pdcp_slice) 1404.39 1412.80   -8.40 (VIOLATED)
+   g_slice[5].u_slice/ing_desc[34] (pdcp_slice) 1424.84 1432.67   -7.84 (VIOLATED)
+
+=========  ==============  ==============
+stage      run 8           run 9
+=========  ==============  ==============
+place      +30.1 ps        +9.1 ps
+tree       +1.2 ps         -8.7 ps
+=========  ==============  ==============
+
+The miss is within the trial bar of -48 ps and stands in ``signoff/pending``.
+These paths run the whole spine and depend on the clock tree's arrival at the
+slices, which the designed trunk is meant to fix.
