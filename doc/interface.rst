@@ -16,18 +16,18 @@ straight from a flip-flop. Unless a section says otherwise, "cycle" means a
 Sizes
 -----
 
-=========================  ======================================  =========
-item                       value                                   parameter
-=========================  ======================================  =========
-slices                     6 (5 to 8 accepted)                     ``NUM_SLICES``
+=========================  ==========================================  ===============
+item                       value                                       parameter
+=========================  ==========================================  ===============
+slices                     6 (5 to 8 accepted)                         ``NUM_SLICES``
 entries (SDUs) per slice   256
 chunks per slice           256 of 64 bytes (4 beats)
 beat                       128 bits, 16 bytes
 SDU length                 1 to 9,000 bytes (at most 563 beats)
 bearers                    32
 discard timer              0 (none) or 1 to 1,023 ticks
-scan chains                ``4 * NUM_SLICES + 4`` (28 for 6 slices)  ``SCAN_CHAINS``
-=========================  ======================================  =========
+scan chains                ``4 * NUM_SLICES + 4`` (28 for 6 slices)    ``SCAN_CHAINS``
+=========================  ==========================================  ===============
 
 Handles are ``{slice[2:0], entry[7:0]}``. A handle whose slice field is
 ``NUM_SLICES`` or more is never issued.
