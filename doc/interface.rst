@@ -445,14 +445,14 @@ first beat is taken from the second cycle after the write's response is sent.
 Scan
 ----
 
-=======================  ===  ========================================================
-port                     dir  description
-=======================  ===  ========================================================
-``scan_mode``            in   held high in every test mode, low in function
-``scan_en``              in   shift enable; also the test enable of every clock gate
+=============================  ===  ========================================================
+port                           dir  description
+=============================  ===  ========================================================
+``scan_mode``                  in   held high in every test mode, low in function
+``scan_en``                    in   shift enable, and the test enable of every clock gate
 ``scan_in[SCAN_CHAINS-1:0]``   in   chain inputs
 ``scan_out[SCAN_CHAINS-1:0]``  out  chain outputs
-=======================  ===  ========================================================
+=============================  ===  ========================================================
 
 Chain ``4s + k`` (``k`` of 0 to 3) runs through slice ``s``. The last four
 chains hold the top's own flip-flops: three on ``clk_core`` and one on
