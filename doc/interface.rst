@@ -66,14 +66,17 @@ the port flops), in the same cycle in every slice. Before that, every ``*_ready`
 ports is low, and ``pdcp_handle_valid``, ``pdcp_free_valid``,
 ``legX_valid`` and ``legX_notice_valid`` are low.
 
-A core reset, alone or with the AXI4-Lite reset:
+Within 8 cycles of the first ``clk_core`` edge that samples ``rst_core_n``
+low, every ready and valid output of the PDCP and leg ports is low. A core
+reset, alone or with the AXI4-Lite reset:
 
 * releases every SDU and voids every handle, including those that the legs
   hold. No handle is returned on the free port for them.
 * returns every register to its reset value and clears every counter.
 * clears the credits of both legs (see `Credits`_).
 * makes the AXI4-Lite port refuse new transfers (``axil_awready``,
-  ``axil_wready`` and ``axil_arready`` low) until the core leaves reset.
+  ``axil_wready`` and ``axil_arready`` low) until the core leaves reset, and
+  for at most 4 ``clk_axil`` cycles after that.
   An access that was accepted before the core reset and has not been answered
   is answered with SLVERR. A write answered so has no lasting effect, because
   the core reset returns every register to its reset value.
@@ -357,8 +360,9 @@ releasing    release starts                             its chunks are all freed
 ===========  =========================================  ============================================
 
 A bearer with duplication enabled is served by both legs. A bearer with
-duplication disabled is served by its primary leg alone, and no notice is ever
-owed for it.
+duplication disabled is served by its primary leg alone. Its other leg never
+gets a notice for it, and its primary leg gets one only when the timer expires
+while that leg is pending.
 
 Where events meet
 ~~~~~~~~~~~~~~~~~
@@ -426,7 +430,7 @@ cycle.
 address    name                    type  reset         fields
 =========  ======================  ====  ============  ============================================================
 0x000      ``ID``                  RO    0x5044_0000   [7:0] ``NUM_SLICES``
-0x004      ``TICK_PERIOD``         RW    0x0000_03FF   [23:0] core cycles per tick, minus one; a value below 7 acts as 7
+0x004      ``TICK_PERIOD``         RW    0x0000_03FF   [23:0] core cycles per tick, minus one; a value below 7 acts as 7; a write applies from the next tick
 0x008      ``TICK_NOW``            RO    0             [9:0] tick counter
 0x010      ``SDUS_IN``             RO    0             SDUs whose handle was issued
 0x014      ``FREED_DELIVERED``     RO    0             handles returned with cause 0
@@ -459,3 +463,20 @@ chains hold the top's own flip-flops: three on ``clk_core`` and one on
 ``clk_axil``. Every flip-flop but those of the reset synchronizers is on a
 chain. Shift runs at 100 MHz on both clocks, with ``rst_core_n`` and
 ``rst_axil_n`` high. In function, hold ``scan_mode`` and ``scan_en`` low.
+
+Open points
+-----------
+
+The following are not yet specified, and the testbench takes the values in
+parentheses:
+
+* the latency of a notice after the event that owes it (64 cycles plus one
+  for each other SDU of the slice expiring at the same tick),
+* ``legX_bytes`` on an error beat, and ``legX_end`` and the token of a
+  header-only burst (0, 0, and the head chunk at beat 0),
+* a token that names a beat past the SDU's last beat inside its last chunk
+  (never sent),
+* whether the burst in service holds one of the leg's two request places
+  (it does, until its last beat has left),
+* whether the ``FREED_*`` counters count a handle when it is offered or when
+  it is taken (compared only when the free port is idle).

@@ -371,7 +371,6 @@ package pdcp_agent_pkg;
     endfunction
 
     // Decide what to offer in this cycle.
-    // Decide what to offer in this cycle.
     function void drive();
       pdcp_request chosen;
       pdcp_report answer;
@@ -537,7 +536,7 @@ package pdcp_agent_pkg;
       r_seen = 0;
     endfunction
 
-    // A response is SLVERR exactly when a core reset acted between acceptance and answer.
+    // Require SLVERR once a core reset has acted between acceptance and answer
     function void check_response(string what, longint accept, longint answer, logic [1:0] response,
                                  output bit interrupted);
       longint start;

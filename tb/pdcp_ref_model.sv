@@ -11,16 +11,16 @@ package pdcp_ref_pkg;
   localparam int HANDLE_LATENCY_LIMIT = 8;
   localparam int CREDIT_LIMIT = 1023;
 
-  // Cycles from the assertion of rst_core_n to the block being in reset. The
-  // interface does not state it; the release latency is used.
+  // Cycles from the fall of rst_core_n until the block counts as in reset.
+  // No figure is given for the assertion, so the release latency is used.
   localparam int RESET_ACT = 8;
 
   // Slack granted to a notice that was already on its way when the leg's own
   // report was taken, because cancellation only acts once the report is applied.
   localparam int NOTICE_CANCEL_SLACK = REPORT_LATENCY_LIMIT + 2;
 
-  // Bench-side bound on the time from release start to the notice. The port
-  // has no stated bound, so this only catches a notice that never comes.
+  // Allowance from release start to the notice, on top of the notice backlog.
+  // Notices have no stated latency, so this only catches one that never comes.
   localparam int NOTICE_SLACK = 64;
 
   // A gap inside a burst is a fault only while this many credits are held,
@@ -103,7 +103,8 @@ package pdcp_ref_pkg;
     return value + 1;
   endfunction
 
-  // Pseudo-random numbers, the same in every simulator
+  // Pseudo-random numbers
+  // Draw from an own generator so that a run repeats in every simulator.
   class pdcp_random;
     longint unsigned state;
 
@@ -181,7 +182,7 @@ package pdcp_ref_pkg;
     longint return_cycle;
     int return_cause = -1;
 
-    // Discard timer, as a window of cycles for the tick T0 + timer
+    // discard timer window
     bit timer_known;
     longint expiry_lo;
     longint expiry_hi;
@@ -279,14 +280,14 @@ package pdcp_ref_pkg;
     longint last_burst_end[2];
     longint low_credit_cycle[2];
 
-    // tick tracker: tick k starts at tick_base_cycle + (k - tick_base) * tick_length, give or take tick_slack
+    // Tick k starts at tick_base_cycle + (k - tick_base) * tick_length, give or take tick_slack.
     bit tick_valid;
     longint tick_base;
     longint tick_base_cycle;
     longint tick_length;
     longint tick_slack;
 
-    // timed SDUs by the last tick at which they can expire, for the notice backlog
+    // timed SDUs by expiry tick
     int expiring_at[longint];
 
     // figures
@@ -588,7 +589,7 @@ package pdcp_ref_pkg;
       return s;
     endfunction
 
-    // Called once a cycle: a handle must follow the last beat within its limit.
+    // Check the handle deadline once a cycle
     function void check_handle_deadline();
       if (waiting.size() != 0 && cycle == waiting[0].last_cycle + HANDLE_LATENCY_LIMIT + 1)
         fail($sformatf("no handle for SDU %0d within %0d cycles of its last beat", waiting[0].serial,
@@ -660,7 +661,7 @@ package pdcp_ref_pkg;
       return count;
     endfunction
 
-    // A notice that is owed for an expiry must come; checked every few cycles.
+    // Check that notices owed for expiries have come
     function void check_expiry_notices();
       pdcp_sdu s;
       longint deadline;
@@ -881,7 +882,7 @@ package pdcp_ref_pkg;
         low_credit_cycle[leg] = cycle;
     endfunction
 
-    // Check one beat on a leg; returns the burst when its last beat has been seen.
+    // Check one beat on a leg, returning the burst at its last beat
     function pdcp_burst beat(int leg, logic [127:0] data, int kind, bit last, bit end_flag, int bytes,
                              int token);
       pdcp_burst b;

@@ -199,7 +199,7 @@ module pdcp_tb;
   int seed;
   longint watchdog;
 
-  // free port
+  // free port state
   localparam int FREE_ALWAYS = 0;
   localparam int FREE_RANDOM = 1;
   localparam int FREE_NEVER = 2;
@@ -1058,7 +1058,7 @@ module pdcp_tb;
     wait_leg_idle(0);
     wait_leg_idle(1);
 
-    // every combination must have been timed
+    // require every combination to have been timed
     missing = 0;
     for (int leg = 0; leg < 2; leg++)
       for (int phase = 0; phase < 4; phase++)
@@ -1248,22 +1248,22 @@ module pdcp_tb;
     learn_chunks(0, y);
     learn_chunks(1, z);
 
-    // a token of another SDU
+    // read with a token of another SDU
     request_at(0, {11'(x.handle), 1'b0, 8'(y.chunk_of[1]), 2'd0, 10'd4}, cycle + 1);
     request_at(1, {11'(x.handle), 1'b0, 8'(y.chunk_of[0]), 2'd2, 10'd4}, cycle + 1);
-    // continuation with no beats
+    // ask for no beats without head
     request_at(0, {11'(x.handle), 1'b0, 8'(y.chunk_of[0]), 2'd0, 10'd0}, cycle + 2);
     request_at(1, {11'(y.handle), 1'b0, 8'(y.chunk_of[1]), 2'd1, 10'd0}, cycle + 2);
     wait_leg_idle(0);
     wait_leg_idle(1);
 
-    // a released handle, with and without its old token
+    // read a released handle, with and without its old token
     report_both(z, STATUS_DELIVERED, STATUS_DELIVERED, cycle + 1);
     wait_returned(z);
     request_at(0, {11'(z.handle), 1'b1, 8'd0, 2'd0, 10'd4}, cycle + 1);
     request_at(1, {11'(z.handle), 1'b0, 8'(z.chunk_of[1]), 2'd0, 10'd4}, cycle + 1);
 
-    // a handle never issued, and a slice that is not present
+    // read a handle never issued, and one of a slice that is not present
     unused = -1;
     for (int h = HANDLES - 1; h >= 0 && unused < 0; h--)
       if ((h >> 8) < model.num_slices && model.by_handle[h] == null && h != z.handle)
@@ -1274,7 +1274,7 @@ module pdcp_tb;
     wait_leg_idle(0);
     wait_leg_idle(1);
 
-    // a read after the leg's own report
+    // read after the leg's own report
     legs[1].queue_report(x.handle, STATUS_DELIVERED, cycle + 1, x);
     wait_cycles(20);
     request_at(1, head_request(x, 2), cycle + 1);
@@ -1314,7 +1314,7 @@ module pdcp_tb;
     reg_write(ADDR_TICK_PERIOD, 7);
     calibrate_ticks();
 
-    // one-tick timers, started in every cycle of the tick
+    // start one-tick timers in every cycle of the tick
     note("one-tick timers");
     set_bearer(4, 1, 1'b1, 1'b0);
     for (int i = 0; i < 48; i++)
@@ -1328,7 +1328,7 @@ module pdcp_tb;
                              items[i].sdu.return_cause));
     items.delete();
 
-    // expiry while the SDU is still filling
+    // expire SDUs while they are still filling
     note("expiry while filling");
     set_bearer(5, 2, 1'b1, 1'b0);
     for (int i = 0; i < 6; i++) begin
@@ -1433,7 +1433,7 @@ module pdcp_tb;
       @(step_done);
     end
 
-    // keep offering SDUs with timers and plain ones behind the storm
+    // keep offering timed and plain SDUs behind the storm
     for (int i = 0; i < 600; i++)
       if (i % 2 == 0)
         later.push_back(send(16, 11, plan_of(POL_NOTICE, POL_NOTICE)));
@@ -1532,7 +1532,7 @@ module pdcp_tb;
     power_up();
     capacity = ENTRIES * model.num_slices;
 
-    // long bursts through five-beat buffers
+    // read long bursts through five-beat buffers
     note("long bursts with five credits");
     for (int i = 0; i < 4; i++) begin
       plan = random_plan(80, 400, 600, 2);
@@ -1543,7 +1543,7 @@ module pdcp_tb;
     legs[0].grow_buffer(64);
     legs[1].grow_buffer(64);
 
-    // every entry in use
+    // use every entry
     note("all entries in use");
     legs[0].enabled = 0;
     legs[1].enabled = 0;
@@ -1560,7 +1560,7 @@ module pdcp_tb;
     legs[1].enabled = 1;
     wait_quiet("entries full");
 
-    // every chunk in use
+    // use every chunk
     note("all chunks in use");
     legs[0].enabled = 0;
     legs[1].enabled = 0;
@@ -1575,7 +1575,7 @@ module pdcp_tb;
     legs[1].enabled = 1;
     wait_quiet("chunks full");
 
-    // free port held off
+    // hold the free port off
     note("free port back-pressured");
     free_mode = FREE_NEVER;
     for (int i = 0; i < capacity + 20; i++) begin
@@ -1859,7 +1859,7 @@ module pdcp_tb;
     logic [11:0] read_only[4] = '{ADDR_ID, ADDR_TICK_NOW, ADDR_SDUS_IN, ADDR_ERROR_BEATS_B};
     power_up();
 
-    // reset values
+    // read the reset values
     note("reset values");
     reg_read(ADDR_ID, value);
     reg_read(ADDR_TICK_PERIOD, value);
@@ -1873,7 +1873,7 @@ module pdcp_tb;
     end
     check_counters("reset values");
 
-    // byte strobes
+    // write with byte strobes
     note("writes with byte strobes");
     // A new period only counts from the next tick, so the period is kept short here.
     reg_write(ADDR_TICK_PERIOD, 32'hA5C3_9E17, 4'b0001);
@@ -1889,7 +1889,7 @@ module pdcp_tb;
     for (int b = 0; b < 32; b++)
       reg_read(ADDR_BEARER + 12'(4 * b), value);
 
-    // read-only and unmapped addresses ignore writes, low address bits are ignored
+    // write read-only, unmapped and unaligned addresses
     note("read-only, unmapped and unaligned addresses");
     foreach (read_only[i])
       reg_write(read_only[i], 32'hFFFF_FFFF);
@@ -1907,7 +1907,7 @@ module pdcp_tb;
     reg_read(12'h003, value);
     check_counters("after writes to read-only registers");
 
-    // a read and a write in one cycle, to one address and to two
+    // offer a read and a write in one cycle, to one address and to two
     note("read and write in one cycle");
     for (int i = 0; i < 6; i++) begin
       op = new();
@@ -1920,7 +1920,7 @@ module pdcp_tb;
       axil_run(op);
     end
 
-    // address and data offered apart, and slow response acceptance
+    // offer address and data apart, and take responses slowly
     note("address and data apart, responses held");
     for (int i = 0; i < 8; i++) begin
       op = new();
@@ -1940,7 +1940,7 @@ module pdcp_tb;
     end
     axil.ready_percent = 100;
 
-    // tick periods, including one below the minimum
+    // time the ticks, including a period below the minimum
     for (int i = 0; i < 3; i++) begin
       value = (i == 0) ? 32'd3 : (i == 1) ? 32'd0 : 32'd100;
       note($sformatf("tick period written as %0d", value));
@@ -1952,7 +1952,7 @@ module pdcp_tb;
       end
     end
 
-    // a bearer change takes effect from the second cycle after its response
+    // start an SDU in the second cycle after a bearer write's response
     note("bearer change boundary");
     reg_write(ADDR_TICK_PERIOD, 15);
     calibrate_ticks(1);
@@ -1972,7 +1972,7 @@ module pdcp_tb;
     legs[0].queue_report(s.handle, STATUS_DELIVERED, cycle + 2, null);
     wait_quiet("bearer change");
 
-    // counters after mixed traffic
+    // compare the counters after mixed traffic
     note("counters after mixed traffic");
     set_bearer(13, 2, 1'b1, 1'b0);
     set_bearer(14, 0, 1'b0, 1'b1);
@@ -1985,7 +1985,7 @@ module pdcp_tb;
     wait_quiet("mixed traffic", 40000);
     check_counters("mixed traffic");
 
-    // the top byte of the period, last because a long period holds the next tick back
+    // write the top byte of the period last, because a long period holds the next tick back
     reg_write(ADDR_TICK_PERIOD, 32'h5A12_3456, 4'b0100);
     reg_read(ADDR_TICK_PERIOD, value);
   endtask
