@@ -151,3 +151,6 @@ abstract-views:
 	  ABSTRACT_CORNER=$$corner $(OPENROAD_CMD) $(flow_root)/flow/common/abstract.tcl \
 	    2>&1 | tee $(LOG_DIR)/7_abstract_$$corner.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# The layout tool, for scripts outside this folder that read its databases
+LAYOUT_EXE := $(LAYPNR)

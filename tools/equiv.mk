@@ -133,3 +133,8 @@ eqcheck-$(1):
 endef
 
 $(foreach level,$(flow_levels),$(eval $(call eqcheck_rules,$(level))))
+
+# Names that the top Makefile uses
+.PHONY: equiv-slice equiv-top
+equiv-slice: eqcheck-slice
+equiv-top: eqcheck-top
