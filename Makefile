@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 4
 SIM_BUILD := build/sim
 
 include tools/flow.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
 
@@ -50,12 +50,12 @@ ci-function:
 
 ci-flow:
 	$(MAKE) $(CI_SLICE_STAGE)-slice def-slice
-	OPENROAD_EXE=$(LAYPNR) python3 scripts/flow_gate.py --level slice
-	$(MAKE) eqcheck-slice
+	OPENROAD_EXE=$(LAYOUT_EXE) python3 scripts/flow_gate.py --level slice
+	$(MAKE) equiv-slice
 	$(MAKE) abstract-slice ABSTRACT_SOURCE=$(CI_SLICE_ABSTRACT)
 	$(MAKE) $(CI_TOP_STAGE)-top def-top
-	$(MAKE) eqcheck-top
-	OPENROAD_EXE=$(LAYPNR) python3 scripts/flow_gate.py --level top
+	$(MAKE) equiv-top
+	OPENROAD_EXE=$(LAYOUT_EXE) python3 scripts/flow_gate.py --level top
 
 ci-early:
 	signoff run signoff/pdcp_slice.toml --early $(call results,slice)/3_place.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.early
