@@ -150,7 +150,9 @@ Second round
      - high
      - A queued expiry is cancelled in the cycle in which the entry's
        release starts, whatever the cause, and at allocation.
-     - ``storm``; pipeline model
+     - ``storm`` (releases while expiries are queued; it cannot reuse the
+       entry before the queue drains, so the reuse rests on the pipeline
+       model)
    * - 15
      - A leg with a 64-beat buffer requests 563 data beats. The hub waits
        for 564 credits that the leg can never grant, and the read port
