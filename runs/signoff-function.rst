@@ -29,6 +29,9 @@ Function checks
    OPEN  mutants      1 of 2 items passed, 739 s
            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
 
+   pdcp_top, after the testbench's last changes
+   OPEN  mutants      fail all: 76.667 % (at least 85), 23 of 30 caught
+
 The control-logic draw passes at both levels. The draw over all modules falls
 short, and the survivors point at weak tests rather than at the design:
 
