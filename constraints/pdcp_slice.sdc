@@ -45,8 +45,6 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256} {
 set scan_free [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
 set test_level [expr {$mode eq "shift" ? 1 : 0}]
 if {!$scan_free} {
-    # Hold scan_mode at its level for the mode: low in function, high in every test mode.
-    set_case_analysis $test_level [get_ports scan_mode]
     # Hold scan_en at its level for the mode: low in function, high while the chains shift.
     set_case_analysis $test_level [get_ports scan_en]
 }

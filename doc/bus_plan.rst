@@ -63,8 +63,9 @@ Buses
      - west
      - spine at each column, a 124-um drop on M7 over the bottom-row slice,
        then the south channel on M4 and M6 to the west edge
-     - an OR tree of the six slices' outputs, then SLVT ``BUFx12f`` as for
-       the spine
+     - an OR of the column's two slices in the spine and an OR with the
+       columns further east in the south channel, then SLVT ``BUFx12f`` as
+       for the spine
      - slice output flop, leg A port flop
      - none
    * - leg B commands, reports and polls (``b_cmd_*``, ``b_ack_*``,
@@ -96,8 +97,8 @@ Buses
    * - resets, scan control and scan chains
      - 60
      - both
-     - south channel for the resets, ``scan_en``, ``scan_mode`` and the 28
-       chain inputs, north channel for the 28 chain outputs, M7 climbs at each
+     - south channel for the resets, ``scan_en`` and the 28 chain inputs
+       (``scan_mode`` stays at the hub), north channel for the 28 chain outputs, M7 climbs at each
        column
      - RVT buffers every 150 um
      - the reset pipeline's flops only
@@ -113,12 +114,23 @@ Westbound buses
 Each slice drives zeros on its westbound outputs unless it is sending a beat or
 answering a poll, and the hub's view of a westbound bus is the OR of all the
 slices' outputs. That OR is built in the corridors and not at the hub, and each
-corridor therefore carries a single copy of each westbound bus. The RTL writes
-the OR as one reduction over the slices, and synthesis builds it as a tree of
-wide OR gates (``OR5x1`` and ``OR2x2`` on the paths of top run 4). The
-placement script leaves these gates out of the hub's region, because they are
-fed only by slice outputs, so the placer puts them near the slice pins. The OR
-gates take the place of repeaters where they stand.
+corridor therefore carries a single copy of each westbound bus. The RTL builds
+it column by column from ``pdcp_bus_merge`` instances, which synthesis keeps
+whole:
+
+* ``g_column[c].g_pair.u_pair_X`` joins the column's two slices. Their pins
+  face each other across the spine, and the placer puts these gates there.
+* ``g_column[c].g_chain.u_chain_X`` joins the column's bus with the bus from
+  the columns further east. The placement script holds these gates in the
+  leg's side channel within the column's span (regions ``merge_a_c`` in the
+  south channel, ``merge_b_c`` in the north channel).
+
+The east column has no chain gate, and its pair output runs straight to the
+next column's chain gate. Each signal of a westbound bus therefore crosses at
+most one column boundary a corridor, and the gates take the place of
+repeaters where they stand. Top run 10, in which synthesis built the OR of all six slices as
+one tree, did not route: 1,333 nets had to cross the east edge
+of column 0 against 1,271 tracks across it.
 
 Both westbound buses end at their leg's port flops in the hub strip, because
 the hub's region holds every port flop. Leg B's port outputs then run from the

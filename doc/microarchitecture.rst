@@ -94,8 +94,9 @@ cycle in which the slice is at phase ``p``; the slice acts on it in that cycle.
 Other slice ports: ``clk_core``; ``rst_core`` (synchronous, active high, from
 the top's reset pipeline, held in the slice's own last pipeline stages so that
 every slice and the hub leave reset in the same cycle); ``slice_id[2:0]``
-(tied at the top); ``scan_en``, ``scan_mode``, ``scan_in[3:0]`` and
-``scan_out[3:0]`` (outputs tied low in the RTL, stitched by the flow). Port
+(tied at the top); ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``
+(outputs tied low in the RTL, stitched by the flow). The slice has no clock
+gate, synchronizer or reset bypass, so it takes no ``scan_mode``. Port
 names are the signal names below with ``X`` replaced by ``a`` or ``b``.
 
 Spine (broadcast, about 215 wires)

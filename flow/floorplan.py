@@ -76,26 +76,33 @@ def read_lef_sizes(paths):
 
 
 def read_netlist(path, top):
-    """Return the top module's ports in declaration order and its cell counts."""
+    """Return the top module's ports in declaration order and its leaf cell counts."""
     text = Path(path).read_text()
-    start = re.search(r"^module\s+%s\b" % re.escape(top), text, re.M)
-    if not start:
+    bodies = {}
+    for match in re.finditer(r"^module\s+([\w$]+)\b(.*?)^endmodule", text, re.M | re.S):
+        bodies[match.group(1)] = match.group(2)
+    if top not in bodies:
         fail(f"module {top} not found in {path}")
-    end = text.index("endmodule", start.end())
-    body = text[start.end():end]
     ports = []
-    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([^;]+);", body, re.M):
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([^;]+);", bodies[top], re.M):
         direction, msb, lsb, names = match.groups()
         width = abs(int(msb) - int(lsb)) + 1 if msb is not None else 0
         for name in names.split(","):
             ports.append({"name": name.strip(), "direction": direction, "width": width})
-    cells = {}
-    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[\w$.\[\]]+)\s*\(", body, re.M):
-        master = match.group(1)
-        if master in ("module", "assign", "input", "output", "wire", "inout"):
-            continue
-        cells[master] = cells.get(master, 0) + 1
-    return ports, cells
+
+    # Count leaf cells, through the modules that synthesis kept
+    def count(module):
+        cells = {}
+        for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[\w$.\[\]]+)\s*\(", bodies[module], re.M):
+            master = match.group(1)
+            if master in ("module", "assign", "input", "output", "wire", "inout"):
+                continue
+            inner = count(master) if master in bodies else {master: 1}
+            for leaf, number in inner.items():
+                cells[leaf] = cells.get(leaf, 0) + number
+        return cells
+
+    return ports, count(top)
 
 
 def standard_cell_area(cells, sizes):

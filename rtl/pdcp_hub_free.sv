@@ -1,7 +1,6 @@
 // Freed-handle queue and free port
 
 module pdcp_hub_free #(
-  parameter int NUM_SLICES = 8,
   parameter int DEPTH = 8
 ) (
   input  logic                       clk_core,
@@ -9,9 +8,9 @@ module pdcp_hub_free #(
 
   // Leg A poll answers
   input  logic [2:0]                 poll_slice,
-  input  logic [NUM_SLICES-1:0]      rep_free,
-  input  logic [NUM_SLICES-1:0][7:0] rep_free_entry,
-  input  logic [NUM_SLICES-1:0][1:0] rep_free_cause,
+  input  logic                       rep_free,
+  input  logic [7:0]                 rep_free_entry,
+  input  logic [1:0]                 rep_free_cause,
   output logic                       poll_free,
 
   // Free port
@@ -35,9 +34,6 @@ module pdcp_hub_free #(
 
   logic [2:0]                 poll_slice_1;
   logic [2:0]                 poll_slice_2;
-  logic                       answer_valid;
-  logic [7:0]                 answer_entry;
-  logic [1:0]                 answer_cause;
   logic                       captured_valid;
   logic [10:0]                captured_handle;
   logic [1:0]                 captured_cause;
@@ -58,31 +54,19 @@ module pdcp_hub_free #(
   logic [10:0]                shown_handle;
   logic [1:0]                 shown_cause;
 
-  // Merge the answers of the polled slice
-  always_comb begin
-    answer_valid = 1'b0;
-    answer_entry = 8'd0;
-    answer_cause = 2'd0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      answer_valid = answer_valid | rep_free[s];
-      answer_entry = answer_entry | rep_free_entry[s];
-      answer_cause = answer_cause | rep_free_cause[s];
-    end
-  end
-
   // Capture them with the polled slice's number
   always_ff @(posedge clk_core) begin
     poll_slice_1 <= poll_slice;
     poll_slice_2 <= poll_slice_1;
-    captured_handle <= {poll_slice_2, answer_entry};
-    captured_cause <= answer_cause;
+    captured_handle <= {poll_slice_2, rep_free_entry};
+    captured_cause <= rep_free_cause;
   end
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
       captured_valid <= 1'b0;
     end else begin
-      captured_valid <= answer_valid;
+      captured_valid <= rep_free;
     end
   end
 

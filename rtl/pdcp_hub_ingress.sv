@@ -35,7 +35,7 @@ module pdcp_hub_ingress #(
 
   // Chunk credits from leg A polls
   input  logic [2:0]                 poll_slice,
-  input  logic [NUM_SLICES-1:0][1:0] rep_chunks,
+  input  logic [1:0]                 rep_chunks,
 
   // Handle taken on the free port
   input  logic                       free_taken,
@@ -105,7 +105,6 @@ module pdcp_hub_ingress #(
   // Chunk credits
   logic [2:0]                        poll_slice_1;
   logic [2:0]                        poll_slice_2;
-  logic [1:0]                        merged_chunks;
   logic [1:0]                        credit_chunks;
   logic [2:0]                        credit_slice;
 
@@ -300,13 +299,6 @@ module pdcp_hub_ingress #(
   end
 
   // Capture the chunk credits of the polled slice
-  always_comb begin
-    merged_chunks = 2'd0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      merged_chunks = merged_chunks | rep_chunks[s];
-    end
-  end
-
   always_ff @(posedge clk_core) begin
     poll_slice_1 <= poll_slice;
     poll_slice_2 <= poll_slice_1;
@@ -317,7 +309,7 @@ module pdcp_hub_ingress #(
     if (rst) begin
       credit_chunks <= 2'd0;
     end else begin
-      credit_chunks <= merged_chunks;
+      credit_chunks <= rep_chunks;
     end
   end
 

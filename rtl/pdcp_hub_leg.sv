@@ -48,16 +48,16 @@ module pdcp_hub_leg #(
   output logic [2:0]                   poll_slice,
 
   // Westbound bus from the slices
-  input  logic [NUM_SLICES-1:0]        bus_valid,
-  input  logic [NUM_SLICES-1:0][127:0] bus_data,
-  input  logic [NUM_SLICES-1:0][1:0]   bus_kind,
-  input  logic [NUM_SLICES-1:0]        bus_last,
-  input  logic [NUM_SLICES-1:0]        bus_end,
-  input  logic [NUM_SLICES-1:0][3:0]   bus_bytes,
-  input  logic [NUM_SLICES-1:0][9:0]   bus_token,
-  input  logic [NUM_SLICES-1:0]        bus_notice,
-  input  logic [NUM_SLICES-1:0][7:0]   bus_notice_entry,
-  input  logic [NUM_SLICES-1:0]        bus_drop,
+  input  logic                         bus_valid,
+  input  logic [127:0]                 bus_data,
+  input  logic [1:0]                   bus_kind,
+  input  logic                         bus_last,
+  input  logic                         bus_end,
+  input  logic [3:0]                   bus_bytes,
+  input  logic [9:0]                   bus_token,
+  input  logic                         bus_notice,
+  input  logic [7:0]                   bus_notice_entry,
+  input  logic                         bus_drop,
 
   // Counted events
   output logic                         hub_drop,
@@ -145,16 +145,6 @@ module pdcp_hub_leg #(
   logic [5:0]    free_at_least;
 
   // Bus merge
-  logic          merged_valid;
-  logic [127:0]  merged_data;
-  logic [1:0]    merged_kind;
-  logic          merged_last;
-  logic          merged_end;
-  logic [3:0]    merged_bytes;
-  logic [9:0]    merged_token;
-  logic          merged_notice;
-  logic [7:0]    merged_notice_entry;
-  logic          merged_drop;
   logic [2:0]    poll_slice_1;
   logic [2:0]    poll_slice_2;
 
@@ -397,32 +387,6 @@ module pdcp_hub_leg #(
     end
   end
 
-  // Merge the slices' westbound buses
-  always_comb begin
-    merged_valid = 1'b0;
-    merged_data = 128'd0;
-    merged_kind = 2'd0;
-    merged_last = 1'b0;
-    merged_end = 1'b0;
-    merged_bytes = 4'd0;
-    merged_token = 10'd0;
-    merged_notice = 1'b0;
-    merged_notice_entry = 8'd0;
-    merged_drop = 1'b0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      merged_valid = merged_valid | bus_valid[s];
-      merged_data = merged_data | bus_data[s];
-      merged_kind = merged_kind | bus_kind[s];
-      merged_last = merged_last | bus_last[s];
-      merged_end = merged_end | bus_end[s];
-      merged_bytes = merged_bytes | bus_bytes[s];
-      merged_token = merged_token | bus_token[s];
-      merged_notice = merged_notice | bus_notice[s];
-      merged_notice_entry = merged_notice_entry | bus_notice_entry[s];
-      merged_drop = merged_drop | bus_drop[s];
-    end
-  end
-
   // Drive the data stream from its port flops, adding the hub's own error beat
   always_ff @(posedge clk_core) begin
     if (rst) begin
@@ -431,20 +395,20 @@ module pdcp_hub_leg #(
       notice_valid <= 1'b0;
       slice_drop <= 1'b0;
     end else begin
-      out_valid <= merged_valid || error_pending;
-      out_last <= merged_last || error_pending;
-      notice_valid <= merged_notice;
-      slice_drop <= merged_drop;
+      out_valid <= bus_valid || error_pending;
+      out_last <= bus_last || error_pending;
+      notice_valid <= bus_notice;
+      slice_drop <= bus_drop;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    out_data <= merged_data;
-    out_kind <= error_pending ? KIND_ERROR : merged_kind;
-    out_end <= merged_end || error_pending;
-    out_bytes <= merged_bytes;
-    out_token <= merged_token;
-    notice_handle <= {poll_slice_2, merged_notice_entry};
+    out_data <= bus_data;
+    out_kind <= error_pending ? KIND_ERROR : bus_kind;
+    out_end <= bus_end || error_pending;
+    out_bytes <= bus_bytes;
+    out_token <= bus_token;
+    notice_handle <= {poll_slice_2, bus_notice_entry};
   end
 
   assign error_beat = out_valid && out_kind == KIND_ERROR;

@@ -85,7 +85,6 @@ module pdcp_slice (
   // Scan, stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  input  logic         scan_mode,
   input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out

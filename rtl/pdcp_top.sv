@@ -196,6 +196,32 @@ module pdcp_top #(
   logic [NUM_SLICES-1:0][7:0]   b_rep_entry;
   logic [NUM_SLICES-1:0]        b_rep_drop;
 
+  // Westbound buses merged over every slice
+  logic                         a_bus_valid;
+  logic [127:0]                 a_bus_data;
+  logic [1:0]                   a_bus_kind;
+  logic                         a_bus_last;
+  logic                         a_bus_end;
+  logic [3:0]                   a_bus_bytes;
+  logic [9:0]                   a_bus_token;
+  logic                         a_bus_notice;
+  logic [7:0]                   a_bus_entry;
+  logic                         a_bus_drop;
+  logic                         a_bus_free;
+  logic [7:0]                   a_bus_free_entry;
+  logic [1:0]                   a_bus_free_cause;
+  logic [1:0]                   a_bus_chunks;
+  logic                         b_bus_valid;
+  logic [127:0]                 b_bus_data;
+  logic [1:0]                   b_bus_kind;
+  logic                         b_bus_last;
+  logic                         b_bus_end;
+  logic [3:0]                   b_bus_bytes;
+  logic [9:0]                   b_bus_token;
+  logic                         b_bus_notice;
+  logic [7:0]                   b_bus_entry;
+  logic                         b_bus_drop;
+
   // Free port and counters
   logic                        free_taken;
   logic [10:0]                 free_taken_handle;
@@ -356,21 +382,19 @@ module pdcp_top #(
     .ing_timed         (ing_timed),
     .ing_legs          (ing_legs),
     .poll_slice        (a_poll_slice),
-    .rep_chunks        (a_rep_chunks),
+    .rep_chunks        (a_bus_chunks),
     .free_taken        (free_taken),
     .free_handle       (free_taken_handle)
   );
 
   // Freed handles
-  pdcp_hub_free #(
-    .NUM_SLICES (NUM_SLICES)
-  ) u_free (
+  pdcp_hub_free u_free (
     .clk_core         (clk_core),
     .rst              (hub_rst),
     .poll_slice       (a_poll_slice),
-    .rep_free         (a_rep_free),
-    .rep_free_entry   (a_rep_free_entry),
-    .rep_free_cause   (a_rep_free_cause),
+    .rep_free         (a_bus_free),
+    .rep_free_entry   (a_bus_free_entry),
+    .rep_free_cause   (a_bus_free_cause),
     .poll_free        (a_poll_free),
     .pdcp_free_valid  (pdcp_free_valid),
     .pdcp_free_ready  (pdcp_free_ready),
@@ -420,16 +444,16 @@ module pdcp_top #(
     .rep_ack_entry     (a_ack_entry),
     .rep_ack_delivered (a_ack_delivered),
     .poll_slice        (a_poll_slice),
-    .bus_valid         (a_out_valid),
-    .bus_data          (a_out_data),
-    .bus_kind          (a_out_kind),
-    .bus_last          (a_out_last),
-    .bus_end           (a_out_end),
-    .bus_bytes         (a_out_bytes),
-    .bus_token         (a_out_token),
-    .bus_notice        (a_rep_notice),
-    .bus_notice_entry  (a_rep_entry),
-    .bus_drop          (a_rep_drop),
+    .bus_valid         (a_bus_valid),
+    .bus_data          (a_bus_data),
+    .bus_kind          (a_bus_kind),
+    .bus_last          (a_bus_last),
+    .bus_end           (a_bus_end),
+    .bus_bytes         (a_bus_bytes),
+    .bus_token         (a_bus_token),
+    .bus_notice        (a_bus_notice),
+    .bus_notice_entry  (a_bus_entry),
+    .bus_drop          (a_bus_drop),
     .hub_drop          (hub_drop_a),
     .slice_drop        (slice_drop_a),
     .error_beat        (error_beat_a)
@@ -474,16 +498,16 @@ module pdcp_top #(
     .rep_ack_entry     (b_ack_entry),
     .rep_ack_delivered (b_ack_delivered),
     .poll_slice        (b_poll_slice),
-    .bus_valid         (b_out_valid),
-    .bus_data          (b_out_data),
-    .bus_kind          (b_out_kind),
-    .bus_last          (b_out_last),
-    .bus_end           (b_out_end),
-    .bus_bytes         (b_out_bytes),
-    .bus_token         (b_out_token),
-    .bus_notice        (b_rep_notice),
-    .bus_notice_entry  (b_rep_entry),
-    .bus_drop          (b_rep_drop),
+    .bus_valid         (b_bus_valid),
+    .bus_data          (b_bus_data),
+    .bus_kind          (b_bus_kind),
+    .bus_last          (b_bus_last),
+    .bus_end           (b_bus_end),
+    .bus_bytes         (b_bus_bytes),
+    .bus_token         (b_bus_token),
+    .bus_notice        (b_bus_notice),
+    .bus_notice_entry  (b_bus_entry),
+    .bus_drop          (b_bus_drop),
     .hub_drop          (hub_drop_b),
     .slice_drop        (slice_drop_b),
     .error_beat        (error_beat_b)
@@ -571,11 +595,82 @@ module pdcp_top #(
       .b_rep_entry      (b_rep_entry[s]),
       .b_rep_drop       (b_rep_drop[s]),
       .scan_en          (scan_en),
-      .scan_mode        (scan_mode),
       .scan_in          (scan_in[4*s +: 4]),
       .scan_out         (scan_out[4*s +: 4])
     );
   end
+
+  // Merge the westbound buses column by column. The two slices of a column
+  // are joined in the spine, and each column's bus then joins the one from
+  // the columns further east in its leg's side channel, so that a single bus
+  // a leg runs west to the hub.
+  localparam int NUM_COLUMNS = (NUM_SLICES + 1) / 2;
+  localparam int A_WIDTH = 170;
+  localparam int B_WIDTH = 157;
+
+  logic [NUM_SLICES-1:0][A_WIDTH-1:0]  a_slice_bus;
+  logic [NUM_SLICES-1:0][B_WIDTH-1:0]  b_slice_bus;
+  logic [NUM_COLUMNS-1:0][A_WIDTH-1:0] a_column_bus;
+  logic [NUM_COLUMNS-1:0][B_WIDTH-1:0] b_column_bus;
+  logic [NUM_COLUMNS-1:0][A_WIDTH-1:0] a_chain_bus;
+  logic [NUM_COLUMNS-1:0][B_WIDTH-1:0] b_chain_bus;
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice_bus
+    assign a_slice_bus[s] = {a_out_valid[s], a_out_data[s], a_out_kind[s], a_out_last[s], a_out_end[s],
+                             a_out_bytes[s], a_out_token[s], a_rep_notice[s], a_rep_entry[s], a_rep_drop[s],
+                             a_rep_free[s], a_rep_free_entry[s], a_rep_free_cause[s], a_rep_chunks[s]};
+    assign b_slice_bus[s] = {b_out_valid[s], b_out_data[s], b_out_kind[s], b_out_last[s], b_out_end[s],
+                             b_out_bytes[s], b_out_token[s], b_rep_notice[s], b_rep_entry[s], b_rep_drop[s]};
+  end
+
+  for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_column
+    if (c + NUM_COLUMNS < NUM_SLICES) begin : g_pair
+      pdcp_bus_merge #(
+        .WIDTH (A_WIDTH)
+      ) u_pair_a (
+        .first  (a_slice_bus[c]),
+        .second (a_slice_bus[c + NUM_COLUMNS]),
+        .merged (a_column_bus[c])
+      );
+
+      pdcp_bus_merge #(
+        .WIDTH (B_WIDTH)
+      ) u_pair_b (
+        .first  (b_slice_bus[c]),
+        .second (b_slice_bus[c + NUM_COLUMNS]),
+        .merged (b_column_bus[c])
+      );
+    end else begin : g_single
+      assign a_column_bus[c] = a_slice_bus[c];
+      assign b_column_bus[c] = b_slice_bus[c];
+    end
+
+    if (c == NUM_COLUMNS - 1) begin : g_east_end
+      assign a_chain_bus[c] = a_column_bus[c];
+      assign b_chain_bus[c] = b_column_bus[c];
+    end else begin : g_chain
+      pdcp_bus_merge #(
+        .WIDTH (A_WIDTH)
+      ) u_chain_a (
+        .first  (a_column_bus[c]),
+        .second (a_chain_bus[c + 1]),
+        .merged (a_chain_bus[c])
+      );
+
+      pdcp_bus_merge #(
+        .WIDTH (B_WIDTH)
+      ) u_chain_b (
+        .first  (b_column_bus[c]),
+        .second (b_chain_bus[c + 1]),
+        .merged (b_chain_bus[c])
+      );
+    end
+  end
+
+  assign {a_bus_valid, a_bus_data, a_bus_kind, a_bus_last, a_bus_end, a_bus_bytes, a_bus_token, a_bus_notice,
+          a_bus_entry, a_bus_drop, a_bus_free, a_bus_free_entry, a_bus_free_cause, a_bus_chunks} = a_chain_bus[0];
+  assign {b_bus_valid, b_bus_data, b_bus_kind, b_bus_last, b_bus_end, b_bus_bytes, b_bus_token, b_bus_notice,
+          b_bus_entry, b_bus_drop} = b_chain_bus[0];
 
   // Leave the top's own chains to the scan insertion
   assign scan_out[SCAN_CHAINS-1:4*NUM_SLICES] = '0;

@@ -31,7 +31,7 @@ model = ["rtl/sram_models/fakeram7_256x32.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/sram_models/fakeram7_64x256.sv"]
 
-# Slice budget, the same in all eight places: inputs arrive 0.65 ns after the
+# Slice budget, the same in every place: inputs arrive 0.65 ns after the
 # mean clock arrival, and outputs leave by 0.25 ns after it.
 [[timing.port]]
 name = ["*"]

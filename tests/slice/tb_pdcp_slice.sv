@@ -129,7 +129,6 @@ module tb_pdcp_slice;
     .b_rep_entry      (rep_entry[1]),
     .b_rep_drop       (rep_drop[1]),
     .scan_en          (1'b0),
-    .scan_mode        (1'b0),
     .scan_in          (4'd0),
     .scan_out         (scan_out)
   );
