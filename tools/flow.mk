@@ -41,7 +41,7 @@ define run_stage
 	  test -f $$input || { echo "$(2)-$(1): missing input $$input"; exit 1; }; \
 	done
 	@stamp=$(FLOW_WORK)/$(1)/stamps/$(2); \
-	sum=$$( (echo '$(strip $(5)) $(MAKEOVERRIDES)'; cat $(3)) | sha256sum | cut -c1-64 ); \
+	sum=$$( (echo '$(strip $(5)) $(filter-out FLOW_WORK=%,$(MAKEOVERRIDES))'; cat $(3)) | sha256sum | cut -c1-64 ); \
 	if [ -f "$$stamp" ] && [ "$$(cat $$stamp)" = "$$sum" ] && [ -f $(4) ]; then \
 	  echo "$(2)-$(1): inputs unchanged, kept $(notdir $(4))"; \
 	else \
@@ -67,7 +67,7 @@ synth_inputs_top = $(addprefix $(flow_root)/,$(call rtl_files,rtl/pdcp_top.f)) \
 	$(flow_root)/constraints/pdcp_top.sdc $(slice_abstract)
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) def-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) def-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) abstract-$(1) clean-$(1)
 
 synth-$(1):
 	$$(call run_stage,$(1),synth,$$(synth_inputs_$(1)) $(flow_root)/tools/synth.tcl \
@@ -95,22 +95,33 @@ def-$(1): place-$(1)
 cts-$(1): place-$(1)
 	$$(call run_stage,$(1),cts,$(call results,$(1))/3_place.odb $(flow_root)/constraints/pdcp_$(1).sdc \
 		$(flow_root)/flow/$(1)/config.mk \
-		$(common_tcl)/post_cts.tcl,$(call results,$(1))/4_cts.odb,\
+		$(common_tcl)/post_cts.tcl $$(cts_inputs_$(1)),$(call results,$(1))/4_cts.odb,\
 		$(call orfs,$(1)) do-cts)
 
 route-$(1): cts-$(1)
 	$$(call run_stage,$(1),route,$(call results,$(1))/4_cts.odb $(flow_root)/flow/$(1)/config.mk,\
 		$(call results,$(1))/5_route.odb,$(call orfs,$(1)) do-route)
 
-final-$(1): route-$(1)
-	$$(call run_stage,$(1),final,$(call results,$(1))/5_route.odb $(flow_root)/flow/$(1)/config.mk,\
-		$(call results,$(1))/6_final.odb,$(call orfs,$(1)) do-finish)
+eco-$(1): route-$(1)
+	$$(call run_stage,$(1),eco,$(call results,$(1))/5_3_fillcell.odb $(flow_root)/constraints/pdcp_$(1).sdc \
+		$(flow_root)/flow/$(1)/config.mk $(common_tcl)/eco.tcl,$(call results,$(1))/5_4_eco.log,\
+		$(call orfs,$(1)) -f $(flow_mk) eco-step)
+
+final-$(1): eco-$(1)
+	$$(call run_stage,$(1),final,$(call results,$(1))/5_route.odb $(flow_root)/flow/$(1)/config.mk $$(final_inputs_$(1)),\
+		$(call results,$(1))/6_final.gds,$(call orfs,$(1)) do-finish do-gds)
 
 clean-$(1):
 	rm -rf $(FLOW_WORK)/$(1)
 endef
 
 $(foreach level,$(flow_levels),$(eval $(call level_rules,$(level))))
+
+# Hooks of one level
+cts_inputs_slice =
+cts_inputs_top = $(flow_root)/flow/top/clock_trunk.tcl
+final_inputs_slice =
+final_inputs_top = $(flow_root)/flow/top/final_rc.tcl
 
 # Floorplan generator runs
 platform_lefs = $(FLOW_HOME)/platforms/asap7/lef
@@ -136,7 +147,7 @@ abstract-top:
 
 # Recipes that run inside the stock flow's make, with its variables exported.
 # Synthesis writes the netlist that the flow takes as 1_2_yosys.v.
-.PHONY: gatesyn-netlist abstract-views
+.PHONY: gatesyn-netlist abstract-views eco-step
 gatesyn-netlist:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
 	rm -f $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_synth.odb
@@ -151,6 +162,12 @@ abstract-views:
 	  ABSTRACT_CORNER=$$corner $(OPENROAD_CMD) $(flow_root)/flow/common/abstract.tcl \
 	    2>&1 | tee $(LOG_DIR)/7_abstract_$$corner.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# The ECO stage repairs the routed database in place of the route stage's
+# copy, so that the final stage takes its result.
+eco-step:
+	$(OPENROAD_CMD) $(flow_root)/flow/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && cp $(LOG_DIR)/5_4_eco.log $(RESULTS_DIR)/5_4_eco.log
 
 # The layout tool, for scripts outside this folder that read its databases
 LAYOUT_EXE := $(LAYPNR)

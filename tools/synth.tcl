@@ -45,6 +45,10 @@ set parameters [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAM
 foreach parameter $parameters {
   read_rtl -parameter $parameter
 }
+# Keep the modules that the floorplan places by name whole
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
 read_rtl -top $::env(DESIGN_NAME) {*}$sources
 
 # Keep every register of the text, with its own polarity, so that the
