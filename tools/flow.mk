@@ -84,7 +84,7 @@ floorplan-$(1): synth-$(1)
 place-$(1): floorplan-$(1)
 	$$(call run_stage,$(1),place,$(call results,$(1))/2_floorplan.odb $(call results,$(1))/1_2_yosys.sdc \
 		$(flow_root)/flow/$(1)/config.mk \
-		$(common_tcl)/scan_stitch.tcl $(common_tcl)/post_place.tcl,$(call results,$(1))/3_place.odb,\
+		$(common_tcl)/scan_stitch.tcl $(common_tcl)/post_place.tcl $$(place_inputs_$(1)),$(call results,$(1))/3_place.odb,\
 		$(call orfs,$(1)) do-place)
 
 def-$(1): place-$(1)
@@ -99,7 +99,7 @@ cts-$(1): place-$(1)
 		$(call orfs,$(1)) do-cts)
 
 route-$(1): cts-$(1)
-	$$(call run_stage,$(1),route,$(call results,$(1))/4_cts.odb $(flow_root)/flow/$(1)/config.mk,\
+	$$(call run_stage,$(1),route,$(call results,$(1))/4_cts.odb $(flow_root)/flow/$(1)/config.mk $$(route_inputs_$(1)),\
 		$(call results,$(1))/5_route.odb,$(call orfs,$(1)) do-route)
 
 eco-$(1): route-$(1)
@@ -118,8 +118,12 @@ endef
 $(foreach level,$(flow_levels),$(eval $(call level_rules,$(level))))
 
 # Hooks of one level
+place_inputs_slice =
+place_inputs_top = $(flow_root)/flow/top/bus_taps.tcl $(flow_root)/flow/top/hub_adopt.tcl $(flow_root)/flow/top/post_global_place.tcl
 cts_inputs_slice =
-cts_inputs_top = $(flow_root)/flow/top/clock_trunk.tcl
+cts_inputs_top = $(flow_root)/flow/top/clock_trunk.tcl $(flow_root)/flow/top/hub_adopt.tcl
+route_inputs_slice =
+route_inputs_top = $(flow_root)/flow/top/fastroute.tcl
 final_inputs_slice =
 final_inputs_top = $(flow_root)/flow/top/final_rc.tcl
 
