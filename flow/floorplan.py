@@ -373,12 +373,11 @@ def plan_top(args, sizes):
     check_rooms(rooms, die)
 
     # Pin regions along the edges, from and to in um
-    third = snap_down(die_w / 3, 1.0)
     regions = [
         ("pdcp_*", "west", 0.55 * die_h, die_h - 2.0),
         ("lega_*", "west", 0.10 * die_h, 0.55 * die_h),
         ("axil_*", "west", 2.0, 0.10 * die_h),
-        ("legb_*", "north", 2.0, third),
+        ("legb_*", "north", 2.0, hub_width - 2.0),
         ("scan_*", "south", die_w - 120.0, die_w - 12.0),
         ("clk_* rst_*", "south", die_w - 10.0, die_w - 2.0),
     ]

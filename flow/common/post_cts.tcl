@@ -8,6 +8,10 @@ estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
 repair_timing_helper
+# Run the level's own upkeep of its regions ahead of legalization
+if {[info exists ::env(LEGALIZE_HOOK_TCL)]} {
+  source $::env(LEGALIZE_HOOK_TCL)
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -13,6 +13,10 @@ repair_timing_helper -setup
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing_helper -setup
 }
+# Run the level's own upkeep of its regions ahead of legalization
+if {[info exists ::env(LEGALIZE_HOOK_TCL)]} {
+  source $::env(LEGALIZE_HOOK_TCL)
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -7,6 +7,9 @@ export RTL_FILELIST = $(PROJECT_ROOT)/rtl/pdcp_top.f
 export NUM_SLICES ?= 6
 export SYNTH_PARAMETERS = NUM_SLICES=$(NUM_SLICES)
 export SYNTH_BLACKBOXES = pdcp_slice
+# The westbound merge gates stay in their modules, so that the floorplan can
+# place each column's gates in its corridor.
+export SYNTH_KEEP_MODULES = pdcp_bus_merge
 
 # Libraries, with the slice's abstract from its own run
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -35,14 +38,18 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/regions.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 1
+# Rows in the gaps between slices and in the east strips are cut away. A cell
+# there draws the spine's and the channels' wires into a room 6 um wide,
+# which the router cannot serve; wires still cross these rooms.
+export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Scan, with the top's own flops on the last four chains
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
+export LEGALIZE_HOOK_TCL = $(DESIGN_DIR)/hub_adopt.tcl
 export SCAN_SKIP = *reset_sync*
 SCAN_FIRST_OWN = $(shell echo $$((4 * $(NUM_SLICES))))
 export SCAN_CHAINS_PLAN = $(SCAN_FIRST_OWN) clk_core $(shell echo $$(($(SCAN_FIRST_OWN) + 1))) clk_core \
@@ -54,11 +61,31 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/bus_taps.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
 
+# Timing repair neither rebuilds nor copies gates: a new gate would join no
+# region, and the westbound merge gates must stay in their channels.
+export SKIP_PIN_SWAP = 1
+export SKIP_GATE_CLONING = 1
+
 # Clock tree and timing repair
+# The trunk script builds every tree itself, so the flow's own call keeps it.
+# The top's registers are balanced to the slice's mean clock latency (ps, slow
+# corner), as measured at the registers of the routed slice.
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
+export CTS_ARGS = -keep_tree -apply_ndr none
+export SLICE_CLOCK_LATENCY ?= 247
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_rc.tcl
+
+# Routing
+export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+

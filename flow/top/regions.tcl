@@ -153,26 +153,33 @@ foreach inst $cells {
   }
 }
 
-# Put each column's chain gates of the westbound merge in its leg's side
-# channel, leg A south and leg B north, within the column's span. Without
-# this the placer pulls them towards the slice pins in the spine, and the
-# merged buses would share the spine with the ingress bus.
-set chain_cells [dict create]
+# Put each column's merge gates of the westbound buses in its leg's side
+# channel, leg A south and leg B north, within the column's span. Left free,
+# the placer pulls them towards the slice pins in the spine, and the merged
+# buses then share the spine with the ingress bus and overflow it. The
+# southeast corner stays free for the reset entry region.
+set east_limit [expr {[lindex $plan_die 2] - 24.0}]
+set merge_cells [dict create]
 foreach inst $cells {
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {g_column\[(\d+)\]\.g_chain\.u_chain_([ab])[./]} $name -> column leg]} {
-    dict lappend chain_cells "$column $leg" $inst
+  if {[regexp {g_column\[(\d+)\]\.g_(?:pair|chain)\.u_(?:pair|chain)_([ab])[./]} $name -> column leg]} {
+    dict lappend merge_cells "$column $leg" $inst
     dict set outside $inst 1
   }
 }
-dict for {key members} $chain_cells {
+if {[dict size $merge_cells] == 0} {
+  error "regions: no merge gates of the westbound buses found"
+}
+dict for {key members} $merge_cells {
   lassign $key column leg
   lassign [dict get $rooms slice_$column] x0 - x1
-  set channel [dict get $rooms [expr {$leg eq "a" ? "south_channel" : "north_channel"}]]
+  if {$leg eq "a"} {
+    set channel [dict get $rooms south_channel]
+    set x1 [expr {min($x1, $east_limit)}]
+  } else {
+    set channel [dict get $rooms north_channel]
+  }
   make_region $block merge_${leg}_$column [list $x0 [lindex $channel 1] $x1 [lindex $channel 3]] $members
-}
-if {[dict size $chain_cells] == 0} {
-  error "regions: no chain gates of the westbound merge found"
 }
 
 # Hold the hub's own logic in its strip

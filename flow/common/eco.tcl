@@ -1,0 +1,112 @@
+# Routed-database ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# Record each net's pins and their places, so that nets whose pins changed or
+# moved can be found after the repair.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Nets that the router's own check flagged
+set drc_nets {}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend drc_nets $name
+    }
+  }
+  close $channel
+}
+set drc_nets [lsort -unique $drc_nets]
+puts "eco: [llength $drc_nets] nets in the router's violations"
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set needs_repair [expr {$setup_before < $setup_margin || $hold_before < $hold_margin}]
+if {!$needs_repair && [llength $drc_nets] == 0} {
+  puts "eco: nothing to repair, database kept"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  exit 0
+}
+
+set before [net_signatures $block]
+remove_fillers
+
+# Repair on the extracted parasitics, then legalize only the new and resized
+# cells: every other cell is locked in place.
+if {$needs_repair} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -verbose
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -verbose
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
+# Destroy the wires of every net that changed, and of the flagged nets
+set after [net_signatures $block]
+set changed $drc_nets
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+set changed [lsort -unique $changed]
+puts "eco: rerouting [llength $changed] nets"
+
+global_route -start_incremental
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route, fill and connect the supplies again
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,374 @@
+# Top clock trunks
+
+source $::env(FLOORPLAN_PLAN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set delay_cell BUFx2_ASAP7_75t_SL
+set trunk_step 150.0
+set slice_latency $::env(SLICE_CLOCK_LATENCY)
+
+# Look up the rooms of the plan
+set rooms [dict create]
+foreach room $plan_rooms {
+  dict set rooms [lindex $room 0] [lrange $room 1 end]
+}
+lassign [dict get $rooms hub] hub_x0 hub_y0 hub_x1 hub_y1
+lassign [dict get $rooms south_channel] south_x0 south_y0 south_x1 south_y1
+lassign [dict get $rooms spine] spine_x0 spine_y0 spine_x1 spine_y1
+set south_y [expr {($south_y0 + $south_y1) / 2.0}]
+set spine_y [expr {($spine_y0 + $spine_y1) / 2.0}]
+set hub_x [expr {($hub_x0 + $hub_x1) / 2.0}]
+
+# Place of a pin, in microns
+proc pin_place {iterm} {
+  set dbu [[[$iterm getInst] getBlock] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Name of a pin for the timer
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc output_net {cell} {
+  get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]
+}
+
+proc input_pin {cell} {
+  get_full_name [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+# Point at a given distance along a path of straight pieces
+proc path_point {path distance} {
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $piece || $to eq [lindex $path end]} {
+      set share [expr {$piece > 0 ? min(1.0, $distance / $piece) : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $piece}]
+  }
+}
+
+# Buffer the given loads at evenly spaced points along a path, about a step
+# apart, each buffer driving the next. Returns the buffers, the last one first.
+proc buffer_path {loads path step cell prefix} {
+  set length 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set count [expr {max(1, round($length / $step))}]
+  set buffers {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set place [path_point $path [expr {$length * $index / $count}]]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $place \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+    set buffers [linsert $buffers 0 $buffer]
+    puts [format "clock trunk: %s at %.1f %.1f" [get_full_name $buffer] {*}$place]
+  }
+  return $buffers
+}
+
+# Sort the sinks of each clock port
+set sinks [dict create]
+foreach clock {clk_core clk_axil} {
+  set port [get_ports [get_property [get_clocks $clock] sources]]
+  set net [$block findNet [get_name $port]]
+  lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found port_x port_y
+  set port_x [expr {$port_x / double($dbu)}]
+  set port_y [expr {$port_y / double($dbu)}]
+  dict set sinks $clock port [list $port_x $port_y]
+  foreach kind {slices registers gates entry column} {
+    dict set sinks $clock $kind {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    lassign [pin_place $iterm] x y
+    if {[$master isBlock]} {
+      set kind slices
+    } elseif {$x <= $hub_x1 && [string match ICG* [$master getName]]} {
+      set kind gates
+    } elseif {$x <= $hub_x1} {
+      set kind registers
+    } elseif {hypot($x - $port_x, $y - $port_y) < 60.0} {
+      set kind entry
+    } else {
+      set kind column
+    }
+    dict set sinks $clock $kind [linsert [dict get $sinks $clock $kind] end $iterm]
+  }
+  puts [format "clock trunk: %s has %d slice pins, %d hub registers, %d hub clock gates, %d entry registers, %d others" \
+    $clock {*}[lmap kind {slices registers gates entry column} {llength [dict get $sinks $clock $kind]}]]
+}
+if {[llength [dict get $sinks clk_axil slices]] || [llength [dict get $sinks clk_axil column]]} {
+  error "clock trunk: clk_axil reaches beyond the hub and the entry"
+}
+
+# Group the slice clock pins by column, west to east
+set columns [dict create]
+foreach iterm [dict get $sinks clk_core slices] {
+  lassign [pin_place $iterm] x y
+  dict lappend columns [format %.1f $x] [pin_name $iterm]
+}
+set column_x [lsort -real [dict keys $columns]]
+if {[llength $column_x] != 3} {
+  error "clock trunk: expected three columns of slice clock pins, found [llength $column_x]"
+}
+lassign $column_x west_x middle_x east_x
+
+# Give the other registers to the column nearest them
+set column_strays [dict create]
+foreach x $column_x {
+  dict set column_strays $x {}
+}
+foreach iterm [dict get $sinks clk_core column] {
+  lassign [pin_place $iterm] x y
+  set nearest [lindex $column_x 0]
+  foreach candidate $column_x {
+    if {abs($x - $candidate) < abs($x - $nearest)} {
+      set nearest $candidate
+    }
+  }
+  dict lappend column_strays $nearest [pin_name $iterm]
+}
+
+# Find the gap west of the east column
+set gap_x ""
+dict for {name box} $rooms {
+  if {[string match gap_bottom_* $name] && [lindex $box 2] < $east_x && ($gap_x eq "" || [lindex $box 2] > $gap_x)} {
+    set gap_x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+  }
+}
+
+# Name the pins for the timer, and the registers behind each clock gate
+set gated [dict create]
+foreach clock {clk_core clk_axil} {
+  foreach kind {registers gates entry} {
+    dict set sinks $clock ${kind}_pins [lmap iterm [dict get $sinks $clock $kind] {pin_name $iterm}]
+  }
+  foreach iterm [dict get $sinks $clock gates] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set loads {}
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [pin_name $load]
+          }
+        }
+        dict set gated [pin_name $iterm] [list [[$output getNet] getName] $loads]
+      }
+    }
+  }
+}
+
+# Run the core trunk from the port along the south channel, up the gap and
+# along the spine to the middle column
+set trunk_nets {}
+set tap_nets {}
+set hub_loads [concat [dict get $sinks clk_core registers_pins] [dict get $sinks clk_core gates_pins]]
+set loads [concat {*}[dict values $columns] {*}[dict values $column_strays] $hub_loads [dict get $sinks clk_core entry_pins]]
+lassign [dict get $sinks clk_core port] port_x port_y
+set root [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
+  -location [list $port_x $south_y] -buffer_name clk_core_root -net_name clk_core_root]
+lappend trunk_nets [output_net $root]
+set path [list [list $port_x $south_y] [list $gap_x $south_y] [list $gap_x $spine_y] [list $middle_x $spine_y]]
+foreach buffer [buffer_path $loads $path $trunk_step $trunk_cell clk_core_trunk] {
+  lappend trunk_nets [output_net $buffer]
+}
+
+# Branch along the spine to the columns. The middle column's stub is folded
+# out and back, so that every branch has two buffers and 210 um of wire. The
+# few top registers near a column get a feed of their own, delayed below.
+set reach [expr {($middle_x - $west_x) / 2.0}]
+set branch_roots [dict create]
+set stray_roots [dict create]
+foreach {name x turn} [list west $west_x $west_x east $east_x $east_x middle $middle_x [expr {$middle_x + $reach}]] {
+  set path [list [list $middle_x $spine_y] [list $turn $spine_y] [list $x $spine_y]]
+  set buffers [buffer_path [dict get $columns $x] $path $reach $trunk_cell clk_core_$name]
+  foreach buffer $buffers {
+    lappend trunk_nets [output_net $buffer]
+  }
+  set buffer [lindex $buffers end]
+  dict set branch_roots $x [input_pin $buffer]
+  if {[llength [dict get $column_strays $x]]} {
+    set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $column_strays $x] \
+      -location [list $middle_x $spine_y] -buffer_name clk_core_${name}_spine -net_name clk_core_${name}_spine]
+    lappend tap_nets [output_net $buffer]
+    dict set stray_roots $x [input_pin $buffer]
+  }
+}
+
+# Run the hub's feed from the middle of the spine. The clock gates leave it
+# a buffer before the registers, because a gate and its tree come after them.
+set hub_half [expr {($middle_x + $hub_x) / 2.0}]
+set buffer [buffer_path $hub_loads [list [list $middle_x $spine_y] [list $hub_half $spine_y]] $trunk_step $trunk_cell \
+  clk_core_hub_feed]
+lappend trunk_nets [output_net $buffer]
+set path [list [list $hub_half $spine_y] [list $hub_x $spine_y]]
+set buffer [buffer_path [dict get $sinks clk_core registers_pins] $path $trunk_step $trunk_cell clk_core_hub]
+lappend trunk_nets [output_net $buffer]
+
+# Feed the core's entry registers from the middle of the spine and down the
+# east edge, which leaves less delay to add than a feed at the port
+set east_edge [expr {([lindex $plan_core 2] + [lindex [dict get $rooms east_bottom] 0]) / 2.0}]
+set path [list [list $middle_x $spine_y] [list $east_edge $spine_y] [list $east_edge [expr {$south_y1 + 4.0}]]]
+set entry_roots [dict create]
+if {[llength [dict get $sinks clk_core entry_pins]]} {
+  set buffers [buffer_path [dict get $sinks clk_core entry_pins] $path $trunk_step $trunk_cell clk_core_entry]
+  foreach buffer [lrange $buffers 1 end] {
+    lappend trunk_nets [output_net $buffer]
+  }
+  lappend tap_nets [output_net [lindex $buffers 0]]
+  dict set entry_roots clk_core [input_pin [lindex $buffers 0]]
+}
+
+# Run clk_axil along the south channel to the hub
+lassign [dict get $sinks clk_axil port] port_x port_y
+set axil_loads [concat [dict get $sinks clk_axil registers_pins] [dict get $sinks clk_axil gates_pins]]
+set root [insert_buffer -buffer_cell $trunk_cell -load_pins [concat $axil_loads [dict get $sinks clk_axil entry_pins]] \
+  -location [list $port_x $south_y] -buffer_name clk_axil_root -net_name clk_axil_root]
+lappend trunk_nets [output_net $root]
+set path [list [list $port_x $south_y] [list $hub_x $south_y] [list $hub_x [expr {$hub_y0 + 20.0}]]]
+foreach buffer [buffer_path $axil_loads $path $trunk_step $trunk_cell clk_axil_trunk] {
+  lappend trunk_nets [output_net $buffer]
+}
+
+# Feed clk_axil's entry registers at the port
+if {[llength [dict get $sinks clk_axil entry_pins]]} {
+  lassign [dict get $sinks clk_axil port] port_x port_y
+  set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $sinks clk_axil entry_pins] \
+    -location [list $port_x [expr {$south_y1 + 8.0}]] -buffer_name clk_axil_entry -net_name clk_axil_entry]
+  lappend tap_nets [output_net $buffer]
+  dict set entry_roots clk_axil [input_pin $buffer]
+}
+
+# Split each clock at the hub into a tap for the registers and a feed for
+# the clock gates, which the tree builder would not balance
+set hub_roots [dict create]
+foreach clock {clk_core clk_axil} y [list $spine_y [expr {$hub_y0 + 20.0}]] {
+  set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $sinks $clock registers_pins] \
+    -location [list $hub_x $y] -buffer_name ${clock}_hub_tap -net_name ${clock}_hub_tap]
+  lappend tap_nets [output_net $buffer]
+  dict set hub_roots $clock [input_pin $buffer]
+  if {[llength [dict get $sinks $clock gates_pins]]} {
+    set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $sinks $clock gates_pins] \
+      -location [list $hub_x $y] -buffer_name ${clock}_gates -net_name ${clock}_gates]
+    lappend trunk_nets [output_net $buffer]
+  }
+}
+dict for {gate entry} $gated {
+  lappend tap_nets [get_nets [lindex $entry 0]]
+}
+
+# Keep the trunk on M6 and M7 at double width and spacing. The layer range
+# holds for every clock net that reaches no register or slice, so the upper
+# levels of the trees and the delay chains below take it too.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [get_name $net]
+}
+set_routing_layers -clock M6-M7
+puts "clock trunk: [llength $trunk_nets] trunk nets, [llength $tap_nets] tap nets"
+
+# Build the trees below the taps, pricing clock wires as on M5
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets $tap_nets -apply_ndr none
+estimate_parasitics -placement
+
+# Mean clock arrival at some pins, plus an offset
+proc mean_arrival {pins extra} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins] + $extra}
+}
+
+# Groups of sinks that must arrive together, each with the pin ahead of which
+# delay can be added. A slice's registers count from its pin plus the
+# slice's own mean latency.
+set groups [dict create]
+set reference {}
+dict for {x root} $branch_roots {
+  lappend reference [mean_arrival [get_pins [dict get $columns $x]] $slice_latency]
+}
+dict for {x root} $stray_roots {
+  dict set groups spine_$x [list $root [get_pins [dict get $column_strays $x]] 0.0]
+}
+foreach clock {clk_core clk_axil} {
+  dict set groups ${clock}_hub [list [dict get $hub_roots $clock] [get_pins [dict get $sinks $clock registers_pins]] 0.0]
+  if {[dict exists $entry_roots $clock]} {
+    dict set groups ${clock}_entry [list [dict get $entry_roots $clock] [get_pins [dict get $sinks $clock entry_pins]] 0.0]
+  }
+}
+dict for {gate entry} $gated {
+  dict set groups $gate [list $gate [get_pins [lindex $entry 1]] 0.0]
+}
+
+# Delay every group towards the mean arrival at the slices' registers, a
+# buffer at a time ahead of its root pin, while a buffer brings it nearer
+set delay_count 0
+set steps [dict create]
+set previous [dict create]
+for {set round 1} {$round <= 60} {incr round} {
+  set means [dict create]
+  dict for {name group} $groups {
+    set mean [mean_arrival [lindex $group 1] [lindex $group 2]]
+    dict set means $name $mean
+    if {[dict exists $previous $name] && $mean - [dict get $previous $name] > 1.0} {
+      dict set steps $name [expr {$mean - [dict get $previous $name]}]
+    }
+  }
+  if {$round == 1} {
+    set target [expr {[tcl::mathfunc::max {*}$reference] / 2.0 + [tcl::mathfunc::min {*}$reference] / 2.0}]
+    puts [format "clock trunk: slice registers at %s ps" [lmap value $reference {format %.1f $value}]]
+    dict for {name mean} $means {
+      puts [format "clock trunk: %-40s mean %.1f ps before balancing" $name $mean]
+    }
+  }
+  set previous $means
+  set early {}
+  dict for {name mean} $means {
+    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 20.0}]
+    if {$target - $mean > $step / 2.0} {
+      lappend early $name
+    }
+  }
+  puts [format "clock trunk: balance round %d, target %.1f ps, %d groups early" $round $target [llength $early]]
+  if {![llength $early]} {
+    break
+  }
+  foreach name $early {
+    set root [lindex [dict get $groups $name] 0]
+    set iterm [$block findITerm $root]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $root]]
+    }
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $root] -location [pin_place $iterm] \
+      -buffer_name clock_delay -net_name clock_delay]
+    incr delay_count
+
+    # Take the trunk's rule off the new net, which inherits it
+    [$block findNet [get_name [output_net $buffer]]] setNonDefaultRule NULL
+  }
+  estimate_parasitics -placement
+}
+dict for {name mean} $means {
+  puts [format "clock trunk: %-40s mean %.1f ps" $name $mean]
+}
+puts "clock trunk: $delay_count delay buffers"
+
+# Keep the trunk and its delays as built
+foreach net $trunk_nets {
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+}
+set_dont_touch [get_cells -quiet clock_delay*]
+set_dont_touch $trunk_nets
