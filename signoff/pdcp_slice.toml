@@ -51,7 +51,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after synthesis, and the RTL ties scan_out low"

@@ -1,0 +1,1 @@
+export MACRO_PLACE_HALO = 1 1
