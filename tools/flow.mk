@@ -168,9 +168,10 @@ abstract-views:
 	done
 
 # The ECO stage repairs the routed database in place of the route stage's
-# copy, so that the final stage takes its result.
+# copy, so that the final stage takes its result. Its repair may spend more
+# area a period than the layout tool's default, since it works on few paths.
 eco-step:
-	$(OPENROAD_CMD) $(flow_root)/flow/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log; \
+	PNR_AREA_PER_PERIOD=20 $(OPENROAD_CMD) $(flow_root)/flow/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && cp $(LOG_DIR)/5_4_eco.log $(RESULTS_DIR)/5_4_eco.log
 
 # The layout tool, for scripts outside this folder that read its databases
