@@ -108,8 +108,8 @@ ci-checks:
 		--lef $(call results,slice)/pdcp_slice.lef
 
 # Stages that CI reaches at each level, until the level first routes
-CI_SLICE_STAGE ?= cts
-CI_SLICE_ABSTRACT ?= 4_cts
+CI_SLICE_STAGE ?= final
+CI_SLICE_ABSTRACT ?= 6_final
 CI_TOP_STAGE ?= cts
 
 # Sign-off from a clean build: every level, the sign-off command at each, then

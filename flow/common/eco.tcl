@@ -4,6 +4,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
 set block [ord::get_db_block]
+
+# A level may leave the ECO out while its timing is far from closed, since
+# the ECO is for the last few violations.
+if {[info exists ::env(ECO_ENABLE)] && !$::env(ECO_ENABLE)} {
+  puts "eco: left out for this level, database kept"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  exit 0
+}
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
@@ -50,7 +58,9 @@ puts "eco: [llength $drc_nets] nets in the router's violations"
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-set needs_repair [expr {$setup_before < $setup_margin || $hold_before < $hold_margin}]
+set slew_misses [sta::max_slew_violation_count]
+set needs_repair [expr {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_misses > 0}]
+puts "eco: $slew_misses pins over their slew limit"
 if {!$needs_repair && [llength $drc_nets] == 0} {
   puts "eco: nothing to repair, database kept"
   write_db $::env(RESULTS_DIR)/5_route.odb
@@ -70,6 +80,7 @@ if {$needs_repair} {
       lappend locked $inst
     }
   }
+  repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -verbose
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -verbose
   detailed_placement

@@ -88,4 +88,12 @@ export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_rc.tcl
 # Routing
 export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Detailed routing stops after a fixed number of iterations and leaves the
+# violations that remain to the report, so that a run ends in bounded time.
+export DETAILED_ROUTE_END_ITERATION = 8
+
+# ECO
+# The top's setup misses by far more than an ECO can mend, so the routed
+# database goes to the final stage as it is.
+export ECO_ENABLE = 0
 

@@ -1,0 +1,67 @@
+Top routing
+===========
+
+The first global routes of the top failed on the capacity of the corridors,
+not on their layers. The slices cover every layer up to M6, so a horizontal
+wire can only run in the spine and the two side channels, three rooms of
+11.88 um across the whole width. Each run below changed what the run before
+showed in its congestion report and in its placement. All runs are at 8
+threads on the same slice abstract, and the timing figures are the flow's own
+placement estimates.
+
+Run 10, the OR of the westbound buses as one tree
+--------------------------------------------------
+
+Synthesis built the OR of the six slices' westbound buses as one tree, and
+the placer put its gates near the slice pins in the spine. Every slice's
+outputs then ran west on their own wires:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 28% of the die asks for more than detailed routing can fill, up to 413%
+   [WARNING GRT-1285] 1333 nets must cross the edge of the area from (0.0, 0.0) to (249.7, 259.2) um,
+     but at these settings the router counts 1271 tracks across it
+
+The RTL now builds the OR column by column from ``pdcp_bus_merge`` instances
+(see the "Bus plan" chapter, section "Westbound buses"), and synthesis keeps
+them whole.
+
+Runs 11 to 13, merge gates and gaps
+-----------------------------------
+
+With the column merge the overflow fell to 1.3% of the die, in the spine of
+the two east columns. The pair gates and the chain gates were then held in
+the side channels, but the repair rebuilt some chain gates as new cells that
+joined no region, and these and many repair buffers stood in the 6-um gaps
+between slices, which drew 1,663 nets into one gap. Timing repair now
+neither rebuilds nor copies gates at the top, and the rows in the gaps and
+the east strips are cut.
+
+Runs 14 to 16, leg commands and the hub's own buffers
+-----------------------------------------------------
+
+The spine still carried the leg commands, reports and polls beside the
+ingress bus. Each of these 89 nets now gets a tap and a climb buffer a column
+in its leg's side channel (``flow/top/bus_taps.tcl``). The port buffers and
+other buffers between the hub's own cells joined no group, and the placer
+kept them out of the hub's region, so that 250 ``pdcp_data`` nets crossed
+the strip's edge twice. Such buffers now join the hub's group before every
+legalization (``flow/top/hub_adopt.tcl``).
+
+=====  ==========================================  ================  =============  ==============
+run    change                                      die over 100%     edges short    placed WNS (ps)
+=====  ==========================================  ================  =============  ==============
+10     one OR tree (before)                        28%               295,700        -193
+11     column merge                                1.3%              471            -260
+13     merge gates in channels, gaps cut           2%                740            -331
+15     command taps, hub buffers adopted           2%                68             -853
+16     taps split from climbs                      1%                53             -614
+17     less reserve on M3 to M7, congestion kept   1%                559            (in routing)
+=====  ==========================================  ================  =============  ==============
+
+The timing fell as the buses left the spine. The worst path of run 16 runs
+from leg B's command flop to slice 5 through three taps and 20 repair
+buffers, 1.41 ns in all, with stages of 100 to 180 ps where the buffers stand
+200 um apart in the channel. The placement estimate leads these wires round
+the slices, and the repair did not insert buffers closer together. This is
+open: the routed top's timing is recorded in the sign-off excerpts.
