@@ -133,9 +133,9 @@ one tree, did not route: 1,333 nets had to cross the east edge
 of column 0 against 1,271 tracks across it.
 
 Both westbound buses end at their leg's port flops in the hub strip, because
-the hub's region holds every port flop. Leg B's port outputs then run from the
-strip to the leg B pins, which reach 225 um east along the north edge. They
-must be stable by 432 ps, and top run 8 meets them at placement.
+the hub's region holds every port flop. Leg B's pins stand on the north edge
+of the hub strip, so that its port nets do not cross the strip's edge beside
+the buses (record top-routing).
 
 Stations
 ~~~~~~~~

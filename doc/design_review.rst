@@ -235,3 +235,59 @@ slice's state RTL was written.
      - The interface specification allows 32 + K cycles, K being the other
        expiries of the slice at that tick.
      - pipeline model; ``timers``
+
+Routing the top
+---------------
+
+The first global routes of the top changed the bus plan, and the changed
+plan was read against the same cases. These rows come from the router's own
+reports, worked through the floorplan's corridors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - The OR of the six slices' westbound buses is one tree. Every slice's
+       170 leg A and 157 leg B outputs then run west on wires of their own,
+       and 1,333 nets must cross the east edge of column 0 against 1,271
+       horizontal tracks in the three corridors.
+     - high
+     - The RTL merges the buses column by column in kept
+       ``pdcp_bus_merge`` instances, and the placement script holds them in
+       the leg's side channel.
+     - ``top-routing`` runs 10 and 11
+   * - 24
+     - Repair buffers and rebuilt merge gates join no region and stand in
+       the 6-um gaps between slices, which draws 1,663 nets into one gap.
+     - high
+     - The rows in the gaps are cut, and the top's repair neither rebuilds
+       nor copies gates.
+     - ``top-routing`` runs 12 and 13
+   * - 25
+     - Port buffers join no region, and the placer keeps them out of the
+       hub's strip. Each ``pdcp_data`` bit then crosses the strip's edge
+       twice, and the spine overflows at the hub.
+     - high
+     - Buffers between the hub's own cells and the hub's ports join the
+       hub's group before every legalization.
+     - ``top-routing`` run 15
+   * - 26
+     - Leg B's pins reach 225 um east along the north edge, so 212 port nets
+       cross the hub strip's edge beside the buses.
+     - medium
+     - Leg B's pins stand on the north edge of the hub strip.
+     - ``top-routing`` run 15
+   * - 27
+     - The leg buses leave the spine for the side channels, and a command
+       from the hub to the east column now runs about 830 um with two
+       climbs. The placement estimate gives 1.41 ns for it against 0.65 ns.
+     - high
+     - Open. The routed timing decides whether a station is needed on the
+       leg command and westbound buses.
+     - ``top-routing`` run 16; sign-off of the top

@@ -401,7 +401,7 @@ edge and span                        groups                                     
 west, from 55% of the height up      ``pdcp_*``                                       M4     210
 west, from 10% to 55%                ``lega_*``                                       M4     212
 west, below 10%                      ``axil_*``                                       M4     112
-north, 2 to 225 um                   ``legb_*``                                       M5     212
+north, over the hub strip           ``legb_*``                                       M5     212
 south, 120 to 12 um from east end    ``scan_*``                                       M5     58
 south, last 10 um                    ``clk_core``, ``clk_axil``, ``rst_core_n``,      M5     4
                                      ``rst_axil_n``
