@@ -56,8 +56,22 @@ run    change                                      die over 100%     edges short
 13     merge gates in channels, gaps cut           2%                740            -331
 15     command taps, hub buffers adopted           2%                68             -853
 16     taps split from climbs                      1%                53             -614
-17     less reserve on M3 to M7, congestion kept   1%                559            (in routing)
+17     less reserve on M3 to M7, congestion kept   1%                559            -727 after tree
+18     17 on the routed slice's new views          51%, then 26%     284,880        stopped
 =====  ==========================================  ================  =============  ==============
+
+Run 17 went on to detailed routing with the congestion kept. Its violations
+fell from 12,955 after the first iteration to 4,961 after the fifth, about
+3.5 minutes an iteration, and it was stopped to rerun the top on the routed
+slice's new views. Run 18 changed nothing else, but its netlist came out of
+synthesis anew against the new slice Liberty, and its first global route put
+51% of the die over capacity, up to 3,819% near (457.1, 120.8) um, at the
+spine beside the middle column. The repair then found 2,970 hold misses, up
+to -363 ps at ``u_regs.tick_period``, and added 2,124 hold buffers, after
+which 26% of the die was still over. The run was stopped. Why the same
+settings route so differently on a new netlist is not yet known; the hold
+misses point at the balance of ``clk_axil`` against ``clk_core`` once the
+clock nets are routed round the crowded channels.
 
 The timing fell as the buses left the spine. The worst path of run 16 runs
 from leg B's command flop to slice 5 through three taps and 20 repair
