@@ -9,7 +9,9 @@ EQCHECK_WORK ?= $(flow_root)/build/eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET_S ?= 3600
 EQCHECK_STAGE ?=
-EQCHECK_CONSTANTS ?= scan_en scan_mode
+# Test inputs held at 0, a level's own list
+eqcheck_constants_slice := scan_en
+eqcheck_constants_top := scan_en scan_mode
 EQCHECK_REMOVE_PORTS ?= scan_out
 
 eqcheck_clocks_slice := clk_core
@@ -113,7 +115,7 @@ eqcheck-$(1):
 	  echo "coarse_cells: true"; \
 	  echo "clock: $(call eqcheck_list,$(eqcheck_clocks_$(1)))"; \
 	  $(if $(word 2,$(eqcheck_clocks_$(1))),echo "control_rule: off";) \
-	  echo "constants: $(call eqcheck_map,$(EQCHECK_CONSTANTS),0)"; \
+	  echo "constants: $(call eqcheck_map,$(eqcheck_constants_$(1)),0)"; \
 	  $(if $(eqcheck_resets_$(1)),echo "reset: $(call eqcheck_map,$(eqcheck_resets_$(1)),0)";) \
 	  $(if $(eqcheck_resets_$(1)),echo "reset_cycles: $(EQCHECK_RESET_CYCLES)";) \
 	  $(if $(eqcheck_resets_$(1)),echo "unset_registers: chosen_after_reset";) \
