@@ -23,6 +23,7 @@
     "rtl/pdcp_hub_free.sv",
     "rtl/pdcp_hub_leg.sv",
     "rtl/pdcp_hub_ingress.sv",
+    "rtl/pdcp_bus_merge.sv",
     "rtl/pdcp_top.sv"
   ],
   "inc": [],
@@ -71,7 +72,8 @@
       "+test=axil",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=fill"
     ]
   },
   "spec": "doc/interface.rst",

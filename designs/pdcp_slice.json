@@ -60,7 +60,8 @@
       "+test=axil",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=fill"
     ]
   },
   "spec": "doc/microarchitecture.rst",

@@ -75,8 +75,11 @@ reset, alone or with the AXI4-Lite reset:
 * returns every register to its reset value and clears every counter.
 * clears the credits of both legs (see `Credits`_).
 * makes the AXI4-Lite port refuse new transfers (``axil_awready``,
-  ``axil_wready`` and ``axil_arready`` low) until the core leaves reset, and
-  for at most 4 ``clk_axil`` cycles after that.
+  ``axil_wready`` and ``axil_arready`` low) from the first ``clk_axil`` edge
+  after the one that samples ``rst_core_n`` low, until the core leaves reset,
+  and for at most 4 ``clk_axil`` cycles after that. The readies come from
+  flops, so a transfer can still be taken at the edge that first samples the
+  reset, and it is then answered with SLVERR.
   An access that was accepted before the core reset and has not been answered
   is answered with SLVERR. A write answered so has no lasting effect, because
   the core reset returns every register to its reset value.

@@ -509,8 +509,15 @@ package pdcp_agent_pkg;
     logic [1:0] r_held;
     logic [31:0] r_data_held;
 
-    // core reset starts, for the SLVERR rule
+    // core reset starts, for the SLVERR rule, and the clk_axil cycles that first saw each reset
     longint core_resets[$];
+    longint core_resets_seen[$];
+
+    // handshake outputs and offers of the previous clk_axil cycle
+    bit awready_before;
+    bit arready_before;
+    bit awvalid_before;
+    bit wvalid_before;
 
     function new(pdcp_ref_model model_handle, pdcp_random random_handle);
       model = model_handle;
@@ -534,12 +541,17 @@ package pdcp_agent_pkg;
       reads_open = 0;
       b_seen = 0;
       r_seen = 0;
+      awready_before = 0;
+      arready_before = 0;
+      awvalid_before = 0;
+      wvalid_before = 0;
     endfunction
 
     // Require SLVERR once a core reset has acted between acceptance and answer
     function void check_response(string what, longint accept, longint answer, logic [1:0] response,
                                  output bit interrupted);
       longint start;
+      longint seen;
       int found;
       found = 0;
       interrupted = 0;
@@ -547,13 +559,15 @@ package pdcp_agent_pkg;
         if (core_resets[i] > accept - RESET_ACT && core_resets[i] <= answer) begin
           found = 1;
           start = core_resets[i];
+          seen = (i < core_resets_seen.size()) ? core_resets_seen[i] : start + 2;
         end
       if (!found) begin
         if (response != 2'b00)
           model.fail($sformatf("AXI4-Lite %s response %0d without a core reset", what, response));
       end else begin
         interrupted = 1;
-        if (answer >= start + RESET_ACT && response != 2'b10)
+        // A response that rose on a clk_axil edge after one that sampled the reset low is SLVERR.
+        if ((answer >= start + RESET_ACT || answer > seen) && response != 2'b10)
           model.fail($sformatf("AXI4-Lite %s accepted in cycle %0d, answered in cycle %0d after the core reset of cycle %0d, with response %0d instead of SLVERR",
                                what, accept, answer, start, response));
         else if (response != 2'b00 && response != 2'b10)
@@ -593,6 +607,23 @@ package pdcp_agent_pkg;
         model.fail($sformatf("AXI4-Lite awready %0b and wready %0b differ", awready, wready));
       if ((awready && awvalid && !wvalid) || (wready && wvalid && !awvalid))
         model.fail("AXI4-Lite took half of a write");
+
+      // Check the readies cycle by cycle: one access at a time, each ready high for one cycle,
+      // and the write readies only after address and data were both offered.
+      if (awready && arready)
+        model.fail("AXI4-Lite awready and arready high in one cycle");
+      if (awready && awready_before)
+        model.fail("AXI4-Lite awready high for two cycles");
+      if (arready && arready_before)
+        model.fail("AXI4-Lite arready high for two cycles");
+      if (awready && !(awvalid_before && wvalid_before))
+        model.fail("AXI4-Lite awready rose without address and data both offered");
+      if ((awready || arready) && (bvalid || rvalid))
+        model.fail("AXI4-Lite took an access while a response was pending");
+      awready_before = awready;
+      arready_before = arready;
+      awvalid_before = awvalid;
+      wvalid_before = wvalid;
 
       // response holding
       if (b_seen && !bvalid)

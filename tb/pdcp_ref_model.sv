@@ -192,6 +192,7 @@ package pdcp_ref_pkg;
     int status[2];
     longint report_cycle[2];
     int owed_delivery[2];
+    longint delivery_deadline[2];
     int notices[2];
     bit report_queued[2];
 
@@ -272,6 +273,7 @@ package pdcp_ref_pkg;
     int timed_peak[MAX_SLICES];
     int start_phase = -1;
     pdcp_sdu chunk_owner[MAX_SLICES][CHUNKS];
+    bit chunk_known_free[MAX_SLICES][CHUNKS];
 
     // legs
     pdcp_burst bursts[2][$];
@@ -287,8 +289,9 @@ package pdcp_ref_pkg;
     longint tick_length;
     longint tick_slack;
 
-    // timed SDUs by expiry tick
+    // timed SDUs by expiry tick, and by expiry tick and slice
     int expiring_at[longint];
+    int slice_expiring[longint];
 
     // figures
     int latency_max = -1;
@@ -347,12 +350,15 @@ package pdcp_ref_pkg;
         slice_chunks[s] = 0;
         timed_in_slice[s] = 0;
         timed_peak[s] = 0;
-        for (int c = 0; c < CHUNKS; c++)
+        for (int c = 0; c < CHUNKS; c++) begin
           chunk_owner[s][c] = null;
+          chunk_known_free[s][c] = 0;
+        end
       end
       held_count = 0;
       chunks_held = 0;
       expiring_at.delete();
+      slice_expiring.delete();
       for (int leg = 0; leg < 2; leg++)
         bursts[leg].delete();
     endfunction
@@ -425,9 +431,15 @@ package pdcp_ref_pkg;
       return tick_low(at);
     endfunction
 
-    // Latest cycle by which the SDU's expiry must have started its release.
+    // Latest cycle by which the SDU's expiry must have started its release: 32 cycles after the
+    // tick, plus one for each other SDU of the slice that may expire at that tick.
     function longint release_deadline(pdcp_sdu s);
-      return max2(s.expiry_hi, s.issue_cycle) + 4 + timed_peak[s.slice];
+      int others;
+      others = -1;
+      for (longint t = s.expiry_tick - 1; t <= s.expiry_tick + 1; t++)
+        if (slice_expiring.exists(t * MAX_SLICES + s.slice))
+          others += slice_expiring[t * MAX_SLICES + s.slice];
+      return max2(s.expiry_hi + 32 + max2(others, 0), s.issue_cycle + 4);
     endfunction
 
     // Earliest cycle at which the SDU's expiry can start its release.
@@ -580,6 +592,13 @@ package pdcp_ref_pkg;
       slice_chunks[s.slice] += s.chunks();
       if (slice_chunks[s.slice] > slice_chunks_peak)
         slice_chunks_peak = slice_chunks[s.slice];
+      check_slice_chunks(s.slice);
+      if (s.timer != 0 && s.timer_known) begin
+        if (slice_expiring.exists(s.expiry_tick * MAX_SLICES + s.slice))
+          slice_expiring[s.expiry_tick * MAX_SLICES + s.slice]++;
+        else
+          slice_expiring[s.expiry_tick * MAX_SLICES + s.slice] = 1;
+      end
       if (s.timer != 0) begin
         timed_in_slice[s.slice]++;
         if (timed_in_slice[s.slice] > timed_peak[s.slice])
@@ -587,6 +606,29 @@ package pdcp_ref_pkg;
       end
       sdus_in++;
       return s;
+    endfunction
+
+    // A slice holds 256 chunks, so the SDUs that can't have started their release must fit in them.
+    function void check_slice_chunks(int slice);
+      pdcp_sdu s;
+      int held_chunks;
+      held_chunks = 0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        s = by_handle[slice * ENTRIES + entry];
+        if (s != null && !release_possible(s))
+          held_chunks += s.chunks();
+      end
+      if (held_chunks > CHUNKS)
+        fail($sformatf("slice %0d holds live SDUs of %0d chunks, more than its %0d", slice, held_chunks, CHUNKS));
+    endfunction
+
+    function bit release_possible(pdcp_sdu s);
+      bit pending;
+      pending = 0;
+      for (int leg = 0; leg < 2; leg++)
+        if (s.serve[leg] && !s.reported[leg])
+          pending = 1;
+      return !pending || expiry_possible(s, cycle);
     endfunction
 
     // Check the handle deadline once a cycle
@@ -618,8 +660,11 @@ package pdcp_ref_pkg;
       s.reported[leg] = 1;
       s.status[leg] = status;
       s.report_cycle[leg] = cycle;
-      if (status == STATUS_DELIVERED && s.serve[other] && !s.reported[other])
+      if (status == STATUS_DELIVERED && s.serve[other] && !s.reported[other]) begin
         s.owed_delivery[other]++;
+        if (s.owed_delivery[other] == 1)
+          s.delivery_deadline[other] = cycle + REPORT_LATENCY_LIMIT + NOTICE_SLACK + 8 * held_in_slice[s.slice];
+      end
       // Both legs reporting in one cycle owe no notice.
       if (s.reported[other] && s.report_cycle[other] == cycle && s.status[other] == STATUS_DELIVERED
           && s.owed_delivery[leg] > 0)
@@ -651,29 +696,44 @@ package pdcp_ref_pkg;
       return s;
     endfunction
 
-    // Notices leave one a cycle, so those of every SDU expiring near the same tick can come first.
+    // Notices leave one a cycle, and one per 8 cycles for each slice at the slowest, so those of every
+    // SDU expiring near the same tick can come first.
     function int notice_backlog(pdcp_sdu s);
       int count;
+      int in_slice;
       count = 0;
-      for (longint t = s.expiry_tick - 4; t <= s.expiry_tick + 1; t++)
+      in_slice = 0;
+      for (longint t = s.expiry_tick - 4; t <= s.expiry_tick + 1; t++) begin
         if (expiring_at.exists(t))
           count += expiring_at[t];
-      return count;
+        if (slice_expiring.exists(t * MAX_SLICES + s.slice))
+          in_slice += slice_expiring[t * MAX_SLICES + s.slice];
+      end
+      return (count > 8 * in_slice) ? count : 8 * in_slice;
     endfunction
 
-    // Check that notices owed for expiries have come
+    // Check that notices owed for deliveries and expiries have come
     function void check_expiry_notices();
       pdcp_sdu s;
       longint deadline;
       for (int h = 0; h < HANDLES; h++) begin
         s = by_handle[h];
-        if (s == null || s.timer == 0 || !s.timer_known || !s.dup)
+        if (s == null)
+          continue;
+        for (int leg = 0; leg < 2; leg++)
+          if (s.owed_delivery[leg] > 0 && s.notices[leg] == 0 && cycle > s.delivery_deadline[leg]
+              && (!s.reported[leg] || s.report_cycle[leg] > s.delivery_deadline[leg])) begin
+            fail($sformatf("leg %s has no notice for %s by cycle %0d, though the other leg reported it delivered",
+                           leg ? "B" : "A", s.name(), s.delivery_deadline[leg]));
+            s.notices[leg] = 1;
+          end
+        if (s.timer == 0 || !s.timer_known)
           continue;
         deadline = release_deadline(s) + NOTICE_SLACK + notice_backlog(s);
         if (cycle <= deadline)
           continue;
         for (int leg = 0; leg < 2; leg++)
-          if (s.notices[leg] == 0 && (!s.reported[leg] || s.report_cycle[leg] > deadline)) begin
+          if (s.serve[leg] && s.notices[leg] == 0 && (!s.reported[leg] || s.report_cycle[leg] > deadline)) begin
             fail($sformatf("leg %s has no notice for %s, whose timer of %0d ticks ran out by cycle %0d",
                            leg ? "B" : "A", s.name(), s.timer, release_deadline(s)));
             s.notices[leg] = 1;
@@ -828,7 +888,7 @@ package pdcp_ref_pkg;
           b.first_index = index * 4 + b.start_beat;
           if (b.first_index >= s.beats)
             fail($sformatf("bench: leg %s token beyond the end of %s", leg ? "B" : "A", s.name()));
-        end else if (owned_elsewhere(s, b.chunk))
+        end else if (owned_elsewhere(s, b.chunk) || chunk_known_free[s.slice][b.chunk])
           b.must_error = 1;
         else
           fail($sformatf("bench: leg %s token chunk %0d of unknown owner for %s", leg ? "B" : "A", b.chunk,

@@ -220,6 +220,8 @@ module pdcp_tb;
   bit core_leave_missed;
   bit reset_acted_once;
   int core_resets_seen;
+  bit core_reset_axil_pending;
+  longint core_reset_axil_seen;
 
   // AXI4-Lite reset tracking, in clk_axil cycles
   int axil_phase;
@@ -253,7 +255,11 @@ module pdcp_tb;
   function automatic void check_known();
     if ($isunknown({pdcp_ready, pdcp_handle_valid, pdcp_free_valid, lega_req_ready, lega_valid, lega_ack_ready,
                     lega_notice_valid, legb_req_ready, legb_valid, legb_ack_ready, legb_notice_valid}))
-      model.fail("a control output of the core ports is unknown");
+      model.fail($sformatf({"a control output of the core ports is unknown (pdcp_ready %b, pdcp_handle_valid %b, ",
+                            "pdcp_free_valid %b, legX_req_ready %b%b, legX_valid %b%b, legX_ack_ready %b%b, ",
+                            "legX_notice_valid %b%b)"},
+                           pdcp_ready, pdcp_handle_valid, pdcp_free_valid, lega_req_ready, legb_req_ready, lega_valid,
+                           legb_valid, lega_ack_ready, legb_ack_ready, lega_notice_valid, legb_notice_valid));
     if (pdcp_handle_valid === 1'b1 && $isunknown(pdcp_handle))
       model.fail("pdcp_handle is unknown while valid");
     if (pdcp_free_valid === 1'b1 && $isunknown({pdcp_free_handle, pdcp_free_cause}))
@@ -269,12 +275,12 @@ module pdcp_tb;
   endfunction
 
   function automatic void check_axil_known();
-    if ($isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
-      model.fail("a control output of the AXI4-Lite port is unknown");
-    if (axil_bvalid === 1'b1 && $isunknown(axil_bresp))
-      model.fail("axil_bresp is unknown while valid");
-    if (axil_rvalid === 1'b1 && $isunknown({axil_rresp, axil_rdata}))
-      model.fail("the AXI4-Lite read response is unknown while valid");
+    if ($isunknown({axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp}))
+      model.fail($sformatf({"a control output of the AXI4-Lite port is unknown (awready %b, wready %b, bvalid %b, ",
+                            "bresp %b, arready %b, rvalid %b, rresp %b)"},
+                           axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp));
+    if (axil_rvalid === 1'b1 && $isunknown(axil_rdata))
+      model.fail("axil_rdata is unknown while valid");
   endfunction
 
   // ====================================================================
@@ -294,6 +300,7 @@ module pdcp_tb;
           legs[i].hold = 1;
         end
         axil.core_resets.push_back(cycle);
+        core_reset_axil_pending = 1;
         free_held = 0;
         issued_list.delete();
       end else if (core_phase == PHASE_LEAVING) begin
@@ -520,7 +527,16 @@ module pdcp_tb;
 
     if (axil_step) begin
       accepted_access = (axil_awvalid && axil_awready === 1'b1) || (axil_arvalid && axil_arready === 1'b1);
-      if (core_phase != PHASE_RUN && cycle >= core_reset_start + RESET_WINDOW && accepted_access)
+      if (core_reset_axil_pending) begin
+        core_reset_axil_pending = 0;
+        core_reset_axil_seen = axil_cycle;
+        axil.core_resets_seen.push_back(cycle);
+      end
+      // The readies are flopped, so only the clk_axil edge that first samples rst_core_n low may still take an access.
+      if (core_phase != PHASE_RUN && axil_cycle > core_reset_axil_seen && accepted_access)
+        model.fail($sformatf("the AXI4-Lite port accepted an access %0d clk_axil cycles into a core reset",
+                             axil_cycle - core_reset_axil_seen));
+      else if (core_phase != PHASE_RUN && cycle >= core_reset_start + RESET_WINDOW && accepted_access)
         model.fail("the AXI4-Lite port accepted an access during a core reset");
       if (axil_phase == PHASE_RESET && accepted_access)
         model.fail("the AXI4-Lite port accepted an access during its own reset");
@@ -888,13 +904,13 @@ module pdcp_tb;
     legs[1].queue_report(s.handle, status_b, at, s);
   endtask
 
-  task automatic release_held(int status = STATUS_DELIVERED);
+  task automatic release_held(int status = STATUS_DELIVERED, int slice = -1);
     pdcp_sdu s;
     longint at;
     at = cycle + 1;
     for (int h = 0; h < HANDLES; h++) begin
       s = model.by_handle[h];
-      if (s == null)
+      if (s == null || (slice >= 0 && s.slice != slice))
         continue;
       for (int leg = 0; leg < 2; leg++)
         if (s.serve[leg] && !s.reported[leg] && !s.report_queued[leg])
@@ -1078,6 +1094,19 @@ module pdcp_tb;
                  model.latency_max_table[leg][phase][1][0][0], model.latency_max_table[leg][phase][0][0][0],
                  model.latency_max_table[leg][phase][0][1][0], model.latency_max_table[leg][phase][0][2][0],
                  model.latency_max_table[leg][phase][0][3][0]);
+
+    // Print each slice's latencies, head and start beats 0..3 at phases 0..3
+    for (int slice = 0; slice < model.num_slices; slice++)
+      for (int leg = 0; leg < 2; leg++) begin
+        string row;
+        row = "";
+        for (int phase = 0; phase < 4; phase++) begin
+          row = {row, $sformatf(" %0d", model.latency_max_table[leg][phase][1][0][slice])};
+          for (int beat = 0; beat < 4; beat++)
+            row = {row, $sformatf(" %0d", model.latency_max_table[leg][phase][0][beat][slice])};
+        end
+        $display("[%0d] slice %0d leg %s read latency:%s", cycle, slice, leg ? "B" : "A", row);
+      end
     $display("FIGURE read_latency_cycles %0d", model.latency_max);
     $display("FIGURE read_latency_slice_spread_cycles %0d", spread);
     if (spread != 0)
@@ -1564,10 +1593,11 @@ module pdcp_tb;
     note("all chunks in use");
     legs[0].enabled = 0;
     legs[1].enabled = 0;
+    // Leg A reads every SDU in full, so a chunk that was handed out twice shows in the data.
     for (int i = 0; i < capacity / 16 + 12; i++) begin
       plan = random_plan(80, 16, 64, 2);
       if (i % 4 != 0)
-        plan.set_both(POL_REPORT);
+        plan.policy[1] = POL_REPORT;
       void'(send(1024, 0, plan));
     end
     wait_stalled("chunks full");
@@ -1991,6 +2021,376 @@ module pdcp_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Every entry and chunk of one slice
+
+  task automatic wait_first_beat(pdcp_item item, int limit = 2000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (item.sdu == null) begin
+      if (cycle > deadline) begin
+        model.fail("an SDU's first beat was not taken in time");
+        finish_bench();
+      end
+      @(step_done);
+    end
+  endtask
+
+  task automatic wait_slice_empty(int slice, string what, int count = 0, int limit = 20000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (model.held_in_slice[slice] != count || source.busy() || source.valid || free_held
+           || pdcp_free_valid === 1'b1) begin
+      if (cycle > deadline) begin
+        model.fail($sformatf("%s: slice %0d still holds %0d SDUs after %0d cycles", what, slice,
+                             model.held_in_slice[slice], limit));
+        dump_state();
+        finish_bench();
+      end
+      @(step_done);
+    end
+  endtask
+
+  task automatic wait_reports_sent(int leg, int limit = 20000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (legs[leg].reports.size() != 0 || legs[leg].reporting) begin
+      if (cycle > deadline) begin
+        model.fail($sformatf("leg %s did not send its reports", leg ? "B" : "A"));
+        finish_bench();
+      end
+      @(step_done);
+    end
+  endtask
+
+  // One leg drops each SDU first, then the other reads it in full and reports it delivered, so
+  // the storage must stay readable while one leg alone is pending. Leg B drops first unless
+  // alternate is set, which gives even entries to leg A.
+  task automatic release_reading(pdcp_sdu list[$], bit alternate = 0);
+    pdcp_plan plan;
+    int first;
+    foreach (list[i]) begin
+      first = (alternate && list[i].handle % 2 == 0) ? 0 : 1;
+      if (list[i].serve[first] && !list[i].reported[first])
+        legs[first].queue_report(list[i].handle, STATUS_DROPPED, cycle + 1, list[i]);
+    end
+    wait_reports_sent(0);
+    wait_reports_sent(1);
+    wait_cycles(8);
+    foreach (list[i]) begin
+      first = (alternate && list[i].handle % 2 == 0) ? 0 : 1;
+      if (list[i].serve[1 - first] && !list[i].reported[1 - first]) begin
+        plan = plan_of(first ? POL_READ : POL_NONE, first ? POL_NONE : POL_READ);
+        plan.head_max[1 - first] = 8;
+        plan.cont_max[1 - first] = 8;
+        list[i].plan = plan;
+        legs[1 - first].issued(list[i]);
+      end
+    end
+    while (legs[0].reads.size() != 0 || legs[1].reads.size() != 0)
+      @(step_done);
+    wait_reports_sent(0);
+    wait_reports_sent(1);
+  endtask
+
+  function automatic void slice_sdus(int slice, ref pdcp_sdu list[$]);
+    list.delete();
+    for (int entry = 0; entry < ENTRIES; entry++)
+      if (model.by_handle[slice * ENTRIES + entry] != null)
+        list.push_back(model.by_handle[slice * ENTRIES + entry]);
+  endfunction
+
+  // Hold every chunk of slice 0 in SDUs of two chunks, release half of them while the other half is
+  // read, then read new SDUs of the released entries with tokens of chunks that they do not own.
+  task automatic fill_chunks();
+    pdcp_item item;
+    pdcp_sdu old_sdus[$];
+    pdcp_sdu new_sdus[$];
+    pdcp_sdu live[$];
+    pdcp_sdu o;
+    bit used[CHUNKS];
+    int stale;
+    int taken;
+    int leg;
+    note("every chunk of slice 0 held by SDUs of two chunks");
+    for (int i = 0; i < CHUNKS / 2; i++)
+      item = send(128, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+    slice_sdus(0, old_sdus);
+    if (old_sdus.size() != CHUNKS / 2)
+      model.fail($sformatf("slice 0 took %0d of %0d SDUs of two chunks", old_sdus.size(), CHUNKS / 2));
+
+    // learn both chunks of each SDU
+    foreach (old_sdus[i]) begin
+      request_at(1, head_request(old_sdus[i], 0), cycle + 1);
+      request_at(0, head_request(old_sdus[i], 4), cycle + 1);
+    end
+    wait_leg_idle(0, 20000);
+    wait_leg_idle(1, 20000);
+
+    // release the first half, and read the second half in full while its chunks stay held
+    note("half of the chunks freed, the other half read");
+    for (int i = 0; i < CHUNKS / 4; i++)
+      live.push_back(old_sdus[i]);
+    release_reading(live);
+    for (int i = CHUNKS / 4; i < CHUNKS / 2; i++)
+      request_at(1, head_request(old_sdus[i], 8), cycle + 1);
+    wait_leg_idle(1, 20000);
+    wait_slice_empty(0, "half of slice 0 released", CHUNKS / 4);
+
+    // refill the freed entries with SDUs of one chunk and learn their chunks
+    for (int i = 0; i < CHUNKS / 4; i++)
+      item = send(16, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+    slice_sdus(0, live);
+    foreach (live[i])
+      if (live[i].beats == 1) begin
+        new_sdus.push_back(live[i]);
+        request_at(0, head_request(live[i], 0), cycle + 1);
+      end
+    wait_leg_idle(0, 20000);
+
+    // read each new SDU with the tokens of the old SDU of its entry
+    foreach (used[c])
+      used[c] = 0;
+    foreach (live[i])
+      foreach (live[i].chunk_of[k])
+        if (live[i].chunk_of[k] < 0)
+          model.fail($sformatf("bench: chunk %0d of %s is not known", k, live[i].name()));
+        else
+          used[live[i].chunk_of[k]] = 1;
+    foreach (used[c])
+      model.chunk_known_free[0][c] = !used[c];
+    stale = 0;
+    taken = 0;
+    leg = 0;
+    foreach (new_sdus[i])
+      foreach (old_sdus[j]) begin
+        o = old_sdus[j];
+        if (o.handle != new_sdus[i].handle || o.state != SDU_RETURNED)
+          continue;
+        foreach (o.chunk_of[k])
+          if (o.chunk_of[k] >= 0 && new_sdus[i].chunk_of[0] != o.chunk_of[k]) begin
+            if (used[o.chunk_of[k]])
+              taken++;
+            else
+              stale++;
+            request_at(leg, {11'(new_sdus[i].handle), 1'b0, 8'(o.chunk_of[k]), 2'd0, 10'd1}, cycle + 1);
+            leg = 1 - leg;
+          end
+      end
+    wait_leg_idle(0, 20000);
+    wait_leg_idle(1, 20000);
+    foreach (used[c])
+      model.chunk_known_free[0][c] = 0;
+    note($sformatf("%0d reads with tokens of freed chunks, %0d with tokens of chunks of other SDUs", stale, taken));
+    if (stale == 0 || taken == 0)
+      model.fail("bench: the refill left no stale token of each kind to read");
+    release_held(STATUS_DROPPED, 0);
+    wait_slice_empty(0, "chunks of slice 0");
+  endtask
+
+  // Walk the entries of slice 0 in order, each SDU held so that the next takes the next entry.
+  // Entry k gets one of five kinds in each pass, so over five passes every entry gets each:
+  // 0, a one-tick timer that runs out while the SDU fills, with reports for the filling entry;
+  // 1, a 70-tick timer held by both legs; 2, no timer, delivered on leg A at once, so leg B is
+  // owed a notice; 3, a one-tick timer racing leg B's delivery; 4, as 0 with a two-tick timer,
+  // which can't run out before the entry's timer row is written.
+  task automatic entry_pass(int pass);
+    pdcp_item items[$];
+    pdcp_item item;
+    pdcp_sdu s;
+    pdcp_plan plan;
+    int kind;
+    longint bound;
+    bit waiting;
+    note($sformatf("entry pass %0d over slice 0", pass));
+    for (int k = 0; k < ENTRIES; k++) begin
+      kind = (k + pass) % 5;
+      plan = plan_of(POL_NONE, POL_NONE);
+      case (kind)
+        0: begin
+          item = make_item(32, 1, plan);
+          item.gap_beat = 1;
+          item.gap_cycles = 24;
+        end
+        4: begin
+          item = make_item(32, 3, plan);
+          item.gap_beat = 1;
+          item.gap_cycles = 40;
+        end
+        1: item = make_item(16, 2, plan);
+        2: begin
+          plan.policy[0] = POL_REPORT;
+          item = make_item(16, 0, plan);
+        end
+        default: begin
+          plan.policy[1] = POL_REPORT;
+          item = make_item(16, 1, plan);
+        end
+      endcase
+      source.items.push_back(item);
+      items.push_back(item);
+      wait_first_beat(item);
+      // Slice 0 alone has free entries, and the SDUs before this one hold theirs.
+      if (kind == 0 || kind == 4) begin
+        legs[0].queue_report(k, STATUS_DELIVERED, cycle + 4, null);
+        legs[1].queue_report(k, STATUS_DROPPED, cycle + 6, null);
+      end
+    end
+    wait_issued(item);
+
+    // wait for every owed notice, or until the checks have passed their deadlines
+    bound = cycle + 4000;
+    do begin
+      @(step_done);
+      waiting = 0;
+      foreach (items[i]) begin
+        s = items[i].sdu;
+        for (int leg = 0; leg < 2; leg++)
+          if (s.serve[leg] && !s.reported[leg] && (s.timer != 0 || s.owed_delivery[leg] > 0) && s.notices[leg] == 0)
+            waiting = 1;
+      end
+    end while (waiting && cycle < bound);
+    wait_cycles(32);
+    release_held(STATUS_DROPPED, 0);
+    wait_slice_empty(0, $sformatf("entry pass %0d", pass));
+  endtask
+
+  // Fill slice 0 with SDUs that all expire at one tick, free every 24th entry just before it, and
+  // refill those while the expiries of the others wait in the queue. The stride is not a power of
+  // two, so the refilled entries and those still waiting differ in every bit of their index.
+  task automatic slice_storm();
+    pdcp_item items[$];
+    pdcp_item refill[$];
+    pdcp_item item;
+    pdcp_sdu s;
+    longint tick;
+    longint start_tick;
+    longint expiry;
+    longint bound;
+    bit waiting;
+    int freed;
+    note("slice 0 storm with its entries refilled while expiries wait");
+    reg_write(ADDR_TICK_PERIOD, 255);
+    calibrate_ticks(1);
+    start_tick = model.tick_high(cycle) + 1;
+    for (int b = 0; b < 8; b++)
+      set_bearer(4 + b, 8 - b, 1'b1, 1'b0);
+    wait_cycle(model.tick_start_high(start_tick) + 1);
+
+    // start each SDU well inside a tick, with the timer that ends at start_tick + 8
+    while (items.size() < ENTRIES) begin
+      tick = model.tick_at(cycle + 1);
+      if (tick >= 0 && tick == model.tick_at(cycle + 6)) begin
+        if (tick - start_tick > 7) begin
+          model.fail("bench: the slice 0 storm did not fit in eight ticks");
+          return;
+        end
+        item = make_item(16, 4 + int'(tick - start_tick), plan_of(POL_NONE, POL_NONE));
+        source.items.push_back(item);
+        items.push_back(item);
+        wait_first_beat(item);
+      end else begin
+        @(step_done);
+      end
+    end
+    wait_issued(item);
+
+    // release every 24th entry by reports ahead of the expiry
+    expiry = model.tick_start_high(start_tick + 8);
+    freed = 0;
+    foreach (items[i]) begin
+      s = items[i].sdu;
+      if (s.handle % 24 == 5) begin
+        report_both(s, STATUS_DROPPED, STATUS_DROPPED, expiry - 400);
+        freed++;
+      end
+    end
+    wait_cycle(expiry + 8);
+    for (int i = 0; i < freed; i++) begin
+      item = send(16, 0, plan_of(POL_NONE, POL_NONE));
+      refill.push_back(item);
+    end
+
+    // wait for every expiry notice
+    bound = cycle + 6000;
+    do begin
+      @(step_done);
+      waiting = 0;
+      foreach (items[i]) begin
+        s = items[i].sdu;
+        for (int leg = 0; leg < 2; leg++)
+          if (s.state == SDU_LIVE && !s.reported[leg] && s.notices[leg] == 0)
+            waiting = 1;
+      end
+    end while (waiting && cycle < bound);
+    wait_issued(item);
+    wait_cycles(32);
+    release_held(STATUS_DROPPED, 0);
+    wait_slice_empty(0, "slice 0 storm");
+  endtask
+
+  task automatic test_fill();
+    pdcp_item item;
+    pdcp_sdu held_sdus[$];
+    pdcp_sdu slice_list[$];
+    int capacity;
+    longint bound;
+    bit waiting;
+    power_up();
+    reg_write(ADDR_TICK_PERIOD, 8);
+    calibrate_ticks();
+    set_bearer(1, 1, 1'b1, 1'b0);
+    set_bearer(2, 70, 1'b1, 1'b0);
+    set_bearer(3, 2, 1'b1, 1'b0);
+
+    // hold every entry of every slice
+    capacity = ENTRIES * model.num_slices;
+    note($sformatf("holding all %0d entries", capacity));
+    for (int i = 0; i < capacity; i++)
+      item = send(16, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+    if (model.held_count != capacity)
+      model.fail($sformatf("%0d of %0d entries held", model.held_count, capacity));
+
+    // empty slice 0, so it alone takes the SDUs that follow
+    slice_sdus(0, slice_list);
+    release_reading(slice_list);
+    wait_slice_empty(0, "slice 0 emptied");
+
+    fill_chunks();
+    for (int pass = 0; pass < 5; pass++)
+      entry_pass(pass);
+    slice_storm();
+
+    // deliver every SDU of the other slices on leg B, which owes leg A a notice for each
+    note("leg B delivers every entry of the other slices");
+    for (int slice = 1; slice < model.num_slices; slice++) begin
+      slice_sdus(slice, slice_list);
+      foreach (slice_list[i])
+        held_sdus.push_back(slice_list[i]);
+    end
+    foreach (held_sdus[i])
+      legs[1].queue_report(held_sdus[i].handle, STATUS_DELIVERED, cycle + 1, held_sdus[i]);
+    wait_reports_sent(1);
+    bound = cycle + 3000;
+    do begin
+      @(step_done);
+      waiting = 0;
+      foreach (held_sdus[i])
+        if (held_sdus[i].notices[0] == 0)
+          waiting = 1;
+    end while (waiting && cycle < bound);
+    wait_cycles(32);
+
+    // release the other slices
+    note("releasing the other slices");
+    release_reading(held_sdus, 1);
+    wait_quiet("fill");
+    check_counters("fill");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Random traffic
 
   task automatic test_random();
@@ -2082,6 +2482,7 @@ module pdcp_tb;
       "axil": test_axil_resets();
       "registers": test_registers();
       "random": test_random();
+      "fill": test_fill();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2108,6 +2509,8 @@ module pdcp_tb;
     core_leave_missed = 0;
     core_resets_seen = 0;
     core_restart_pending = 0;
+    core_reset_axil_pending = 0;
+    core_reset_axil_seen = 0;
     axil_phase = PHASE_RESET;
     axil_reset_start = 0;
     axil_release = 0;
