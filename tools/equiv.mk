@@ -18,8 +18,14 @@ eqcheck_clocks_slice := clk_core
 eqcheck_clocks_top := clk_core clk_axil
 
 # The top is proved from its resets (active low), held long enough to pass
-# the synchronizers and the reset pipeline. The slice needs none.
+# the synchronizers and the reset pipeline.
 eqcheck_resets_top := rst_core_n rst_axil_n
+eqcheck_reset_level_top := 0
+# The routed slice is proved from its synchronous reset (active high), since
+# the repairs leave too little of its registers' logic to pair them from any
+# state.
+eqcheck_resets_slice := rst_core
+eqcheck_reset_level_slice := 1
 EQCHECK_RESET_CYCLES ?= 8
 
 # Pick the newest stage with a database, or EQCHECK_STAGE. The chains are
@@ -116,7 +122,7 @@ eqcheck-$(1):
 	  echo "clock: $(call eqcheck_list,$(eqcheck_clocks_$(1)))"; \
 	  $(if $(word 2,$(eqcheck_clocks_$(1))),echo "control_rule: off";) \
 	  echo "constants: $(call eqcheck_map,$(eqcheck_constants_$(1)),0)"; \
-	  $(if $(eqcheck_resets_$(1)),echo "reset: $(call eqcheck_map,$(eqcheck_resets_$(1)),0)";) \
+	  $(if $(eqcheck_resets_$(1)),echo "reset: $(call eqcheck_map,$(eqcheck_resets_$(1)),$(eqcheck_reset_level_$(1)))";) \
 	  $(if $(eqcheck_resets_$(1)),echo "reset_cycles: $(EQCHECK_RESET_CYCLES)";) \
 	  $(if $(eqcheck_resets_$(1)),echo "unset_registers: chosen_after_reset";) \
 	  echo "threads: $(EQCHECK_THREADS)"; \
