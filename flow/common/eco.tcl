@@ -5,20 +5,18 @@ load_design 5_3_fillcell.odb 5_route.sdc
 
 set block [ord::get_db_block]
 
-# A level may leave the ECO out while its timing is far from closed, since
-# the ECO is for the last few violations.
-if {[info exists ::env(ECO_ENABLE)] && !$::env(ECO_ENABLE)} {
-  puts "eco: left out for this level, database kept"
-  write_db $::env(RESULTS_DIR)/5_route.odb
-  exit 0
-}
+# A level may leave the timing repair out while its timing is far from
+# closed, since the repair is for the last few violations. The router's
+# violations are still rerouted.
+set repair_timing [expr {![info exists ::env(ECO_REPAIR_TIMING)] || $::env(ECO_REPAIR_TIMING)}]
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
+# Extract the routed wires, keeping the parasitics where the router left a
+# short, so that the nets around it can still be timed
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing -allow_connection_faults
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -59,7 +57,10 @@ puts "eco: [llength $drc_nets] nets in the router's violations"
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set slew_misses [sta::max_slew_violation_count]
-set needs_repair [expr {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_misses > 0}]
+set needs_repair [expr {$repair_timing && ($setup_before < $setup_margin || $hold_before < $hold_margin || $slew_misses > 0)}]
+if {!$repair_timing} {
+  puts "eco: timing repair left out for this level"
+}
 puts "eco: $slew_misses pins over their slew limit"
 if {!$needs_repair && [llength $drc_nets] == 0} {
   puts "eco: nothing to repair, database kept"
@@ -118,6 +119,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing -allow_connection_faults
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 write_db $::env(RESULTS_DIR)/5_route.odb

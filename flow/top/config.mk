@@ -86,6 +86,10 @@ export TNS_END_PERCENT = 100
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_rc.tcl
 
 # Routing
+# Repair at global route is left out: on the routed estimates the hub's clock
+# leaves come out late, and hold repair added 2,000 to 10,000 buffers that the
+# corridors cannot route (record top-routing).
+export SKIP_INCREMENTAL_REPAIR = 1
 export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Detailed routing stops after a fixed number of iterations and leaves the
@@ -93,7 +97,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # ECO
-# The top's setup misses by far more than an ECO can mend, so the routed
-# database goes to the final stage as it is.
-export ECO_ENABLE = 0
+# The top's setup misses by far more than an ECO can mend, so the ECO only
+# reroutes the nets of the router's violations.
+export ECO_REPAIR_TIMING = 0
 
