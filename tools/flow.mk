@@ -104,7 +104,7 @@ route-$(1): cts-$(1)
 
 eco-$(1): route-$(1)
 	$$(call run_stage,$(1),eco,$(call results,$(1))/5_3_fillcell.odb $(flow_root)/constraints/pdcp_$(1).sdc \
-		$(flow_root)/flow/$(1)/config.mk $(common_tcl)/eco.tcl,$(call results,$(1))/5_4_eco.log,\
+		$(flow_root)/flow/$(1)/config.mk $(common_tcl)/eco.tcl $(flow_root)/tools/repair_hook.tcl,$(call results,$(1))/5_4_eco.log,\
 		$(call orfs,$(1)) -f $(flow_mk) eco-step)
 
 final-$(1): eco-$(1)
@@ -168,10 +168,10 @@ abstract-views:
 	done
 
 # The ECO stage repairs the routed database in place of the route stage's
-# copy, so that the final stage takes its result. Its repair may spend more
-# area a period than the layout tool's default, since it works on few paths.
+# copy, so that the final stage takes its result. The hook sets the layout
+# tool's own repair pricing.
 eco-step:
-	PNR_AREA_PER_PERIOD=20 $(OPENROAD_CMD) $(flow_root)/flow/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log; \
+	TOOL_REPAIR_HOOK=$(flow_root)/tools/repair_hook.tcl $(OPENROAD_CMD) $(flow_root)/flow/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && cp $(LOG_DIR)/5_4_eco.log $(RESULTS_DIR)/5_4_eco.log
 
 # The layout tool, for scripts outside this folder that read its databases
