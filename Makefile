@@ -34,12 +34,13 @@ slice: final-slice
 	$(MAKE) abstract-slice ABSTRACT_SOURCE=6_final
 
 top: slice final-top
+	$(MAKE) flat-gds
 
 levels: slice top
 
 # Flat GDS, the top with each slice's own layout
 PYTHON_EXE ?= python3
-flat-gds: levels
+flat-gds:
 	mkdir -p build/flat
 	$(PYTHON_EXE) scripts/merge_gds.py --top $(call results,top)/6_final.gds \
 		--block pdcp_slice=$(call results,slice)/6_final.gds --out build/flat/pdcp_top_flat.gds
@@ -68,7 +69,7 @@ targets:
 		--bench-log $(BENCH_LOG) --flat-summary $(FLAT_WORK)/report/summary.json
 
 # Hand-off views
-views: levels flat-gds
+views: levels
 	python3 scripts/collect_views.py --out build/views
 
 # Continuous integration

@@ -33,14 +33,15 @@ def main():
         if instances == 0:
             sys.exit(f"merge_gds: cell {name} is never placed in the top")
 
-        # Read the block into the same layout, so that its top cell fills the
-        # empty cell of the same name and shared library cells are merged.
+        # Read the block into the same layout. Its top cell fills the empty
+        # cell of the same name, and the library cells that both share are
+        # kept as the top drew them, so that no shape is doubled.
         block = db.Layout()
         block.read(path)
         if block.top_cell().name != name:
             sys.exit(f"merge_gds: {path} has top cell {block.top_cell().name}, expected {name}")
         options = db.LoadLayoutOptions()
-        options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
+        options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
         layout.read(path, options)
         filled = layout.cell(name)
         if filled.is_empty():

@@ -6,7 +6,8 @@ related_clocks = [["clk_core", "clk_axil"]]
 [files]
 synth = "build/flow/top/results/asap7/pdcp_top/base/1_2_yosys.v"
 def = "build/flow/top/results/asap7/pdcp_top/base/6_final.def"
-gds = "build/flow/top/results/asap7/pdcp_top/base/6_final.gds"
+# The flat GDS, in which each slice is drawn as in its own GDS
+gds = "build/flat/pdcp_top_flat.gds"
 
 [[mode]]
 name = "func"
