@@ -79,3 +79,35 @@ buffers, 1.41 ns in all, with stages of 100 to 180 ps where the buffers stand
 200 um apart in the channel. The placement estimate leads these wires round
 the slices, and the repair did not insert buffers closer together. This is
 open: the routed top's timing is recorded in the sign-off excerpts.
+
+Runs 19 to 21, routing without repair at global route
+-----------------------------------------------------
+
+Run 19 left out the repair at global route, and the top routed in 89 s with
+30 violations after eight iterations, which the ECO's reroute of their 27
+nets cleared. Extracted, it missed setup by 187 ps and hold by 34 ps in the
+flow's own timing, and the sign-off's timing of the same layout found:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.2223 ns, u_leg_b.rep_ack_entry[3]$_DFF_P_/QN to g_slice[5].u_slice/b_ack_entry[3];
+        357 of 11138 endpoints miss
+   fail hold/func/FF: -0.04489 ns, lega_ack[7] to u_leg_a.ack_port[7]$_DFF_P_/D; 523 of 11138 endpoints miss
+   PASS routing 6 of 6 items passed
+
+The worst setup path takes 0.87 ns from the hub's flop to slice 5's pin. Of
+that, about 0.35 ns is spent in two runs of five or six ``BUFx2`` buffers
+that stand side by side and drive under 1 fF each, strung by the repairs
+before routing. Two ECOs on a copy of the routed top tried to mend this:
+
+=====  ==================================================  ==============  ==============
+run    ECO                                                 setup (ps)      hold (ps)
+=====  ==================================================  ==============  ==============
+19     reroute of the router's violations only             -185.9          -33.7
+20     432 chained buffers taken out, then full repair     -760.1          -1.2
+21     repair of slew and hold alone                       -966.4          -4.0
+=====  ==================================================  ==============  ==============
+
+Both repairs cost far more setup than they mended hold, on paths that the
+ECO did not print, and the top keeps the ECO of run 19. The chains and the
+hub's late clock leaves are open.

@@ -77,6 +77,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after synthesis, and the RTL ties scan_out low"
 
+# Port bits that the interface specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_awprot", "axil_arprot", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]", "lega_ack[0]", "lega_ack[1]", "lega_ack[2]", "legb_ack[0]", "legb_ack[1]", "legb_ack[2]"]
+reason = "accesses are word-aligned and the protection bits are ignored; no register field lies above bit 23, so write data bits 31:24 and their strobe are unused; the acknowledgment's bits 2:0 are reserved (interface specification, sections Read legs and Registers)"
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -5,10 +5,11 @@ load_design 5_3_fillcell.odb 5_route.sdc
 
 set block [ord::get_db_block]
 
-# A level may leave the timing repair out while its timing is far from
-# closed, since the repair is for the last few violations. The router's
-# violations are still rerouted.
-set repair_timing [expr {![info exists ::env(ECO_REPAIR_TIMING)] || $::env(ECO_REPAIR_TIMING)}]
+# ECO_REPAIR names what the ECO repairs: setup, hold or both. A level may
+# leave setup out while its timing is far from closed, since the repair is
+# for the last few violations. The router's violations are always rerouted.
+set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "setup hold"}]
+set repair_timing [expr {[llength $repairs] > 0}]
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
@@ -57,10 +58,8 @@ puts "eco: [llength $drc_nets] nets in the router's violations"
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set slew_misses [sta::max_slew_violation_count]
-set needs_repair [expr {$repair_timing && ($setup_before < $setup_margin || $hold_before < $hold_margin || $slew_misses > 0)}]
-if {!$repair_timing} {
-  puts "eco: timing repair left out for this level"
-}
+set needs_repair [expr {$repair_timing && (("setup" in $repairs && $setup_before < $setup_margin) || $hold_before < $hold_margin || $slew_misses > 0)}]
+puts "eco: repairs [expr {$repair_timing ? $repairs : "none"}]"
 puts "eco: $slew_misses pins over their slew limit"
 if {!$needs_repair && [llength $drc_nets] == 0} {
   puts "eco: nothing to repair, database kept"
@@ -84,9 +83,14 @@ if {$needs_repair} {
   if {[info exists ::env(TOOL_REPAIR_HOOK)]} {
     source $::env(TOOL_REPAIR_HOOK)
   }
+
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -verbose
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -verbose
+  if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -verbose
+  }
+  if {"hold" in $repairs} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -verbose
+  }
 
   # Take back hold padding on paths that still miss setup, one buffer a
   # path, where the hold slack can give the buffer's delay and the margin.

@@ -97,7 +97,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # ECO
-# The top's setup misses by far more than an ECO can mend, so the ECO only
-# reroutes the nets of the router's violations.
-export ECO_REPAIR_TIMING = 0
+# The top's setup misses by far more than an ECO can mend, and a repair of
+# slew or hold alone on the routed top cost up to 780 ps of setup (record
+# top-routing), so the ECO only reroutes the router's violations.
+export ECO_REPAIR =
 
