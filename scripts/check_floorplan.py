@@ -161,12 +161,14 @@ def check_utilization(check, block, settings):
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL") or master.getName().startswith(("FILLER", "DECAP")):
+        # Count as the specification sizes the slice: cells and macros, no taps
+        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL", "CORE_WELLTAP") \
+                or master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     percent = 100.0 * used / area(block, core)
     low, high = START_UTILIZATION - UTILIZATION_TOLERANCE, START_UTILIZATION + UTILIZATION_TOLERANCE
-    check.item("placed utilization", low <= percent <= high, f"{percent:.1f}% of the core (cells, taps and macros), {low:g} to {high:g}")
+    check.item("placed utilization", low <= percent <= high, f"{percent:.1f}% of the core (cells and macros), {low:g} to {high:g}")
 
 
 # Keep-outs
