@@ -72,3 +72,50 @@ dict for {key pins} $loads {
 # Keep the buffers, so that repair neither removes nor resizes them
 set_dont_touch $buffers
 puts "bus taps: [llength $buffers] tap and climb buffers on [dict size $loads] nets"
+
+# Scan enable and scan mode
+# Both enter at the southeast corner and fan out to thousands of the hub's
+# flops. Left to the repair, their trees wander through the spine. Give the
+# hub's loads a buffer of their own in the hub's region, and tap scan_en for
+# each column's slices in the south channel on its way west.
+set hub [$block findGroup hub]
+if {$hub eq "NULL"} {
+  error "bus taps: no hub region"
+}
+foreach port {scan_en scan_mode} {
+  set net [$block findNet $port]
+  set hub_pins {}
+  set columns [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[[$inst getMaster] isBlock]} {
+      regexp {g_slice\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> index
+      dict lappend columns [lsearch -exact -real $column_x [dict get $slice_x $index]] $name
+    } elseif {[$inst getGroup] eq $hub} {
+      lappend hub_pins $name
+    }
+  }
+  if {[llength $hub_pins] == 0} {
+    error "bus taps: $port reaches no cell of the hub"
+  }
+  set downstream [insert_buffer -buffer_cell $tap_cell -load_pins $hub_pins \
+    -buffer_name ${port}_hub -net_name ${port}_hub -load_pins_on_diff_nets]
+  $hub addInst [$block findInst [get_full_name $downstream]]
+  lappend buffers $downstream
+  set downstream [list "[get_full_name $downstream]/A"]
+  foreach column [lsort -integer [dict keys $columns]] {
+    set group [$block findGroup merge_a_$column]
+    set climb [insert_buffer -buffer_cell $tap_cell -load_pins [dict get $columns $column] \
+      -buffer_name ${port}_climb_$column -net_name ${port}_climb_$column -load_pins_on_diff_nets]
+    set tap [insert_buffer -buffer_cell $tap_cell -load_pins [concat [list "[get_full_name $climb]/A"] $downstream] \
+      -buffer_name ${port}_tap_$column -net_name ${port}_tap_$column -load_pins_on_diff_nets]
+    foreach buffer [list $climb $tap] {
+      $group addInst [$block findInst [get_full_name $buffer]]
+      lappend buffers $buffer
+    }
+    set downstream [list "[get_full_name $tap]/A"]
+  }
+  puts "bus taps: $port feeds [llength $hub_pins] hub pins and [dict size $columns] columns"
+}
+set_dont_touch $buffers
