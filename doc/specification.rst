@@ -401,7 +401,7 @@ edge and span                        groups                                     
 west, from 55% of the height up      ``pdcp_*``                                       M4     210
 west, from 10% to 55%                ``lega_*``                                       M4     212
 west, below 10%                      ``axil_*``                                       M4     112
-north, over the hub strip           ``legb_*``                                       M5     212
+north, over the hub strip            ``legb_*``                                       M5     212
 south, 120 to 12 um from east end    ``scan_*``                                       M5     58
 south, last 10 um                    ``clk_core``, ``clk_axil``, ``rst_core_n``,      M5     4
                                      ``rst_axil_n``
@@ -471,23 +471,25 @@ plan" chapter), and the trunk uses M6 and M7 with double spacing.
 ====================================  ==================  ==================  ===========
 item                                  planned             measured            limit
 ====================================  ==================  ==================  ===========
-trunk, corner to slice pin (640 um)   at most 380 ps      not built
-slice internal tree                   at most 220 ps      not reported
-``clk_core`` insertion, top flops     at most 600 ps      473 to 736 ps       650 ps
-``clk_axil`` insertion                about 600 ps        561 to 612 ps       760 ps
-hub-to-slice mean offset              at most 60 ps       not reported
-skew inside a slice                   at most 40 ps       not reported
-skew at the top's own flops           at most 40 ps       263 ps
-skew across both levels               at most 100 ps      not measured        120 ps
+trunk, corner to slice pin (640 um)   at most 380 ps      286 to 289 ps
+slice internal tree                   at most 220 ps      238 to 259 ps
+``clk_core`` insertion, all sinks     at most 600 ps      622 to 750 ps       650 ps
+``clk_axil`` insertion                about 600 ps        628 to 748 ps       760 ps
+hub-to-slice mean offset              at most 60 ps       17.3 ps             60 ps
+skew across both levels               at most 100 ps      127.2 ps            120 ps
 ====================================  ==================  ==================  ===========
 
-The measured figures come from the stock clock tree of top run 8 (record
-top-placement) and are estimates. They miss both the insertion limit and the
-skew limit, and they will be replaced when the designed trunk is built. The
-skew across both levels is planned as the hub-to-slice offset plus half of
-each level's own skew, 60 + 20 + 20 = 100 ps. The hub's port flops are kept
-within 30 ps of their mean arrival, because the port budgets count from that
-mean.
+The trunk is built by ``flow/top/clock_trunk.tcl``: a ``BUFx12f`` root at the
+port, three buffers along the south channel and up the gap west of the east
+column to the spine, equal branches of two buffers each to the three
+columns, and a feed to the hub, whose own tree the tree builder makes below
+a tap. Delay buffers balance the hub's groups to the slices' mean latency.
+The trunk and slice-pin figures are from the trunk at placement (slow
+corner), the slice tree from the routed slice, and the rest from the flat
+timing of the routed top at the slow corner (record flat-timing). The trunk
+met every limit at placement (501 to 548 ps, 46.7 ps of skew), but the
+routed hub's leaves came out later than the placement estimate by which it
+was balanced, so the insertion and skew limits are missed.
 
 Power
 -----
