@@ -111,3 +111,15 @@ run    ECO                                                 setup (ps)      hold 
 Both repairs cost far more setup than they mended hold, on paths that the
 ECO did not print, and the top keeps the ECO of run 19. The chains and the
 hub's late clock leaves are open.
+
+Run 22, tap nets kept whole
+---------------------------
+
+Run 22 kept the output nets of the taps and climb buffers out of every
+repair, so that no chain could be strung on them, on a copy of the flow at
+the current slice views. The placed setup estimate improved from -332 to
+-246 ps, but the routed top missed setup by 230 ps before its ECO, worse
+than run 19, and the detailed route left 479 violations, which the ECO's
+reroute brought to 73 at a setup of -389 ps. The change was not kept: the
+chains are not the only cost on these paths, and the leg buses need more
+than their taps to meet 0.65 ns.
