@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the layout flow at full size, on 8 threads, at the slow
 corner. The timing figures are those that the flow reports at the end of the
-stage, with placement parasitics, because no run has been routed. Top-level
-timing uses the slice's abstract from its database after clock tree synthesis,
+stage, with placement parasitics. The routed runs are recorded apart, in the
+records named below. Top-level timing uses the slice's abstract from its database after clock tree synthesis,
 and paths into the SRAMs use their typical-only views, so these figures are
 estimates. "Tree" is the stage after clock tree synthesis and hold repair.
 Hold is given where the flow reported it. Cell counts are instances, with and
@@ -348,4 +348,8 @@ slice-placement        the ``slice_id`` input paths of slice run A, and runs B a
 num-slices             the choice of six slices from the placed cell counts
 top-placement          the scratch top and top runs 1 to 9
 workload-sizing        the 0.59 ingress figure of a 320-SDU workload, and the 120-SDU run
+signoff-function       the sign-off command's function checks at both levels
+top-routing            top runs 10 to 22: the corridors, the taps, routing and ECOs
+flat-timing            the flat timing of the routed design, the clocks and the targets
+signoff-levels         the sign-off command's full runs on the routed slice and top
 =====================  ===============================================================
