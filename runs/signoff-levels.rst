@@ -58,7 +58,17 @@ layout checks pass, and its timing, electrical and clock checks fail:
    OPEN  ir           0 of 2 items passed
            fail drop/VDD: 4.8716 % (at most 1.5), 34.1 mV at g_slice[0].u_slice (148.152, 190.977)
    PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  drc          3 of 7 items passed
+           fail rule/V6.S.1-2-3: 28486 of 'Min. spacing between V6 : 45nm' at (47.78, 122.61) in pdcp_top ...
+           fail rule/M7.W.2: 336 of 'Max. horizontal width of M7 : 640nm'; rule/M6.W.2: 285; rule/M4.S.2: 4
+   FAIL  levels       0 of 1 items passed
+           fail pdcp_slice: build/signoff/pdcp_slice/report.json says FAIL
+   SIGNOFF FAIL pdcp_top (not signed off): 23 passed; failed: drc, slack, clocks, electrical, levels; open: ir
 
-The top's drop is taken with each slice drawing its own run's 72 mW. The
+The drc markers lie almost all in the supply via stacks that join the
+slices' M6 pins and the top's M5 straps to M9: the grid's connects between
+M6 and M7 need a wider cut pitch and narrower landing pads than pdngen's
+defaults. The deck ran on 354 of the die's 1,768 windows. The top's drop is taken with each slice drawing its own run's 72 mW. The
 slices' M6 supply pins are fed only from the M9 straps that cross them, and
 the drop inside slices 0 and 1 is three times the top's share of 1.5%.
