@@ -288,6 +288,6 @@ reports, worked through the floorplan's corridors.
        from the hub to the east column now runs about 830 um with two
        climbs. The placement estimate gives 1.41 ns for it against 0.65 ns.
      - high
-     - Open. The routed timing decides whether a station is needed on the
-       leg command and westbound buses.
-     - ``top-routing`` run 16; sign-off of the top
+     - Open. Routed and extracted, the path misses by 222 ps, so the leg
+       command and westbound buses need a station or faster taps.
+     - ``top-routing`` runs 16 and 19; ``signoff-levels``
