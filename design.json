@@ -24,6 +24,7 @@
     "rtl/pdcp_hub_leg.sv",
     "rtl/pdcp_hub_ingress.sv",
     "rtl/pdcp_bus_merge.sv",
+    "rtl/pdcp_bus_station.sv",
     "rtl/pdcp_top.sv"
   ],
   "inc": [],

@@ -5,9 +5,11 @@ Five buses connect the hub at the west end with the six slices, and each of
 them runs most of the block's length. The ingress spine runs east along the
 middle corridor. Each leg has a command bus that runs east in its own side
 channel (leg A in the south channel, leg B in the north) and a westbound bus
-that returns the slices' beats and answers in the same channel. Each signal is
-launched by a flop at one end and captured by a flop at the other, with no
-station between, and each slice is therefore one cycle from the hub each way.
+that returns the slices' beats and answers in the same channel. A spine signal
+is launched by a flop at one end and captured by a flop at the other. A leg
+signal also passes one station, a register bank in its column's part of the
+side channel, so each slice is two cycles from the hub each way on its legs'
+buses, wherever it is placed.
 You find the signals and their meaning in the "Microarchitecture" chapter,
 sections "Hub to slice" and "Slice to hub", and the floorplan and the slice
 budget in the "Specification" chapter.
@@ -54,8 +56,10 @@ Buses
      - east
      - south channel on M4 and M6, then at each column a 118-um climb on M7
        over the bottom-row slice to the spine
-     - as the spine, with the tap buffer driving the climb
-     - hub command flop, slice input flop
+     - the column's station drives the climb, and repair buffers the run
+       from the hub to the stations
+     - hub command flop, the column's station ``g_column[c].u_east_a``,
+       slice input flop
      - none
    * - leg A westbound (data, notices, freed handles, chunk credits,
        ``a_out_*``, ``a_rep_*``)
@@ -63,10 +67,11 @@ Buses
      - west
      - spine at each column, a 124-um drop on M7 over the bottom-row slice,
        then the south channel on M4 and M6 to the west edge
-     - an OR of the column's two slices in the spine and an OR with the
-       columns further east in the south channel, then SLVT ``BUFx12f`` as
-       for the spine
-     - slice output flop, leg A port flop
+     - an OR of the column's two slices and, after the station, an OR with
+       the columns further east, both in the south channel, then repair
+       buffers
+     - slice output flop, the column's station ``g_column[c].u_west_a``, leg
+       A port flop
      - none
    * - leg B commands, reports and polls (``b_cmd_*``, ``b_ack_*``,
        ``b_poll_slice``)
@@ -75,7 +80,7 @@ Buses
      - north channel on M4 and M6, then a 118-um climb on M7 over the
        top-row slice
      - as leg A
-     - hub command flop, slice input flop
+     - hub command flop, ``g_column[c].u_east_b``, slice input flop
      - none
    * - leg B westbound (data and notices, ``b_out_*``, ``b_rep_*``)
      - 157
@@ -83,7 +88,7 @@ Buses
      - spine at each column, a 124-um rise on M7 over the top-row slice, then
        the north channel on M4 and M6 to the hub strip
      - as leg A westbound
-     - slice output flop, leg B port flop
+     - slice output flop, ``g_column[c].u_west_b``, leg B port flop
      - none
    * - clocks (``clk_core``, ``clk_axil``)
      - 2
@@ -118,15 +123,16 @@ corridor therefore carries a single copy of each westbound bus. The RTL builds
 it column by column from ``pdcp_bus_merge`` instances, which synthesis keeps
 whole:
 
-* ``g_column[c].g_pair.u_pair_X`` joins the column's two slices. Their pins
-  face each other across the spine, and the placer puts these gates there.
-* ``g_column[c].g_chain.u_chain_X`` joins the column's bus with the bus from
-  the columns further east. The placement script holds these gates in the
-  leg's side channel within the column's span (regions ``merge_a_c`` in the
-  south channel, ``merge_b_c`` in the north channel).
+* ``g_column[c].g_pair.u_pair_X`` joins the column's two slices.
+* ``g_column[c].u_west_X`` registers the column's bus.
+* ``g_column[c].g_chain.u_chain_X`` joins the registered bus with the bus from
+  the columns further east.
 
-The east column has no chain gate, and its pair output runs straight to the
-next column's chain gate. Each signal of a westbound bus therefore crosses at
+The placement script holds all three, and the column's eastbound station
+``g_column[c].u_east_X``, in the leg's side channel within the column's span
+(regions ``merge_a_c`` in the south channel, ``merge_b_c`` in the north
+channel). The east column has no chain gate, and its station output runs
+straight to the next column's chain gate. Each signal of a westbound bus therefore crosses at
 most one column boundary a corridor, and the gates take the place of
 repeaters where they stand. Top run 10, in which synthesis built the OR of all six slices as
 one tree, did not route: 1,333 nets had to cross the east edge
@@ -140,12 +146,21 @@ the buses (record top-routing).
 Stations
 ~~~~~~~~
 
-No bus has an intermediate station. Because the read latency must be equal for
-all slices, a station on any hub-to-slice bus would cost each of them a cycle.
-The worst read latency is 12 cycles against the specification's 14, and the two
-spare cycles are kept for the case in which a routed bus cannot close without a
-station. The timing below shows that all buses close without one, with at least
-130 ps to spare at the east end.
+Each leg bus has one station each way in every column, and the spine has none.
+Routed without stations, the leg buses missed setup by up to 222 ps at the
+east column (top run 19): the path from the hub's command flop to a slice pin
+took 0.87 ns against the slice budget's 0.65 ns, and the westbound path out of
+the east column missed by 114 ps (record flat-timing). With a station in each
+column the run from the hub to the station has a whole cycle, and the climb
+from the station to the slice pins is at most 124 um.
+
+Because the read latency must be equal for all slices, every column has its
+stations, and each costs every slice a cycle. The worst read latency is
+therefore 14 cycles, equal to the specification's limit, and a report takes 5
+cycles to the slice's entry state against 6. The hub issues each command one
+cycle earlier in the frame, and it matches each poll's answer to the slice that
+it polled four cycles before. No cycle is left for another station on these
+paths.
 
 Feedthroughs
 ~~~~~~~~~~~~

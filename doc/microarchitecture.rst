@@ -186,19 +186,21 @@ step                                         cycles
 ===========================================  ======
 request port flop                            1
 hub command flop                             1
+eastbound station of the slice's column      1
 wait for the leg's slot in that slice        0 to 3
 command channel into the slice's input flop  1
 start beat within the chunk                  0 to 3
 SRAM read                                    1
 slice output flop                            1
+westbound station of the slice's column      1
 westbound bus into the leg's port flop       1
-first beat on the port, worst                12
+first beat on the port, worst                14
 ===========================================  ======
 
 A head burst's first beat is the header beat, which leaves two cycles after the
-header read, so its worst is 11 cycles. The two spare cycles against the limit
-of 14 are kept for one extra station on a long bus, which would cost every
-slice the same cycle.
+header read, so its worst is 13 cycles. The two stations take the two spare
+cycles against the limit of 14, and every slice has them (see the "Bus plan"
+chapter, section "Stations").
 
-A report takes 4 cycles to the slice's entry state: port flop, hub decode flop,
-slice input flop, entry state flop.
+A report takes 5 cycles to the slice's entry state: port flop, hub decode flop,
+station, slice input flop, entry state flop.

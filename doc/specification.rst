@@ -201,17 +201,18 @@ words are in the "Microarchitecture" chapter, section "Slice frame and slots".
 Latency
 -------
 
-Each hub-to-slice and slice-to-hub signal has two stations, the launch flop at
-one end and the capture flop at the other. Each slice is therefore one cycle
-from the hub each way wherever it is placed, and the read latency is the same
-for all slices:
+Each spine signal is launched by a flop at one end and captured by a flop at
+the other. Each leg signal also passes one station in its column's part of the
+leg's side channel, so each slice is two cycles from the hub each way on its
+legs' buses wherever it is placed, and the read latency is the same for all
+slices:
 
 =====================================================  =======  =========  ======
 path                                                   planned  measured   limit
 =====================================================  =======  =========  ======
-read request to first data beat (idle leg, credits)    12       12         14
-read request to header beat (head burst)               11                  14
-acknowledgment to slice entry state                    4                   6
+read request to first data beat (idle leg, credits)    14       14         14
+read request to header beat (head burst)               13       13         14
+acknowledgment to slice entry state                    5                   6
 difference between slices (same phase, start beat)     0        0          0
 =====================================================  =======  =========  ======
 
@@ -219,10 +220,10 @@ The measured figures come from the testbench's latency run on the RTL, which
 times every slice, phase, head and start beat. The steps of each path are
 listed in the "Microarchitecture" chapter, section "Read latency", and the
 conditions under which the limit holds in the "Interface" chapter, section
-"Read latency". The two spare cycles of the read path are kept for one
-intermediate station on a long bus. Such a station would cost all slices a
-cycle, because the latency must be equal for all of them, so none is planned
-(see the "Bus plan" chapter).
+"Read latency". The two stations take the two spare cycles of the read path.
+Each costs all slices a cycle, because the latency must be equal for all of
+them, and they were added when the routed leg buses missed the slice budget
+(see the "Bus plan" chapter, section "Stations").
 
 Throughput
 ----------
@@ -240,7 +241,7 @@ figure                                  meaning                                 
 ``lega_beats_per_burst_cycle``          leg A beats per cycle from each burst's first beat to its last  1.0         1.0000
 ``legb_beats_per_burst_cycle``          the same on leg B                                               1.0         1.0000
 ``acks_per_offered_cycle``              acknowledgments taken per cycle in which one is offered         1.0         1.0000
-``read_latency_cycles``                 longest first-beat latency of an idle-leg request               at most 14  12
+``read_latency_cycles``                 longest first-beat latency of an idle-leg request               at most 14  14
 ``read_latency_slice_spread_cycles``    largest difference between slices for one phase and start beat  0           0
 ======================================  ==============================================================  ==========  ========
 
@@ -611,7 +612,7 @@ placed cells, block                   304,000           302,111                 
 slice utilization                     63%               65% (66% after tree)      slice-placement, final run
 slice setup slack after tree                            +21.3 ps                  slice-placement, estimate (SRAMs)
 top setup slack after tree                              +1.2 ps                   top-placement, estimate
-worst read latency                    12 cycles         12 cycles                 testbench on RTL
+worst read latency                    14 cycles         14 cycles                 testbench on RTL
 ``clk_core`` insertion delay          at most 600 ps    up to 736 ps              top-placement, stock tree
 skew across both levels               at most 100 ps    not measured              flat timing, not run
 hub-to-slice path, east place         410 ps            not measured              flat timing, not run

@@ -1,7 +1,8 @@
 // Freed-handle queue and free port
 
 module pdcp_hub_free #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int STATIONS = 1
 ) (
   input  logic                       clk_core,
   input  logic                       rst,
@@ -28,12 +29,12 @@ module pdcp_hub_free #(
   localparam int PTR_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  // Polls whose answers can still arrive: the poll flop, the slice's two flops,
-  // the capture flop and the push.
-  localparam int IN_FLIGHT = 5;
+  // Polls whose answers can still arrive: the poll flop, the stations both
+  // ways, the slice's two flops, the capture flop and the push.
+  localparam int POLL_DELAY = 2 + 2 * STATIONS;
+  localparam int IN_FLIGHT = 3 + POLL_DELAY;
 
-  logic [2:0]                 poll_slice_1;
-  logic [2:0]                 poll_slice_2;
+  logic [POLL_DELAY-1:0][2:0] poll_slice_delay;
   logic                       captured_valid;
   logic [10:0]                captured_handle;
   logic [1:0]                 captured_cause;
@@ -56,9 +57,8 @@ module pdcp_hub_free #(
 
   // Capture them with the polled slice's number
   always_ff @(posedge clk_core) begin
-    poll_slice_1 <= poll_slice;
-    poll_slice_2 <= poll_slice_1;
-    captured_handle <= {poll_slice_2, rep_free_entry};
+    poll_slice_delay <= {poll_slice_delay[POLL_DELAY-2:0], poll_slice};
+    captured_handle <= {poll_slice_delay[POLL_DELAY-1], rep_free_entry};
     captured_cause <= rep_free_cause;
   end
 

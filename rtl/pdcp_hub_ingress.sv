@@ -1,7 +1,8 @@
 // Hub ingress and allocator
 
 module pdcp_hub_ingress #(
-  parameter int NUM_SLICES = 8
+  parameter int NUM_SLICES = 8,
+  parameter int STATIONS = 1
 ) (
   input  logic                       clk_core,
   input  logic                       rst,
@@ -103,8 +104,7 @@ module pdcp_hub_ingress #(
   logic [1:0]                        waiting_phase;
 
   // Chunk credits
-  logic [2:0]                        poll_slice_1;
-  logic [2:0]                        poll_slice_2;
+  logic [2+2*STATIONS-1:0][2:0]      poll_slice_delay;
   logic [1:0]                        credit_chunks;
   logic [2:0]                        credit_slice;
 
@@ -298,11 +298,11 @@ module pdcp_hub_ingress #(
     end
   end
 
-  // Capture the chunk credits of the polled slice
+  // Capture the chunk credits of the polled slice, whose answer comes back
+  // through the stations both ways and the slice's two flops
   always_ff @(posedge clk_core) begin
-    poll_slice_1 <= poll_slice;
-    poll_slice_2 <= poll_slice_1;
-    credit_slice <= poll_slice_2;
+    poll_slice_delay <= {poll_slice_delay[2*STATIONS:0], poll_slice};
+    credit_slice <= poll_slice_delay[2*STATIONS+1];
   end
 
   always_ff @(posedge clk_core) begin

@@ -2,7 +2,8 @@
 
 module pdcp_hub_leg #(
   parameter int NUM_SLICES = 8,
-  parameter int LINK_PHASE = 1
+  parameter int LINK_PHASE = 1,
+  parameter int STATIONS = 1
 ) (
   input  logic                         clk_core,
   input  logic                         rst,
@@ -67,6 +68,12 @@ module pdcp_hub_leg #(
 
   localparam logic [1:0] HEAD_PHASE = 2'(LINK_PHASE + 2);
   localparam logic [1:0] DATA_PHASE = 2'(LINK_PHASE);
+
+  // A command decided now reaches the slice's input flop after the command
+  // flop and each station, and a poll's answer comes back through the
+  // stations both ways and the slice's two flops.
+  localparam logic [1:0] ARRIVAL = 2'(2 + STATIONS);
+  localparam int POLL_DELAY = 2 + 2 * STATIONS;
 
   localparam logic [1:0] NEW = 2'd0;
   localparam logic [1:0] RUN = 2'd1;
@@ -144,9 +151,8 @@ module pdcp_hub_leg #(
   logic          beat_spent;
   logic [5:0]    free_at_least;
 
-  // Bus merge
-  logic [2:0]    poll_slice_1;
-  logic [2:0]    poll_slice_2;
+  // Polled slice of each answer in flight
+  logic [POLL_DELAY-1:0][2:0] poll_slice_delay;
 
   // Acknowledgment decode
   logic [2:0]    ack_slice_field;
@@ -167,11 +173,11 @@ module pdcp_hub_leg #(
   assign req_taken = req_valid_port && req_ready_port;
   assign ack_taken = ack_valid_port && ack_ready_port;
 
-  // Find each slice's slots two cycles ahead, when a command decided now arrives
+  // Find each slice's slots at the cycle when a command decided now arrives
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      data_slot[s] = (2'(frame_now + 2'd2 + 2'(s)) == DATA_PHASE);
-      head_slot[s] = (2'(frame_now + 2'd2 + 2'(s)) == HEAD_PHASE);
+      data_slot[s] = (2'(frame_now + ARRIVAL + 2'(s)) == DATA_PHASE);
+      head_slot[s] = (2'(frame_now + ARRIVAL + 2'(s)) == HEAD_PHASE);
     end
   end
 
@@ -408,7 +414,7 @@ module pdcp_hub_leg #(
     out_end <= bus_end || error_pending;
     out_bytes <= bus_bytes;
     out_token <= bus_token;
-    notice_handle <= {poll_slice_2, bus_notice_entry};
+    notice_handle <= {poll_slice_delay[POLL_DELAY-1], bus_notice_entry};
   end
 
   assign error_beat = out_valid && out_kind == KIND_ERROR;
@@ -425,8 +431,7 @@ module pdcp_hub_leg #(
   end
 
   always_ff @(posedge clk_core) begin
-    poll_slice_1 <= poll_slice;
-    poll_slice_2 <= poll_slice_1;
+    poll_slice_delay <= {poll_slice_delay[POLL_DELAY-2:0], poll_slice};
   end
 
   // Decode the acknowledgments, dropping bad status and absent slices here

@@ -108,6 +108,11 @@ module pdcp_top #(
   localparam int SLICE_RESET_STAGES = 2;
   localparam int TOP_RESET_STAGES = RESET_STAGES - SLICE_RESET_STAGES;
 
+  // Each leg's buses between the hub and a slice have one station each way,
+  // in the column's part of the leg's side channel.
+  localparam int BUS_STATIONS = 1;
+  localparam int NUM_COLUMNS = (NUM_SLICES + 1) / 2;
+
   // Resets
   logic                        core_rst_sync;
   logic                        axil_rst;
@@ -354,7 +359,8 @@ module pdcp_top #(
 
   // Ingress and allocator
   pdcp_hub_ingress #(
-    .NUM_SLICES (NUM_SLICES)
+    .NUM_SLICES (NUM_SLICES),
+    .STATIONS   (BUS_STATIONS)
   ) u_ingress (
     .clk_core          (clk_core),
     .rst               (hub_rst),
@@ -388,7 +394,9 @@ module pdcp_top #(
   );
 
   // Freed handles
-  pdcp_hub_free u_free (
+  pdcp_hub_free #(
+    .STATIONS (BUS_STATIONS)
+  ) u_free (
     .clk_core         (clk_core),
     .rst              (hub_rst),
     .poll_slice       (a_poll_slice),
@@ -408,7 +416,8 @@ module pdcp_top #(
   // Leg A
   pdcp_hub_leg #(
     .NUM_SLICES (NUM_SLICES),
-    .LINK_PHASE (1)
+    .LINK_PHASE (1),
+    .STATIONS   (BUS_STATIONS)
   ) u_leg_a (
     .clk_core          (clk_core),
     .rst               (hub_rst),
@@ -462,7 +471,8 @@ module pdcp_top #(
   // Leg B
   pdcp_hub_leg #(
     .NUM_SLICES (NUM_SLICES),
-    .LINK_PHASE (2)
+    .LINK_PHASE (2),
+    .STATIONS   (BUS_STATIONS)
   ) u_leg_b (
     .clk_core          (clk_core),
     .rst               (hub_rst),
@@ -513,8 +523,61 @@ module pdcp_top #(
     .error_beat        (error_beat_b)
   );
 
+  // Eastbound buses, from each column's station
+  localparam int A_EAST_WIDTH = 45;
+  localparam int B_EAST_WIDTH = 44;
+
+  logic [A_EAST_WIDTH-1:0]                  a_east_bus;
+  logic [B_EAST_WIDTH-1:0]                  b_east_bus;
+  logic [NUM_COLUMNS-1:0][A_EAST_WIDTH-1:0] a_east_column;
+  logic [NUM_COLUMNS-1:0][B_EAST_WIDTH-1:0] b_east_column;
+
+  assign a_east_bus = {a_cmd_valid, a_cmd_slice, a_cmd_entry, a_cmd_head, a_cmd_first, a_cmd_chunk, a_cmd_beat,
+                       a_cmd_count, a_cmd_final, a_ack_valid, a_ack_slice, a_ack_entry, a_ack_delivered,
+                       a_poll_slice, a_poll_free};
+  assign b_east_bus = {b_cmd_valid, b_cmd_slice, b_cmd_entry, b_cmd_head, b_cmd_first, b_cmd_chunk, b_cmd_beat,
+                       b_cmd_count, b_cmd_final, b_ack_valid, b_ack_slice, b_ack_entry, b_ack_delivered,
+                       b_poll_slice};
+
   // Slices
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
+    logic         a_cmd_valid_s;
+    logic [2:0]   a_cmd_slice_s;
+    logic [7:0]   a_cmd_entry_s;
+    logic         a_cmd_head_s;
+    logic         a_cmd_first_s;
+    logic [7:0]   a_cmd_chunk_s;
+    logic [1:0]   a_cmd_beat_s;
+    logic [2:0]   a_cmd_count_s;
+    logic         a_cmd_final_s;
+    logic         a_ack_valid_s;
+    logic [2:0]   a_ack_slice_s;
+    logic [7:0]   a_ack_entry_s;
+    logic         a_ack_delivered_s;
+    logic [2:0]   a_poll_slice_s;
+    logic         a_poll_free_s;
+    logic         b_cmd_valid_s;
+    logic [2:0]   b_cmd_slice_s;
+    logic [7:0]   b_cmd_entry_s;
+    logic         b_cmd_head_s;
+    logic         b_cmd_first_s;
+    logic [7:0]   b_cmd_chunk_s;
+    logic [1:0]   b_cmd_beat_s;
+    logic [2:0]   b_cmd_count_s;
+    logic         b_cmd_final_s;
+    logic         b_ack_valid_s;
+    logic [2:0]   b_ack_slice_s;
+    logic [7:0]   b_ack_entry_s;
+    logic         b_ack_delivered_s;
+    logic [2:0]   b_poll_slice_s;
+
+    assign {a_cmd_valid_s, a_cmd_slice_s, a_cmd_entry_s, a_cmd_head_s, a_cmd_first_s, a_cmd_chunk_s, a_cmd_beat_s,
+            a_cmd_count_s, a_cmd_final_s, a_ack_valid_s, a_ack_slice_s, a_ack_entry_s, a_ack_delivered_s,
+            a_poll_slice_s, a_poll_free_s} = a_east_column[s % NUM_COLUMNS];
+    assign {b_cmd_valid_s, b_cmd_slice_s, b_cmd_entry_s, b_cmd_head_s, b_cmd_first_s, b_cmd_chunk_s, b_cmd_beat_s,
+            b_cmd_count_s, b_cmd_final_s, b_ack_valid_s, b_ack_slice_s, b_ack_entry_s, b_ack_delivered_s,
+            b_poll_slice_s} = b_east_column[s % NUM_COLUMNS];
+
     pdcp_reset_pipe #(
       .DEPTH (TOP_RESET_STAGES)
     ) u_reset_pipe (
@@ -541,35 +604,35 @@ module pdcp_top #(
       .tick_advance     (spine_tick_advance),
       .tick_now         (spine_tick_now),
       .frame            (spine_frame),
-      .a_cmd_valid      (a_cmd_valid),
-      .a_cmd_slice      (a_cmd_slice),
-      .a_cmd_entry      (a_cmd_entry),
-      .a_cmd_head       (a_cmd_head),
-      .a_cmd_first      (a_cmd_first),
-      .a_cmd_chunk      (a_cmd_chunk),
-      .a_cmd_beat       (a_cmd_beat),
-      .a_cmd_count      (a_cmd_count),
-      .a_cmd_final      (a_cmd_final),
-      .a_ack_valid      (a_ack_valid),
-      .a_ack_slice      (a_ack_slice),
-      .a_ack_entry      (a_ack_entry),
-      .a_ack_delivered  (a_ack_delivered),
-      .a_poll_slice     (a_poll_slice),
-      .a_poll_free      (a_poll_free),
-      .b_cmd_valid      (b_cmd_valid),
-      .b_cmd_slice      (b_cmd_slice),
-      .b_cmd_entry      (b_cmd_entry),
-      .b_cmd_head       (b_cmd_head),
-      .b_cmd_first      (b_cmd_first),
-      .b_cmd_chunk      (b_cmd_chunk),
-      .b_cmd_beat       (b_cmd_beat),
-      .b_cmd_count      (b_cmd_count),
-      .b_cmd_final      (b_cmd_final),
-      .b_ack_valid      (b_ack_valid),
-      .b_ack_slice      (b_ack_slice),
-      .b_ack_entry      (b_ack_entry),
-      .b_ack_delivered  (b_ack_delivered),
-      .b_poll_slice     (b_poll_slice),
+      .a_cmd_valid      (a_cmd_valid_s),
+      .a_cmd_slice      (a_cmd_slice_s),
+      .a_cmd_entry      (a_cmd_entry_s),
+      .a_cmd_head       (a_cmd_head_s),
+      .a_cmd_first      (a_cmd_first_s),
+      .a_cmd_chunk      (a_cmd_chunk_s),
+      .a_cmd_beat       (a_cmd_beat_s),
+      .a_cmd_count      (a_cmd_count_s),
+      .a_cmd_final      (a_cmd_final_s),
+      .a_ack_valid      (a_ack_valid_s),
+      .a_ack_slice      (a_ack_slice_s),
+      .a_ack_entry      (a_ack_entry_s),
+      .a_ack_delivered  (a_ack_delivered_s),
+      .a_poll_slice     (a_poll_slice_s),
+      .a_poll_free      (a_poll_free_s),
+      .b_cmd_valid      (b_cmd_valid_s),
+      .b_cmd_slice      (b_cmd_slice_s),
+      .b_cmd_entry      (b_cmd_entry_s),
+      .b_cmd_head       (b_cmd_head_s),
+      .b_cmd_first      (b_cmd_first_s),
+      .b_cmd_chunk      (b_cmd_chunk_s),
+      .b_cmd_beat       (b_cmd_beat_s),
+      .b_cmd_count      (b_cmd_count_s),
+      .b_cmd_final      (b_cmd_final_s),
+      .b_ack_valid      (b_ack_valid_s),
+      .b_ack_slice      (b_ack_slice_s),
+      .b_ack_entry      (b_ack_entry_s),
+      .b_ack_delivered  (b_ack_delivered_s),
+      .b_poll_slice     (b_poll_slice_s),
       .a_out_valid      (a_out_valid[s]),
       .a_out_data       (a_out_data[s]),
       .a_out_kind       (a_out_kind[s]),
@@ -600,11 +663,11 @@ module pdcp_top #(
     );
   end
 
-  // Merge the westbound buses column by column. The two slices of a column
-  // are joined in the spine, and each column's bus then joins the one from
-  // the columns further east in its leg's side channel, so that a single bus
-  // a leg runs west to the hub.
-  localparam int NUM_COLUMNS = (NUM_SLICES + 1) / 2;
+  // Stations and westbound merges, column by column. In its leg's side
+  // channel, each column registers the commands for its two slices, joins
+  // the two slices' westbound buses, registers the result and joins it to
+  // the bus from the columns further east, so that a single bus a leg runs
+  // west to the hub.
   localparam int A_WIDTH = 170;
   localparam int B_WIDTH = 157;
 
@@ -612,6 +675,8 @@ module pdcp_top #(
   logic [NUM_SLICES-1:0][B_WIDTH-1:0]  b_slice_bus;
   logic [NUM_COLUMNS-1:0][A_WIDTH-1:0] a_column_bus;
   logic [NUM_COLUMNS-1:0][B_WIDTH-1:0] b_column_bus;
+  logic [NUM_COLUMNS-1:0][A_WIDTH-1:0] a_station_bus;
+  logic [NUM_COLUMNS-1:0][B_WIDTH-1:0] b_station_bus;
   logic [NUM_COLUMNS-1:0][A_WIDTH-1:0] a_chain_bus;
   logic [NUM_COLUMNS-1:0][B_WIDTH-1:0] b_chain_bus;
 
@@ -624,6 +689,22 @@ module pdcp_top #(
   end
 
   for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_column
+    pdcp_bus_station #(
+      .WIDTH (A_EAST_WIDTH)
+    ) u_east_a (
+      .clk_core (clk_core),
+      .in_bus   (a_east_bus),
+      .out_bus  (a_east_column[c])
+    );
+
+    pdcp_bus_station #(
+      .WIDTH (B_EAST_WIDTH)
+    ) u_east_b (
+      .clk_core (clk_core),
+      .in_bus   (b_east_bus),
+      .out_bus  (b_east_column[c])
+    );
+
     if (c + NUM_COLUMNS < NUM_SLICES) begin : g_pair
       pdcp_bus_merge #(
         .WIDTH (A_WIDTH)
@@ -645,14 +726,30 @@ module pdcp_top #(
       assign b_column_bus[c] = b_slice_bus[c];
     end
 
+    pdcp_bus_station #(
+      .WIDTH (A_WIDTH)
+    ) u_west_a (
+      .clk_core (clk_core),
+      .in_bus   (a_column_bus[c]),
+      .out_bus  (a_station_bus[c])
+    );
+
+    pdcp_bus_station #(
+      .WIDTH (B_WIDTH)
+    ) u_west_b (
+      .clk_core (clk_core),
+      .in_bus   (b_column_bus[c]),
+      .out_bus  (b_station_bus[c])
+    );
+
     if (c == NUM_COLUMNS - 1) begin : g_east_end
-      assign a_chain_bus[c] = a_column_bus[c];
-      assign b_chain_bus[c] = b_column_bus[c];
+      assign a_chain_bus[c] = a_station_bus[c];
+      assign b_chain_bus[c] = b_station_bus[c];
     end else begin : g_chain
       pdcp_bus_merge #(
         .WIDTH (A_WIDTH)
       ) u_chain_a (
-        .first  (a_column_bus[c]),
+        .first  (a_station_bus[c]),
         .second (a_chain_bus[c + 1]),
         .merged (a_chain_bus[c])
       );
@@ -660,7 +757,7 @@ module pdcp_top #(
       pdcp_bus_merge #(
         .WIDTH (B_WIDTH)
       ) u_chain_b (
-        .first  (b_column_bus[c]),
+        .first  (b_station_bus[c]),
         .second (b_chain_bus[c + 1]),
         .merged (b_chain_bus[c])
       );
