@@ -5,6 +5,12 @@
 # that runs this hook does not load the list of cells to avoid, so set it
 # here, or repair resizes to the weak cells that the platform bars.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Take the level's own wire estimates again, which this stage replaced by
+# the platform's
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
 estimate_parasitics -placement
 repair_timing_helper -setup
 

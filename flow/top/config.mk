@@ -7,9 +7,9 @@ export RTL_FILELIST = $(PROJECT_ROOT)/rtl/pdcp_top.f
 export NUM_SLICES ?= 6
 export SYNTH_PARAMETERS = NUM_SLICES=$(NUM_SLICES)
 export SYNTH_BLACKBOXES = pdcp_slice
-# The westbound merge gates stay in their modules, so that the floorplan can
-# place each column's gates in its corridor.
-export SYNTH_KEEP_MODULES = pdcp_bus_merge
+# The stations and the westbound merge gates stay in their modules, so that
+# the floorplan can place each column's cells in its corridor.
+export SYNTH_KEEP_MODULES = pdcp_bus_merge pdcp_bus_station
 
 # Libraries, with the slice's abstract from its own run
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -57,11 +57,14 @@ export SCAN_CHAINS_PLAN = $(SCAN_FIRST_OWN) clk_core $(shell echo $$(($(SCAN_FIR
 export SCAN_CHAIN_LIMIT = 2000
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
+# Wire estimates before global routing
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/wire_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/bus_taps.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_taps.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
 
 # Timing repair neither rebuilds nor copies gates: a new gate would join no

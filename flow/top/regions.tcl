@@ -153,22 +153,22 @@ foreach inst $cells {
   }
 }
 
-# Put each column's merge gates of the westbound buses in its leg's side
-# channel, leg A south and leg B north, within the column's span. Left free,
-# the placer pulls them towards the slice pins in the spine, and the merged
-# buses then share the spine with the ingress bus and overflow it. The
-# southeast corner stays free for the reset entry region.
+# Put each column's stations and merge gates of the leg buses in its leg's
+# side channel, leg A south and leg B north, within the column's span. Left
+# free, the placer pulls the merge gates towards the slice pins in the spine,
+# and the merged buses then share the spine with the ingress bus and overflow
+# it. The southeast corner stays free for the reset entry region.
 set east_limit [expr {[lindex $plan_die 2] - 24.0}]
 set merge_cells [dict create]
 foreach inst $cells {
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {g_column\[(\d+)\]\.g_(?:pair|chain)\.u_(?:pair|chain)_([ab])[./]} $name -> column leg]} {
+  if {[regexp {g_column\[(\d+)\]\.(?:g_(?:pair|chain)\.u_(?:pair|chain)|u_(?:east|west))_([ab])[./]} $name -> column leg]} {
     dict lappend merge_cells "$column $leg" $inst
     dict set outside $inst 1
   }
 }
 if {[dict size $merge_cells] == 0} {
-  error "regions: no merge gates of the westbound buses found"
+  error "regions: no stations or merge gates of the leg buses found"
 }
 dict for {key members} $merge_cells {
   lassign $key column leg
