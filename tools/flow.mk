@@ -119,7 +119,7 @@ $(foreach level,$(flow_levels),$(eval $(call level_rules,$(level))))
 
 # Hooks of one level
 place_inputs_slice =
-place_inputs_top = $(flow_root)/flow/top/bus_taps.tcl $(flow_root)/flow/top/hub_adopt.tcl $(flow_root)/flow/top/post_global_place.tcl
+place_inputs_top = $(flow_root)/flow/top/scan_taps.tcl $(flow_root)/flow/top/hub_adopt.tcl $(flow_root)/flow/top/post_global_place.tcl
 cts_inputs_slice =
 cts_inputs_top = $(flow_root)/flow/top/clock_trunk.tcl $(flow_root)/flow/top/hub_adopt.tcl
 route_inputs_slice =
@@ -133,7 +133,7 @@ plan_inputs_slice =
 plan_command_slice = $(PYTHON) $(flow_root)/flow/floorplan.py slice \
 	--netlist $(call results,slice)/1_2_yosys.v --lef-dir $(platform_lefs) \
 	--out $(FLOW_WORK)/slice/plan
-plan_inputs_top = $(call results,slice)/pdcp_slice.lef $(flow_root)/flow/top/regions.tcl
+plan_inputs_top = $(call results,slice)/pdcp_slice.lef $(flow_root)/flow/top/regions.tcl $(flow_root)/flow/top/wire_rc.tcl
 plan_command_top = $(PYTHON) $(flow_root)/flow/floorplan.py top \
 	--netlist $(call results,top)/1_2_yosys.v --lef-dir $(platform_lefs) \
 	--slice-lef $(call results,slice)/pdcp_slice.lef --out $(FLOW_WORK)/top/plan
