@@ -319,12 +319,16 @@ payload bank 1          45.934, 27.216         R0           channel 1
 payload bank 2          62.654, 27.216         MY           channel 2
 payload bank 3          108.048, 27.216        R0           channel 2
 descriptor table        124.768, 69.216        MY           channel 3
-chunk-link list         133.128, 27.216        MY           channel 3
+chunk-link list         133.128, 27.120        MY           channel 3
 timer wheel             170.162, 64.416        R0           channel 3
 ======================  =====================  ===========  ===========
 
 The descriptor table is stacked over the chunk-link list, and both face the
-timer wheel across the third channel.
+timer wheel across the third channel. The list stands 0.096 um below the
+table. Abutted, the table's lowest pin (``rd_out[0]``, 48 nm above its edge)
+is closer to the list's M4 obstruction than the kit's 72-nm spacing for wide
+M4 shapes, so every wire on that pin breaks the rule, and a gap of 48 nm
+moves the fault between the two obstructions.
 
 Outline
 ~~~~~~~

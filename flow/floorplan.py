@@ -32,6 +32,12 @@ SLICE_MIN_CHANNEL = 10.0
 SLICE_PIN_GAP = 2.0
 SLICE_MAX_PIN_TRACKS = 6
 
+# Leave two M4 pitches between the descriptor table and the link list under
+# it, because both SRAMs' M4 obstructions count as wide metal and need 72 nm.
+# Abutted, the table's lowest pin (rd_out[0]) is 48 nm from the list's
+# obstruction, and one pitch apart the two obstructions are 48 nm apart.
+STACK_GAP = 0.096
+
 # Top shape
 # The hub strip is sized for a low density, because every bus and the west
 # and north ports converge on it.
@@ -255,7 +261,8 @@ def plan_slice(args, sizes):
         places.append((BANK, 2 * pair + 1, x, north(bank_h), "R0"))
         x += bank_w
     places.append((DESCRIPTORS, 0, x + stack_w - desc_w, north(desc_h), "MY"))
-    places.append((LINKS, 0, x + stack_w - link_w, north(desc_h) - link_h, "MY"))
+    link_y = snap_down(north(desc_h) - STACK_GAP - link_h, MACRO_Y_GRID)
+    places.append((LINKS, 0, x + stack_w - link_w, link_y, "MY"))
     x += stack_w + channel
     places.append((WHEEL, 0, x, north(wheel_h), "R0"))
     if x + wheel_w > core[2] + 1e-6:

@@ -32,9 +32,13 @@ removed, and ``--only slack`` on the same layout then passed.
    SIGNOFF FAIL pdcp_slice (not signed off): 25 passed; failed: slack; open: routing
 
 The open fault lies where ``descriptors.macro/rd_out[0]`` leaves the SRAM on
-M4 beside the corner of ``links.macro``'s VDD pin. The router counts no fault
-against a macro's supply pin, so it draws the same wire on every reroute,
+M4, 48 nm above the SRAM's edge, which abutted ``links.macro`` and its M4
+obstruction. The kit asks 72 nm between a wide M4 shape and other metal, so
+every wire on that pin breaks the rule, the reroute draws the same fault,
 and a keep-out over the spot left the pin with no access point (DRT-0073).
+The floorplan now stands the list 0.096 um below the table (see the
+"Specification" chapter, section "Slice size"), and the router and the
+sign-off's routing check find no fault on that layout.
 
 Top
 ---
