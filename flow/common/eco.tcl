@@ -5,10 +5,12 @@ load_design 5_3_fillcell.odb 5_route.sdc
 
 set block [ord::get_db_block]
 
-# ECO_REPAIR names what the ECO repairs: setup, hold or both. A level may
-# leave setup out while its timing is far from closed, since the repair is
-# for the last few violations. The router's violations are always rerouted.
-set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "setup hold"}]
+# ECO_REPAIR names what the ECO repairs: design (slew and load, by the
+# repair's own buffering), slew (a buffer halfway along each wire whose far
+# end misses its slew limit), setup and hold. A level may leave setup out
+# while its timing is far from closed, since the repair is for the last few
+# violations. The router's violations are always rerouted.
+set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "design setup hold"}]
 set repair_timing [expr {[llength $repairs] > 0}]
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
@@ -40,6 +42,70 @@ proc net_signatures {block} {
   return $signatures
 }
 
+# Buffer each net whose loads miss their slew limit, halfway between its
+# driver and those loads. Where halfway lies over a block, which has no rows,
+# the buffer stands at the driver instead and drives the whole wire.
+proc split_slow_wires {block} {
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set loads [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [$block findNet [get_full_name $net]]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+
+    # Free the net and its cells, which may have been kept from the repair:
+    # this split is the one change that such a net takes
+    unset_dont_touch $net
+    unset_dont_touch [get_cells -of_objects [get_pins -of_objects $net]]
+    dict lappend loads [get_full_name $net] [get_full_name $pin]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {net pins} $loads {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+    set points [concat [list $driver] [get_pins $pins]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      lassign [[$block findITerm [get_full_name $point]] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x / double($dbu)}]
+      set sum_y [expr {$sum_y + $y / double($dbu)}]
+    }
+    lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
+    set count [llength $pins]
+    set load_x [expr {($sum_x - $driver_x / double($dbu)) / $count}]
+    set load_y [expr {($sum_y - $driver_y / double($dbu)) / $count}]
+    set place [list [expr {($driver_x / double($dbu) + $load_x) / 2.0}] [expr {($driver_y / double($dbu) + $load_y) / 2.0}]]
+    set middle_x [expr {round([lindex $place 0] * $dbu)}]
+    set middle_y [expr {round([lindex $place 1] * $dbu)}]
+    foreach box $blocks {
+      if {$middle_x > [$box xMin] && $middle_x < [$box xMax] && $middle_y > [$box yMin] && $middle_y < [$box yMax]} {
+        set place [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+        break
+      }
+    }
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location $place \
+      -buffer_name eco_slew -net_name eco_slew]
+    puts [format "eco: %s halfway on %s at %.1f %.1f for %d loads" [get_full_name $buffer] $net {*}$place $count]
+  }
+}
+
 # Nets that the router's own check flagged
 set drc_nets {}
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
@@ -58,7 +124,7 @@ puts "eco: [llength $drc_nets] nets in the router's violations"
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set slew_misses [sta::max_slew_violation_count]
-set needs_repair [expr {$repair_timing && (("setup" in $repairs && $setup_before < $setup_margin) || $hold_before < $hold_margin || $slew_misses > 0)}]
+set needs_repair [expr {$repair_timing && (("setup" in $repairs && $setup_before < $setup_margin) || ("hold" in $repairs && $hold_before < $hold_margin) || ([llength [lsearch -all -inline -regexp $repairs {^(design|slew)$}]] && $slew_misses > 0))}]
 puts "eco: repairs [expr {$repair_timing ? $repairs : "none"}]"
 puts "eco: $slew_misses pins over their slew limit"
 if {!$needs_repair && [llength $drc_nets] == 0} {
@@ -84,12 +150,24 @@ if {$needs_repair} {
     source $::env(TOOL_REPAIR_HOOK)
   }
 
-  repair_design
+  # Run the level's own settings for the repair
+  if {[info exists ::env(PRE_ECO_TCL)]} {
+    source $::env(PRE_ECO_TCL)
+  }
+
+  if {"design" in $repairs} {
+    repair_design
+  }
   if {"setup" in $repairs} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -verbose
   }
   if {"hold" in $repairs} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -verbose
+  }
+
+  # Split the slow wires last, hold buffers' outputs among them
+  if {"slew" in $repairs} {
+    split_slow_wires $block
   }
 
   # Take back hold padding on paths that still miss setup, one buffer a

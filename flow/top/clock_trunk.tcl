@@ -2,6 +2,11 @@
 
 source $::env(FLOORPLAN_PLAN)
 
+# Bar the cells that the platform leaves out. The tree stage loads no list of
+# its own, and its hold repair otherwise drives climbs over the slices with
+# HB1xp67 delay cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell BUFx12f_ASAP7_75t_SL
@@ -41,6 +46,17 @@ proc input_pin {cell} {
   get_full_name [get_pins -of_objects $cell -filter "direction == input"]
 }
 
+# Group of the region that holds a point in database units, or NULL
+proc region_group {block x y} {
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return [lindex [$region getGroups] 0]
+    }
+  }
+  return NULL
+}
+
 # Point at a given distance along a path of straight pieces
 proc path_point {path distance} {
   foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
@@ -74,6 +90,45 @@ proc buffer_path {loads path step cell prefix} {
   return $buffers
 }
 
+# Find the port registers, through logic from and to the ports
+set port_registers [dict create]
+set pending {}
+set seen [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL" && [regexp {^(pdcp|lega|legb|axil)_} [$bterm getName]]} {
+    lappend pending [list [$bterm getNet] [string tolower [$bterm getIoType]]]
+  }
+}
+while {[llength $pending]} {
+  lassign [lindex $pending end] net direction
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $seen "$direction [$net getName]"]} {
+    continue
+  }
+  dict set seen "$direction [$net getName]" 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {($direction eq "input" && ![$iterm isInputSignal]) || ($direction eq "output" && ![$iterm isOutputSignal])} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      dict set port_registers [$inst getName] 1
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {($direction eq "input" && [$other isOutputSignal]) || ($direction eq "output" && [$other isInputSignal])} {
+        lappend pending [list [$other getNet] $direction]
+      }
+    }
+  }
+}
+
 # Sort the sinks of each clock port
 set sinks [dict create]
 foreach clock {clk_core clk_axil} {
@@ -83,7 +138,7 @@ foreach clock {clk_core clk_axil} {
   set port_x [expr {$port_x / double($dbu)}]
   set port_y [expr {$port_y / double($dbu)}]
   dict set sinks $clock port [list $port_x $port_y]
-  foreach kind {slices registers gates entry column} {
+  foreach kind {slices registers ports gates entry column} {
     dict set sinks $clock $kind {}
   }
   foreach iterm [$net getITerms] {
@@ -96,6 +151,8 @@ foreach clock {clk_core clk_axil} {
       set kind slices
     } elseif {$x <= $hub_x1 && [string match ICG* [$master getName]]} {
       set kind gates
+    } elseif {$x <= $hub_x1 && [dict exists $port_registers [[$iterm getInst] getName]]} {
+      set kind ports
     } elseif {$x <= $hub_x1} {
       set kind registers
     } elseif {hypot($x - $port_x, $y - $port_y) < 60.0} {
@@ -105,8 +162,8 @@ foreach clock {clk_core clk_axil} {
     }
     dict set sinks $clock $kind [linsert [dict get $sinks $clock $kind] end $iterm]
   }
-  puts [format "clock trunk: %s has %d slice pins, %d hub registers, %d hub clock gates, %d entry registers, %d others" \
-    $clock {*}[lmap kind {slices registers gates entry column} {llength [dict get $sinks $clock $kind]}]]
+  puts [format "clock trunk: %s has %d slice pins, %d hub registers, %d port registers, %d hub clock gates, %d entry registers, %d others" \
+    $clock {*}[lmap kind {slices registers ports gates entry column} {llength [dict get $sinks $clock $kind]}]]
 }
 if {[llength [dict get $sinks clk_axil slices]] || [llength [dict get $sinks clk_axil column]]} {
   error "clock trunk: clk_axil reaches beyond the hub and the entry"
@@ -148,10 +205,18 @@ dict for {name box} $rooms {
   }
 }
 
-# Name the pins for the timer, and the registers behind each clock gate
+# Name the pins for the timer, and the registers behind each clock gate. The
+# entry registers' tap goes to their middle, because the tree builder leaves
+# a group of ten registers or fewer on the tap's own net.
 set gated [dict create]
+set entry_middle [dict create]
 foreach clock {clk_core clk_axil} {
-  foreach kind {registers gates entry} {
+  set places [lmap iterm [dict get $sinks $clock entry] {pin_place $iterm}]
+  if {[llength $places]} {
+    dict set entry_middle $clock [list [tcl::mathop::/ [tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] [llength $places]] \
+      [tcl::mathop::/ [tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] [llength $places]]]
+  }
+  foreach kind {registers ports gates entry} {
     dict set sinks $clock ${kind}_pins [lmap iterm [dict get $sinks $clock $kind] {pin_name $iterm}]
   }
   foreach iterm [dict get $sinks $clock gates] {
@@ -163,7 +228,7 @@ foreach clock {clk_core clk_axil} {
             lappend loads [pin_name $load]
           }
         }
-        dict set gated [pin_name $iterm] [list [[$output getNet] getName] $loads]
+        dict set gated [pin_name $iterm] [list [[$output getNet] getName] $loads $clock]
       }
     }
   }
@@ -173,7 +238,8 @@ foreach clock {clk_core clk_axil} {
 # along the spine to the middle column
 set trunk_nets {}
 set tap_nets {}
-set hub_loads [concat [dict get $sinks clk_core registers_pins] [dict get $sinks clk_core gates_pins]]
+set hub_registers [concat [dict get $sinks clk_core registers_pins] [dict get $sinks clk_core ports_pins]]
+set hub_loads [concat $hub_registers [dict get $sinks clk_core gates_pins]]
 set loads [concat {*}[dict values $columns] {*}[dict values $column_strays] $hub_loads [dict get $sinks clk_core entry_pins]]
 lassign [dict get $sinks clk_core port] port_x port_y
 set root [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
@@ -186,23 +252,35 @@ foreach buffer [buffer_path $loads $path $trunk_step $trunk_cell clk_core_trunk]
 
 # Branch along the spine to the columns. The middle column's stub is folded
 # out and back, so that every branch has two buffers and 210 um of wire. The
-# few top registers near a column get a feed of their own, delayed below.
+# top registers at a column, such as its bus stations in the side channels,
+# get a tap of their own, delayed below. Their trees are deeper than a slice
+# pin's, so the tap must be fed early enough: the middle column's hangs off
+# the trunk ahead of its folded branch, and the west and east columns' off
+# the first buffer of their branch. At the end of a branch the stations came
+# 15 to 46 ps late, and fed from the middle of the spine the west column's
+# came 100 ps late, which no delay can take back.
 set reach [expr {($middle_x - $west_x) / 2.0}]
 set branch_roots [dict create]
 set stray_roots [dict create]
 foreach {name x turn} [list west $west_x $west_x east $east_x $east_x middle $middle_x [expr {$middle_x + $reach}]] {
   set path [list [list $middle_x $spine_y] [list $turn $spine_y] [list $x $spine_y]]
+  set strays [dict get $column_strays $x]
   set buffers [buffer_path [dict get $columns $x] $path $reach $trunk_cell clk_core_$name]
   foreach buffer $buffers {
     lappend trunk_nets [output_net $buffer]
   }
-  set buffer [lindex $buffers end]
-  dict set branch_roots $x [input_pin $buffer]
-  if {[llength [dict get $column_strays $x]]} {
-    set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $column_strays $x] \
-      -location [list $middle_x $spine_y] -buffer_name clk_core_${name}_spine -net_name clk_core_${name}_spine]
+  dict set branch_roots $x [input_pin [lindex $buffers end]]
+  if {[llength $strays]} {
+    set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $strays \
+      -location [list $x $spine_y] -buffer_name clk_core_${name}_strays -net_name clk_core_${name}_strays]
+    if {$name ne "middle"} {
+      set feed [$block findNet [get_name [output_net [lindex $buffers end]]]]
+      set input [$block findITerm [input_pin $buffer]]
+      $input disconnect
+      $input connect $feed
+    }
     lappend tap_nets [output_net $buffer]
-    dict set stray_roots $x [input_pin $buffer]
+    dict set stray_roots $name [list [input_pin $buffer] $strays]
   }
 }
 
@@ -213,15 +291,16 @@ set buffer [buffer_path $hub_loads [list [list $middle_x $spine_y] [list $hub_ha
   clk_core_hub_feed]
 lappend trunk_nets [output_net $buffer]
 set path [list [list $hub_half $spine_y] [list $hub_x $spine_y]]
-set buffer [buffer_path [dict get $sinks clk_core registers_pins] $path $trunk_step $trunk_cell clk_core_hub]
+set buffer [buffer_path $hub_registers $path $trunk_step $trunk_cell clk_core_hub]
 lappend trunk_nets [output_net $buffer]
 
 # Feed the core's entry registers from the middle of the spine and down the
 # east edge, which leaves less delay to add than a feed at the port
 set east_edge [expr {([lindex $plan_core 2] + [lindex [dict get $rooms east_bottom] 0]) / 2.0}]
-set path [list [list $middle_x $spine_y] [list $east_edge $spine_y] [list $east_edge [expr {$south_y1 + 4.0}]]]
 set entry_roots [dict create]
 if {[llength [dict get $sinks clk_core entry_pins]]} {
+  set path [list [list $middle_x $spine_y] [list $east_edge $spine_y] [list $east_edge [expr {$south_y1 + 4.0}]] \
+    [dict get $entry_middle clk_core]]
   set buffers [buffer_path [dict get $sinks clk_core entry_pins] $path $trunk_step $trunk_cell clk_core_entry]
   foreach buffer [lrange $buffers 1 end] {
     lappend trunk_nets [output_net $buffer]
@@ -232,7 +311,8 @@ if {[llength [dict get $sinks clk_core entry_pins]]} {
 
 # Run clk_axil along the south channel to the hub
 lassign [dict get $sinks clk_axil port] port_x port_y
-set axil_loads [concat [dict get $sinks clk_axil registers_pins] [dict get $sinks clk_axil gates_pins]]
+set axil_loads [concat [dict get $sinks clk_axil registers_pins] [dict get $sinks clk_axil ports_pins] \
+  [dict get $sinks clk_axil gates_pins]]
 set root [insert_buffer -buffer_cell $trunk_cell -load_pins [concat $axil_loads [dict get $sinks clk_axil entry_pins]] \
   -location [list $port_x $south_y] -buffer_name clk_axil_root -net_name clk_axil_root]
 lappend trunk_nets [output_net $root]
@@ -245,19 +325,27 @@ foreach buffer [buffer_path $axil_loads $path $trunk_step $trunk_cell clk_axil_t
 if {[llength [dict get $sinks clk_axil entry_pins]]} {
   lassign [dict get $sinks clk_axil port] port_x port_y
   set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $sinks clk_axil entry_pins] \
-    -location [list $port_x [expr {$south_y1 + 8.0}]] -buffer_name clk_axil_entry -net_name clk_axil_entry]
+    -location [dict get $entry_middle clk_axil] -buffer_name clk_axil_entry -net_name clk_axil_entry]
   lappend tap_nets [output_net $buffer]
   dict set entry_roots clk_axil [input_pin $buffer]
 }
 
-# Split each clock at the hub into a tap for the registers and a feed for
-# the clock gates, which the tree builder would not balance
+# Split each clock at the hub into a tap for the port registers, one for the
+# other registers and a feed for the clock gates, which the tree builder would
+# not balance. The port registers get their own tree because the port budgets
+# count from their mean arrival, so their spread is lost from every budget.
 set hub_roots [dict create]
 foreach clock {clk_core clk_axil} y [list $spine_y [expr {$hub_y0 + 20.0}]] {
-  set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $sinks $clock registers_pins] \
-    -location [list $hub_x $y] -buffer_name ${clock}_hub_tap -net_name ${clock}_hub_tap]
-  lappend tap_nets [output_net $buffer]
-  dict set hub_roots $clock [input_pin $buffer]
+  foreach kind {registers ports} name {hub_tap port_tap} {
+    set pins [dict get $sinks $clock ${kind}_pins]
+    if {![llength $pins]} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $pins \
+      -location [list $hub_x $y] -buffer_name ${clock}_$name -net_name ${clock}_$name]
+    lappend tap_nets [output_net $buffer]
+    dict set hub_roots $clock/$kind [input_pin $buffer]
+  }
   if {[llength [dict get $sinks $clock gates_pins]]} {
     set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $sinks $clock gates_pins] \
       -location [list $hub_x $y] -buffer_name ${clock}_gates -net_name ${clock}_gates]
@@ -278,9 +366,87 @@ foreach net $trunk_nets {
 set_routing_layers -clock M6-M7
 puts "clock trunk: [llength $trunk_nets] trunk nets, [llength $tap_nets] tap nets"
 
-# Build the trees below the taps, pricing clock wires as on M5
+# Legalize the trunk where it was put and hold it there. A trunk buffer that
+# stands in a region must join its group, or the legalizer pushes it out: in
+# run 19 the root went from the southeast corner to the spine, 119 um north,
+# and the first trunk buffer 47 um west into a gap, for about 160 ps of
+# insertion.
+set trunk_cells {}
+foreach net $trunk_nets {
+  foreach cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]] {
+    lappend trunk_cells [$block findInst [get_full_name $cell]]
+  }
+}
+foreach inst $trunk_cells {
+  set group [region_group $block {*}[$inst getLocation]]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+}
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Build the trees below the taps, pricing clock wires as on M5. The skew
+# limit holds each tree to its own small spread, because the tree builder
+# otherwise spends up to a tenth of the period on skew.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets $tap_nets -apply_ndr none
+clock_tree_synthesis -clk_nets $tap_nets -apply_ndr none -max_skew $::env(CLOCK_TAP_SKEW) -may_skew 0 \
+  -max_slew $::env(CLOCK_LEAF_SLEW)
+
+# Move each tree cell whose loads all stand in one region, such as the hub or
+# a column's bus stations, to the middle of its loads, leaves first, and take
+# it into that region's group. The tree builder keeps new cells out of a
+# region whose group they do not join, so in run 19 every leaf buffer of the
+# hub's trees stood east of the strip, 40 um from its registers.
+set levels [dict create]
+set pending [lmap net $tap_nets {list [$block findNet [get_name $net]] 0}]
+while {[llength $pending]} {
+  lassign [lindex $pending end] net depth
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]]} {
+      dict set levels [$inst getName] [expr {$depth + 1}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+}
+set moved 0
+foreach {name depth} [lsort -stride 2 -index 1 -integer -decreasing $levels] {
+  set inst [$block findInst $name]
+  set total_x 0.0
+  set total_y 0.0
+  set count 0
+  set groups_seen {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      lappend groups_seen [region_group $block $x $y]
+      set total_x [expr {$total_x + $x}]
+      set total_y [expr {$total_y + $y}]
+      incr count
+    }
+  }
+  set groups_seen [lsort -unique $groups_seen]
+  if {$count && [llength $groups_seen] == 1 && $groups_seen ne "NULL"} {
+    $inst setLocation [expr {round($total_x / $count)}] [expr {round($total_y / $count)}]
+    $groups_seen addInst $inst
+    incr moved
+  }
+}
+puts "clock trunk: $moved tree cells moved to their registers' regions"
 estimate_parasitics -placement
 
 # Mean clock arrival at some pins, plus an offset
@@ -293,24 +459,43 @@ proc mean_arrival {pins extra} {
 }
 
 # Groups of sinks that must arrive together, each with the pin ahead of which
-# delay can be added. A slice's registers count from its pin plus the
-# slice's own mean latency.
+# delay can be added and the lateness that routing adds to its mean. A
+# slice's registers count from its pin plus the slice's own mean latency.
+set lateness [dict create {*}$::env(CLOCK_ROUTE_LATENESS)]
+proc lateness_of {key} {
+  upvar 1 lateness lateness
+  expr {[dict exists $lateness $key] ? double([dict get $lateness $key]) : 0.0}
+}
 set groups [dict create]
 set reference {}
+
+# Clock the hub's registers, ports and gates of both clocks ahead of the
+# slices by HUB_CLOCK_LEAD (ps). The spine from the hub to the east column
+# has no station, and its routed paths take up to 740 ps against the slice
+# budget's 650; the hub's other paths to and from the slices pass a station
+# with a whole cycle.
+set hub_lead [expr {[info exists ::env(HUB_CLOCK_LEAD)] ? double($::env(HUB_CLOCK_LEAD)) : 0.0}]
 dict for {x root} $branch_roots {
-  lappend reference [mean_arrival [get_pins [dict get $columns $x]] $slice_latency]
+  lappend reference [mean_arrival [get_pins [dict get $columns $x]] [expr {$slice_latency + [lateness_of clk_core/slices]}]]
 }
-dict for {x root} $stray_roots {
-  dict set groups spine_$x [list $root [get_pins [dict get $column_strays $x]] 0.0]
+dict for {name stray} $stray_roots {
+  set key [expr {[dict exists $lateness clk_core/${name}_strays] ? "clk_core/${name}_strays" : "clk_core/strays"}]
+  dict set groups clk_core_${name}_strays [list [lindex $stray 0] [get_pins [lindex $stray 1]] [lateness_of $key]]
 }
 foreach clock {clk_core clk_axil} {
-  dict set groups ${clock}_hub [list [dict get $hub_roots $clock] [get_pins [dict get $sinks $clock registers_pins]] 0.0]
+  foreach kind {registers ports} {
+    if {[dict exists $hub_roots $clock/$kind]} {
+      dict set groups ${clock}_$kind [list [dict get $hub_roots $clock/$kind] [get_pins [dict get $sinks $clock ${kind}_pins]] \
+        [expr {[lateness_of $clock/$kind] + $hub_lead}]]
+    }
+  }
   if {[dict exists $entry_roots $clock]} {
-    dict set groups ${clock}_entry [list [dict get $entry_roots $clock] [get_pins [dict get $sinks $clock entry_pins]] 0.0]
+    dict set groups ${clock}_entry [list [dict get $entry_roots $clock] [get_pins [dict get $sinks $clock entry_pins]] \
+      [lateness_of $clock/entry]]
   }
 }
 dict for {gate entry} $gated {
-  dict set groups $gate [list $gate [get_pins [lindex $entry 1]] 0.0]
+  dict set groups $gate [list $gate [get_pins [lindex $entry 1]] [expr {[lateness_of [lindex $entry 2]/gates] + $hub_lead}]]
 }
 
 # Delay every group towards the mean arrival at the slices' registers, a

@@ -60,11 +60,17 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # Wire estimates before global routing
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/wire_rc.tcl
 
+# Repair before routing keeps a quarter of each slew and load limit in hand:
+# the routed wires from a station to the next column's merge gate came out
+# 20% heavier than estimated, and the ECO does not repair slew.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 25
+
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_taps.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/pre_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
 
 # Timing repair neither rebuilds nor copies gates: a new gate would join no
@@ -79,6 +85,24 @@ export SKIP_GATE_CLONING = 1
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
 export CTS_ARGS = -keep_tree -apply_ndr none
 export SLICE_CLOCK_LATENCY ?= 247
+# Each tree below a tap aims at 20 ps of skew and 40 ps of leaf slew (ps,
+# slow corner), for a port register spread under 30 ps and leaves well under
+# the 60 ps slew limit at the typical corner.
+export CLOCK_TAP_SKEW ?= 20
+export CLOCK_LEAF_SLEW ?= 40
+# Routing moves each group's mean arrival away from the estimate by which the
+# trunk script balances it (ps, slow corner). The figures are top run 36's
+# routed arrivals (6_final.odb with its SPEF) against its estimates; the
+# station groups of each column have figures of their own. Only the
+# differences between groups count.
+export CLOCK_ROUTE_LATENESS ?= clk_core/slices 24 clk_core/registers 28 clk_core/ports 32 clk_core/gates 11 \
+	clk_core/strays 40 clk_core/west_strays 63 clk_core/middle_strays 14 clk_core/east_strays 45 clk_core/entry 4 \
+	clk_axil/registers 18 clk_axil/ports 13 clk_axil/gates -11 clk_axil/entry 52
+# The hub's registers may lead the slices' for the spine's paths. The spine
+# repeaters leave those paths over 40 ps to spare, and a lead takes the port
+# registers off the mean arrival by which the port budgets and the port skew
+# are judged, so none is taken.
+export HUB_CLOCK_LEAD ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
@@ -100,8 +124,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # ECO
-# The top's setup misses by far more than an ECO can mend, and a repair of
-# slew or hold alone on the routed top cost up to 780 ps of setup (record
-# top-routing), so the ECO only reroutes the router's violations.
-export ECO_REPAIR =
+# The routed top's repair_design buffers thousands of the nets that climb
+# over the slices and overflows the corridors (record top-routing), so the
+# ECO splits the few wires that miss their slew limit and repairs setup and
+# hold. Slew and load are repaired before routing, with margins for the
+# routed wires.
+export ECO_REPAIR = slew setup hold
+export PRE_ECO_TCL = $(DESIGN_DIR)/eco_prep.tcl
+# The ECO times both corners in one session, in which the port budgets take
+# the slow corner's tree latency: its fast-corner hold at the port flops read
+# 20 ps better than a session of the fast corner alone (top run 35).
+export ECO_HOLD_MARGIN = 25
 

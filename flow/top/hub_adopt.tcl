@@ -63,3 +63,11 @@ proc adopt_hub_buffers {} {
 }
 
 adopt_hub_buffers
+
+# Release the spine and channel repeaters, held through global placement,
+# to the legalizer
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {(^|/)(spine|channel)_(tap|repeater)_} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
