@@ -104,7 +104,7 @@ route-$(1): cts-$(1)
 
 eco-$(1): route-$(1)
 	$$(call run_stage,$(1),eco,$(call results,$(1))/5_3_fillcell.odb $(flow_root)/constraints/pdcp_$(1).sdc \
-		$(flow_root)/flow/$(1)/config.mk $(common_tcl)/eco.tcl $(flow_root)/tools/repair_hook.tcl,$(call results,$(1))/5_4_eco.log,\
+		$(flow_root)/flow/$(1)/config.mk $(common_tcl)/eco.tcl $(flow_root)/tools/repair_hook.tcl $$(eco_inputs_$(1)),$(call results,$(1))/5_4_eco.log,\
 		$(call orfs,$(1)) -f $(flow_mk) eco-step)
 
 final-$(1): eco-$(1)
@@ -119,11 +119,13 @@ $(foreach level,$(flow_levels),$(eval $(call level_rules,$(level))))
 
 # Hooks of one level
 place_inputs_slice =
-place_inputs_top = $(flow_root)/flow/top/scan_taps.tcl $(flow_root)/flow/top/hub_adopt.tcl $(flow_root)/flow/top/post_global_place.tcl
+place_inputs_top = $(flow_root)/flow/top/pre_global_place.tcl $(flow_root)/flow/top/spine_repeaters.tcl $(flow_root)/flow/top/channel_repeaters.tcl $(flow_root)/flow/top/scan_taps.tcl $(flow_root)/flow/top/hub_adopt.tcl $(flow_root)/flow/top/post_global_place.tcl
 cts_inputs_slice =
 cts_inputs_top = $(flow_root)/flow/top/clock_trunk.tcl $(flow_root)/flow/top/hub_adopt.tcl
 route_inputs_slice =
 route_inputs_top = $(flow_root)/flow/top/fastroute.tcl
+eco_inputs_slice =
+eco_inputs_top = $(flow_root)/flow/top/eco_prep.tcl
 final_inputs_slice =
 final_inputs_top = $(flow_root)/flow/top/final_rc.tcl
 
