@@ -133,6 +133,9 @@ export ECO_REPAIR = slew setup hold
 export PRE_ECO_TCL = $(DESIGN_DIR)/eco_prep.tcl
 # The ECO times both corners in one session, in which the port budgets take
 # the slow corner's tree latency: its fast-corner hold at the port flops read
-# 20 ps better than a session of the fast corner alone (top run 35).
-export ECO_HOLD_MARGIN = 25
+# 20 ps better than a session of the fast corner alone (top run 35). A margin
+# of 25 ps left +23 ps at the fast corner alone but padded paths from
+# clk_axil to clk_core with seven hold buffers, which then missed setup by
+# 6 ps at sign-off (top run 37).
+export ECO_HOLD_MARGIN = 15
 
