@@ -5,6 +5,8 @@
 # with HB1xp67 delay cells, whose slew then breaks the limit.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Split the wires that come within a tenth of the slew limit: the sign-off's
-# derates read up to 7% more slew on the channel repeaters than the flow
-set_max_transition 288 [current_design]
+# Split the wires that come within 28% of the slew limit. The sign-off read
+# 343 ps of slew at a channel repeater where the flow's extraction gives 251
+# ps (top run 38): a merge gate at the east end of its column's region drives
+# the 200 um to the next repeater west.
+set_max_transition 230 [current_design]
