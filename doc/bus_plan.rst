@@ -178,8 +178,13 @@ Repeater spacing
 
 The spacing is derived from the kit's typical layer resistance and capacitance
 (the figures that the flow uses before extraction) and from the Liberty table
-of the repeater at the slow corner. It is a planning figure. The flow's timing
-repair places the repeaters, and the extracted parasitics decide.
+of the repeater at the slow corner. The flow places the repeaters of the spine
+and of the leg buses between columns itself, before global placement
+(``flow/top/spine_repeaters.tcl`` and ``flow/top/channel_repeaters.tcl``): a
+``BUFx12f`` tap at each column and repeaters at most 110 um apart, held on the
+rows of their room through global placement and kept from the timing repair,
+which had left chains of weak buffers on these nets (record top-routing, runs
+28 to 36). The extracted parasitics decide.
 
 =====  ===========  ===========  ==================================
 layer  r (ohm/um)   c (fF/um)    0.38 r c (ps/um2)

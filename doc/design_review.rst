@@ -288,6 +288,37 @@ reports, worked through the floorplan's corridors.
        from the hub to the east column now runs about 830 um with two
        climbs. The placement estimate gives 1.41 ns for it against 0.65 ns.
      - high
-     - Open. Routed and extracted, the path misses by 222 ps, so the leg
-       command and westbound buses need a station or faster taps.
-     - ``top-routing`` runs 16 and 19; ``signoff-levels``
+     - Routed and extracted, the path missed by 222 ps (top run 19). Each
+       leg bus now has a station each way in every column, which takes the
+       two spare cycles of the read latency (14 cycles against 14).
+     - ``top-routing`` runs 16, 19 and 23 to 25; bench ``latency``;
+       ``signoff-levels``
+   * - 28
+     - Before global routing the platform prices every signal wire at 32.3
+       ohm/um, while the top's long buses run on M4 and M6 (20.3 and 11.9
+       ohm/um). The estimate doubles their delay, and repair strings
+       buffers along them that the routed top does not need.
+     - medium
+     - The top prices signal wires at the mean of M4 and M6 before global
+       routing, in every stage.
+     - ``top-routing`` runs 23 and 24
+   * - 29
+     - The tree builder keeps the hub's leaf buffers out of the hub's
+       region, so that they stand east of the strip, up to 94 um from their
+       registers. Routed, the leaves reach 87.8 ps of slew against 60 ps,
+       and the port registers spread by 85 ps against 47.6 ps.
+     - high
+     - The trunk script moves each tree cell whose loads lie in one region
+       to their middle and into the region's group, gives the port
+       registers taps of their own, and holds the trunk in place.
+     - ``top-routing`` runs 27 to 37; ``signoff-levels``
+   * - 30
+     - The supply stacks from the top's M5 straps and the slices' M6 pins to
+       M9 have pads as wide as the M8 and M9 straps and V6 cuts 34 nm
+       apart, which break the kit's M6 and M7 width and V6 spacing rules.
+       Each slice is fed only where an M9 strap crosses its pins, and the
+       drop reaches 4.87% against 1.5%.
+     - high
+     - The grid's connections have a cut pitch and at most six rows or
+       columns, and a narrow M9 pair stands over each slice column's middle.
+     - ``signoff-levels``

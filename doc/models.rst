@@ -230,7 +230,7 @@ microarchitecture do not state:
   when an expiry held over filling takes effect at issue. The leg must
   accept it and still report the SDU once it has the handle.
 * A notice can reach a leg after the leg has reported the SDU, because the
-  report needs 4 cycles to reach the slice. The leg ignores it. A leg can
+  report needs 5 cycles to reach the slice. The leg ignores it. A leg can
   also get two notices for one SDU (expiry, then the other leg's delivery).
 * An allocation is queued directly when, at its wheel write in phase 2, its
   expiry tick equals the current tick and the scan has already read that

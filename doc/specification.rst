@@ -487,8 +487,16 @@ skew across both levels               at most 100 ps      127.2 ps            12
 The trunk is built by ``flow/top/clock_trunk.tcl``: a ``BUFx12f`` root at the
 port, three buffers along the south channel and up the gap west of the east
 column to the spine, equal branches of two buffers each to the three
-columns, and a feed to the hub, whose own tree the tree builder makes below
-a tap. Delay buffers balance the hub's groups to the slices' mean latency.
+columns, and a feed to the hub. The trunk's cells are held where the script
+puts them. Below the trunk the tree builder makes a tree for each group of
+registers from a tap of its own: the hub's registers, its port registers, each
+clock gate's registers, the reset entry registers, and each column's bus
+stations (fed from the trunk for the middle column and from the first buffer
+of the branch for the others, early enough to be delayed). Each tree cell
+whose registers lie in one placement region is moved to their middle and
+joins that region. Delay buffers then balance every group to the slices'
+mean register latency, allowing for the lateness that routing added to each
+group in a routed run (CLOCK_ROUTE_LATENESS in ``flow/top/config.mk``).
 The trunk and slice-pin figures are from the trunk at placement (slow
 corner), the slice tree from the routed slice, and the rest from the flat
 timing of the routed top at the slow corner (record flat-timing). The trunk
@@ -503,10 +511,17 @@ The block has one supply (``VDD``) and one ground (``VSS``).
 
 * Slices route on M1 to M6. Their grid has rails on M1 and M2 and straps on M5
   and M6, and the M6 straps are the slice's power pins.
-* The top routes signals on M1 to M7 and its grid on M8 and M9. Via stacks from
-  M8 land on each slice's M6 straps, and the top's own rows (hub strip and
-  corridors) have M1 and M2 rails tied up to M8. M9 is fed at the bump points
-  above it.
+* The top routes signals on M1 to M7 and its grid on M8 and M9, which are
+  the block's supply pins. M9 has 1.6-um straps about 23 um apart and, over
+  the middle of each slice column, a VDD and VSS pair 0.48 um wide, and via
+  stacks from M9 land on each slice's M6 straps. M8 has one 1.6-um pair along
+  the middle of each channel and of the spine, and more in the hub strip. The
+  top's own rows (hub strip and corridors) have M1 and M2 rails and M5 straps
+  5.4 um apart, tied up to M8.
+* Every stack that passes M6 and M7 has a cut pitch of 78 nm (the kit asks 45
+  nm between V6 cuts) and at most six rows or columns of cuts, so that its M6
+  and M7 pads stay under the kit's 0.64-um maximum width. M8 to M9 has a cut
+  pitch of 114 nm.
 
 The static IR drop limit is 2.5% of the supply per rail, shared between the
 levels because their drops add at each cell of a slice. A slice may drop 1.0%

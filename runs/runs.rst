@@ -330,8 +330,56 @@ without tap cells, and the SLVT share is of the cells without taps.
      - 37 / 22
      - top-placement
 
+   * - top
+     - 25: stations, wire estimate of M4 and M6
+     - final
+     - +15.6
+     - 0
+     - +4.2
+     - 0 after the ECO
+     - 0
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-routing
+   * - top
+     - 37: grid, hub trees, spine and channel repeaters
+     - final
+     - +30.2
+     - 0
+     - +23.4
+     - 0 after the ECO
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - 190
+     - top-routing
+   * - top
+     - 38: run 37's ECO with a 15-ps hold margin
+     - final
+     - +41.4
+     - 0
+     - +12.5
+     - 0 after the ECO
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - 30
+     - top-routing, signoff-levels
+
 Run 9's slacks are those that the flow gate measures in its own session at the
-slow corner, in the func mode, with placement parasitics.
+slow corner, in the func mode, with placement parasitics. The slacks of top
+runs 25, 37 and 38 are the flow's own timing of the extracted top, each corner in
+a session of its own (setup at the slow corner, hold at the fast corner).
 
 Run A's cell counts come from its placement report. It synthesized to 42,194
 cells. The final slice synthesizes to 40,798 cells (7,743 registers) and the
@@ -349,7 +397,7 @@ num-slices             the choice of six slices from the placed cell counts
 top-placement          the scratch top and top runs 1 to 9
 workload-sizing        the 0.59 ingress figure of a 320-SDU workload, and the 120-SDU run
 signoff-function       the sign-off command's function checks at both levels
-top-routing            top runs 10 to 22: the corridors, the taps, routing and ECOs
+top-routing            top runs 10 to 37: the corridors, the stations, the grid, the trees, the repeaters
 flat-timing            the flat timing of the routed design, the clocks and the targets
 signoff-levels         the sign-off command's full runs on the routed slice and top
 =====================  ===============================================================

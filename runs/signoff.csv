@@ -3,36 +3,36 @@ pdcp_slice,bench_acks_per_offered_cycle,1
 pdcp_slice,bench_ingress_beats_per_cycle,1
 pdcp_slice,bench_lega_beats_per_burst_cycle,1
 pdcp_slice,bench_legb_beats_per_burst_cycle,1
-pdcp_slice,bench_read_latency_cycles,12
+pdcp_slice,bench_read_latency_cycles,14
 pdcp_slice,bench_read_latency_slice_spread_cycles,0
-pdcp_slice,cell_area_um2,6559.54
+pdcp_slice,cell_area_um2,6592.57
 pdcp_slice,core_area_um2,22500.4
 pdcp_slice,die_area_um2,22840.7
 pdcp_slice,excepted_endpoints,0
 pdcp_slice,exceptions,1
-pdcp_slice,hold_slack_ns,0.009842
+pdcp_slice,hold_slack_ns,0.010212
 pdcp_slice,period_ns,0.9524
-pdcp_slice,power_mw,72.0125
-pdcp_slice,setup_slack_ns,0.011806
+pdcp_slice,power_mw,71.8345
+pdcp_slice,setup_slack_ns,0.000651
 pdcp_slice,synth_cells,40879
 pdcp_slice,timed_endpoints,33464
-pdcp_slice,wire_length_um,600117
+pdcp_slice,wire_length_um,601168
 pdcp_top,bench_acks_per_offered_cycle,1
 pdcp_top,bench_ingress_beats_per_cycle,1
 pdcp_top,bench_lega_beats_per_burst_cycle,1
 pdcp_top,bench_legb_beats_per_burst_cycle,1
-pdcp_top,bench_read_latency_cycles,12
+pdcp_top,bench_read_latency_cycles,14
 pdcp_top,bench_read_latency_slice_spread_cycles,0
-pdcp_top,cell_area_um2,4187.83
-pdcp_top,core_area_um2,173446
-pdcp_top,die_area_um2,175464
+pdcp_top,cell_area_um2,5574.47
+pdcp_top,core_area_um2,174002
+pdcp_top,die_area_um2,176024
 pdcp_top,excepted_endpoints,234
 pdcp_top,exceptions,5
-pdcp_top,hold_slack_ns,-0.04489
+pdcp_top,hold_slack_ns,-0.002963
 pdcp_top,max_delays_ns,9.16192
 pdcp_top,period_ns,0.9524
-pdcp_top,power_mw,450.314
-pdcp_top,setup_slack_ns,-0.222264
-pdcp_top,synth_cells,17899
-pdcp_top,timed_endpoints,23124
-pdcp_top,wire_length_um,934009
+pdcp_top,power_mw,453.192
+pdcp_top,setup_slack_ns,0.014788
+pdcp_top,synth_cells,20483
+pdcp_top,timed_endpoints,28212
+pdcp_top,wire_length_um,942114

@@ -123,3 +123,126 @@ than run 19, and the detailed route left 479 violations, which the ECO's
 reroute brought to 73 at a setup of -389 ps. The change was not kept: the
 chains are not the only cost on these paths, and the leg buses need more
 than their taps to meet 0.65 ns.
+
+Runs 23 to 26, stations on the leg buses
+----------------------------------------
+
+The leg buses now pass a station in each column (see the "Bus plan" chapter,
+section "Stations"). The command taps went with them, since each station
+drives its column's climb and the run from the hub to the stations has a
+whole cycle. Run 23 placed this netlist with the platform's wire estimate
+and missed by 359 ps at placement, on the spine and on the runs to the
+stations:
+
+.. code-block:: text
+
+   g_slice[2].u_slice/tick_now[9]            740.7   1004.8   -264.2 (VIOLATED)
+   u_leg_a.out_data[29]$_DFF_P_/D            882.2   1040.3   -158.0 (VIOLATED)
+   g_column[2].u_east_a/out_bus[9]$_DFF_P_/D 875.9   1010.1   -134.3 (VIOLATED)
+
+The spine path took 20 ``BUFx6f`` about 32 um apart, at 34 ps a stage. The
+platform prices every signal wire at 32.3 ohm/um, between M2 and M3, while
+the long buses run on M4 and M6 (20.3 and 11.9 ohm/um), so the estimate
+doubled their wire delay and repair strung buffers along them. From run 24
+the top prices signal wires at the mean of M4 and M6 before global routing
+(``flow/top/wire_rc.tcl``), and the placement stage's repair takes that
+figure again after the stage has read the platform's.
+
+Run 25 kept a quarter of each slew and load limit in hand before routing
+(SLEW_MARGIN and CAP_MARGIN of 25), because a station's output to the next
+column's merge gate came out of run 24 at 824 ps of slew on 52 fF: its
+routed wire was 20% heavier than the estimate that passed. Its ECO repaired
+setup and hold on the routed top for the first time. In run 24 the ECO's
+repair_design had added 6,208 buffers in 4,837 nets, most of them on the
+climbs over the slices, and global routing then failed (GRT-0232), so the
+top's ECO no longer runs that repair. Run 26 buffered every wire over 150 um
+after global placement and came out 397 ps short before its ECO. It was
+stopped, and the change was taken back.
+
+The figures are the flow's own timing of the extracted top, each corner in a
+session of its own on the final SPEF, with the slices' views.
+
+=====  ====================================  =========  =========  ==========  ========  ===========
+run    change                                placed     setup SS   hold FF     slew      router
+=====  ====================================  =========  =========  ==========  ========  ===========
+19     no stations (before)                  -614       -185.9     -33.7       47 pins   0 after ECO
+23     stations, platform wire estimate      -358.7     not run
+24     wire estimate of M4 and M6            +10.2      -73.8      -99.2       16 pins   0 after ECO
+25     slew and load margins, ECO repair     +10.2      +15.6      +4.2        2 pins    0 after ECO
+26     wires over 150 um buffered            stopped    -397.4 before the ECO
+=====  ====================================  =========  =========  ==========  ========  ===========
+
+The two slew misses of run 25 (358 and 338 ps against 320) are wires of 216
+and 200 um between columns, from a station's inverter and from a merge gate
+to the next column's merge gate. The ECO now splits such a wire with a
+buffer halfway when its far end misses the slew limit. Run 24's hold miss was
+on the paths from ``clk_axil`` registers to ``clk_core`` registers, whose
+trees differed by 223 ps at the fast corner, although the trunk script had
+balanced them at the slow corner on placement estimates.
+
+Runs 27 to 36, the grid, the hub's trees and repeaters
+------------------------------------------------------
+
+Run 27 took the new supply grid (see the "Specification" chapter, section
+"Power grid") and the new trunk script, which moves each tree cell into the
+region of its registers, gives the port registers taps of their own and
+holds the trunk in place. Its clock came out about 90 ps earlier than in run
+25 (a target of 553 ps against 640 at the slow corner, on placement
+estimates), but the stations of the middle column, hung off the end of their
+branch, came 22 ps late, and the ECO's hold repair then drove the climbs over
+the slices with ``HB1xp67`` delay cells (95 pins over the slew limit). The
+station taps are now fed early enough to be delayed (the middle column's
+from the trunk, the others from the first buffer of their branch), and the
+tree stage and the ECO take the platform's list of barred cells.
+
+With the clock earlier, the spine to the east column came out 60 to 190 ps
+short in runs 28 to 31, on chains of ``BUFx2`` to ``BUFx4`` that the repair
+had left on its nets. The hub's registers now lead the slices' by 45 ps
+(HUB_CLOCK_LEAD), and from run 34 every spine net has a ``BUFx12f`` tap at
+each column and repeaters at most 110 um apart, held in place through global
+placement and kept from the repair (``flow/top/spine_repeaters.tcl``). Run
+35 did the same for the leg buses in the side channels
+(``flow/top/channel_repeaters.tcl``), and run 36 put those repeaters in the
+merge regions, since the legalizer had pushed 40 of them into the spine.
+
+The figures are the flow's own timing of the extracted top, each corner in a
+session of its own on the final SPEF.
+
+=====  =============================================  ==========  ==========  ==========  ==========
+run    change                                         setup SS    hold FF     slew        router
+=====  =============================================  ==========  ==========  ==========  ==========
+25     (before)                                       +15.6       +4.2        2 pins      0
+27     grid, trunk script                             -103.4      not run     95 pins     0
+29     station taps fed early, rebuilt slice          -83.7       not run     many        0
+30     hub lead of 30 ps                              -104.1      not run     not run     0
+31     hub lead of 45 ps, setup margin of 40 ps       -191.0      not run     not run     0
+34     spine repeaters                                -113.2 before the ECO, which failed
+35     channel repeaters                              -10.5       -16.4       many        0
+36     channel repeaters in the merge regions         +37.3       -51.4       0           0
+37     no hub lead, lateness measured on run 36       +30.2       +23.4       1 pin       0
+38     ECO hold margin of 15 ps, split at 288 ps      +41.4       +12.5       0           0
+=====  =============================================  ==========  ==========  ==========  ==========
+
+The setup margin of run 31 was taken back. In run 35 the worst setup path
+is ``scan_in[3]`` to slice 3's ``scan_in[3]``, and the worst on a functional
+path is +9.7 ps. Its hold misses are at the port flops of leg B and the
+ingress, where the ECO's two-corner session reads the fast corner's hold 20
+ps better than a session of that corner alone, so the top's ECO repaired
+hold to a margin of 25 ps from run 36.
+
+Run 36's hold misses are at the leg B data outputs. The hub's lead put its
+port registers off the mean arrival of the top's registers, by which the
+port budgets are set, and routing made the stations 14 to 63 ps later than
+their estimate, column by column. Run 37 took the lead back and balanced
+each column's stations for its own lateness. The sign-off's run on run 37
+found five channel repeater inputs at up to 343 ps of slew and one path
+from ``clk_axil`` to ``clk_core`` 6.2 ps short, padded with nine hold
+buffers by the 25-ps margin, which had added 6,170 hold buffers in all. Run
+38 repeats run 37's ECO and final stages with a hold margin of 15 ps and a
+split of every wire within a tenth of the slew limit: 1,931 hold buffers,
+setup +41.4 ps and hold +12.5 ps. Its sign-off run still read five channel
+repeater inputs over the limit (343 ps at worst, where the flow's extraction
+gave 251 ps), so run 39 repeats the ECO with the split at 230 ps: 126 wires
+split, setup +41.6 ps and hold +9.4 ps in the flow's own timing. Run 39 is
+the layout that the sign-off record describes (setup +14.8 ps, hold -3.0 ps
+on four scan paths, one pin 40 ps over the slew limit).
