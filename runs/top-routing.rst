@@ -166,10 +166,10 @@ session of its own on the final SPEF, with the slices' views.
 run    change                                placed     setup SS   hold FF     slew      router
 =====  ====================================  =========  =========  ==========  ========  ===========
 19     no stations (before)                  -614       -185.9     -33.7       47 pins   0 after ECO
-23     stations, platform wire estimate      -358.7     not run
+23     stations, platform wire estimate      -358.7     not run    not run     not run   not run
 24     wire estimate of M4 and M6            +10.2      -73.8      -99.2       16 pins   0 after ECO
 25     slew and load margins, ECO repair     +10.2      +15.6      +4.2        2 pins    0 after ECO
-26     wires over 150 um buffered            stopped    -397.4 before the ECO
+26     wires over 150 um buffered            stopped    -397.4     not run     not run   stopped
 =====  ====================================  =========  =========  ==========  ========  ===========
 
 The two slew misses of run 25 (358 and 338 ps against 320) are wires of 216
@@ -216,11 +216,12 @@ run    change                                         setup SS    hold FF     sl
 29     station taps fed early, rebuilt slice          -83.7       not run     many        0
 30     hub lead of 30 ps                              -104.1      not run     not run     0
 31     hub lead of 45 ps, setup margin of 40 ps       -191.0      not run     not run     0
-34     spine repeaters                                -113.2 before the ECO, which failed
+34     spine repeaters                                -113.2      not run     not run     ECO failed
 35     channel repeaters                              -10.5       -16.4       many        0
 36     channel repeaters in the merge regions         +37.3       -51.4       0           0
 37     no hub lead, lateness measured on run 36       +30.2       +23.4       1 pin       0
 38     ECO hold margin of 15 ps, split at 288 ps      +41.4       +12.5       0           0
+39     split at 230 ps                                +41.6       +9.4        0           0
 =====  =============================================  ==========  ==========  ==========  ==========
 
 The setup margin of run 31 was taken back. In run 35 the worst setup path
