@@ -40,6 +40,11 @@ passed, but the top's run found four M4 spacing markers inside slices 1 and 2
 at the east edge of the same two SRAMs (below), so the slice's own pass does
 not cover every window of its layout.
 
+The slice's tree stage and ECO load no list of barred cells, so their hold
+repairs placed 48 ``HB1xp67`` delay cells, which the platform's list names.
+The sign-off accepts them; the top's tree stage and ECO now take the list,
+and the slice's have not been changed since its signed-off run.
+
 Top
 ---
 
