@@ -5,6 +5,11 @@ load_design 5_3_fillcell.odb 5_route.sdc
 
 set block [ord::get_db_block]
 
+# The level's own changes to its supply wiring
+if {[info exists ::env(ECO_SUPPLY_TCL)]} {
+  source $::env(ECO_SUPPLY_TCL)
+}
+
 # ECO_REPAIR names what the ECO repairs: design (slew and load, by the
 # repair's own buffering), slew (a buffer halfway along each wire whose far
 # end misses its slew limit), setup and hold. A level may leave setup out

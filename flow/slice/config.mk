@@ -62,6 +62,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Routed-database ECO: supply vias beside the SRAMs' pin edges go
+export ECO_SUPPLY_TCL = $(DESIGN_DIR)/sram_edge_vias.tcl
 export TNS_END_PERCENT = 100
 
 # Abstract for the top
