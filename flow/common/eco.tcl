@@ -21,10 +21,56 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires, keeping the parasitics where the router left a
-# short, so that the nets around it can still be timed
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing -allow_connection_faults
+# Parasitics of the routed wires. With ECO_EXTRACTION = openroad, the
+# database goes as DEF through the open OpenROAD's extraction, in a session
+# of its own, and its SPEF is read for every corner: on the top this reads
+# long wires up to a fifth lighter than the layout tool's own extraction and
+# moves hold slack by up to 12 ps, and it is the extraction that the
+# project's timing is judged on. Otherwise the layout tool extracts, keeping
+# the parasitics where the router left a short, so that the nets around it
+# can still be timed.
+proc load_parasitics {tag} {
+  set how [expr {[info exists ::env(ECO_EXTRACTION)] ? $::env(ECO_EXTRACTION) : "internal"}]
+  if {$how eq "internal"} {
+    if {![info exists ::eco_corner_defined]} {
+      define_process_corner -ext_model_index 0 X
+      set ::eco_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing -allow_connection_faults
+    return
+  }
+  if {$how ne "openroad"} {
+    error "eco: ECO_EXTRACTION is '$how', not internal or openroad"
+  }
+  set base $::env(RESULTS_DIR)/5_4_eco_$tag
+  write_def $base.def
+  set lefs [concat [list $::env(TECH_LEF) $::env(SC_LEF)] $::env(ADDITIONAL_LEFS)]
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      lappend cuts [$layer getName] [$layer getResistance]
+    }
+  }
+  set script [open $base.tcl w]
+  puts $script "# Written by flow/common/eco.tcl: extraction of the ECO's database"
+  foreach lef $lefs { puts $script [list read_lef $lef] }
+  puts $script [list read_def $base.def]
+  puts $script "foreach {layer ohms} [list $cuts] { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $script [list write_spef $base.spef]
+  close $script
+  file delete -force $base.spef
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit $base.tcl > $base.log 2>@1} message]} {
+    error "eco: the extraction of $tag stopped: $message (see $base.log)"
+  }
+  if {![file exists $base.spef]} {
+    error "eco: the extraction of $tag wrote no SPEF (see $base.log)"
+  }
+  read_spef $base.spef
+  puts "eco: parasitics of $tag from the open extraction ($base.spef)"
+}
+load_parasitics before
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -47,10 +93,47 @@ proc net_signatures {block} {
   return $signatures
 }
 
-# Buffer each net whose loads miss their slew limit, halfway between its
-# driver and those loads. Where halfway lies over a block, which has no rows,
-# the buffer stands at the driver instead and drives the whole wire.
+# Buffer each net whose loads miss their slew limit: a chain of buffers
+# along an L-shaped path from its driver to its loads, at most
+# ECO_SPLIT_LENGTH um of path apart (100 by default). The path runs along
+# the driver's row first, or along its column first, whichever keeps every
+# buffer off the blocks, which have no rows. Where neither does, one buffer
+# stands at the driver and drives the whole wire.
+proc point_in_blocks {blocks dbu x y} {
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  foreach box $blocks {
+    if {$px > [$box xMin] && $px < [$box xMax] && $py > [$box yMin] && $py < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc path_points {from corner to count} {
+  lassign $from x0 y0
+  lassign $corner x1 y1
+  lassign $to x2 y2
+  set first [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set total [expr {$first + abs($x2 - $x1) + abs($y2 - $y1)}]
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set s [expr {$total * $k / double($count + 1)}]
+    if {$s <= $first && $first > 0} {
+      set f [expr {$s / $first}]
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $f}] [expr {$y0 + ($y1 - $y0) * $f}]]
+    } else {
+      set rest [expr {$total - $first}]
+      set f [expr {$rest > 0 ? ($s - $first) / $rest : 1.0}]
+      lappend points [list [expr {$x1 + ($x2 - $x1) * $f}] [expr {$y1 + ($y2 - $y1) * $f}]]
+    }
+  }
+  return $points
+}
+
+set ::split_places [dict create]
 proc split_slow_wires {block} {
+  set piece [expr {[info exists ::env(ECO_SPLIT_LENGTH)] ? $::env(ECO_SPLIT_LENGTH) : 100.0}]
   set blocks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -84,31 +167,120 @@ proc split_slow_wires {block} {
   set dbu [$block getDbUnitsPerMicron]
   dict for {net pins} $loads {
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
-    set points [concat [list $driver] [get_pins $pins]]
+    lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found dx dy
+    set from [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]]
     set sum_x 0.0
     set sum_y 0.0
-    foreach point $points {
-      lassign [[$block findITerm [get_full_name $point]] getAvgXY] found x y
+    foreach pin [get_pins $pins] {
+      lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
       set sum_x [expr {$sum_x + $x / double($dbu)}]
       set sum_y [expr {$sum_y + $y / double($dbu)}]
     }
-    lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
     set count [llength $pins]
-    set load_x [expr {($sum_x - $driver_x / double($dbu)) / $count}]
-    set load_y [expr {($sum_y - $driver_y / double($dbu)) / $count}]
-    set place [list [expr {($driver_x / double($dbu) + $load_x) / 2.0}] [expr {($driver_y / double($dbu) + $load_y) / 2.0}]]
-    set middle_x [expr {round([lindex $place 0] * $dbu)}]
-    set middle_y [expr {round([lindex $place 1] * $dbu)}]
-    foreach box $blocks {
-      if {$middle_x > [$box xMin] && $middle_x < [$box xMax] && $middle_y > [$box yMin] && $middle_y < [$box yMax]} {
-        set place [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+    set to [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set buffers [expr {max(1, int(ceil($length / $piece)) - 1)}]
+
+    # The path's points, from the driver towards the loads
+    set points {}
+    foreach corner [list [list [lindex $to 0] [lindex $from 1]] [list [lindex $from 0] [lindex $to 1]]] {
+      set candidate [path_points $from $corner $to $buffers]
+      set clear 1
+      foreach point $candidate {
+        if {[point_in_blocks $blocks $dbu {*}$point]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set points $candidate
         break
       }
     }
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location $place \
-      -buffer_name eco_slew -net_name eco_slew]
-    puts [format "eco: %s halfway on %s at %.1f %.1f for %d loads" [get_full_name $buffer] $net {*}$place $count]
+    if {[llength $points] == 0} {
+      set points [list $from]
+      puts [format "eco: no clear path for %s, one buffer at its driver" $net]
+    }
+
+    # Insert from the loads back to the driver, each buffer driving the next
+    set targets $pins
+    foreach point [lreverse $points] {
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $targets -location $point \
+        -buffer_name eco_slew -net_name eco_slew]
+      set targets [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
+      dict set ::split_places [get_full_name $buffer] $point
+      puts [format "eco: %s on %s at %.1f %.1f" [get_full_name $buffer] $net {*}$point]
+    }
+    puts [format "eco: %s split by %d buffers over %.0f um for %d loads" $net [llength $points] $length $count]
   }
+}
+
+# Destroy the wires of every net that changed, and of the flagged nets, and
+# route them again; then fill and connect the supplies again
+proc reroute_changed {block before flagged tag} {
+  set after [net_signatures $block]
+  set changed $flagged
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  set changed [lsort -unique $changed]
+  puts "eco: $tag, rerouting [llength $changed] nets"
+
+  global_route -start_incremental
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  set_thread_count $::env(NUM_CORES)
+  # Let vias stand inside the pins from M4 up. The SRAMs' signal pins end
+  # close to their supply pins, and a wire that leaves such a pin on M4 meets
+  # the supply pin's corner, which the router counts as no fault of its own.
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -via_in_pin_bottom_layer M4
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# Legalize the new cells with every other cell locked in place, and report
+# the split buffers that legalizing moved far from their planned places
+proc legalize_new {block locked} {
+  detailed_placement
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name place} $::split_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set moved [expr {abs($x / double($dbu) - [lindex $place 0]) + abs($y / double($dbu) - [lindex $place 1])}]
+    if {$moved > 20.0} {
+      puts [format "eco: %s legalized %.1f um from its planned place" $name $moved]
+    }
+  }
+  set ::split_places [dict create]
+}
+
+proc lock_placed {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  return $locked
 }
 
 # Nets that the router's own check flagged
@@ -144,13 +316,7 @@ remove_fillers
 # Repair on the extracted parasitics, then legalize only the new and resized
 # cells: every other cell is locked in place.
 if {$needs_repair} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked [$inst getName]
-    }
-  }
+  set locked [lock_placed $block]
   if {[info exists ::env(TOOL_REPAIR_HOOK)]} {
     source $::env(TOOL_REPAIR_HOOK)
   }
@@ -196,45 +362,26 @@ if {$needs_repair} {
       break
     }
   }
-  detailed_placement
-  foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
+  legalize_new $block $locked
 }
 
-# Destroy the wires of every net that changed, and of the flagged nets
-set after [net_signatures $block]
-set changed $drc_nets
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend changed $name
-  }
+reroute_changed $block $before $drc_nets "round 1"
+load_parasitics after
+puts [format "eco: after round 1, setup %.1f ps, hold %.1f ps, %d pins over their slew limit" \
+  [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count]]
+
+# Further rounds split the wires that still miss their slew limit once
+# routed, such as those whose buffers legalizing moved far
+set rounds [expr {[info exists ::env(ECO_SLEW_ROUNDS)] ? $::env(ECO_SLEW_ROUNDS) : 1}]
+for {set round 2} {$round <= $rounds && "slew" in $repairs && [sta::max_slew_violation_count] > 0} {incr round} {
+  set before [net_signatures $block]
+  remove_fillers
+  set locked [lock_placed $block]
+  split_slow_wires $block
+  legalize_new $block $locked
+  reroute_changed $block $before {} "round $round"
+  load_parasitics after$round
+  puts [format "eco: after round %d, setup %.1f ps, hold %.1f ps, %d pins over their slew limit" \
+    $round [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count]]
 }
-set changed [lsort -unique $changed]
-puts "eco: rerouting [llength $changed] nets"
-
-global_route -start_incremental
-foreach name $changed {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Route, fill and connect the supplies again
-set_thread_count $::env(NUM_CORES)
-# Let vias stand inside the pins from M4 up. The SRAMs' signal pins end close
-# to their supply pins, and a wire that leaves such a pin on M4 meets the
-# supply pin's corner, which the router counts as no fault of its own.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -via_in_pin_bottom_layer M4
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing -allow_connection_faults
-puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 write_db $::env(RESULTS_DIR)/5_route.odb

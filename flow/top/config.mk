@@ -138,4 +138,12 @@ export PRE_ECO_TCL = $(DESIGN_DIR)/eco_prep.tcl
 # clk_axil to clk_core with seven hold buffers, which then missed setup by
 # 6 ps at sign-off (top run 37).
 export ECO_HOLD_MARGIN = 15
+# The ECO times on the open extraction, which reads the top's long wires
+# lighter than the layout tool's own, and splits slow wires into pieces of
+# at most 100 um of path
+export ECO_EXTRACTION = openroad
+export ECO_SPLIT_LENGTH = 100
+# Further rounds split the wires that still miss their slew limit once
+# routed, such as those whose buffers legalizing moved far (top run 41)
+export ECO_SLEW_ROUNDS = 3
 

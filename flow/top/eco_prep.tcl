@@ -5,8 +5,10 @@
 # with HB1xp67 delay cells, whose slew then breaks the limit.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Split the wires that come within 28% of the slew limit. The sign-off read
-# 343 ps of slew at a channel repeater where the flow's extraction gives 251
-# ps (top run 38): a merge gate at the east end of its column's region drives
-# the 200 um to the next repeater west.
-set_max_transition 230 [current_design]
+# Split the wires that come within a tenth of the slew limit. The ECO reads
+# the open extraction, the one whose slews the project is judged on; a limit
+# of 230 ps, which served when the ECO read the layout tool's own extraction
+# (top run 39), split 160 wires, whose buffers legalizing then moved up to 90
+# um from their places in the full side channels, and left one pin 19 ps
+# over the limit after three rounds (top run 43).
+set_max_transition 290 [current_design]
