@@ -181,10 +181,16 @@ if {[llength $column_x] != 3} {
 }
 lassign $column_x west_x middle_x east_x
 
-# Give the other registers to the column nearest them
+# Give the other registers to the column nearest them: those in the side
+# channels to the column's strays, and those within 20 um of the spine to
+# its spine strays. One tree for both had the tree builder hang the spine's
+# few registers (the reset pipes) below a buffer in the south channel, 240 um
+# of wire out and back, and 90 ps after the rest (top run 39).
 set column_strays [dict create]
+set spine_strays [dict create]
 foreach x $column_x {
   dict set column_strays $x {}
+  dict set spine_strays $x {}
 }
 foreach iterm [dict get $sinks clk_core column] {
   lassign [pin_place $iterm] x y
@@ -194,7 +200,11 @@ foreach iterm [dict get $sinks clk_core column] {
       set nearest $candidate
     }
   }
-  dict lappend column_strays $nearest [pin_name $iterm]
+  if {abs($y - $spine_y) < 20.0} {
+    dict lappend spine_strays $nearest [pin_name $iterm]
+  } else {
+    dict lappend column_strays $nearest [pin_name $iterm]
+  }
 }
 
 # Find the gap west of the east column
@@ -240,7 +250,7 @@ set trunk_nets {}
 set tap_nets {}
 set hub_registers [concat [dict get $sinks clk_core registers_pins] [dict get $sinks clk_core ports_pins]]
 set hub_loads [concat $hub_registers [dict get $sinks clk_core gates_pins]]
-set loads [concat {*}[dict values $columns] {*}[dict values $column_strays] $hub_loads [dict get $sinks clk_core entry_pins]]
+set loads [concat {*}[dict values $columns] {*}[dict values $column_strays] {*}[dict values $spine_strays] $hub_loads [dict get $sinks clk_core entry_pins]]
 lassign [dict get $sinks clk_core port] port_x port_y
 set root [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
   -location [list $port_x $south_y] -buffer_name clk_core_root -net_name clk_core_root]
@@ -264,15 +274,17 @@ set branch_roots [dict create]
 set stray_roots [dict create]
 foreach {name x turn} [list west $west_x $west_x east $east_x $east_x middle $middle_x [expr {$middle_x + $reach}]] {
   set path [list [list $middle_x $spine_y] [list $turn $spine_y] [list $x $spine_y]]
-  set strays [dict get $column_strays $x]
   set buffers [buffer_path [dict get $columns $x] $path $reach $trunk_cell clk_core_$name]
   foreach buffer $buffers {
     lappend trunk_nets [output_net $buffer]
   }
   dict set branch_roots $x [input_pin [lindex $buffers end]]
-  if {[llength $strays]} {
+  foreach {group strays} [list $name [dict get $column_strays $x] ${name}_spine [dict get $spine_strays $x]] {
+    if {![llength $strays]} {
+      continue
+    }
     set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $strays \
-      -location [list $x $spine_y] -buffer_name clk_core_${name}_strays -net_name clk_core_${name}_strays]
+      -location [list $x $spine_y] -buffer_name clk_core_${group}_strays -net_name clk_core_${group}_strays]
     if {$name ne "middle"} {
       set feed [$block findNet [get_name [output_net [lindex $buffers end]]]]
       set input [$block findITerm [input_pin $buffer]]
@@ -280,7 +292,7 @@ foreach {name x turn} [list west $west_x $west_x east $east_x $east_x middle $mi
       $input connect $feed
     }
     lappend tap_nets [output_net $buffer]
-    dict set stray_roots $name [list [input_pin $buffer] $strays]
+    dict set stray_roots $group [list [input_pin $buffer] $strays]
   }
 }
 
@@ -479,7 +491,14 @@ dict for {x root} $branch_roots {
   lappend reference [mean_arrival [get_pins [dict get $columns $x]] [expr {$slice_latency + [lateness_of clk_core/slices]}]]
 }
 dict for {name stray} $stray_roots {
-  set key [expr {[dict exists $lateness clk_core/${name}_strays] ? "clk_core/${name}_strays" : "clk_core/strays"}]
+  # A column's own figure first, then the spine strays' and the strays'
+  set key clk_core/strays
+  foreach candidate [list clk_core/${name}_strays [expr {[string match *_spine $name] ? "clk_core/spine_strays" : ""}]] {
+    if {$candidate ne "" && [dict exists $lateness $candidate]} {
+      set key $candidate
+      break
+    }
+  }
   dict set groups clk_core_${name}_strays [list [lindex $stray 0] [get_pins [lindex $stray 1]] [lateness_of $key]]
 }
 foreach clock {clk_core clk_axil} {
