@@ -322,3 +322,31 @@ reports, worked through the floorplan's corridors.
      - The grid's connections have a cut pitch and at most six rows or
        columns, and a narrow M9 pair stands over each slice column's middle.
      - ``signoff-levels``
+   * - 31
+     - An M5 strap that crosses the stacked descriptor and link SRAMs' pin
+       edge gets a via on each M4 supply bar, 35 nm from the end of the
+       signal wire that leaves the pin beside it (M4.S.2 asks 40 nm). The
+       slice's own deck run did not sample those windows; the top's found
+       four markers inside two slices.
+     - medium
+     - The slice's ECO removes every M4-M5 supply via within 0.2 um of an
+       SRAM's pin edge; each supply bar keeps the vias of its other straps.
+     - ``signoff-levels`` (both levels' ``drc``)
+   * - 32
+     - The top's ECO repairs hold on the layout tool's extraction, which
+       reads long wires up to a fifth heavier than the sign-off's: the ECO
+       met its 15-ps margin and the sign-off read -3.0 ps (top run 39).
+     - high
+     - The top's ECO times on the open extraction that the sign-off uses,
+       splits slow wires in pieces of at most 100 um, and repeats the split
+       on the routed result.
+     - ``top-routing`` runs 41 to 45; ``signoff-levels``
+   * - 33
+     - The tree builder hangs the few registers by the spine below a
+       buffer in a side channel, 90 ps after the rest of their group, and
+       ``clk_axil``'s entry registers come 130 ps early: the flat clock's
+       insertion reaches 687 ps and its skew 161 ps (limits 650 and 120).
+     - high
+     - Registers within 20 um of the spine get a tap of their own, and the
+       entry registers' lateness figure falls by 130 ps.
+     - ``top-routing`` run 45; ``flat-timing``

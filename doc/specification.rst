@@ -478,10 +478,10 @@ item                                  planned             measured            li
 ====================================  ==================  ==================  ===========
 trunk, corner to slice pin (640 um)   at most 380 ps      286 to 289 ps
 slice internal tree                   at most 220 ps      238 to 259 ps
-``clk_core`` insertion, all sinks     at most 600 ps      622 to 750 ps       650 ps
-``clk_axil`` insertion                about 600 ps        628 to 748 ps       760 ps
-hub-to-slice mean offset              at most 60 ps       17.3 ps             60 ps
-skew across both levels               at most 100 ps      127.2 ps            120 ps
+``clk_core`` insertion, all sinks     at most 600 ps      507 to 614 ps       650 ps
+``clk_axil`` insertion                about 600 ps        571 to 607 ps       760 ps
+hub-to-slice mean offset              at most 60 ps       18.4 ps             60 ps
+skew across both levels               at most 100 ps      106.7 ps            120 ps
 ====================================  ==================  ==================  ===========
 
 The trunk is built by ``flow/top/clock_trunk.tcl``: a ``BUFx12f`` root at the
@@ -490,19 +490,20 @@ column to the spine, equal branches of two buffers each to the three
 columns, and a feed to the hub. The trunk's cells are held where the script
 puts them. Below the trunk the tree builder makes a tree for each group of
 registers from a tap of its own: the hub's registers, its port registers, each
-clock gate's registers, the reset entry registers, and each column's bus
+clock gate's registers, the reset entry registers, each column's bus
 stations (fed from the trunk for the middle column and from the first buffer
-of the branch for the others, early enough to be delayed). Each tree cell
+of the branch for the others, early enough to be delayed), and each column's
+few registers within 20 um of the spine (the reset pipes), which one tree
+with the stations had reached through a buffer in a side channel. Each tree cell
 whose registers lie in one placement region is moved to their middle and
 joins that region. Delay buffers then balance every group to the slices'
 mean register latency, allowing for the lateness that routing added to each
 group in a routed run (CLOCK_ROUTE_LATENESS in ``flow/top/config.mk``).
 The trunk and slice-pin figures are from the trunk at placement (slow
 corner), the slice tree from the routed slice, and the rest from the flat
-timing of the routed top at the slow corner (record flat-timing). The trunk
-met every limit at placement (501 to 548 ps, 46.7 ps of skew), but the
-routed hub's leaves came out later than the placement estimate by which it
-was balanced, so the insertion and skew limits are missed.
+timing of the routed top (top run 45) at the slow corner, midway between
+early and late arrival (record flat-timing). Every limit is met; the plan's
+own aims of 600 ps and 100 ps are not.
 
 Power
 -----

@@ -375,11 +375,42 @@ without tap cells, and the SLVT share is of the cells without taps.
      -
      - 30
      - top-routing, signoff-levels
+   * - top
+     - 39: run 38's ECO with the split at 230 ps
+     - final
+     - +41.6
+     - 0
+     - +9.4
+     - 0 after the ECO
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - 30
+     - top-routing
+   * - top
+     - 45: ECO on the open extraction, spine registers' tap
+     - final
+     - +9.1
+     - 0
+     - +11.7
+     - 0 after the ECO
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - 241
+     - top-routing, signoff-levels
 
 Run 9's slacks are those that the flow gate measures in its own session at the
 slow corner, in the func mode, with placement parasitics. The slacks of top
-runs 25, 37 and 38 are the flow's own timing of the extracted top, each corner in
-a session of its own (setup at the slow corner, hold at the fast corner).
+runs 25 to 39 are the flow's own timing of the extracted top, each corner in
+a session of its own (setup at the slow corner, hold at the fast corner); run
+45's are the same on the open extraction that its ECO reads.
 
 Run A's cell counts come from its placement report. It synthesized to 42,194
 cells. The final slice synthesizes to 40,798 cells (7,743 registers) and the
@@ -397,7 +428,7 @@ num-slices             the choice of six slices from the placed cell counts
 top-placement          the scratch top and top runs 1 to 9
 workload-sizing        the 0.59 ingress figure of a 320-SDU workload, and the 120-SDU run
 signoff-function       the sign-off command's function checks at both levels
-top-routing            top runs 10 to 37: the corridors, the stations, the grid, the trees, the repeaters
+top-routing            top runs 10 to 45: the corridors, the stations, the grid, the trees, the repeaters, the ECO
 flat-timing            the flat timing of the routed design, the clocks and the targets
 signoff-levels         the sign-off command's full runs on the routed slice and top
 =====================  ===============================================================

@@ -1,82 +1,79 @@
 Sign-off of both levels
 =======================
 
-The sign-off command ran in full on the routed slice (flow run 7) and then on
-the routed top (top run 39, record top-routing), each in both modes, with
-``--record``, which wrote their figures to ``runs/signoff.csv``. ``make
-signoff`` runs the same commands from a clean build. The lines below are
-excerpts of the two runs' summaries; the reports themselves stand in
-``build/signoff/<design>/``.
+The sign-off command ran in full on the routed slice (slice flow run 8, the
+layout of run 7 with the supply vias beside the SRAMs' pin edges removed)
+and then on the routed top (top run 45, record top-routing), each in both
+modes, with ``--record``, which wrote their figures to ``runs/signoff.csv``.
+``make signoff`` runs the same commands from a clean build. The lines below
+are excerpts of the two runs' summaries; the reports themselves stand in
+``build/signoff/<design>/``. Both levels are signed off.
 
 Slice
 -----
 
-The slice is signed off:
-
 .. code-block:: text
 
+   PASS  lvs          7 of 7 items passed
    PASS  electrical   13 of 13 items passed
    PASS  slack        36 of 36 items passed
    PASS  routing      6 of 6 items passed
-   PASS  ir           2 of 2 items passed
    PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD over its 21 pin shapes on M6; VSS over its 21 pin shapes on M6
    PASS  drc          3 of 3 items passed
            note: the deck ran on 51 of the die's 252 windows; --seed draws others
    PASS  mutants      2 of 2 items passed
-   figures: setup_slack_ns=0.000651 hold_slack_ns=0.010212 power_mw=71.8345 synth_cells=40879
+   figures: setup_slack_ns=0.000651 hold_slack_ns=0.010212 power_mw=71.835 synth_cells=40879
    SIGNOFF PASS pdcp_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Setup is met by 0.65 ps at the slow corner, on the input ``b_ack_slice[1]``
-to ``b_ack_hit``; the slice's earlier run, before the SRAM gap, met it by
-11.8 ps. The routing fault of that run was where ``descriptors.macro/rd_out[0]``
-leaves the SRAM on M4, 48 nm above the SRAM's edge, which abutted
-``links.macro`` and its M4 obstruction. The kit asks 72 nm between a wide M4
-shape and other metal, so every wire on that pin broke the rule. The
-floorplan now stands the list 0.096 um below the table (see the
-"Specification" chapter, section "Slice size").
+to ``b_ack_hit``, and hold by 10.2 ps at the fast corner; the static drop is
+0.52% on VDD. The figures are those of the slice's run before the supply
+vias were removed: the ECO removes them after routing, its wires and timing
+views come out the same, and only the GDS changed.
 
-The deck samples windows. A second draw (``--only drc --seed 2``) also
-passed, but the top's run found four M4 spacing markers inside slices 1 and 2
-at the east edge of the same two SRAMs (below), so the slice's own pass does
-not cover every window of its layout.
+Those vias stood where an M5 strap crosses the stacked descriptor and link
+SRAMs' pin edge: the strap got a via on each M4 supply bar, whose M4 pad
+stood 35 nm from the end of the signal wire that leaves the pin beside it
+(the kit asks 40 nm, M4.S.2). The top's run on top run 39 found four such
+markers inside slices 1 and 2; the slice's own deck samples 51 of its 252
+windows and had not drawn them. The slice's ECO now removes every M4-M5
+supply via within 0.2 um of an SRAM's pin edge (110 vias); a probe of the
+slice's GDS at both marker places found no via pad left there. The earlier
+gap of 0.096 um between the two SRAMs (see the "Specification" chapter,
+section "Slice size") cured the slice's own routing fault beside them.
 
 The slice's tree stage and ECO load no list of barred cells, so their hold
 repairs placed 48 ``HB1xp67`` delay cells, which the platform's list names.
-The sign-off accepts them; the top's tree stage and ECO now take the list,
-and the slice's have not been changed since its signed-off run.
+The sign-off accepts them; the top's tree stage and ECO take the list, and
+the slice's have not been changed since its signed-off run.
 
 Top
 ---
 
-The top fails two checks by a small figure each and leaves drc open:
-
 .. code-block:: text
 
-   FAIL  electrical   7 of 13 items passed
-           fail slew/func/SS: 1 pins over; worst _28457_/B 0.3598 ns (at most 0.32)
-   FAIL  slack        40 of 42 items passed
-           fail hold/func/FF: -0.002963 ns (at least 0), g_column[0].u_west_b/out_bus[87]$_DFF_P_/QN to
-                g_column[0].u_west_b/out_bus[90]$_DFF_P_/SI; 4 of 13682 endpoints miss, by 0.005008 ns in all
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
    PASS  clocks       16 of 16 items passed
    PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD over its 32 pin shapes on M9; VSS over its 32 pin shapes on M9
    PASS  routing      6 of 6 items passed
    PASS  lvs          7 of 7 items passed
    PASS  mutants      2 of 2 items passed
-   OPEN  drc          3 of 4 items passed
-           fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (610.25, 244.36) in pdcp_top,
-                (610.28, 244.36) in pdcp_top, (399.96, 193.05) in pdcp_top and 1 more
+   PASS  drc          3 of 3 items passed
            note: the deck ran on 354 of the die's 1768 windows; --seed draws others
-   figures: setup_slack_ns=0.014788 hold_slack_ns=-0.002963 power_mw=453.19 synth_cells=20483
-   SIGNOFF FAIL pdcp_top (not signed off): 26 passed; failed: slack, electrical; open: drc
+   figures: setup_slack_ns=0.004951 hold_slack_ns=0.009806 power_mw=453.21 synth_cells=20483
+   SIGNOFF PASS pdcp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Setup is met by 14.8 ps at the slow corner. The hold miss is on four scan
-paths inside column 0's westbound station, which the ECO's two-corner session
-read as met at its 15-ps margin. The slew miss is on a wire from the reset
-entry into the hub that the ECO split once, leaving 211 um to its load. The
-supply stacks no longer break any rule, and the static drop is 0.79% on VDD
-against 4.87% before. The four M4 markers lie inside slices 1 and 2, at the
-east edge of the stacked descriptor and chunk-link SRAMs (slice x 141.5 um),
-and are open in ``signoff/pending``.
+Setup is met by 4.95 ps at the slow corner, on the input ``pdcp_free_ready``
+to ``u_free.pdcp_free_handle[10]``, and hold by 9.8 ps at the fast corner,
+on the input ``axil_awaddr[5]``. No pin is over its slew or load limit. The
+static drop is 0.75% on VDD and 0.84% on VSS against 1.5%, and the top's
+power is 453 mW at the typical corner, each slice counted with the 71.8 mW
+of its own run. The deck samples 354 of the die's 1,768 windows, so, as at
+the slice, its pass does not cover every window.
 
 Earlier runs
 ------------
@@ -87,5 +84,10 @@ leg acknowledgment inputs), electrical (47 pins up to 0.78 ns of slew),
 clocks (87.8 ps of leaf slew, 85 ps of port skew), drc (28,486 V6 spacing
 and 621 M6 and M7 width markers in the supply stacks) and ir (4.87% against
 1.5%). A run on top run 38 passed slack, clocks, ir (0.79%) and levels, and
-left five channel repeater inputs at up to 343 ps of slew, which led to the
-ECO of run 39.
+left five channel repeater inputs at up to 343 ps of slew. The run on top
+run 39 failed hold by 3.0 ps on four scan paths inside column 0's westbound
+station, which the ECO's own extraction read as met, and slew by 40 ps at
+one pin, on a wire that the ECO had split once at its driver; its drc found
+the four M4 markers inside the slices described above. Top runs 41 to 45
+(record top-routing) answered these. A run on top run 44 was stopped at its
+grid check when run 45 improved on it.

@@ -247,3 +247,56 @@ gave 251 ps), so run 39 repeats the ECO with the split at 230 ps: 126 wires
 split, setup +41.6 ps and hold +9.4 ps in the flow's own timing. Run 39 is
 the layout that the sign-off record describes (setup +14.8 ps, hold -3.0 ps
 on four scan paths, one pin 40 ps over the slew limit).
+
+Runs 40 to 45, the ECO on the sign-off's extraction
+---------------------------------------------------
+
+Run 39's ECO met its 15-ps hold margin, and the sign-off then read hold 3.0
+ps short on four scan paths of column 0's westbound station, whose flops hang
+on two trees 50 ps apart. The difference lies in the extraction, not in the
+timer: the same timing session on run 39's database read +9.4 ps at the
+fast corner with the layout tool's extraction (with or without
+``-for_timing``) and -2.95 ps with the sign-off's SPEF, as the sign-off did.
+Both extractions use the kit's rules and the same via resistances, but the
+sign-off's open OpenROAD reads the top's total capacitance 4.6% lower, and
+long wires up to a fifth lower (a spine tap net: 27.7 fF against 21.6 fF).
+Run 40, a copy of run 39's ECO with a split of bounded length, was not
+finished.
+
+From run 41 the ECO writes its database as DEF, has the open OpenROAD
+extract it in a session of its own, and times on that SPEF
+(``ECO_EXTRACTION = openroad``). The slew split now puts a chain of buffers
+along an L-shaped path clear of the slices, at most 100 um apart, where it
+had put one buffer at the driver whenever halfway lay over a slice (run 39's
+0.360-ns pin was such a 211-um wire). Legalizing moves split buffers up to 90
+um from their places in the full side channels, so from run 43 the ECO
+repeats the split on the routed and extracted result, up to three rounds.
+
+Run 42 also rebalanced every clock group on run 39's routed arrivals: its
+groups came within 100 ps of each other, but two input paths to the slices
+lost setup (-32.3 ps), and it was kept aside. Run 45 takes only two of its
+changes: the registers within 20 um of the spine (the reset pipes) get a tap
+of their own, since the tree builder had hung them below a buffer in the
+south channel (240 um of wire out and back, 90 ps after the rest of their
+group), and ``clk_axil``'s entry registers, which came 130 ps before its
+other registers, take that much more delay.
+
+The figures are each corner in a session of its own on the ECO's last SPEF
+(the open extraction of the routed database), with the slices' views.
+
+=====  ===============================================  ==========  ==========  ==========
+run    change                                           setup SS    hold FF     slew
+=====  ===============================================  ==========  ==========  ==========
+39     (before, on the layout tool's extraction)        +41.6       +9.4        0
+41     ECO on the open extraction, split of 100 um      +6.35       +11.28      2 pins
+42     every clock group rebalanced, two split rounds   -32.35      -8.70       7 pins
+43     run 41 with three split rounds                   +6.35       +10.91      1 pin
+44     split at 290 ps instead of 230                   +3.66       +10.90      0
+45     spine registers' tap, ``clk_axil`` entry delay   +9.14       +11.67      0
+=====  ===============================================  ==========  ==========  ==========
+
+Run 39's sign-off read +14.8 ps, -3.0 ps and one pin over its limit. Run 42's
+figures are on its second round's SPEF. Run 44 repeats run 43 with the split
+at 290 ps, within a tenth of the limit: at 230 ps, a margin for the layout
+tool's lighter slews, 160 wires were split, and one buffer that legalizing
+had moved still left its input 19 ps over the limit after three rounds.
