@@ -9,6 +9,11 @@ modes, with ``--record``, which wrote their figures to ``runs/signoff.csv``.
 are excerpts of the two runs' summaries; the reports themselves stand in
 ``build/signoff/<design>/``. Both levels are signed off.
 
+``make signoff`` then ran in a fresh clone of commit ``db31203`` with an empty
+build folder: it rebuilt both levels (the same netlists, byte for byte), and
+both sign-off runs, the flat timing, the scan shift, flat latency and
+four-state runs and ``make targets`` passed, with the figures below.
+
 Slice
 -----
 
