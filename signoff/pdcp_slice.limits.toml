@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Slice outline at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22850

@@ -69,3 +69,8 @@ max = 14
 [[goal]]
 figure = "bench_max_read_latency_slice_spread_cycles"
 max = 0
+
+# Block outline: six slices at 63% starting utilization, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 176100
