@@ -107,6 +107,10 @@ ci-checks:
 	scripts/check_floorplan.py --level top --def $(call results,top)/3_place.def \
 		--config flow/top/config.mk --config build/flow/top/plan/pdcp_top.mk \
 		--lef $(call results,slice)/pdcp_slice.lef
+	scripts/check_floorplan.py --level slice --cells-only --def $(call results,slice)/6_final.def \
+		--config flow/slice/config.mk
+	scripts/check_floorplan.py --level top --cells-only --def $(call results,top)/6_final.def \
+		--config flow/top/config.mk --lef $(call results,slice)/pdcp_slice.lef
 
 # Stages that CI reaches at each level, until the level first routes
 CI_SLICE_STAGE ?= final

@@ -2,6 +2,7 @@
 # Floorplan and scan check
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -533,6 +534,33 @@ def check_chains(check, block, level, slices):
     check.item("every flop but the synchronizers on a chain", bool(flops) and not missing, ", ".join(missing[:5]) or f"{len(on_chain)} flops on chains")
 
 
+# Barred cells
+
+# The platform's list also names the scan flops and clock gates, which the
+# scan swap and the clock gate wrappers place on purpose; it bars them from
+# repair only. Cells without a signal pin (fill) carry no logic.
+PLACED_ON_PURPOSE = ["SDF*", "ICG*"]
+
+
+def check_barred(check, block, settings):
+    check.group("barred cells")
+    patterns = settings.get("DONT_USE_CELLS", "").split()
+    check.item("DONT_USE_CELLS set", bool(patterns), " ".join(patterns))
+    barred = defaultdict(int)
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in PLACED_ON_PURPOSE):
+            continue
+        if not any(term.getSigType() not in ("POWER", "GROUND") for term in master.getMTerms()):
+            continue
+        barred[name] += 1
+    listed = ", ".join(f"{count} {name}" for name, count in sorted(barred.items()))
+    check.item("no cell of the dont-use list", not barred, listed or f"{len(block.getInsts())} instances read")
+
+
 # Routing layers
 
 def layer_number(name):
@@ -583,6 +611,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF, from global placement onwards")
     parser.add_argument("--config", action="append", required=True, help="the level's flow config.mk, and the floorplan's settings if apart")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as the slice's abstract at the top")
+    parser.add_argument("--cells-only", action="store_true", help="check the barred cells alone, as on a routed DEF")
     args = parser.parse_args()
 
     check = Checker()
@@ -590,7 +619,10 @@ def main():
     try:
         settings = read_config(args.config)
         database, block = load(args.def_path, args.lef)
-        if args.level == "slice":
+        check_barred(check, block, settings)
+        if args.cells_only:
+            pass
+        elif args.level == "slice":
             check_utilization(check, block, settings)
             check_keepouts(check, block, settings)
             check_slice_pins(check, block)
@@ -600,8 +632,9 @@ def main():
             check_keepouts(check, block, settings)
             check_top_pins(check, block)
             slices = check_top_macros(check, block)
-        check_chains(check, block, args.level, slices)
-        check_layers(check, block, args.level, settings)
+        if not args.cells_only:
+            check_chains(check, block, args.level, slices)
+            check_layers(check, block, args.level, settings)
     except Exception as error:
         traceback.print_exc()
         check.item("check ran", False, f"{type(error).__name__}: {error}")
