@@ -5,6 +5,10 @@ load_design 5_3_fillcell.odb 5_route.sdc
 
 set block [ord::get_db_block]
 
+# Bar the cells that the platform leaves out. Loading the routed database
+# clears the list, and hold repair otherwise reaches for HB1xp67 delay cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The level's own changes to its supply wiring
 if {[info exists ::env(ECO_SUPPLY_TCL)]} {
   source $::env(ECO_SUPPLY_TCL)
@@ -301,7 +305,15 @@ puts "eco: [llength $drc_nets] nets in the router's violations"
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set slew_misses [sta::max_slew_violation_count]
-set needs_repair [expr {$repair_timing && (("setup" in $repairs && $setup_before < $setup_margin) || ("hold" in $repairs && $hold_before < $hold_margin) || ([llength [lsearch -all -inline -regexp $repairs {^(design|slew)$}]] && $slew_misses > 0))}]
+
+# Hold padding comes off paths whose setup slack is under ECO_TAKEBACK_SLACK
+# (0 by default) where the hold slack exceeds ECO_TAKEBACK_HOLD. The flow's
+# hold repair pads port inputs against a view of both corners at once, and
+# the padding then costs setup at the slow corner that the fast corner's
+# hold does not need.
+set takeback_slack [expr {[info exists ::env(ECO_TAKEBACK_SLACK)] ? $::env(ECO_TAKEBACK_SLACK) : 0}]
+set takeback_hold [expr {[info exists ::env(ECO_TAKEBACK_HOLD)] ? $::env(ECO_TAKEBACK_HOLD) : 3 * $hold_margin + 25}]
+set needs_repair [expr {$repair_timing && (("setup" in $repairs && $setup_before < max($setup_margin, $takeback_slack)) || ("hold" in $repairs && $hold_before < $hold_margin) || ([llength [lsearch -all -inline -regexp $repairs {^(design|slew)$}]] && $slew_misses > 0))}]
 puts "eco: repairs [expr {$repair_timing ? $repairs : "none"}]"
 puts "eco: $slew_misses pins over their slew limit"
 if {!$needs_repair && [llength $drc_nets] == 0} {
@@ -341,12 +353,20 @@ if {$needs_repair} {
     split_slow_wires $block
   }
 
-  # Take back hold padding on paths that still miss setup, one buffer a
-  # path, where the hold slack can give the buffer's delay and the margin.
-  # The repair keeps hold buffers and does not weigh this move.
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20] {
-    set endpoint [get_property $path endpoint]
-    set hold_path [find_timing_paths -path_delay min -to $endpoint]
+  # Take back hold padding on paths short of setup, one buffer a path, where
+  # the hold slack can give the buffer's delay and the margin. The repair
+  # keeps hold buffers and does not weigh this move.
+  # Time each endpoint afresh, since a buffer taken off one path can lie on
+  # the next.
+  set endpoints [lmap path [find_timing_paths -path_delay max -slack_max $takeback_slack -group_path_count 200] {
+    get_property $path endpoint
+  }]
+  foreach endpoint $endpoints {
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+    if {[get_property $path slack] >= $takeback_slack} {
+      continue
+    }
+    set hold_path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
     set hold_slack [get_property $hold_path slack]
     foreach point [get_property $path points] {
       set inst [get_property [get_property $point pin] instance]
@@ -355,7 +375,7 @@ if {$needs_repair} {
       }
       set cell [get_name $inst]
       set delay [expr {[get_property $point arrival] - [get_property [lindex [get_property $path points] 0] arrival]}]
-      if {$hold_slack > 3 * $hold_margin + 25} {
+      if {$hold_slack > $takeback_hold} {
         puts [format "eco: %s taken off the path to %s, hold slack %.1f ps" $cell [get_full_name $endpoint] $hold_slack]
         remove_buffers $cell
       }

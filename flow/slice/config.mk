@@ -65,6 +65,12 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routed-database ECO: supply vias beside the SRAMs' pin edges go
 export ECO_SUPPLY_TCL = $(DESIGN_DIR)/sram_edge_vias.tcl
+
+# Port inputs carry two or three hold buffers each, for 30 to 45 ps of hold
+# slack at the fast corner and under 25 ps of setup slack at the slow one.
+# One buffer comes off each such path where 30 ps of hold slack remain.
+export ECO_TAKEBACK_SLACK = 25
+export ECO_TAKEBACK_HOLD = 30
 export TNS_END_PERCENT = 100
 
 # Abstract for the top

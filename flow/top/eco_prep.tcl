@@ -1,10 +1,5 @@
 # Top ECO settings
 
-# Bar the cells that the platform leaves out. The ECO stage loads no list of
-# its own, and its hold repair otherwise drives the wires to the stations
-# with HB1xp67 delay cells, whose slew then breaks the limit.
-set_dont_use $::env(DONT_USE_CELLS)
-
 # Split the wires that come within a tenth of the slew limit. The ECO reads
 # the open extraction, the one whose slews the project is judged on; a limit
 # of 230 ps, which served when the ECO read the layout tool's own extraction
