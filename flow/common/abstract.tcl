@@ -11,10 +11,15 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 
 # Read the constraints without input drivers, which a timing model would
-# count into every arc.
+# count into every arc. The top's constraints set their drivers whatever the
+# variable says, so the command is also left out while they are read.
 set ::env(SDC_WITHOUT_DRIVERS) 1
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+rename set_driving_cell abstract_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(CONSTRAINTS_SDC)
+rename set_driving_cell ""
+rename abstract_set_driving_cell set_driving_cell
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
