@@ -148,8 +148,14 @@ abstract-slice:
 		$(call results,slice)/pdcp_slice_fast.lib,\
 		$(call orfs,slice) -f $(flow_mk) abstract-views)
 
+# Abstract of the top for chip integration, from the routed top: its LEF with
+# the supply pins on M8 and M9, and one Liberty view a corner.
 abstract-top:
-	@echo "abstract-top: the top is not used as a block, nothing to write"
+	$(call run_stage,top,abstract,$(call results,top)/$(ABSTRACT_SOURCE).odb \
+		$(flow_root)/constraints/pdcp_top.sdc $(common_tcl)/abstract.tcl $(flow_root)/flow/top/abstract_supply.tcl \
+		$(flow_root)/flow/top/config.mk $(slice_abstract) $(call results,slice)/pdcp_slice_typical.lib,\
+		$(call results,top)/pdcp_top_fast.lib,\
+		$(call orfs,top) -f $(flow_mk) abstract-top-views)
 
 # Recipes that run inside the stock flow's make, with its variables exported.
 # Synthesis writes the netlist that the flow takes as 1_2_yosys.v.
@@ -168,6 +174,14 @@ abstract-views:
 	  ABSTRACT_CORNER=$$corner $(OPENROAD_CMD) $(flow_root)/flow/common/abstract.tcl \
 	    2>&1 | tee $(LOG_DIR)/7_abstract_$$corner.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# The top's settings name no typical views, so its typical corner takes the
+# platform's typical cells and the slice's typical view.
+.PHONY: abstract-top-views
+abstract-top-views: export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_RESULTS)/pdcp_slice_typical.lib
+abstract-top-views: abstract-views
+	$(OPENROAD_CMD) $(flow_root)/flow/top/abstract_supply.tcl 2>&1 | tee $(LOG_DIR)/7_abstract_supply.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 # The ECO stage repairs the routed database in place of the route stage's
 # copy, so that the final stage takes its result. The hook sets the layout
