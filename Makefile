@@ -13,7 +13,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
 
-.PHONY: help sim slice top levels flat-gds flat-timing targets views signoff ci ci-function ci-flow ci-early ci-checks clean
+.PHONY: help sim slice top levels flat-gds flat-timing targets views standalone-sdc signoff ci ci-function ci-flow ci-early ci-checks clean
 
 help:
 	@echo "make sim        testbench on the RTL, every run of tb/runs.txt"
@@ -71,6 +71,31 @@ targets:
 # Hand-off views
 views: levels
 	python3 scripts/collect_views.py --out build/views
+
+# Stand-alone constraints of each level, mode and corner, from the routed
+# databases and their parasitics
+SDC_OUT ?= build/sdc
+SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+standalone-sdc:
+	mkdir -p $(SDC_OUT)
+	for level in slice top; do \
+	  for mode in func shift; do \
+	    for corner in slow typical fast; do \
+	      if [ $$level = slice ]; then macros="$(SRAM_LIBS)"; \
+	      else macros=$(call results,slice)/pdcp_slice_$$corner.lib; fi; \
+	      results=$(FLOW_WORK)/$$level/results/asap7/pdcp_$$level/base; \
+	      STANDALONE_DESIGN=pdcp_$$level STANDALONE_MODE=$$mode STANDALONE_CORNER=$$corner \
+	      STANDALONE_ODB=$$results/6_final.odb STANDALONE_SPEF=$$results/6_final.spef \
+	      STANDALONE_SDC=constraints/pdcp_$$level.sdc STANDALONE_MACRO_LIBS="$$macros" \
+	      STANDALONE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	      STANDALONE_OUT=$(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.sdc \
+	      $(LAYOUT_EXE) -exit -no_init -threads 1 scripts/standalone_sdc.tcl > $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log; exit 1; }; \
+	      grep "^standalone_sdc: wrote" $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log; \
+	    done; \
+	  done; \
+	done
 
 # Continuous integration
 ci: ci-flow ci-function ci-early ci-checks
