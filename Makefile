@@ -13,7 +13,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
 
-.PHONY: help sim slice top levels flat-gds flat-timing targets views standalone-sdc signoff ci ci-function ci-flow ci-early ci-checks clean
+.PHONY: help sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc signoff ci ci-function ci-flow ci-early ci-checks clean
 
 help:
 	@echo "make sim        testbench on the RTL, every run of tb/runs.txt"
@@ -70,12 +70,35 @@ targets:
 
 # Hand-off views
 views: levels
-	python3 scripts/collect_views.py --out build/views
+	$(MAKE) abstract-top views-spef standalone-sdc
+	python3 scripts/collect_views.py --flow-work $(FLOW_WORK) --spef $(SPEF_OUT) --sdc $(SDC_OUT) --out build/views
+
+# Parasitics of each routed level, extracted as the sign-off extracts them.
+# The layout tool's own extraction reads the top's long wires heavier, which
+# moved the top's fast-corner hold slack by 12 ps (record views).
+EXTRACT_EXE ?= openroad
+SPEF_OUT ?= build/spef
+asap7 := $(FLOW_HOME)/platforms/asap7
+SRAM_MASTERS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+CELL_LEFS := $(asap7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(asap7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+macro_lefs_slice := $(foreach macro,$(SRAM_MASTERS),$(asap7)/lef/$(macro).lef)
+macro_lefs_top := $(call results,slice)/pdcp_slice.lef
+
+views-spef:
+	mkdir -p $(SPEF_OUT)
+	for level in slice top; do \
+	  if [ $$level = slice ]; then macros="$(macro_lefs_slice)"; else macros="$(macro_lefs_top)"; fi; \
+	  EXTRACT_LEFS="$(CELL_LEFS) $$macros" EXTRACT_DEF=$(FLOW_WORK)/$$level/results/asap7/pdcp_$$level/base/6_final.def \
+	  EXTRACT_RULES=$(asap7)/rcx_patterns.rules EXTRACT_TIMER_RC=$(asap7)/setRC.tcl EXTRACT_SPEF=$(SPEF_OUT)/pdcp_$$level.spef \
+	  $(EXTRACT_EXE) -no_splash -no_init -threads 1 -exit scripts/extract_views.tcl > $(SPEF_OUT)/pdcp_$$level.log 2>&1 \
+	    || { tail -5 $(SPEF_OUT)/pdcp_$$level.log; exit 1; }; \
+	  grep "^extract_views: wrote" $(SPEF_OUT)/pdcp_$$level.log; \
+	done
 
 # Stand-alone constraints of each level, mode and corner, from the routed
-# databases and their parasitics
+# databases and the parasitics above
 SDC_OUT ?= build/sdc
-SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+SRAM_LIBS := $(foreach macro,$(SRAM_MASTERS),$(asap7)/lib/NLDM/$(macro).lib)
 
 standalone-sdc:
 	mkdir -p $(SDC_OUT)
@@ -86,9 +109,9 @@ standalone-sdc:
 	      else macros=$(call results,slice)/pdcp_slice_$$corner.lib; fi; \
 	      results=$(FLOW_WORK)/$$level/results/asap7/pdcp_$$level/base; \
 	      STANDALONE_DESIGN=pdcp_$$level STANDALONE_MODE=$$mode STANDALONE_CORNER=$$corner \
-	      STANDALONE_ODB=$$results/6_final.odb STANDALONE_SPEF=$$results/6_final.spef \
+	      STANDALONE_ODB=$$results/6_final.odb STANDALONE_SPEF=$(SPEF_OUT)/pdcp_$$level.spef \
 	      STANDALONE_SDC=constraints/pdcp_$$level.sdc STANDALONE_MACRO_LIBS="$$macros" \
-	      STANDALONE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	      STANDALONE_PLATFORM=$(asap7) \
 	      STANDALONE_OUT=$(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.sdc \
 	      $(LAYOUT_EXE) -exit -no_init -threads 1 scripts/standalone_sdc.tcl > $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log 2>&1 \
 	        || { tail -5 $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log; exit 1; }; \

@@ -7,49 +7,59 @@ import shutil
 import sys
 from pathlib import Path
 
-SLICE = Path("build/flow/slice/results/asap7/pdcp_slice/base")
-TOP = Path("build/flow/top/results/asap7/pdcp_top/base")
+CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
 
-VIEWS = [
-    ("pdcp_slice.gds", SLICE / "6_final.gds"),
-    ("pdcp_slice.lef", SLICE / "pdcp_slice.lef"),
-    ("pdcp_slice_slow.lib", SLICE / "pdcp_slice_slow.lib"),
-    ("pdcp_slice_typical.lib", SLICE / "pdcp_slice_typical.lib"),
-    ("pdcp_slice_fast.lib", SLICE / "pdcp_slice_fast.lib"),
-    ("pdcp_slice.v", SLICE / "6_final.v"),
-    ("pdcp_slice.spef", SLICE / "6_final.spef"),
-    ("pdcp_slice.sdc", Path("constraints/pdcp_slice.sdc")),
-    ("pdcp_top.gds", TOP / "6_final.gds"),
-    ("pdcp_top.v", TOP / "6_final.v"),
-    ("pdcp_top.spef", TOP / "6_final.spef"),
-    ("pdcp_top.sdc", Path("constraints/pdcp_top.sdc")),
-    ("pdcp_top_flat.gds", Path("build/flat/pdcp_top_flat.gds")),
-]
+
+def views(flow_work, spef, sdc, flat):
+    """(name in the hand-off folder, source) of every view."""
+    slice_results = flow_work / "slice/results/asap7/pdcp_slice/base"
+    top_results = flow_work / "top/results/asap7/pdcp_top/base"
+    found = []
+    for design, results in (("pdcp_slice", slice_results), ("pdcp_top", top_results)):
+        found += [
+            (f"{design}.gds", results / "6_final.gds"),
+            (f"{design}.lef", results / f"{design}.lef"),
+            (f"{design}.v", results / "6_final.v"),
+            (f"{design}.spef", spef / f"{design}.spef"),
+        ]
+        found += [(f"{design}_{corner}.lib", results / f"{design}_{corner}.lib") for corner in CORNERS]
+        found += [(f"sdc/{design}_{mode}_{corner}.sdc", sdc / f"{design}_{mode}_{corner}.sdc")
+                  for mode in MODES for corner in CORNERS]
+    found.append(("pdcp_top_flat.gds", flat))
+    return found
 
 
 def main():
     parser = argparse.ArgumentParser(description="Copy the hand-off views into one folder with a checksum list.")
+    parser.add_argument("--flow-work", default="build/flow", help="the layout flow's work folder")
+    parser.add_argument("--spef", default="build/spef", help="folder of the extracted parasitics")
+    parser.add_argument("--sdc", default="build/sdc", help="folder of the stand-alone constraints")
+    parser.add_argument("--flat", default="build/flat/pdcp_top_flat.gds")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    missing = [str(source) for _, source in VIEWS if not source.is_file()]
+    # Check that every view is there before anything is copied
+    listed = views(Path(args.flow_work), Path(args.spef), Path(args.sdc), Path(args.flat))
+    missing = [str(source) for _, source in listed if not source.is_file()]
     if missing:
         for source in missing:
             print(f"collect_views: missing {source}")
         return 1
 
+    # Copy, and list a SHA-256 sum of each copy
     out = Path(args.out)
     if out.exists():
         shutil.rmtree(out)
-    out.mkdir(parents=True)
+    (out / "sdc").mkdir(parents=True)
     lines = []
-    for name, source in VIEWS:
+    for name, source in listed:
         shutil.copyfile(source, out / name)
         digest = hashlib.sha256((out / name).read_bytes()).hexdigest()
         lines.append(f"{digest}  {name}")
         print(f"collect_views: {name} from {source}")
     (out / "SHA256SUMS").write_text("\n".join(lines) + "\n")
-    print(f"collect_views: {len(VIEWS)} views in {out}")
+    print(f"collect_views: {len(listed)} views in {out}, sums in {out / 'SHA256SUMS'}")
     return 0
 
 
