@@ -13,7 +13,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
 
-.PHONY: help sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc signoff ci ci-function ci-flow ci-early ci-checks clean
+.PHONY: help sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc views-check signoff ci ci-function ci-flow ci-early ci-checks clean
 
 help:
 	@echo "make sim        testbench on the RTL, every run of tb/runs.txt"
@@ -120,6 +120,12 @@ standalone-sdc:
 	  done; \
 	done
 
+# The top's hand-off views in a fresh timing session, against the sign-off's
+# figures of the same layout
+views-check:
+	LAYOUT_EXE=$(LAYOUT_EXE) python3 scripts/views_check.py --views build/views \
+		--report $(SIGNOFF_OUT)/pdcp_top/report.json --out build/views_check
+
 # Continuous integration
 ci: ci-flow ci-function ci-early ci-checks
 	@echo "ci: 4 passed, 0 failed"
@@ -150,6 +156,7 @@ ci-checks:
 	$(MAKE) -C tests/cases/scan_shift all
 	$(MAKE) -C tests/cases/four_state all
 	$(MAKE) -C tests/cases/gate_latency all
+	$(MAKE) -C tests/cases/views_check all LAYOUT_EXE=$(LAYOUT_EXE)
 	scripts/check_floorplan.py --level slice --def $(call results,slice)/3_place.def \
 		--config flow/slice/config.mk --config build/flow/slice/plan/pdcp_slice.mk
 	scripts/check_floorplan.py --level top --def $(call results,top)/3_place.def \
