@@ -22,6 +22,7 @@ help:
 	@echo "make top        top flow to GDS, on the slice's abstract"
 	@echo "make flat-gds   flat GDS of the top with the slices' layout merged in"
 	@echo "make views      hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC)"
+	@echo "make views-check  the top's views timed against its sign-off report"
 	@echo "make ci         the checks that CI runs on every landing"
 	@echo "make signoff    every level from a clean build, then the sign-off command"
 
