@@ -144,6 +144,12 @@ paths apart and leaves them out of the comparison:
 +255.64 ps at the slow corner and +308.56 ps at the fast one. Counted with
 them, the shift-mode setup figures had missed the tolerance by 15 and 25 ps.
 
+The same steps ran on a later rebuild of the same commit, whose top misses
+setup in the sign-off's slack-only run (-73.70 ps, inside the top, on
+``g_slice[0].u_reset_pipe``). Its views gave every figure within 0.09 ps of
+that run's, and the check passes there too: the views reproduce the
+sign-off's timing whether or not the layout meets it.
+
 The cases in ``tests/cases/views_check`` show the check failing on a report
 20 ps off, on a missing figure, on a LEF without its M8 supply pins and on an
 SDC that names a missing port (``make -C tests/cases/views_check all``).
