@@ -2,14 +2,15 @@ Hand-off views
 ==============
 
 ``make views`` builds the views that chip integration receives and copies
-them into ``build/views`` with a ``SHA256SUMS`` list. This record covers the
-views of the rebuild of commit ``5171351``: the routed slice and top of that
-rebuild were copied into a work folder of their own, and the steps of
-``make views`` after ``levels`` ran there (``make -o levels views``, 1 min
-43 s with two threads). ``make views-check`` then timed the top's views in a
-fresh session and compared them with the sign-off's slack-only run on the
-same top DEF (``slack`` and ``electrical`` pass, verdict PARTIAL). The full
-sign-off report of the top did not exist yet.
+them into ``build/views`` with a ``SHA256SUMS`` list. The layouts of this
+record were routed after commit ``5171351`` with flow settings that are not
+committed, so each is named here by the SHA-256 of its top DEF. The routed
+slice and top of layout ``81911b59`` were copied into a work folder of their
+own, and the steps of ``make views`` after ``levels`` ran there (``make -o
+levels views``, 1 min 43 s with two threads). ``make views-check`` then timed
+the top's views in a fresh session and compared them with the sign-off's
+slack-only run on the same top DEF (``slack`` and ``electrical`` pass,
+verdict PARTIAL). No full sign-off report of the top existed.
 
 Views
 -----
@@ -144,7 +145,7 @@ paths apart and leaves them out of the comparison:
 +255.64 ps at the slow corner and +308.56 ps at the fast one. Counted with
 them, the shift-mode setup figures had missed the tolerance by 15 and 25 ps.
 
-The same steps ran on a later rebuild of the same commit, whose top misses
+The same steps ran on layout ``0d8bb549``, routed later, whose top misses
 setup in the sign-off's slack-only run (-73.70 ps, inside the top, on
 ``g_slice[0].u_reset_pipe``). Its views gave every figure within 0.09 ps of
 that run's, and the check passes there too: the views reproduce the
