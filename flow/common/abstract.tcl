@@ -21,7 +21,15 @@ read_sdc $::env(CONSTRAINTS_SDC)
 rename set_driving_cell ""
 rename abstract_set_driving_cell set_driving_cell
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+
+# Read the stage's parasitics, or those that ABSTRACT_SPEF names
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  if {![file exists $::env(ABSTRACT_SPEF)]} {
+    error "abstract: ABSTRACT_SPEF names $::env(ABSTRACT_SPEF), which does not exist"
+  }
+  read_spef $::env(ABSTRACT_SPEF)
+  puts "abstract: parasitics from $::env(ABSTRACT_SPEF)"
+} elseif {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
