@@ -149,13 +149,16 @@ abstract-slice:
 		$(call orfs,slice) -f $(flow_mk) abstract-views)
 
 # Abstract of the top for chip integration, from the routed top: its LEF with
-# the supply pins on M8 and M9, and one Liberty view a corner.
+# the supply pins on M8 and M9, and one Liberty view a corner. TOP_ABSTRACT_SPEF
+# names the parasitics to time it on, where they are not the stage's own.
+TOP_ABSTRACT_SPEF ?=
 abstract-top:
 	$(call run_stage,top,abstract,$(call results,top)/$(ABSTRACT_SOURCE).odb \
 		$(flow_root)/constraints/pdcp_top.sdc $(common_tcl)/abstract.tcl $(flow_root)/flow/top/abstract_supply.tcl \
-		$(flow_root)/flow/top/config.mk $(slice_abstract) $(call results,slice)/pdcp_slice_typical.lib,\
+		$(flow_root)/flow/top/config.mk $(slice_abstract) $(call results,slice)/pdcp_slice_typical.lib \
+		$(TOP_ABSTRACT_SPEF),\
 		$(call results,top)/pdcp_top_fast.lib,\
-		$(call orfs,top) -f $(flow_mk) abstract-top-views)
+		$(call orfs,top) -f $(flow_mk) ABSTRACT_SPEF=$(TOP_ABSTRACT_SPEF) abstract-top-views)
 
 # Recipes that run inside the stock flow's make, with its variables exported.
 # Synthesis writes the netlist that the flow takes as 1_2_yosys.v.
