@@ -71,12 +71,14 @@ targets:
 
 # Hand-off views
 views: levels
-	$(MAKE) abstract-top views-spef standalone-sdc
+	$(MAKE) views-spef
+	$(MAKE) abstract-top standalone-sdc TOP_ABSTRACT_SPEF=$(abspath $(SPEF_OUT))/pdcp_top.spef
 	python3 scripts/collect_views.py --flow-work $(FLOW_WORK) --spef $(SPEF_OUT) --sdc $(SDC_OUT) --out build/views
 
 # Parasitics of each routed level, extracted as the sign-off extracts them.
-# The layout tool's own extraction reads the top's long wires heavier, which
-# moved the top's fast-corner hold slack by 12 ps (record views).
+# The layout tool's own extraction put the top's clock arrival 23 ps early
+# and its fast-corner hold slack 12 ps low (record views), so the top's
+# timing views are written on these too.
 EXTRACT_EXE ?= openroad
 SPEF_OUT ?= build/spef
 asap7 := $(FLOW_HOME)/platforms/asap7
