@@ -22,7 +22,8 @@ view                                            made by
 ``pdcp_top_flat.gds``                           ``make flat-gds``
 ``pdcp_slice.v``, ``pdcp_top.v``                the final scan-stitched netlists (``6_final.v``)
 ``pdcp_slice.lef``, ``pdcp_top.lef``            ``abstract-slice``, ``abstract-top``
-``pdcp_<level>_<corner>.lib``                   the same targets, one session a corner (slow, typical, fast)
+``pdcp_<level>_<corner>.lib``                   the same targets, one session a corner (slow, typical, fast);
+                                                the top's on the SPEF below
 ``pdcp_<level>.spef``                           ``make views-spef``, extracted from ``6_final.def``
 ``sdc/pdcp_<level>_<mode>_<corner>.sdc``        ``make standalone-sdc``, 12 files
 ==============================================  ===========================================================
@@ -97,7 +98,22 @@ check read the top's fast-corner hold slack at -0.12 ps
 sign-off's +12.28 ps. ``make views-spef`` now extracts ``6_final.def`` of each
 level as the sign-off does. The top's SPEF is then the sign-off's own but for
 its date line, and the slice's differs only in the node numbers of 18
-coupling capacitances. The stand-alone SDC is generated from the same SPEF.
+coupling capacitances. The stand-alone SDC and the top's Liberty views are
+generated from the same SPEF. The mean clock arrival at the top's port
+registers shows the difference: the sign-off's slow-corner session takes
+585.41 ps, the generator 585.36 ps on the new SPEF and 562.54 ps on
+``6_final.spef``. The top's slow view changed accordingly:
+
+==========================  ===================  ===================
+insertion in the slow view  on ``6_final.spef``  on the new SPEF
+==========================  ===================  ===================
+``clk_core``, min to max    506.2 to 638.4 ps    530.1 to 672.8 ps
+``clk_axil``, min to max    491.4 to 592.4 ps    542.7 to 590.9 ps
+==========================  ===================  ===================
+
+The slice's views stay on its ``6_final.spef``, which the top's flow and
+sign-off read. On the slice the two extractions put the port registers'
+clock within 1 ps of each other.
 
 =====================  ============  ===================  ===================
 top, func               sign-off      views on 6_final     views as now
@@ -164,5 +180,5 @@ Not checked
 * The typical corner's SDC and Liberty views, which the check does not time.
 * The Liberty views' arcs against the layout's own timing, and the LEF's pin
   places against the DEF's. The flat GDS was written but not read back.
-* The Liberty views of the top are written on ``6_final.spef``, the layout
-  tool's extraction, like the slice's that the top's sign-off reads.
+* The slice's Liberty views are written on its ``6_final.spef``, the layout
+  tool's extraction, as the top's sign-off reads them.
