@@ -186,4 +186,4 @@ signoff:
 	done; exit $$status
 
 clean:
-	rm -rf build/flow build/sim build/ci build/signoff build/views
+	rm -rf build/flow build/sim build/ci build/signoff build/views build/spef build/sdc build/views_check
