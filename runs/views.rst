@@ -50,9 +50,10 @@ reads a variable, and each exception keeps the reason written above it in
 the working SDC. The top's file for ``func`` at the slow corner, for example,
 holds::
 
+    # Leg B, north edge
     # The budgets count from the mean clock arrival at the port registers,
-    # taken at u_ingress.entry_free[1121]$_SDFF_PP1_/CLK: 601.282 ps late and 523.791 ps early.
-    set_input_delay -clock clk_core -max 1121.282 [get_ports {legb_ack_valid legb_credit ...}]
+    # taken at u_ingress.candidate_entry[42]$_SDFF_PP0_/CLK: 625.54 ps late and 545.173 ps early.
+    set_input_delay -clock clk_core -max 1145.54 [get_ports {legb_ack_valid legb_credit ...}]
 
 The first generator copied the layout tool's reading of an output budget. For
 an output delay with a reference pin, that timer takes the register's early
@@ -92,14 +93,22 @@ Parasitics
 ----------
 
 The flow's ``6_final.spef`` comes from the layout tool's extraction, which
-reads the top's long wires heavier than the sign-off's. With it, the views
-check read the top's fast-corner hold slack at -0.12 ps
+differs from the sign-off's. With it, the views check read the top's fast-corner hold slack at -0.12 ps
 (``u_axil.access_addr[1]`` to ``u_regs.bearer_cfg[2]``) against the
 sign-off's +12.28 ps. ``make views-spef`` now extracts ``6_final.def`` of each
-level as the sign-off does. The top's SPEF is then the sign-off's own but for
-its date line, and the slice's differs only in the node numbers of 18
-coupling capacitances. The stand-alone SDC and the top's Liberty views are
-generated from the same SPEF. The mean clock arrival at the top's port
+level as the sign-off does:
+
+=====================  ============  ===================  ===================
+top, func              sign-off      views on 6_final     views as now
+=====================  ============  ===================  ===================
+setup, slow            +0.17 ps      -1.19 ps             -0.36 ps
+hold, fast             +12.28 ps     -0.12 ps             +12.28 ps
+=====================  ============  ===================  ===================
+
+The top's SPEF is then the sign-off's own but for its date line, and the
+slice's differs only in the node numbers of 18 coupling capacitances. The
+stand-alone SDC and the top's Liberty views are generated from the same
+SPEF. The mean clock arrival at the top's port
 registers shows the difference: the sign-off's slow-corner session takes
 585.41 ps, the generator 585.36 ps on the new SPEF and 562.54 ps on
 ``6_final.spef``. The top's slow view changed accordingly:
@@ -114,13 +123,6 @@ insertion in the slow view  on ``6_final.spef``  on the new SPEF
 The slice's views stay on its ``6_final.spef``, which the top's flow and
 sign-off read. On the slice the two extractions put the port registers'
 clock within 1 ps of each other.
-
-=====================  ============  ===================  ===================
-top, func               sign-off      views on 6_final     views as now
-=====================  ============  ===================  ===================
-setup, slow             +0.17 ps      -1.19 ps             -0.36 ps
-hold, fast              +12.28 ps     -0.12 ps             +12.28 ps
-=====================  ============  ===================  ===================
 
 Views check
 -----------
@@ -147,10 +149,10 @@ The check passes. The worst fast-corner hold path starts at a slice output
 (``g_slice[3].u_slice/a_out_data[10]``), so it rests on the slice views,
 whose SRAM arcs come from typical-only views, and that figure is an
 estimate. The slow-corner gaps of about 0.5 ps come from the reference
-register: the layout tool's timer picks
-``u_ingress.entry_free[1121]$_SDFF_PP1_/CLK`` as nearest the mean arrival,
-and the sign-off another register whose arrival differs by a fraction of a
-picosecond. On the slice (its views against its own slack-only sign-off run)
+register. Nearest the mean arrival, the layout tool's timer finds
+``u_ingress.candidate_entry[42]$_SDFF_PP0_/CLK`` and the sign-off
+``u_ingress.data_port[106]$_DFF_P_/CLK``, and their late arrivals differ by
+about as much. On the slice (its views against its own slack-only sign-off run)
 the gaps were at most 0.68 ps.
 
 The layout tool also holds the reset's asserting edge at the synchronizers'
@@ -159,7 +161,8 @@ time, because the cell has no check on that edge. The check lists those
 paths apart and leaves them out of the comparison:
 ``rst_core_n`` to ``u_core_reset_sync_axil.stage_n[0]$_DFF_PN0_/RESETN``,
 +255.64 ps at the slow corner and +308.56 ps at the fast one. Counted with
-them, the shift-mode setup figures had missed the tolerance by 15 and 25 ps.
+them, the shift-mode setup figures would stand 25.01 ps (slow) and 15.22 ps
+(fast) from the sign-off's.
 
 The same steps ran on layout ``0d8bb549``, routed later, whose top misses
 setup in the sign-off's slack-only run (-73.70 ps, inside the top, on
