@@ -13,7 +13,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
 
-.PHONY: help sim slice top levels flat-gds flat-timing targets views signoff ci ci-function ci-flow ci-early ci-checks clean
+.PHONY: help sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc views-check signoff ci ci-function ci-flow ci-early ci-checks clean
 
 help:
 	@echo "make sim        testbench on the RTL, every run of tb/runs.txt"
@@ -22,6 +22,7 @@ help:
 	@echo "make top        top flow to GDS, on the slice's abstract"
 	@echo "make flat-gds   flat GDS of the top with the slices' layout merged in"
 	@echo "make views      hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC)"
+	@echo "make views-check  the top's views timed against its sign-off report"
 	@echo "make ci         the checks that CI runs on every landing"
 	@echo "make signoff    every level from a clean build, then the sign-off command"
 
@@ -70,7 +71,63 @@ targets:
 
 # Hand-off views
 views: levels
-	python3 scripts/collect_views.py --out build/views
+	$(MAKE) views-spef
+	$(MAKE) abstract-top standalone-sdc TOP_ABSTRACT_SPEF=$(abspath $(SPEF_OUT))/pdcp_top.spef
+	python3 scripts/collect_views.py --flow-work $(FLOW_WORK) --spef $(SPEF_OUT) --sdc $(SDC_OUT) --out build/views
+
+# Parasitics of each routed level, extracted as the sign-off extracts them.
+# The layout tool's own extraction put the top's clock arrival 23 ps early
+# and its fast-corner hold slack 12 ps low (record views), so the top's
+# timing views are written on these too.
+EXTRACT_EXE ?= openroad
+SPEF_OUT ?= build/spef
+asap7 := $(FLOW_HOME)/platforms/asap7
+SRAM_MASTERS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+CELL_LEFS := $(asap7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(asap7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+macro_lefs_slice := $(foreach macro,$(SRAM_MASTERS),$(asap7)/lef/$(macro).lef)
+macro_lefs_top := $(call results,slice)/pdcp_slice.lef
+
+views-spef:
+	mkdir -p $(SPEF_OUT)
+	for level in slice top; do \
+	  if [ $$level = slice ]; then macros="$(macro_lefs_slice)"; else macros="$(macro_lefs_top)"; fi; \
+	  EXTRACT_LEFS="$(CELL_LEFS) $$macros" EXTRACT_DEF=$(FLOW_WORK)/$$level/results/asap7/pdcp_$$level/base/6_final.def \
+	  EXTRACT_RULES=$(asap7)/rcx_patterns.rules EXTRACT_TIMER_RC=$(asap7)/setRC.tcl EXTRACT_SPEF=$(SPEF_OUT)/pdcp_$$level.spef \
+	  $(EXTRACT_EXE) -no_splash -no_init -threads 1 -exit scripts/extract_views.tcl > $(SPEF_OUT)/pdcp_$$level.log 2>&1 \
+	    || { tail -5 $(SPEF_OUT)/pdcp_$$level.log; exit 1; }; \
+	  grep "^extract_views: wrote" $(SPEF_OUT)/pdcp_$$level.log; \
+	done
+
+# Stand-alone constraints of each level, mode and corner, from the routed
+# databases and the parasitics above
+SDC_OUT ?= build/sdc
+SRAM_LIBS := $(foreach macro,$(SRAM_MASTERS),$(asap7)/lib/NLDM/$(macro).lib)
+
+standalone-sdc:
+	mkdir -p $(SDC_OUT)
+	for level in slice top; do \
+	  for mode in func shift; do \
+	    for corner in slow typical fast; do \
+	      if [ $$level = slice ]; then macros="$(SRAM_LIBS)"; \
+	      else macros=$(call results,slice)/pdcp_slice_$$corner.lib; fi; \
+	      results=$(FLOW_WORK)/$$level/results/asap7/pdcp_$$level/base; \
+	      STANDALONE_DESIGN=pdcp_$$level STANDALONE_MODE=$$mode STANDALONE_CORNER=$$corner \
+	      STANDALONE_ODB=$$results/6_final.odb STANDALONE_SPEF=$(SPEF_OUT)/pdcp_$$level.spef \
+	      STANDALONE_SDC=constraints/pdcp_$$level.sdc STANDALONE_MACRO_LIBS="$$macros" \
+	      STANDALONE_PLATFORM=$(asap7) \
+	      STANDALONE_OUT=$(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.sdc \
+	      $(LAYOUT_EXE) -exit -no_init -threads 1 scripts/standalone_sdc.tcl > $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log; exit 1; }; \
+	      grep "^standalone_sdc: wrote" $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log; \
+	    done; \
+	  done; \
+	done
+
+# The top's hand-off views in a fresh timing session, against the sign-off's
+# figures of the same layout
+views-check:
+	LAYOUT_EXE=$(LAYOUT_EXE) python3 scripts/views_check.py --views build/views \
+		--report $(SIGNOFF_OUT)/pdcp_top/report.json --out build/views_check
 
 # Continuous integration
 ci: ci-flow ci-function ci-early ci-checks
@@ -102,6 +159,7 @@ ci-checks:
 	$(MAKE) -C tests/cases/scan_shift all
 	$(MAKE) -C tests/cases/four_state all
 	$(MAKE) -C tests/cases/gate_latency all
+	$(MAKE) -C tests/cases/views_check all LAYOUT_EXE=$(LAYOUT_EXE)
 	scripts/check_floorplan.py --level slice --def $(call results,slice)/3_place.def \
 		--config flow/slice/config.mk --config build/flow/slice/plan/pdcp_slice.mk
 	scripts/check_floorplan.py --level top --def $(call results,top)/3_place.def \
@@ -132,4 +190,4 @@ signoff:
 	done; exit $$status
 
 clean:
-	rm -rf build/flow build/sim build/ci build/signoff build/views
+	rm -rf build/flow build/sim build/ci build/signoff build/views build/spef build/sdc build/views_check
