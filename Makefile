@@ -13,7 +13,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
 
-.PHONY: help sim slice top levels flat-gds flat-timing targets views signoff ci ci-function ci-flow ci-early ci-checks clean
+.PHONY: help sim slice top levels flat-gds flat-timing targets views picture signoff ci ci-function ci-flow ci-early ci-checks clean
 
 help:
 	@echo "make sim        testbench on the RTL, every run of tb/runs.txt"
@@ -22,6 +22,7 @@ help:
 	@echo "make top        top flow to GDS, on the slice's abstract"
 	@echo "make flat-gds   flat GDS of the top with the slices' layout merged in"
 	@echo "make views      hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC)"
+	@echo "make picture    floorplan picture for the README, from the routed top"
 	@echo "make ci         the checks that CI runs on every landing"
 	@echo "make signoff    every level from a clean build, then the sign-off command"
 
@@ -44,6 +45,13 @@ flat-gds:
 	mkdir -p build/flat
 	$(PYTHON_EXE) scripts/merge_gds.py --top $(call results,top)/6_final.gds \
 		--block pdcp_slice=$(call results,slice)/6_final.gds --out build/flat/pdcp_top_flat.gds
+
+# Floorplan picture for the README, from the routed top and the floorplan plan
+picture:
+	$(PYTHON_EXE) scripts/floorplan_picture.py --top-def $(call results,top)/6_final.def \
+		--plan $(FLOW_WORK)/top/plan/pdcp_top.tcl --slice-lef $(call results,slice)/pdcp_slice.lef \
+		--slice-def $(call results,slice)/6_final.def --macro-lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+		--out doc/images/top_floorplan.png
 
 # Flat timing across both levels, from the sign-off runs' netlists and
 # extracted parasitics, and the targets that the sign-off does not measure
