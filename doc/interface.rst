@@ -223,8 +223,11 @@ bits        name       meaning
 ==========  =========  ========================================================
 
 The block holds up to two requests per leg, and serves them in order, one burst
-at a time. ``legX_req_ready`` is low when both places are full and during a
-core reset.
+at a time. The burst being sent keeps its place until its last beat is on
+``legX_valid``, so while it is sent the block takes one more request.
+``legX_req_ready`` is low when both places are full and during a core reset.
+Once both are full, it rises in the cycle after the last beat of the burst
+being sent.
 
 Data stream
 ~~~~~~~~~~~
@@ -247,7 +250,9 @@ descriptor in bits 47:0 and the handle in bits 58:48; the other bits are zero,
 and ``legX_bytes`` is 0. The data beats follow, beginning with the SDU's first
 beat. A burst without head begins at the beat that the token names. The SDU's
 beats are numbered from 0. The token returned after beat ``n`` names beat
-``n + 1``, and is only meaningful in a later burst of the same handle.
+``n + 1``, and is only meaningful in a later burst of the same handle. A burst
+with head set and beats 0 is a single header beat, with ``legX_last`` high,
+``legX_end`` low and a token that names beat 0 of the SDU's first chunk.
 
 A burst ends after the number of data beats asked for, or earlier at the SDU's
 last beat, which has ``legX_end`` high. ``legX_last`` is high on the burst's
@@ -255,7 +260,7 @@ final beat in either case. ``legX_bytes`` is 0 on every beat but the SDU's
 last, which carries the byte count that PDCP gave with it.
 
 A burst is answered with a single error beat (kind 2, ``legX_last`` and
-``legX_end`` high, data zero) in place of its data when:
+``legX_end`` high, data and ``legX_bytes`` zero) in place of its data when:
 
 * the handle's slice is not present (slice field of ``NUM_SLICES`` or more),
 * the entry is not live, that is, not yet issued, already released or being
@@ -265,6 +270,7 @@ A burst is answered with a single error beat (kind 2, ``legX_last`` and
 * the token's chunk does not belong to the SDU (a stale token), including a
   chunk that has been freed, or taken by another SDU whose beats are still
   being written,
+* the token names a beat past the SDU's last beat in its last chunk,
 * head is 0 and beats is 0.
 
 If the SDU is released while a burst of it is being sent, the beats already
@@ -347,6 +353,15 @@ SDU itself, and when the SDU's storage is released and the handle returned. A
 notice therefore never names a handle that has since been reissued. A leg that
 gets a notice must still report the SDU (normally as dropped).
 
+A notice is on ``legX_notice_valid`` at most 20 cycles after the event that
+owes it, which is the cycle in which the other leg's delivery report is taken,
+or the cycle in which the expiry starts the release (see `Discard timer`_).
+Each slice sends the notices that it owes one leg one at a time, at most one
+every ``NUM_SLICES`` cycles and not always in the order in which they became
+owed. Each other notice of the same slice to leg X that is sent in the
+meantime, or that leg X's own report cancels, can delay the notice by
+``NUM_SLICES`` cycles more.
+
 Handle life
 -----------
 
@@ -402,9 +417,8 @@ expires when the tick counter reaches ``T0 + N`` (modulo 1,024), where ``T0`` is
 its value in the cycle in which the first beat is taken. The release starts at
 most ``32 + K`` cycles after that tick, where ``K`` is the number of other SDUs of
 the same slice expiring at the same tick, or when the SDU's last beat is
-written, if that is later. Owed notices then leave as the slice is polled, one
-per 8 cycles per slice and leg at the slowest. A timer of 0 means that the SDU never
-expires.
+written, if that is later. The owed notices then follow as `Discard notices`_
+states. A timer of 0 means that the SDU never expires.
 
 Registers
 ---------
@@ -436,9 +450,9 @@ address    name                    type  reset         fields
 0x004      ``TICK_PERIOD``         RW    0x0000_03FF   [23:0] core cycles per tick, minus one; a value below 7 acts as 7; a write applies from the next tick
 0x008      ``TICK_NOW``            RO    0             [9:0] tick counter
 0x010      ``SDUS_IN``             RO    0             SDUs whose handle was issued
-0x014      ``FREED_DELIVERED``     RO    0             handles returned with cause 0
-0x018      ``FREED_DROPPED``       RO    0             handles returned with cause 1
-0x01C      ``FREED_EXPIRED``       RO    0             handles returned with cause 2
+0x014      ``FREED_DELIVERED``     RO    0             handles taken on the free port with cause 0
+0x018      ``FREED_DROPPED``       RO    0             handles taken on the free port with cause 1
+0x01C      ``FREED_EXPIRED``       RO    0             handles taken on the free port with cause 2
 0x020      ``DROPPED_REPORTS_A``   RO    0             reports of leg A that were dropped
 0x024      ``DROPPED_REPORTS_B``   RO    0             reports of leg B that were dropped
 0x028      ``ERROR_BEATS_A``       RO    0             error beats sent on leg A
@@ -446,7 +460,9 @@ address    name                    type  reset         fields
 0x100+4b   ``BEARER[b]``           RW    0x0001_0000   [9:0] timer in ticks (0: none), [16] duplication, [17] primary leg (0 A, 1 B)
 =========  ======================  ====  ============  ============================================================
 
-Counters are 32 bits and wrap. A change of ``BEARER[b]`` applies to SDUs whose
+Counters are 32 bits and wrap. A ``FREED_*`` counter counts a handle once PDCP
+has taken it (``pdcp_free_valid`` and ``pdcp_free_ready`` high), and not while
+it is offered. A change of ``BEARER[b]`` applies to SDUs whose
 first beat is taken from the second cycle after the write's response is sent.
 
 Scan
@@ -466,20 +482,3 @@ chains hold the top's own flip-flops: three on ``clk_core`` and one on
 ``clk_axil``. Every flip-flop but those of the reset synchronizers is on a
 chain. Shift runs at 100 MHz on both clocks, with ``rst_core_n`` and
 ``rst_axil_n`` high. In function, hold ``scan_mode`` and ``scan_en`` low.
-
-Open points
------------
-
-The following are not yet specified, and the testbench takes the values in
-parentheses:
-
-* the latency of a notice after the event that owes it (64 cycles plus one
-  for each other SDU of the slice expiring at the same tick),
-* ``legX_bytes`` on an error beat, and ``legX_end`` and the token of a
-  header-only burst (0, 0, and the head chunk at beat 0),
-* a token that names a beat past the SDU's last beat inside its last chunk
-  (never sent),
-* whether the burst in service holds one of the leg's two request places
-  (it does, until its last beat has left),
-* whether the ``FREED_*`` counters count a handle when it is offered or when
-  it is taken (compared only when the free port is idle).

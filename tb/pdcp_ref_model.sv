@@ -19,9 +19,9 @@ package pdcp_ref_pkg;
   // report was taken, because cancellation only acts once the report is applied.
   localparam int NOTICE_CANCEL_SLACK = REPORT_LATENCY_LIMIT + 2;
 
-  // Allowance from release start to the notice, on top of the notice backlog.
-  // Notices have no stated latency, so this only catches one that never comes.
-  localparam int NOTICE_SLACK = 64;
+  // Latest notice after the event that owes it, while the slice owes the leg no
+  // other notice. Each other notice of the slice to the leg adds a poll round.
+  localparam int NOTICE_LATENCY = 20;
 
   // A gap inside a burst is a fault only while this many credits are held,
   // which covers every reservation that can be in flight ahead of the port.
@@ -192,7 +192,9 @@ package pdcp_ref_pkg;
     int status[2];
     longint report_cycle[2];
     int owed_delivery[2];
-    longint delivery_deadline[2];
+    longint delivery_event[2];
+    longint delivery_mark[2];
+    longint expiry_mark[2];
     int notices[2];
     bit report_queued[2];
 
@@ -302,6 +304,9 @@ package pdcp_ref_pkg;
     int released_by_expiry;
     int released_by_reports;
     int error_beats_total;
+
+    // notices sent, or cancelled by the leg's own report, by leg and slice
+    longint notice_marks[2][MAX_SLICES];
 
     function new();
       for (int b = 0; b < 32; b++) begin
@@ -586,6 +591,8 @@ package pdcp_ref_pkg;
       s.slice = slice % MAX_SLICES;
       s.issue_cycle = cycle;
       s.state = SDU_LIVE;
+      s.expiry_mark[0] = notice_marks[0][s.slice];
+      s.expiry_mark[1] = notice_marks[1][s.slice];
       by_handle[handle] = s;
       held_count++;
       held_in_slice[s.slice]++;
@@ -657,13 +664,17 @@ package pdcp_ref_pkg;
         dropped_reports[leg]++;
         return 0;
       end
+      if (s.owed_delivery[leg] > s.notices[leg] || (s.timer != 0 && s.notices[leg] == 0 && expiry_possible(s, cycle)))
+        notice_marks[leg][s.slice]++;
       s.reported[leg] = 1;
       s.status[leg] = status;
       s.report_cycle[leg] = cycle;
       if (status == STATUS_DELIVERED && s.serve[other] && !s.reported[other]) begin
         s.owed_delivery[other]++;
-        if (s.owed_delivery[other] == 1)
-          s.delivery_deadline[other] = cycle + REPORT_LATENCY_LIMIT + NOTICE_SLACK + 8 * held_in_slice[s.slice];
+        if (s.owed_delivery[other] == 1) begin
+          s.delivery_event[other] = cycle;
+          s.delivery_mark[other] = notice_marks[other][s.slice];
+        end
       end
       // Both legs reporting in one cycle owe no notice.
       if (s.reported[other] && s.report_cycle[other] == cycle && s.status[other] == STATUS_DELIVERED
@@ -684,6 +695,7 @@ package pdcp_ref_pkg;
         fail($sformatf("leg %s notice for %s, which the leg does not serve", leg ? "B" : "A", s.name()));
         return s;
       end
+      notice_marks[leg][s.slice]++;
       if (s.reported[leg] && cycle > s.report_cycle[leg] + NOTICE_CANCEL_SLACK)
         fail($sformatf("leg %s notice for %s %0d cycles after the leg reported it", leg ? "B" : "A",
                        s.name(), cycle - s.report_cycle[leg]));
@@ -696,20 +708,10 @@ package pdcp_ref_pkg;
       return s;
     endfunction
 
-    // Notices leave one a cycle, and one per 8 cycles for each slice at the slowest, so those of every
-    // SDU expiring near the same tick can come first.
-    function int notice_backlog(pdcp_sdu s);
-      int count;
-      int in_slice;
-      count = 0;
-      in_slice = 0;
-      for (longint t = s.expiry_tick - 4; t <= s.expiry_tick + 1; t++) begin
-        if (expiring_at.exists(t))
-          count += expiring_at[t];
-        if (slice_expiring.exists(t * MAX_SLICES + s.slice))
-          in_slice += slice_expiring[t * MAX_SLICES + s.slice];
-      end
-      return (count > 8 * in_slice) ? count : 8 * in_slice;
+    // Latest cycle for a notice owed since the given cycle, counting a poll round
+    // for each notice of the same slice and leg sent or cancelled since the mark
+    function longint notice_deadline(int leg, pdcp_sdu s, longint since, longint mark);
+      return since + NOTICE_LATENCY + longint'(num_slices) * (notice_marks[leg][s.slice] - mark);
     endfunction
 
     // Check that notices owed for deliveries and expiries have come
@@ -720,24 +722,33 @@ package pdcp_ref_pkg;
         s = by_handle[h];
         if (s == null)
           continue;
-        for (int leg = 0; leg < 2; leg++)
-          if (s.owed_delivery[leg] > 0 && s.notices[leg] == 0 && cycle > s.delivery_deadline[leg]
-              && (!s.reported[leg] || s.report_cycle[leg] > s.delivery_deadline[leg])) begin
-            fail($sformatf("leg %s has no notice for %s by cycle %0d, though the other leg reported it delivered",
-                           leg ? "B" : "A", s.name(), s.delivery_deadline[leg]));
+        for (int leg = 0; leg < 2; leg++) begin
+          if (s.owed_delivery[leg] == 0 || s.notices[leg] != 0)
+            continue;
+          deadline = notice_deadline(leg, s, s.delivery_event[leg], s.delivery_mark[leg]);
+          if (cycle > deadline && (!s.reported[leg] || s.report_cycle[leg] > deadline)) begin
+            fail($sformatf("leg %s has no notice for %s by cycle %0d, though the other leg reported it delivered in cycle %0d",
+                           leg ? "B" : "A", s.name(), deadline, s.delivery_event[leg]));
             s.notices[leg] = 1;
           end
+        end
         if (s.timer == 0 || !s.timer_known)
           continue;
-        deadline = release_deadline(s) + NOTICE_SLACK + notice_backlog(s);
-        if (cycle <= deadline)
+        // Count the notices from a little before the earliest release on
+        if (cycle + 16 < release_earliest(s)) begin
+          s.expiry_mark[0] = notice_marks[0][s.slice];
+          s.expiry_mark[1] = notice_marks[1][s.slice];
           continue;
-        for (int leg = 0; leg < 2; leg++)
-          if (s.serve[leg] && s.notices[leg] == 0 && (!s.reported[leg] || s.report_cycle[leg] > deadline)) begin
-            fail($sformatf("leg %s has no notice for %s, whose timer of %0d ticks ran out by cycle %0d",
-                           leg ? "B" : "A", s.name(), s.timer, release_deadline(s)));
+        end
+        for (int leg = 0; leg < 2; leg++) begin
+          deadline = notice_deadline(leg, s, release_deadline(s), s.expiry_mark[leg]);
+          if (cycle > deadline && s.serve[leg] && s.notices[leg] == 0
+              && (!s.reported[leg] || s.report_cycle[leg] > deadline)) begin
+            fail($sformatf("leg %s has no notice for %s by cycle %0d, whose timer of %0d ticks ran out by cycle %0d",
+                           leg ? "B" : "A", s.name(), deadline, s.timer, release_deadline(s)));
             s.notices[leg] = 1;
           end
+        end
       end
     endfunction
 
@@ -886,8 +897,9 @@ package pdcp_ref_pkg;
         index = find_chunk(s, b.chunk);
         if (index >= 0) begin
           b.first_index = index * 4 + b.start_beat;
+          // A token past the last beat, inside the last chunk, gets an error beat
           if (b.first_index >= s.beats)
-            fail($sformatf("bench: leg %s token beyond the end of %s", leg ? "B" : "A", s.name()));
+            b.must_error = 1;
         end else if (owned_elsewhere(s, b.chunk) || chunk_known_free[s.slice][b.chunk])
           b.must_error = 1;
         else

@@ -1312,12 +1312,95 @@ module pdcp_tb;
     wait_quiet("error beats");
   endtask
 
+  task automatic events_token_past_end();
+    pdcp_item item;
+    pdcp_sdu s;
+    int last_chunk;
+    note("tokens past the last beat of the last chunk");
+    item = send(87, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+    s = item.sdu;
+    learn_chunks(0, s);
+    last_chunk = s.chunk_of[s.chunks() - 1];
+
+    // ask for beats 2 and 3 of a last chunk that holds beats 0 and 1
+    request_at(0, {11'(s.handle), 1'b0, 8'(last_chunk), 2'd2, 10'd4}, cycle + 1);
+    request_at(1, {11'(s.handle), 1'b0, 8'(last_chunk), 2'd3, 10'd1}, cycle + 1);
+    request_at(1, {11'(s.handle), 1'b0, 8'(last_chunk), 2'd1, 10'd4}, cycle + 2);
+    wait_leg_idle(0);
+    wait_leg_idle(1);
+    report_both(s, STATUS_DELIVERED, STATUS_DELIVERED, cycle + 1);
+    wait_quiet("tokens past the end");
+  endtask
+
+  // The burst being sent keeps its request place until its last beat.
+  task automatic events_request_places();
+    pdcp_item item;
+    pdcp_sdu s;
+    pdcp_request first;
+    pdcp_request second;
+    pdcp_request third;
+    longint last_beat;
+    note("request places while a burst waits for credits");
+    item = send(1500, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+    s = item.sdu;
+    wait_leg_idle(0);
+    wait_cycles(100);
+
+    // stop the credits so that the first burst stops part way
+    legs[0].credits_on = 0;
+    first = legs[0].queue_request(head_request(s, s.beats), cycle + 1);
+    second = legs[0].queue_request(head_request(s, 1), cycle + 2);
+    third = legs[0].queue_request(head_request(s, 2), cycle + 3);
+    wait_cycles(200);
+    if (first.burst == null || second.burst == null)
+      model.fail("leg A did not take two requests while its first burst waited for credits");
+    else if (first.burst.complete || !first.burst.started)
+      model.fail("bench: the first burst did not stop part way");
+    if (third.burst != null)
+      model.fail($sformatf("leg A took a third request in cycle %0d while its first burst waited for credits",
+                           third.burst.taken_cycle));
+
+    // the third request goes in once the first burst's last beat has left
+    legs[0].start_credits();
+    wait_leg_idle(0);
+    last_beat = first.burst.previous_cycle;
+    if (third.burst.taken_cycle != last_beat + 1)
+      model.fail($sformatf("leg A took the third request in cycle %0d, the first burst ended in cycle %0d",
+                           third.burst.taken_cycle, last_beat));
+    note($sformatf("first burst ended in cycle %0d, third request taken in cycle %0d", last_beat,
+                   third.burst.taken_cycle));
+    report_both(s, STATUS_DELIVERED, STATUS_DELIVERED, cycle + 1);
+    wait_quiet("request places");
+  endtask
+
+  // A handle counts in FREED_* once PDCP takes it, not while it is offered.
+  task automatic events_free_counters();
+    pdcp_item item;
+    note("release counters while the free port holds a handle");
+    item = send(64, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+    free_mode = FREE_NEVER;
+    report_both(item.sdu, STATUS_DELIVERED, STATUS_DROPPED, cycle + 1);
+    while (!free_held)
+      @(step_done);
+    wait_cycles(20);
+    check_counters("handle offered, not taken");
+    free_mode = FREE_ALWAYS;
+    wait_quiet("free counters");
+    check_counters("handle taken");
+  endtask
+
   task automatic test_events();
     power_up();
     events_both_legs();
     events_not_pending();
     events_dup_off();
     events_errors();
+    events_token_past_end();
+    events_request_places();
+    events_free_counters();
     check_counters("events");
     events_collision();
     check_counters("collision sweep");
