@@ -24,8 +24,8 @@ column  slices            x (um)              clock pin x (about, um)
 2       2 (R0), 5 (MX)    466.49 to 670.83    569
 ======  ================  ==================  ======================
 
-The figures in this chapter are planned unless a run is named. No level has
-been routed, so wire lengths and slacks after routing are not yet known.
+The figures in this chapter are planned unless a run is named. The routed
+buses are measured in `Routed buses`_.
 
 Buses
 -----
@@ -173,6 +173,63 @@ place does not use it. The buses that must cross a slice (the leg buses between
 the spine and their side channel) do so on M7, which the slices leave to the
 top, and each crossing is short enough to need no repeater.
 
+Routed buses
+------------
+
+The table below is generated from the routed top by ``scripts/bus_report.py``.
+The script reads the routed DEF and follows every slice pin of each bus, at
+all six places, back through repeaters and stations to the flop or port that
+launches it, or forward through merge gates, repeaters and stations to the flop
+or port that captures it. It then times the paths through those pins in the
+layout tool, with the slices by their timing views as the sign-off times the
+top, the top's extracted parasitics, and the constraints' 5% derates. It fails
+on a bus whose pins it can't find, on a path that ends at a slice or at logic,
+on a leg bus without exactly one station per path, and on any line of the DEF
+or of the timing log that it can't read.
+
+.. include:: bus_table.inc
+
+The columns mean the following:
+
+* width: the bus's pins on one slice.
+* layers: each layer's share of the routed wire of all the bus's nets, where
+  it is at least 5%.
+* wire per signal: the routed wire of all the bus's nets, divided by its width.
+  It includes the branches to all six places.
+* longest path: the sum of the cell-to-cell distances along the longest path
+  from the launching to the capturing register, measured along x and y.
+* repeaters: the buffers and inverters on the bus's paths, counted once each,
+  with the least and most on one path. The merge gates of a westbound bus are
+  counted apart.
+* spacing: the mean over all paths of the path length divided by the number
+  of its repeaters plus one.
+* stations and feed-throughs: the stations that each path passes, and the
+  slices that a path passes through.
+* setup and hold: the worst slack of the paths through the bus, in mode
+  ``func``. The sign-off's own pair is setup at SS and hold at FF.
+
+The core clock is a clock tree, and its slacks are not figures of the bus.
+Its row gives the trunk from the ``clk_core`` pin to the slices' clock pins.
+The reset and scan row holds ``rst_core``, ``scan_en`` and the chain inputs
+and outputs of each slice.
+
+To make the table again from a signed-off top, run the script on that top's
+DEF, netlist and parasitics and on the slice's abstract and timing views, for
+example:
+
+.. code-block:: sh
+
+   LAYOUT_EXE=... python3 scripts/bus_report.py \
+       --def build/signoff/pdcp_top/layout/final.def \
+       --netlist build/signoff/pdcp_top/layout/final.v \
+       --spef 'build/signoff/pdcp_top/parasitics/{corner}.spef' \
+       --slice-lef build/flow/slice/results/asap7/pdcp_slice/base/pdcp_slice.lef \
+       --slice-lib 'build/flow/slice/results/asap7/pdcp_slice/base/pdcp_slice_{corner}.lib' \
+       --source 'top run NN' --table doc/bus_table.inc
+
+``make -C tests/cases/bus_report`` runs the script on small inputs, including
+bad ones that it must reject.
+
 Repeater spacing
 ----------------
 
@@ -233,31 +290,26 @@ total               636                                                  4,820
 
 The resets and scan wires add about 100 RVT buffers.
 
-Placed buses
-~~~~~~~~~~~~
+Buses as routed
+~~~~~~~~~~~~~~~
 
-The placed top of run 8 has 9,109 cells outside the hub strip, of which 8,186
-are buffers and 836 are OR or NOR gates (record top-placement). That is nearly
-twice the plan. Most of these buffers were inserted by the timing repair on
-the long nets, where the plan counts repeaters at their best spacing. The
-placer also put them almost all in the spine:
+The routed top carries about three times the planned 4,820 bus cells (see
+`Routed buses`_). The repeaters at their derived spacing are only part of it.
+The flow also places a tap at each column and climb buffers, the hold repair
+pads the short paths into the stations, and the ECO splits every wire that
+comes within a tenth of the slew limit (record top-routing, runs 38 to 45).
+The cell-to-cell spacing on the paths is therefore shorter than the 110 to
+150 um derived above.
 
-================  ======  ========  ===============  ===============
-room              cells   buffers   OR and NOR       area used
-================  ======  ========  ===============  ===============
-spine             7,304   6,431     819              8.6%
-gaps              1,408   1,386     17               3.3%
-south channel     332     307       0                0.5%
-north channel     56      56        0                0.1%
-east strip        9       6         0                0.1%
-================  ======  ========  ===============  ===============
-
-Nothing in the flow yet holds the leg buses to their side channels. The
-placer takes the shortest way from the hub to the slice pins, which all face
-the spine. If the router follows the cells, the spine carries the leg buses as
-well, up to 636 signals against 324 usable tracks. The global route's
-congestion report decides this, and it does not exist yet. If the spine
-overflows, the leg buses' repeaters must be held in their side channels.
+The first placements put nearly all bus cells in the spine, because the placer
+takes the shortest way from the hub to the slice pins (top run 8, record
+top-placement). The flow now holds the merge gates, the stations and the
+channel repeaters in the leg's side channel, gives each leg command a tap and
+a climb buffer in its column, and places the spine and channel repeaters
+itself (record top-routing, runs 11 to 16 and 34 to 36). The routed buses
+follow their planned corridors, as the layer shares in the table show: the
+spine on M4 and M6, and the leg buses on M4 and M6 in the channels and on M7
+over the slices.
 
 Corridor capacity
 -----------------
@@ -285,8 +337,8 @@ for their double spacing, and the resets and scan control 4 more. The load
 falls towards the west as the chain wires leave for their slices. Over the
 slices, each column carries at most 215 leg signals on M7 (170 westbound and 45
 commands over the bottom row), against 204.3 / 0.064 = 3,192 M7 tracks across a
-slice. These loads hold only if the buses are routed in their planned
-corridors (see `Placed buses`_).
+slice. The sign-off's routing check passes on the routed top (top run 45,
+record signoff-levels).
 
 Slice budget in every place
 ---------------------------
@@ -359,17 +411,10 @@ clock arrival, as the minimum input delay of 0 ns requires. The flow adds hold
 buffers at the taps where the extracted figure falls short.
 
 The six places meet one budget with at least 130 ps to spare at SS, as
-planned. The slice is therefore hardened once and used in all places.
+planned, so the slice is hardened once and used in all places.
 
-Measured so far, as estimates on placement parasitics and the slice's
-abstract (record top-placement):
-
-* Top run 4 missed by 116.6 ps on leg B's westbound bus from slice 5, on a
-  path of weak buffers that the repair should not have used. Runs 7 and 8
-  fixed the cause.
-* Top run 8 meets every path at placement (worst +30.1 ps, on a hub counter)
-  and after the stock clock tree (+1.2 ps, at leg B's input ports, where hold
-  buffers take the setup margin).
-
-Flat timing across both levels, with extracted parasitics, checks all six
-places. It has not been run.
+The flat timing of the signed-off levels measures the margin at every place
+with extracted parasitics (record flat-timing). The "Specification" chapter,
+section "Margin at each place", gives the figures. Every place meets the
+budget. The east places keep less setup margin than planned, because each leg
+bus now passes a station and the spine carries the flow's taps and repeaters.
