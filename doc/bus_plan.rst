@@ -416,5 +416,5 @@ planned, so the slice is hardened once and used in all places.
 The flat timing of the signed-off levels measures the margin at every place
 with extracted parasitics (record flat-timing). The "Specification" chapter,
 section "Margin at each place", gives the figures. Every place meets the
-budget. The east places keep less setup margin than planned, because each leg
-bus now passes a station and the spine carries the flow's taps and repeaters.
+budget, and the east places keep less setup margin than the table above
+plans.

@@ -4,34 +4,38 @@ Integration
 ``pdcp_top`` is delivered as a hard block of 676.944 x 259.2 um in ASAP7, with
 six hardened ``pdcp_slice`` instances and a hub inside. It runs on
 ``clk_core`` at 1.05 GHz and on ``clk_axil`` at half that rate. You place it as
-one macro, feed it both clocks from one source, connect its ports, and tie its
-grid to your bumps on M9. Its behaviour at the ports and registers is specified
-in the "Interface" chapter, and its floorplan and clocking in the
+one macro, feed it both clocks from one source, connect its ports, and connect
+your grid to its straps on M8 and M9. Its behaviour at the ports and registers
+is specified in the "Interface" chapter, and its floorplan and clocking in the
 "Specification" chapter.
 
 Deliverables
 ------------
 
-The Makefile builds all views from a clean checkout of the repository. No view
-is kept in the repository itself.
+``make views`` builds every view from a clean checkout of the repository and
+copies it into ``build/views`` with a list of SHA-256 sums. No view is kept in
+the repository itself.
 
-==========================  ================  ====================================================
-view                        level             use
-==========================  ================  ====================================================
-GDS                         slice, top, flat  the slice alone, the top with slice references, and
-                                              the merged block that you place
-LEF abstract                slice, top        placement and routing above the block
-Liberty                     slice, top        timing at each corner: SS (0.63 V, 100 C), typical
-                                              (0.70 V, 25 C) and FF (0.77 V, 0 C)
-Verilog netlist             slice, top        the final netlists, with scan stitched
-SPEF                        slice, top        extracted parasitics of each level
-SDC                         slice, top        one file per mode (``func`` and ``shift``)
-bus plan, slice budgets     both              the "Bus plan" chapter and the "Specification"
-                                              chapter, section "Slice budget"
-==========================  ================  ====================================================
+==================  ================  ==========================================================
+view                level             use
+==================  ================  ==========================================================
+GDS                 slice, top, flat  the slice alone, the top with slice references, and the
+                                      merged block that you place (``pdcp_top_flat.gds``)
+LEF abstract        slice, top        ``pdcp_top.lef`` places and routes the block in your
+                                      floorplan, with its pins and its supply pins on M8 and M9
+Liberty             slice, top        timing at three corners: slow (0.63 V, 100 C), typical
+                                      (0.70 V, 25 C) and fast (0.77 V, 0 C)
+Verilog netlist     slice, top        the final netlists, with scan stitched
+SPEF                slice, top        extracted parasitics of each level
+SDC                 slice, top        stand-alone constraints, one file per mode (``func`` and
+                                      ``shift``) for each level, which read no project script
+bus plan, budgets   both              the "Bus plan" chapter and the "Specification" chapter,
+                                      section "Slice budget"
+==================  ================  ==========================================================
 
-ASAP7 has one extraction rule set, and the timing runs use each level's single
-SPEF at each corner.
+ASAP7 has one extraction rule set, so each level has one SPEF for every
+corner. The top's Liberty views time the block as one cell, with the slices
+inside it.
 
 Instantiation
 -------------
@@ -61,31 +65,44 @@ The other ports keep the names of the "Interface" chapter (``pdcp_*``,
 Clocks and resets
 -----------------
 
-You provide both clocks. Divide ``clk_core`` by 2 outside the block to make
-``clk_axil``, so that every rising edge of ``clk_axil`` coincides with a rising
-edge of ``clk_core`` at the block's pins. The block's constraints declare
-``clk_axil`` as a clock of its own on its port, with twice the period and its
-first rising edge at time zero, and time the paths between the two clocks as
-synchronous. A generated clock is not used, because the divider is in your
-logic and no path inside the block leads from one clock port to the other. Any
-offset that your tree leaves between the two pins comes off the slack of those
-paths.
+Both clocks must come from one source. Divide ``clk_core`` by 2 outside the
+block to make ``clk_axil``, so that every rising edge of ``clk_axil``
+coincides with a rising edge of ``clk_core`` at the block's pins. The block's
+constraints declare ``clk_axil`` as a clock of its own on its port, with twice
+the period and its first rising edge at time zero, and time the paths between
+the two clocks as synchronous. No path inside the block leads from one clock
+port to the other, so a generated clock is not used. Any offset that your tree
+leaves between the two pins comes off the slack of those paths. The top's
+worst slacks are +4.95 ps for setup and +9.8 ps for hold (top run 45).
 
 Both clocks enter at the southeast corner and reach the port registers on the
-west edge through the block's own tree. The Liberty views carry the measured
-insertion delay, which the specification limits to 650 ps on ``clk_core`` and
-760 ps on ``clk_axil``. Balance your tree against it, because the port budgets
-below count from the mean clock arrival at the block's port registers and not
-from the clock pins.
+west edge through the block's own tree. The flat timing of the routed block
+measures this insertion delay (record flat-timing):
 
-Both resets are active low and may be asserted and released at any time. Hold
-each one low for at least the minimum length given in the "Interface" chapter,
-section "Minimum reset length". The block synchronizes them itself, at the
-southeast corner next to the pins. Inside the block, each reset pin reaches
-its synchronizers' clear pins within 400 ps. In test modes (``scan_mode``
-high) the synchronizers pass the pins straight through to the flops behind
-them, as far as the AXI4-Lite slave at the west edge. Change the resets only
-between tests in those modes, and keep both resets high while scan shifts.
+============  ======  ==================  ==========  =========  ======
+clock         corner  insertion (ps)      mean (ps)   skew (ps)  limit
+============  ======  ==================  ==========  =========  ======
+``clk_core``  slow    507 to 614          548.5       106.7      650 ps
+``clk_axil``  slow    571 to 607          588.5       35.5       760 ps
+``clk_core``  fast    342 to 435          381.7       92.7
+``clk_axil``  fast    358 to 411          403.7       53.3
+============  ======  ==================  ==========  =========  ======
+
+Balance your tree against this insertion delay, because the port budgets below
+count from the mean clock arrival at the block's port registers and not from
+the clock pins.
+
+Both resets are active low and may be asserted and released at any time,
+without regard to either clock. The block synchronizes them itself, at the
+southeast corner next to the pins. Hold ``rst_core_n`` low for at least 32
+``clk_core`` cycles and ``rst_axil_n`` for at least 16 ``clk_axil`` cycles, as
+the "Interface" chapter, section "Minimum reset length", requires. The clocks
+must run during that time. Inside the block, each reset pin reaches its
+synchronizers' clear pins within 400 ps. In test modes (``scan_mode`` high)
+the synchronizers pass the pins straight through to the flops behind them, as
+far as the AXI4-Lite slave at the west edge, within 0.8 of the core period.
+Change the resets only between tests in those modes, and keep both resets high
+while scan shifts.
 
 Port timing budgets
 -------------------
@@ -123,26 +140,56 @@ edge are in the "Specification" chapter, section "Pins".
 Power
 -----
 
-The block has one supply (``VDD``) and one ground (``VSS``). Its grid is on M8
-and M9, and you feed it from your bumps on the M9 straps. The block uses all
-layers from M1 to M9. Do not route your signals over it.
+The block has one supply (``VDD``) and one ground (``VSS``). Its supply pins
+are the straps of the top's grid on M8 and M9, where you connect your grid:
 
-The static IR drop inside the block is held to 2.5% of the supply per rail,
-counted from the M9 feed points, and shared between its levels (1.0% in a slice
-and 1.5% at the top). Your grid's drop down to M9 comes on top of it. The SRAMs
-draw an estimated 207 mW in all, which rests on typical-only SRAM views. The
-logic's power will come from the testbench workload, and it has not been
-measured yet.
+=====  ===================================================================
+layer  straps
+=====  ===================================================================
+M9     1.6-um VDD and VSS straps about 23 um apart across the whole block,
+       and a 0.48-um VDD and VSS pair over the middle of each slice column
+       (32 shapes of each supply in all)
+M8     a 1.6-um VDD and VSS pair along the middle of each channel and of the
+       spine, and more in the hub strip at the west end
+=====  ===================================================================
+
+Below M8, the top's own rows have M1 and M2 rails and M5 straps 5.4 um apart.
+Each slice has M1 and M2 rails, M5 straps and its own M6 straps (0.288 um wide,
+5.4 um apart, 21 of each supply), which via stacks tie to the M9 straps that
+cross them. You find the grid in ``flow/top/pdn.tcl`` and
+``flow/slice/pdn.tcl``. The block uses every layer from M1 to M9, so do not
+route your signals over it.
+
+The sign-off measures the power at the typical corner with the activity of
+the testbench's sustained workload. A slice draws 71.8 mW, and the block 453
+mW in all, that is about 650 mA at 0.70 V. The SRAMs' share rests on their
+typical-only views, so both figures are estimates.
+
+The static IR drop limit is 2.5% of the supply on each rail. Inside the block
+the drops of its two levels add at a slice's cells, so the limit is shared out
+between them. The table gives each level's share and the drop that the
+sign-off measured with ideal supplies at the level's own pins:
+
+=====  ===============================  ======  ===============  ===============
+level  measured from                    share   VDD              VSS
+=====  ===============================  ======  ===============  ===============
+slice  its M6 pins                      1.0%    0.52%            passes
+top    the M9 straps to the slice pins  1.5%    0.75%            0.84%
+=====  ===============================  ======  ===============  ===============
+
+The slice figure is from slice flow run 8 and the top figure from top run 45
+(record signoff-levels). The drop of your grid down to the block's M9 straps
+comes on top of these and is not part of the 2.5%.
 
 Scan
 ----
 
-The block has 28 scan chains. Each chain holds at most 2,000 flip-flops of one
-clock domain. Every flip-flop is on a chain except those of the three reset
-synchronizers (six in all).
+The block has 28 scan chains with 52,352 flip-flops in all. Each chain holds
+at most 2,000 flip-flops of one clock domain. Every flip-flop is on a chain
+except those of the three reset synchronizers (six in all).
 
 ===========  ===================  ============  ==============================
-chains       flip-flops of        clock         length (measured, final RTL)
+chains       flip-flops of        clock         length
 ===========  ===================  ============  ==============================
 0 to 23      slice s, chain 4s+k  ``clk_core``  1,935 or 1,936
 24 to 26     the top              ``clk_core``  1,496 or 1,497
@@ -158,27 +205,33 @@ shift                    ``scan_mode`` and ``scan_en`` high, both clocks at 100 
 =======================  ==========================================================
 
 ``scan_en`` is also the test enable of each clock gate, and gated flip-flops
-shift with the rest. The block is timed in ``func`` and ``shift`` only.
+shift with the rest. A shift simulation of the routed netlists of slice flow
+run 8 and top run 45 passes a pattern through every chain (record
+flat-timing). The block is timed in ``func`` and ``shift`` only, and no
+capture mode or test pattern is delivered.
+
+What you provide
+----------------
+
+* ``clk_core`` at 1.05 GHz and ``clk_axil`` divided from it by 2, from one
+  source, with your tree balanced to the block's insertion delay.
+* Both resets, each held low for at least its minimum length.
+* Inputs that arrive within the port budgets above and outputs taken within
+  them. The budgets assume a driver no weaker than ``BUFx4_ASAP7_75t_R`` at
+  each input and a load of 4 fF at each output.
+* ``scan_mode`` and ``scan_en`` low in function, and a test controller that
+  shifts the 28 chains at 100 MHz.
+* Your grid on the block's M8 and M9 straps, with its own drop down to them
+  kept within your budget.
+* A place for the block as one macro, with no routing over it.
 
 Known limitations
 -----------------
 
-* The block is not signed off, and neither level has been routed. The figures
-  in the "Specification" chapter are marked as planned, measured or estimates,
-  and each measured one names its record in ``runs/``.
 * The SRAM views are typical-only. Timing and power figures that rest on them
   are estimates, and the SRAMs are derated by 10% in timing.
-* The top is timed with the slices as abstracts, so its own timing report
-  leaves out the paths inside a slice. The hub-to-slice paths of all six
-  places will be checked by a flat timing run across both levels, which has
-  not been run.
-* The clock tree built so far is the stock one. It places ``clk_core`` at the
-  top's flip-flops between 473 and 736 ps, against the specification's 650 ps
-  of insertion and 120 ps of skew. The Liberty views carry its insertion delay
-  until the designed trunk replaces it.
-* In test modes the path from ``rst_axil_n`` through the synchronizer's
-  bypass to the AXI4-Lite slave takes about 1.24 ns on the placed top. The
-  constraint meant to hold it to 0.8 of the core period is not applied yet.
-* The top's IR-drop figure counts each slice with the power of its own
-  workload run. Until that run exists, the figure is an estimate.
+* The DRC deck samples windows: 354 of the top's 1,768 and 51 of the slice's
+  252. Its pass does not cover every window.
+* The slice's hold repairs placed 48 ``HB1xp67`` delay cells, which the
+  platform's list of barred cells names. The sign-off accepts them.
 * The views are built for six slices only.

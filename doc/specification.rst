@@ -16,13 +16,15 @@ Figures in this chapter are of three kinds, and each is marked as such:
 
 * planned figures, derived here before the layout existed,
 * measured figures, with the run record in ``runs/`` that gives them (for
-  example, the record top-placement),
-* estimates, which are measured but rest on a model that sign-off will
-  replace. Every top-level timing figure is an estimate, because the top is
-  timed against the slice's abstract, taken from the slice's database after
-  clock tree synthesis. Every timing figure of a path into or out of an SRAM
-  is an estimate, because the SRAM views are typical-only. No level has been
-  routed, so all timing figures use placement parasitics.
+  example, the record flat-timing),
+* estimates, which are measured but rest on a model that is not the final
+  one. Every timing figure of a path into or out of an SRAM is an estimate,
+  because the SRAM views are typical-only. Figures taken before routing (the
+  records slice-placement and top-placement) rest on placement parasitics.
+
+Both levels are routed and signed off: the slice in slice flow run 8 and the
+top in top run 45 (record signoff-levels). Unless a figure names another run,
+a measured layout figure comes from these two runs.
 
 Levels and sizes
 ----------------
@@ -45,7 +47,11 @@ block      (both)                      304,000       302,111                42 S
 =========  ===============  =========  ============  =====================  ===============
 
 The slice figure comes from the final slice run and the top figure from top
-run 8 (records slice-placement and top-placement). A slice synthesizes to
+run 8 (records slice-placement and top-placement). After routing, the flat
+design holds 327,910 cells without fill, tap and decap cells, that is 49,058
+in each slice and 33,562 at the top (record flat-timing). That is 8% over the
+specification's 304,000, because the routed top adds the bus stations, the
+spine and channel repeaters and its hold buffers. A slice synthesizes to
 40,798 cells (7,743 registers) and places at 45,993, of which 2,261 are
 buffers. The top synthesizes to 16,872 cells of its own (4,628 registers) and
 places at 26,153, of which 9,020 are buffers. Counting tap cells, the block
@@ -161,14 +167,13 @@ between tests there, so it gets the share of the period that the scan ports
 leave. Hold is not checked from the reset pins, because the synchronizers take
 any arrival.
 
-The two bounds share their start point, and the data pins include the clear
-pins. In the runs so far the timer kept only the later of two such bounds, for
-all of its end points. The constraint file writes the 400-ps bound last, so the
-clear pins are held to it, but the data-pin bound is lost. On the placed top of
-run 8 the bypass path from ``rst_axil_n`` to the AXI4-Lite slave's state flops
-is reported as unconstrained and takes 1,237 ps, against the 762 ps intended
-(record top-placement). The constraints must name the data pins without the
-clear pins before this bound can be checked.
+The two bounds share their start point. The timer keeps only the later of two
+such bounds for the same end points, so the constraints name the data pins
+without the clear pins and each bound covers its own end points. On the
+placed top of run 8, before this split, the bypass path from ``rst_axil_n`` to
+the AXI4-Lite slave was reported as unconstrained at 1,237 ps (record
+top-placement). The sign-off's timing of top run 45 holds both bounds and
+passes.
 
 The minimum lengths are given in the "Interface" chapter, section "Minimum
 reset length" (32 ``clk_core`` cycles and 16 ``clk_axil`` cycles). They suffice
@@ -212,15 +217,17 @@ path                                                   planned  measured   limit
 =====================================================  =======  =========  ======
 read request to first data beat (idle leg, credits)    14       14         14
 read request to header beat (head burst)               13       13         14
-acknowledgment to slice entry state                    5                   6
+acknowledgment to slice entry state                    5        5          6
 difference between slices (same phase, start beat)     0        0          0
 =====================================================  =======  =========  ======
 
-The measured figures come from the testbench's latency run on the RTL, which
-times every slice, phase, head and start beat. The steps of each path are
-listed in the "Microarchitecture" chapter, section "Read latency", and the
-conditions under which the limit holds in the "Interface" chapter, section
-"Read latency". The two stations take the two spare cycles of the read path.
+The measured figures come from the testbench's latency run, which times every
+slice, phase, head and start beat, on the RTL and on the routed netlists of
+slice flow run 8 and top run 45 (record flat-timing). A monitor beside the
+testbench measures the acknowledgment's latency at the slice's entry state.
+The steps of each path are listed in the "Microarchitecture" chapter, section
+"Read latency", and the conditions under which the limit holds in the
+"Interface" chapter, section "Read latency". The two stations take the two spare cycles of the read path.
 Each costs all slices a cycle, because the latency must be equal for all of
 them, and they were added when the routed leg buses missed the slice budget
 (see the "Bus plan" chapter, section "Stations").
@@ -444,17 +451,39 @@ the path from its pin to its input flop. The outputs leave the top 0.9524 -
 port flop (clock period, output budget, uncertainty, setup, skew and OCV),
 against about 440 ps at the east place. These are planned figures.
 
-The slice's side is measured with placement parasitics. In slice run B its
-outputs met the 0.25-ns budget with 54.9 ps to spare and its inputs the
-0.65-ns budget with 76.2 ps. The final run's worst path at placement is an
-output at +57.1 ps, and after the tree the slice meets every path with +21.3 ps
-(record slice-placement). The top's side is an estimate. Top run 8 meets
-every path, the hub-to-slice and slice-to-hub paths included, at placement
-(+30.1 ps worst, on a hub counter) and after the tree (+1.2 ps worst, from
-leg B's input ports). That tree is the stock one, not the planned trunk, so
-the 60 ps of skew is not yet met (see `Clock tree`_). Flat timing across both
-levels, with extracted parasitics, is what shows that the budget holds in all
-six places, and it has not been run.
+Margin at each place
+~~~~~~~~~~~~~~~~~~~~
+
+The flat timing checks the budget at every place. It reads the routed
+netlists and extracted parasitics of the signed-off slice (slice flow run 8,
+read once for each place) and top (top run 45), with the sign-off's 5%
+derates, and times every path that enters or leaves each slice place, through
+to the flop inside the slice or at the hub. The margin of a place is the worst
+slack of those paths, setup at the slow corner and hold at the fast corner in
+mode ``func`` (record flat-timing):
+
+=====  ======  ===========  ===============  ================  ==============  ===============  =========
+place  column  orientation  setup in (ps)    setup out (ps)    hold in (ps)    hold out (ps)    margin
+=====  ======  ===========  ===============  ================  ==============  ===============  =========
+0      0       R0           +65.5            +219.7            +106.1          +39.1            +39.1
+1      1       R0           +175.8           +265.7            +45.9           +15.5            +15.5
+2      2       R0           +75.0            +316.0            +82.6           +36.1            +36.1
+3      0       MX           +58.6            +138.0            +94.9           +36.9            +36.9
+4      1       MX           +159.4           +268.2            +50.1           +14.9            +14.9
+5      2       MX           +76.3            +396.1            +73.3           +39.8            +39.8
+=====  ======  ===========  ===============  ================  ==============  ===============  =========
+
+The last column is the least of the four. Every place meets the budget, the
+worst by 58.6 ps for setup (place 3, an input path) and 14.9 ps for hold
+(place 4, an output path). The paths inside the slice have +57.6 ps of setup
+and +10.2 ps of hold slack at every place. The east places (2 and 5) keep
+about 75 ps of setup margin, where 130 ps was planned on estimated wires.
+Paths that end at an SRAM inside a slice rest on its typical-only view, so the
+inside figures are estimates.
+
+Before routing, the budget was checked at each level alone with placement
+parasitics (records slice-placement and top-placement). Those figures are
+superseded by the table above.
 
 Clock tree
 ----------
@@ -502,8 +531,13 @@ group in a routed run (CLOCK_ROUTE_LATENESS in ``flow/top/config.mk``).
 The trunk and slice-pin figures are from the trunk at placement (slow
 corner), the slice tree from the routed slice, and the rest from the flat
 timing of the routed top (top run 45) at the slow corner, midway between
-early and late arrival (record flat-timing). Every limit is met; the plan's
-own aims of 600 ps and 100 ps are not.
+early and late arrival (record flat-timing). Every limit is met, and the plan's
+own aims of 600 ps and 100 ps are not. At the fast corner ``clk_core`` reaches
+its 52,264 sinks between 342 and 435 ps (skew 92.7 ps, hub-to-slice offset
+17.7 ps) and ``clk_axil`` its 136 sinks between 358 and 411 ps (skew 53.3 ps).
+The shift mode gives the same figures. Top run 39 had missed the skew limit
+with 161 ps, on the reset pipes by the spine and on ``clk_axil``'s entry
+registers, which runs 40 to 45 mended (record top-routing).
 
 Power
 -----
@@ -542,9 +576,26 @@ total                                7      34.5
 =====================  ============  =====  ===============
 
 The SRAMs of one slice draw about 49 mA at 0.70 V, and those of the block
-207 mW (296 mA). The logic's power comes from the testbench workload's
-activity. It has not been measured, and the top's IR check counts each slice
-with the power of its own workload run once that exists.
+207 mW (296 mA). The sign-off measures the power at the typical corner with the
+activity of the testbench's workload run. A slice draws 71.8 mW (slice flow
+run 8), and the top 453 mW in all, counting each slice with those 71.8 mW (top
+run 45). Both figures include the SRAMs at their estimated power, so they are
+estimates.
+
+The static drop is measured by the sign-off with ideal supplies at each
+level's own pins: the slice's M6 pins and the top's M9 straps.
+
+=====  =========  ==============  ==============  ================
+level  limit      VDD             VSS             run
+=====  =========  ==============  ==============  ================
+slice  1.0%       0.52%           passes          slice flow run 8
+top    1.5%       0.75%           0.84%           top run 45
+=====  =========  ==============  ==============  ================
+
+The two levels' drops add at a slice's cells. On VDD they come to 0.52 + 0.75
+= 1.27% of the supply. The record signoff-levels keeps only the slice's VDD
+figure, so on VSS the sum is known only to be below 1.0 + 0.84 = 1.84%. Both
+rails stay within the 2.5% limit.
 
 Scan
 ----
@@ -587,7 +638,8 @@ block      5.2%                                 35%
 =========  ==============  ===================  =======
 
 The shares are of the cells without taps, from the final slice run and top
-run 8. They must be measured again after routing.
+run 8. After routing, SLVT cells make up 9.0% of the flat design's cells
+(slice flow run 8 and top run 45, record flat-timing).
 
 Verification
 ------------
@@ -603,40 +655,47 @@ Verification
   "Interface" chapter. Its runs cover latency from each slice, phase and start
   beat, timers, collisions, expiry storms, duplication off, a full block, each
   reset alone and together, and the sustained workload that gives the figures
-  in `Throughput`_ and the activity for power. All 11 runs pass on the RTL.
-* Each level is signed off on its own, with its testbench on RTL and on
-  netlists, equivalence, timing in each corner and mode, the layout checks and
-  static IR drop. The slice's placed netlist has been proved equal to its RTL.
-  Nothing else on this list has been run on a netlist yet.
-* A flat timing run of the project's own reads both levels' final netlists and
-  parasitics and times the hub-to-slice and slice-to-hub paths of all six
-  places at SS and FF. This is the check of the slice budget.
-* A flat gate-level simulation of the latency run shows the same latency from
-  all six slices.
-* A scan shift simulation passes a pattern through each chain, and a short
-  four-state simulation shows that no control output is unknown after reset.
+  in `Throughput`_ and the activity for power. All 12 runs of ``tb/runs.txt``
+  pass on the RTL.
+* Each level is signed off on its own by the sign-off command, with its
+  testbench on RTL and on netlists, mutants, equivalence, timing in each
+  corner and mode, the layout checks and static IR drop. Both levels pass
+  (slice flow run 8 and top run 45, record signoff-levels).
+* The flat timing reads both levels' routed netlists and extracted parasitics
+  and times the paths into, inside and out of all six places at the slow and
+  fast corners in both modes. It checks the slice budget (see `Margin at each
+  place`_) and the clock limits across both levels, and it passes.
+* A flat gate-level simulation of the latency run on the routed netlists shows
+  a read latency of 14 cycles from all six slices and 5 cycles from a report
+  to the slice state.
+* A scan shift simulation on the routed netlists passes a pattern through each
+  of the 28 chains (52,352 flops), and a short four-state simulation shows that
+  no control output is unknown after reset, on the RTL and on the flat
+  netlist.
 
 Planned and measured figures
 ----------------------------
 
-You find the block's sign-off status in the README. No level has been routed,
-so every measured layout figure below comes from placement or from the stock
-clock tree.
+You find the block's sign-off status in the README. The measured figures come
+from the signed-off runs (slice flow run 8, top run 45) unless the last column
+names another source.
 
-====================================  ================  ========================  ==================================
-figure                                planned           measured                  source and kind
-====================================  ================  ========================  ==================================
-placed cells, slice                   34,000            45,993                    slice-placement, final run
-placed cells, top (own)               32,000            26,153                    top-placement, run 8
-placed cells, block                   304,000           302,111                   both records
-slice utilization                     63%               65% (66% after tree)      slice-placement, final run
-slice setup slack after tree                            +21.3 ps                  slice-placement, estimate (SRAMs)
-top setup slack after tree                              +1.2 ps                   top-placement, estimate
-worst read latency                    14 cycles         14 cycles                 testbench on RTL
-``clk_core`` insertion delay          at most 600 ps    up to 736 ps              top-placement, stock tree
-skew across both levels               at most 100 ps    not measured              flat timing, not run
-hub-to-slice path, east place         410 ps            not measured              flat timing, not run
-static IR drop, slice and top         1.0%, 1.5%        not measured              each level's sign-off
-SLVT share, slice and top             below 35%         3.5%, 22.3% (after tree)  both records
-scan chains                           28                28                        placement runs
-====================================  ================  ========================  ==================================
+====================================  ================  ===============================  ==================================
+figure                                planned           measured                         source and kind
+====================================  ================  ===============================  ==================================
+placed cells, slice                   34,000            49,058                           flat-timing, routed
+placed cells, top (own)               32,000            33,562                           flat-timing, routed
+placed cells, block                   304,000           327,910                          flat-timing, routed
+slice utilization at start            63%               62.9%                            flat-timing
+slice setup and hold slack                              +0.65 ps, +10.2 ps               signoff-levels
+top setup and hold slack                                +4.95 ps, +9.8 ps                signoff-levels
+slice budget, worst place             130 ps            +58.6 ps setup, +14.9 ps hold    flat-timing
+worst read latency                    14 cycles         14 cycles                        testbench, RTL and flat netlist
+``clk_core`` insertion delay          at most 600 ps    507 to 614 ps                    flat-timing, slow corner
+skew across both levels               at most 100 ps    106.7 ps                         flat-timing, slow corner
+hub-to-slice mean offset              at most 60 ps     18.4 ps                          flat-timing, slow corner
+static IR drop, slice and top         1.0%, 1.5%        0.52%, 0.84%                     signoff-levels
+power, slice and top                                    71.8 mW, 453 mW                  signoff-levels, estimate (SRAMs)
+SLVT share, flat                      below 35%         9.0%                             flat-timing
+scan chains                           28                28, 52,352 flops                 flat-timing (scan shift)
+====================================  ================  ===============================  ==================================
