@@ -206,7 +206,9 @@ The columns mean the following:
 * stations and feed-throughs: the stations that each path passes, and the
   slices that a path passes through.
 * setup and hold: the worst slack of the paths through the bus, in mode
-  ``func``. The sign-off's own pair is setup at SS and hold at FF.
+  ``func``. A path that ends at a slice pin is timed against the slice's
+  timing view, and so against the slice budget. The sign-off's own pair is
+  setup at SS and hold at FF.
 
 The core clock is a clock tree, and its slacks are not figures of the bus.
 Its row gives the trunk from the ``clk_core`` pin to the slices' clock pins.
