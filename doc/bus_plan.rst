@@ -184,8 +184,9 @@ or port that captures it. It then times the paths through those pins in the
 layout tool, with the slices by their timing views as the sign-off times the
 top, the top's extracted parasitics, and the constraints' 5% derates. It fails
 on a bus whose pins it can't find, on a path that ends at a slice or at logic,
-on a leg bus without exactly one station per path, and on any line of the DEF
-or of the timing log that it can't read.
+on a leg bus without exactly one station per path, on an entry of the DEF's
+components, pins or nets that it can't read, and on any line of the timing log
+that it can't read.
 
 .. include:: bus_table.inc
 
