@@ -192,9 +192,9 @@ that it can't read.
 
 The table's title names the layout that it was made from. That layout is a
 rebuild of the top and not top run 45, whose routed database was not kept, so
-its slacks differ from those of the record signoff-levels. Its sign-off slack
-check passed at +0.17 ps of setup and +12.3 ps of hold, and the other sign-off
-checks were not run on it. The slice's timing views in the table's timing
+its slacks differ from those of the record signoff-levels. The sign-off's
+slack and electrical checks passed on it (setup +0.17 ps, hold +12.3 ps), and
+its other checks were not run on it. The slice's timing views in the table's timing
 come from the slice rebuilt with it, and are a little newer than those that
 the slack check read.
 
