@@ -137,13 +137,6 @@ proc path_points {from corner to count} {
 
 set ::split_places [dict create]
 proc split_slow_wires {block} {
-  set piece [expr {[info exists ::env(ECO_SPLIT_LENGTH)] ? $::env(ECO_SPLIT_LENGTH) : 100.0}]
-  set blocks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend blocks [$inst getBBox]
-    }
-  }
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set report [sta::redirect_string_end]
@@ -167,6 +160,132 @@ proc split_slow_wires {block} {
     unset_dont_touch $net
     unset_dont_touch [get_cells -of_objects [get_pins -of_objects $net]]
     dict lappend loads [get_full_name $net] [get_full_name $pin]
+  }
+  split_loads $block $loads
+}
+
+# Buffer the long wires of the paths that miss setup by more than
+# ECO_SPLIT_SETUP_SLACK (ps) in the same way: each net on such a path whose
+# load lies more than ECO_SPLIT_LENGTH um from its driver. The repair
+# strings buffers of drive 2 along such wires, and one of them drove 250 um
+# of a scan input's wire to a slice (top run 49).
+proc split_setup_wires {block} {
+  set piece [expr {[info exists ::env(ECO_SPLIT_LENGTH)] ? $::env(ECO_SPLIT_LENGTH) : 100.0}]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Take out the repair's buffers that drive one load within 10 um and
+  # serve neither a long wire nor hold: three of them in a row added 100 ps
+  # to a scan input's path (top run 51).
+  set idle {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SPLIT_SETUP_SLACK) -group_path_count 100] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [get_property $pin instance]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]] \
+          || [string match hold* $name] || $name in $idle} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set input [$inst findITerm A]
+      if {$output eq "NULL" || $input eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set sinks [lmap iterm [[$output getNet] getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+      if {[llength $sinks] != 1 || [llength [[$output getNet] getBTerms]]} {
+        continue
+      }
+      lassign [$output getAvgXY] found x0 y0
+      lassign [[lindex $sinks 0] getAvgXY] found x1 y1
+      if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) < 10.0} {
+        lappend idle $name
+      }
+    }
+  }
+
+  # Name each buffer alone, since an empty or unmatched list would take out
+  # every buffer of the design
+  set count_before [llength [$block getInsts]]
+  set removed 0
+  foreach name $idle {
+    set pattern [string map {[ \\[ ] \\]} $name]
+    if {[llength [get_cells -quiet $pattern]] == 1} {
+      remove_buffers $pattern
+      incr removed
+    }
+  }
+  if {[llength [$block getInsts]] != $count_before - $removed} {
+    error "eco: taking out $removed idle buffers removed [expr {$count_before - [llength [$block getInsts]]}] cells"
+  }
+  puts "eco: $removed idle buffers taken off paths short of setup"
+
+  set loads [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SPLIT_SETUP_SLACK) -group_path_count 100] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found dx dy
+      lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $piece} {
+        continue
+      }
+      if {[dict exists $loads [get_full_name $net]] && [get_full_name $pin] in [dict get $loads [get_full_name $net]]} {
+        continue
+      }
+      unset_dont_touch $net
+      dict lappend loads [get_full_name $net] [get_full_name $pin]
+    }
+  }
+  puts "eco: [dict size $loads] long wires on paths short of setup"
+  split_loads $block $loads
+
+  # Drive each block input on such a path from a strong buffer beside the
+  # pin. A slice's setup arc grows with the pin's slew, from 52 ps at 50 ps
+  # to 85 ps behind a drive-3 buffer (top run 49).
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SPLIT_SETUP_SLACK) -group_path_count 100] {
+    set pin [get_property [lindex [get_property $path points] end] pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [get_full_name $pin] in $pins} {
+      continue
+    }
+    lappend pins [get_full_name $pin]
+    lassign [$iterm getAvgXY] found x y
+    set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list [get_full_name $pin]] -location $place \
+      -buffer_name eco_pin -net_name eco_pin]
+    dict set ::split_places [get_full_name $buffer] $place
+    puts [format "eco: %s drives %s" [get_full_name $buffer] [get_full_name $pin]]
+  }
+}
+
+proc split_loads {block loads} {
+  set piece [expr {[info exists ::env(ECO_SPLIT_LENGTH)] ? $::env(ECO_SPLIT_LENGTH) : 100.0}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
   }
   set dbu [$block getDbUnitsPerMicron]
   dict for {net pins} $loads {
@@ -352,6 +471,9 @@ if {$needs_repair} {
   if {"slew" in $repairs} {
     split_slow_wires $block
   }
+  if {[info exists ::env(ECO_SPLIT_SETUP_SLACK)]} {
+    split_setup_wires $block
+  }
 
   # Take back hold padding on paths short of setup, one buffer a path, where
   # the hold slack can give the buffer's delay and the margin. The repair
@@ -361,9 +483,24 @@ if {$needs_repair} {
   set endpoints [lmap path [find_timing_paths -path_delay max -slack_max $takeback_slack -group_path_count 200] {
     get_property $path endpoint
   }]
+
+  # Add the paths from the inputs named in ECO_TAKEBACK_FROM, whatever their
+  # setup slack here, for inputs that the parent drives over long wires
+  set forced [dict create]
+  if {[info exists ::env(ECO_TAKEBACK_FROM)]} {
+    foreach port [get_ports -quiet $::env(ECO_TAKEBACK_FROM)] {
+      if {[get_property $port direction] ne "input"} {
+        continue
+      }
+      foreach path [find_timing_paths -path_delay max -from $port -group_path_count 10] {
+        lappend endpoints [get_property $path endpoint]
+        dict set forced [get_full_name [get_property $path endpoint]] 1
+      }
+    }
+  }
   foreach endpoint $endpoints {
     set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
-    if {[get_property $path slack] >= $takeback_slack} {
+    if {[get_property $path slack] >= $takeback_slack && ![dict exists $forced [get_full_name $endpoint]]} {
       continue
     }
     set hold_path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
@@ -391,13 +528,26 @@ puts [format "eco: after round 1, setup %.1f ps, hold %.1f ps, %d pins over thei
   [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count]]
 
 # Further rounds split the wires that still miss their slew limit once
-# routed, such as those whose buffers legalizing moved far
+# routed, such as those whose buffers legalizing moved far, and repair the
+# hold misses that the routed hold buffers left: after legalizing and
+# routing, hold read -19 ps where the repair had left +15 (top run 49).
 set rounds [expr {[info exists ::env(ECO_SLEW_ROUNDS)] ? $::env(ECO_SLEW_ROUNDS) : 1}]
-for {set round 2} {$round <= $rounds && "slew" in $repairs && [sta::max_slew_violation_count] > 0} {incr round} {
+for {set round 2} {$round <= $rounds} {incr round} {
+  set slew_left [expr {"slew" in $repairs && [sta::max_slew_violation_count] > 0}]
+  set hold_left [expr {"hold" in $repairs && [worst_slack -min] < 0}]
+  if {!$slew_left && !$hold_left} {
+    break
+  }
   set before [net_signatures $block]
   remove_fillers
   set locked [lock_placed $block]
-  split_slow_wires $block
+  if {$slew_left} {
+    split_slow_wires $block
+  }
+  if {$hold_left} {
+    set late_margin [expr {[info exists ::env(ECO_LATE_HOLD_MARGIN)] ? $::env(ECO_LATE_HOLD_MARGIN) : $hold_margin}]
+    repair_timing -hold -hold_margin $late_margin -skip_cell_moves -skip_placing_again -verbose
+  }
   legalize_new $block $locked
   reroute_changed $block $before {} "round $round"
   load_parasitics after$round

@@ -7,3 +7,12 @@
 # um from their places in the full side channels, and left one pin 19 ps
 # over the limit after three rounds (top run 43).
 set_max_transition 290 [current_design]
+
+# Give the long wires on the paths that still miss setup the slew split's
+# chain of buffers too
+set ::env(ECO_SPLIT_SETUP_SLACK) 0
+
+# Cure the hold misses left after routing with a margin of 8 ps, the hold
+# uncertainty, where the first round aims at 15: the later round's padding
+# at 15 ps took a port input 0.7 ps short of setup (top run 52)
+set ::env(ECO_LATE_HOLD_MARGIN) 8
