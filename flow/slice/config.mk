@@ -71,6 +71,10 @@ export ECO_SUPPLY_TCL = $(DESIGN_DIR)/sram_edge_vias.tcl
 # One buffer comes off each such path where 30 ps of hold slack remain.
 export ECO_TAKEBACK_SLACK = 25
 export ECO_TAKEBACK_HOLD = 30
+# The scan inputs come from the top's scan ports over up to 570 um of wire,
+# which gives them over 150 ps of hold at the fast corner, and the padding
+# inside the slice then costs the top's setup on those wires alone.
+export ECO_TAKEBACK_FROM = scan_in*
 export TNS_END_PERCENT = 100
 
 # Abstract for the top

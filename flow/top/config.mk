@@ -142,6 +142,13 @@ export PRE_ECO_TCL = $(DESIGN_DIR)/eco_prep.tcl
 # clk_axil to clk_core with seven hold buffers, which then missed setup by
 # 6 ps at sign-off (top run 37).
 export ECO_HOLD_MARGIN = 15
+# Hold buffers come off paths short of setup, one a path, where 45 ps of
+# hold slack remain: the buffer's delay, the margin, and the 20 ps by which
+# this session reads port flops' hold better than the fast corner alone.
+# The legB input ports carried four hold buffers for +0.2 ps of setup at
+# sign-off.
+export ECO_TAKEBACK_SLACK = 25
+export ECO_TAKEBACK_HOLD = 45
 # The ECO times on the open extraction, which reads the top's long wires
 # lighter than the layout tool's own, and splits slow wires into pieces of
 # at most 100 um of path

@@ -46,11 +46,12 @@ proc net_driver {net} {
 }
 
 # Sort the slices, the reset flops and the other cells. The synchronizers
-# and the first stage of every reset pipeline enter the block at its
-# southeast corner. The hub's last stage belongs to the hub.
+# enter the block at its southeast corner, and each reset pipeline runs from
+# there along the spine. The hub's last stage belongs to the hub.
 set slices [dict create]
 set entry [dict create]
 set slice_stages [dict create]
+set hub_stages {}
 set outside [dict create]
 set cells {}
 foreach inst [$block getInsts] {
@@ -60,11 +61,14 @@ foreach inst [$block getInsts] {
     regexp {g_slice\[(\d+)\]} $name -> index
     dict set slices $index $inst
     dict set outside $inst 1
-  } elseif {[string match *reset_sync* $name] || [regexp {reset_pipe\.stage\[0\]} $name]} {
+  } elseif {[string match *reset_sync* $name]} {
     dict set entry $inst 1
     dict set outside $inst 1
   } elseif {[regexp {g_slice\[(\d+)\]\.u_reset_pipe\.stage\[(\d+)\]} $name -> index stage]} {
     dict lappend slice_stages $index [list $stage $inst]
+    dict set outside $inst 1
+  } elseif {[regexp {u_hub_reset_pipe\.stage\[(\d+)\]} $name -> stage]} {
+    lappend hub_stages [list $stage $inst]
     dict set outside $inst 1
   } elseif {[string match *reset_pipe.stage* $name]} {
     dict set outside $inst 1
@@ -76,10 +80,8 @@ foreach inst [$block getInsts] {
 # Add the gates ahead of the first pipeline stages, back to ports and flops.
 # They hold the synchronizers' test bypass.
 set pending {}
-dict for {inst flag} $entry {
-  if {![string match *reset_sync* [$inst getName]]} {
-    lappend pending $inst
-  }
+foreach stages [concat [dict values $slice_stages] [list $hub_stages]] {
+  lappend pending [lindex [lsort -integer -index 0 $stages] 0 1]
 }
 while {[llength $pending]} {
   set inst [lindex $pending end]
@@ -203,6 +205,18 @@ make_region $block reset_entry [list [expr {$east - 24.0}] [lindex $south 1] $ea
 # each other, and regions must not overlap.
 lassign [dict get $rooms spine] spine_x0 spine_y0 spine_x1 spine_y1
 set spine_middle [expr {($spine_y0 + $spine_y1) / 2.0}]
+set taken {}
+proc spine_box {x upper} {
+  upvar 1 taken taken spine_y0 spine_y0 spine_y1 spine_y1 spine_middle spine_middle
+  set y0 [expr {$upper ? $spine_middle : $spine_y0}]
+  set y1 [expr {$upper ? $spine_y1 : $spine_middle}]
+  while {[llength [lsearch -all -inline -exact $taken [list $upper [expr {round($x / 13.0)}]]]]} {
+    set x [expr {$x + 13.0}]
+  }
+  lappend taken [list $upper [expr {round($x / 13.0)}]] [list $upper [expr {round($x / 13.0) - 1}]] [list $upper [expr {round($x / 13.0) + 1}]]
+  list [expr {$x - 6.0}] $y0 [expr {$x + 6.0}] $y1
+}
+set pipe_ends [dict create]
 dict for {index stages} $slice_stages {
   set last [lindex [lsort -integer -index 0 $stages] end 1]
   set pin [[dict get $slices $index] findITerm rst_core]
@@ -211,10 +225,25 @@ dict for {index stages} $slice_stages {
     error "regions: no place for rst_core of slice $index"
   }
   set x [expr {$x / double($dbu)}]
-  if {$y / double($dbu) > $spine_middle} {
-    set box [list [expr {$x - 6.0}] $spine_middle [expr {$x + 6.0}] $spine_y1]
-  } else {
-    set box [list [expr {$x - 6.0}] $spine_y0 [expr {$x + 6.0}] $spine_middle]
+  set upper [expr {$y / double($dbu) > $spine_middle}]
+  make_region $block reset_slice_$index [spine_box $x $upper] [list $last]
+  dict set pipe_ends slice_$index [list $x $upper $stages]
+}
+
+# Spread the earlier stages evenly along each pipeline's way from the
+# synchronizers, up the east end to the spine and west along it. Held at the
+# southeast corner, the first stage left one hop of up to 650 um, which
+# missed setup by 74 ps at the west column (top run 47).
+set entry_x [expr {[lindex $plan_die 2] - 12.0}]
+set rise [expr {$spine_middle - [lindex [dict get $rooms south_channel] 1]}]
+dict set pipe_ends hub [list [lindex [dict get $rooms hub] 2] 0 $hub_stages]
+dict for {name end} $pipe_ends {
+  lassign $end end_x upper stages
+  set stages [lsort -integer -index 0 $stages]
+  set length [expr {$entry_x - $end_x + $rise}]
+  for {set stage 0} {$stage < [llength $stages] - 1} {incr stage} {
+    set along [expr {$length * ($stage + 1) / double([llength $stages]) - $rise}]
+    set x [expr {max($entry_x - max($along, 0.0), $end_x)}]
+    make_region $block reset_${name}_stage_$stage [spine_box $x $upper] [list [lindex $stages $stage 1]]
   }
-  make_region $block reset_slice_$index $box [list $last]
 }
