@@ -300,3 +300,73 @@ figures are on its second round's SPEF. Run 44 repeats run 43 with the split
 at 290 ps, within a tenth of the limit: at 230 ps, a margin for the layout
 tool's lighter slews, 160 wires were split, and one buffer that legalizing
 had moved still left its input 19 ps over the limit after three rounds.
+
+Runs 46 to 51, on the slice without barred cells
+------------------------------------------------
+
+Each slice run changes the slice's timing views, which synthesis and every
+later stage of the top read, so each of these top runs starts from a new
+netlist. The figures are the sign-off command's own (``--only
+slack,electrical``) on each run's routed top, setup at the slow corner and
+hold at the fast corner, in the func mode.
+
+Run 46 is run 45's flow on slice run 10, whose ECO no longer places barred
+cells. It met setup by 0.17 ps, on ``legb_req_valid`` to
+``u_leg_b.req_ready``, a port input with four hold buffers, and hold by 12.3
+ps. Run 47 took the slice's setup margin (slice run 11) and let the top's ECO
+take hold buffers off paths under 25 ps of setup where 45 ps of hold slack
+remain (``ECO_TAKEBACK_SLACK``, ``ECO_TAKEBACK_HOLD``). It missed setup by
+73.7 ps on the first hop of slice 0's reset pipeline:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.073699 ns (at least 0),
+        g_slice[0].u_reset_pipe.stage[0]$_DFF_P_/QN to g_slice[0].u_reset_pipe.stage[1]$_DFF_P_/D
+
+The first stage of every pipeline stood with the synchronizers at the
+southeast corner and the second beside its slice's reset pin, so that hop ran
+650 um to the west column in one cycle, through 20 buffers. Run 48 spreads
+the stages evenly along the way from the corner, up the east end to the spine
+and west along it: each slice's first stage stands halfway, in the spine, and
+the hub pipeline's first two stages at a third and two thirds. The reset
+pipes then met setup, and the worst path became a scan input to slice 3
+(-14.2 ps).
+
+In the func mode a scan input's only path is into a slice's scan input pin,
+whose setup arc in the slice's timing view does not see that scan_en holds
+the scan flops on their data inputs. Run 49 took one hold buffer off each scan
+input's path inside the slice (slice run 12), but its top routed the scan
+wires through a chain of drive-2 buffers, one of which drove 250 um of wire,
+and missed setup by 48.7 ps; its hold repair also left 20 scan hops in
+column 1's westbound leg B station 19 ps short after legalizing and routing.
+
+Runs 50 to 53 change only the ECO, on run 49's routed database, so each
+starts from the same routed top. Run 50 repeats the hold repair in the ECO's
+later rounds while hold is short after routing, and gives each long wire
+(over 100 um from driver to load) on a path that misses setup the slew
+split's chain of buffers. Run 51 also drives each block input on such a path
+from a strong buffer beside the pin. Run 52 first takes out the repair's
+buffers on those paths that drive one load within 10 um: three such buffers
+in a row stood at the head of the scan input's wire. It then missed setup by
+0.7 ps on ``legb_req[16]``, a port input whose seven hold buffers included
+one that the later hold round had added at the first round's 15-ps margin.
+Run 53 gives the later rounds a margin of 8 ps, the hold uncertainty.
+
+=====  ===============================================  ==========  ==========
+run    change                                           setup SS    hold FF
+=====  ===============================================  ==========  ==========
+46     slice run 10 (no barred cells)                   +0.17       +12.3
+47     slice run 11, the top ECO's hold take-back       -73.70      +6.7
+48     reset pipe stages spread along the way           -14.24      +12.3
+49     slice run 12 (scan inputs' padding)              -48.74      -19.2
+50     hold rounds, long wires split on setup paths     -37.69      +14.7
+51     a strong buffer at each slice pin on such paths  -15.33      +14.7
+52     idle buffers taken off such paths                -0.71       +14.7
+53     later hold rounds at a margin of 8 ps            +10.88      +9.71
+=====  ===============================================  ==========  ==========
+
+The ECO's own timing of the top, both corners in one session, read setup
+-346 ps after run 53: it times the reset's bound from ``rst_core_n`` through
+the synchronizers to the AXI4-Lite slave's state registers, which the
+sign-off's timer does not, and its setup repair spends its passes there.
+Its hold figures agreed with the sign-off's within 0.1 ps.
