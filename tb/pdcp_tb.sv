@@ -1365,6 +1365,10 @@ module pdcp_tb;
     // the third request goes in once the first burst's last beat has left
     legs[0].start_credits();
     wait_leg_idle(0);
+    if (first.burst == null || third.burst == null) begin
+      model.fail("leg A left a request untaken");
+      return;
+    end
     last_beat = first.burst.previous_cycle;
     if (third.burst.taken_cycle != last_beat + 1)
       model.fail($sformatf("leg A took the third request in cycle %0d, the first burst ended in cycle %0d",
