@@ -168,6 +168,7 @@ ci-checks:
 	$(MAKE) -C tests/cases/four_state all
 	$(MAKE) -C tests/cases/gate_latency all
 	$(MAKE) -C tests/cases/views_check all LAYOUT_EXE=$(LAYOUT_EXE)
+	$(MAKE) -C tests/cases/bus_report all LAYOUT_EXE=$(LAYOUT_EXE)
 	scripts/check_floorplan.py --level slice --def $(call results,slice)/3_place.def \
 		--config flow/slice/config.mk --config build/flow/slice/plan/pdcp_slice.mk
 	scripts/check_floorplan.py --level top --def $(call results,top)/3_place.def \
@@ -185,13 +186,15 @@ CI_TOP_STAGE ?= cts
 
 # Sign-off from a clean build: every level, the sign-off command at each, then
 # the project's own checks on the results. Every step runs, and the target
-# fails at the end if any of them failed.
+# fails at the end if any of them failed. SIGNOFF_FLAGS passes options to both
+# sign-off runs, such as --release --record for a release.
 signoff:
 	rm -rf build/flow build/signoff build/flat build/gatesim build/views
 	$(MAKE) views
 	status=0; \
-	for step in "signoff run signoff/pdcp_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pdcp_slice" \
-	  "signoff run signoff/pdcp_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pdcp_top" \
+	for step in "signoff run signoff/pdcp_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pdcp_slice" \
+	  "signoff run signoff/pdcp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pdcp_top" \
+	  "$(MAKE) views-check" \
 	  "$(MAKE) flat-timing" "$(MAKE) scan-shift-slice scan-shift-top" "$(MAKE) sim-gate-latency" \
 	  "$(MAKE) sim-4state sim-4state-gate" "$(MAKE) targets"; do \
 	  echo "signoff: $$step"; $$step || { status=1; echo "signoff: failed: $$step"; }; \
