@@ -14,16 +14,28 @@ ROOT = Path(__file__).resolve().parent.parent
 DESIGNS = {"slice": "pdcp_slice", "top": "pdcp_top"}
 STAGES = ["3_place", "4_cts", "5_route", "6_final"]
 ROUTED = {"5_route", "6_final"}
-TIMING_REPORTS = {
-    "3_place": "3_detailed_place.rpt",
-    "4_cts": "4_cts_final.rpt",
-    "5_route": "5_global_route.rpt",
-    "6_final": "6_finish.rpt",
-}
 DRC_REPORT = "5_route_drc.rpt"
+ECO_DRC_REPORT = "5_eco_drc.rpt"
 MODES = ["func", "shift"]
+FLOW_VIEW = "flow"
 SHOWN = 10
 RUN_LIMIT_S = 1800
+
+# Where the flow prints its own timing of each stage's final database, in
+# order of preference. After placement and after the tree, the stage's report
+# predates the hook's repair, so the hook's closing lines in the log come
+# first. The ECO prints its own figures.
+FLOW_FIGURES = {
+    "3_place": [("logs", "3_5_place_dp.log"), ("reports", "3_detailed_place.rpt")],
+    "4_cts": [("logs", "4_1_cts.log")],
+    "5_route": [("results", "5_4_eco.log")],
+    "6_final": [("reports", "6_finish.rpt")],
+}
+
+# Worst slack that the gate and the flow may differ by (ps), on the same
+# database, constraints, corners and parasitics. Reports round to 0.01 ps and
+# the ECO's log to 0.1 ps.
+TOLERANCE_PS = 1.0
 
 
 def say(text):
@@ -97,8 +109,9 @@ def read_pending(path):
 # Ask the stock flow for the level's settings, so that the gate reads the
 # same libraries, LEFs and constraints as the flow.
 def flow_settings(level, flow_home, flow_work):
-    names = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "SLOW_LIB_FILES", "SDC_FILE",
-             "RESULTS_DIR", "REPORTS_DIR", "LOG_DIR", "PLATFORM_DIR"]
+    names = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "CORNERS", "SLOW_LIB_FILES", "FAST_LIB_FILES",
+             "SDC_FILE", "SDC_SCAN_FREE", "LAYER_PARASITICS_FILE", "RESULTS_DIR", "REPORTS_DIR",
+             "LOG_DIR", "PLATFORM_DIR"]
     command = ["make", "--no-print-directory", "-f", str(flow_home / "Makefile"),
                f"DESIGN_CONFIG={ROOT / 'flow' / level / 'config.mk'}",
                f"WORK_HOME={flow_work / level}"] + [f"print-{name}" for name in names]
@@ -119,7 +132,16 @@ def tcl_list(words):
     return "{" + " ".join("{" + str(word) + "}" for word in words) + "}"
 
 
-def probe_script(layout, settings, sdc, stage, layout_checks):
+def parasitics_lines(parasitics):
+    kind, path = parasitics
+    if kind == "spef":
+        return [f"read_spef {{{path}}}"]
+    if kind == "estimate":
+        return [f"source {{{path}}}", "estimate_parasitics -placement"]
+    return ["# none found"]
+
+
+def probe_script(layout, settings, sdc, stage, parasitics, layout_checks, constraints_first=False):
     lines = ["# Flow gate probe", "", "# Read the layout"]
     if layout.suffix == ".def":
         lines += [
@@ -131,29 +153,96 @@ def probe_script(layout, settings, sdc, stage, layout_checks):
         ]
     else:
         lines += [f"read_db {{{layout}}}"]
-    lines += [
-        f"foreach library {tcl_list(settings['SLOW_LIB_FILES'])} {{",
-        "  read_liberty $library",
-        "}",
+
+    lines += ["", "# Read each corner's libraries, as the flow does"]
+    corners = settings["CORNERS"]
+    if corners:
+        lines += [f"define_corners {' '.join(corners)}"]
+        for corner in corners:
+            lines += [
+                f"foreach library {tcl_list(settings[corner.upper() + '_LIB_FILES'])} {{",
+                f"  read_liberty -corner {corner} $library",
+                "}",
+            ]
+    else:
+        lines += [
+            f"foreach library {tcl_list(settings['SLOW_LIB_FILES'])} {{",
+            "  read_liberty $library",
+            "}",
+        ]
+
+    # The port budgets pick their reference register from the clock arrivals
+    # when the constraints are read, so sign-off prices the wires first. The
+    # constraints then set the port loads, which take effect once the
+    # parasitics are read again. The ECO reads the constraints first.
+    constraints = [
         "",
-        "# Read the constraints, as sign-off reads them",
+        "# Read the constraints",
         f"set ::clock_tree_built {0 if stage == '3_place' else 1}",
         'puts "gate: sdc begin"',
         f"if {{[catch {{read_sdc {{{sdc}}}}} message]}} {{",
         '  puts "gate: sdc error [string map {"\\n" " "} $message]"',
         "}",
         'puts "gate: sdc end"',
+    ]
+    if constraints_first:
+        lines += constraints + ["", "# Price the wires"] + parasitics_lines(parasitics)
+    else:
+        lines += ["", "# Price the wires"] + parasitics_lines(parasitics) + constraints
+        lines += ["", "# Price the wires again under the port loads"] + parasitics_lines(parasitics)
+    lines += [
+        "",
+        "# Time every corner",
+        'puts "gate: setup [sta::format_time [sta::worst_slack_cmd max] 3]"',
+        'puts "gate: hold [sta::format_time [sta::worst_slack_cmd min] 3]"',
+    ]
+
+    if parasitics[0] == "spef":
+        lines += [
+            "",
+            "# List driven nets that the SPEF leaves out",
+            "sta::redirect_string_begin",
+            "report_parasitic_annotation -report_unannotated",
+            "set annotation [sta::redirect_string_end]",
+            "set unannotated 0",
+            "set drivers -1",
+            "set output_ports [dict create]",
+            "foreach port [all_outputs] {",
+            "  dict set output_ports [get_full_name $port] 1",
+            "}",
+            'foreach line [split $annotation "\\n"] {',
+            "  if {[regexp {^Found (\\d+) unannotated drivers} $line -> found]} {",
+            "    if {$drivers < 0} {",
+            "      set drivers $found",
+            "    }",
+            "    continue",
+            "  }",
+            "  if {![regexp {^ (\\S+)$} $line -> name]} continue",
+            "  set pin [get_pins -quiet $name]",
+            '  if {$pin ne ""} {',
+            "    set net [get_nets -quiet -of_objects $pin]",
+            "  } else {",
+            "    set net [get_nets -quiet $name]",
+            "  }",
+            "  # An output pin that drives nothing has no net, which some builds give as NULL",
+            '  if {$net in {"" NULL}} continue',
+            '  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]',
+            "  set outputs [dict exists $output_ports [get_full_name $net]]",
+            "  if {[llength $loads] + $outputs == 0} continue",
+            "  incr unannotated",
+            f"  if {{$unannotated <= {SHOWN}}} {{",
+            '    puts "gate: unannotated [get_full_name $net] from $name"',
+            "  }",
+            "}",
+            'puts "gate: annotation $drivers $unannotated"',
+        ]
+
+    lines += [
         "",
         "# List unconstrained endpoints",
         'puts "gate: unconstrained begin"',
         "check_setup -verbose -unconstrained_endpoints",
         'puts "gate: unconstrained end"',
-        "",
-        "# Time the mode at the slow corner, with wires estimated from the placement",
-        f"source {{{settings['PLATFORM_DIR'][0]}/setRC.tcl}}",
-        "estimate_parasitics -placement",
-        'puts "gate: setup [sta::format_time [sta::worst_slack_cmd max] 3]"',
-        'puts "gate: hold [sta::format_time [sta::worst_slack_cmd min] 3]"',
     ]
 
     if layout_checks:
@@ -215,13 +304,18 @@ def probe_script(layout, settings, sdc, stage, layout_checks):
     return "\n".join(lines)
 
 
-def run_probe(tool, script, log, mode, threads):
+def run_probe(tool, script, log, view, threads, settings):
     environment = os.environ.copy()
-    environment["SIGNOFF_MODE"] = mode
-    # The flow frees the scan pins with SDC_SCAN_FREE; the gate reads the
-    # constraints as sign-off does, with both held.
-    for name in ("SDC_SCAN_FREE", "SDC_WITHOUT_DRIVERS"):
+    environment["PLATFORM_DIR"] = settings["PLATFORM_DIR"][0]
+    for name in ("SIGNOFF_MODE", "SDC_SCAN_FREE", "SDC_WITHOUT_DRIVERS"):
         environment.pop(name, None)
+    # The modes read the constraints as sign-off does, with the scan pins
+    # held. The flow's own view frees them where the level's settings do.
+    if view == FLOW_VIEW:
+        if settings["SDC_SCAN_FREE"]:
+            environment["SDC_SCAN_FREE"] = settings["SDC_SCAN_FREE"][0]
+    else:
+        environment["SIGNOFF_MODE"] = view
     command = [tool, "-exit", "-no_init", "-threads", str(threads), str(script)]
     start = time.time()
     try:
@@ -237,7 +331,7 @@ def run_probe(tool, script, log, mode, threads):
     if result.returncode or "gate: done" not in lines:
         last = ([line.strip() for line in lines if line.strip()] or ["no output"])[-1]
         return None, f"{tool} stopped (exit {result.returncode}): {last} (log {log})"
-    say(f"  mode {mode}: read in {time.time() - start:.0f} s, log {log}")
+    say(f"  {view}: read in {time.time() - start:.0f} s, log {log}")
     return lines, None
 
 
@@ -354,55 +448,113 @@ def report_sections(path):
     return sections
 
 
-def judge_timing(verdicts, report):
-    if not report.is_file():
-        for item in ("setup", "hold"):
-            verdicts.judge(item, False, f"no report {report}")
-        return
-    sections = report_sections(report)
+def flow_figures(path):
+    text = path.read_text(errors="replace")
+    figures = {}
+    eco = re.findall(r"^eco: (?:before|after round \d+), setup (\S+) ps, hold (\S+) ps", text, flags=re.M)
+    if eco:
+        figures["setup"], figures["hold"] = (float(value) for value in eco[-1])
+        return figures
 
-    setup = None
-    for title, body in sections.items():
-        if title.endswith("report_worst_slack"):
-            match = re.search(r"worst slack max (\S+)", body)
-            setup = float(match.group(1)) if match else None
-    if setup is None:
-        verdicts.judge("setup", False, f"no worst setup slack in {report}")
+    setup = re.findall(r"^worst slack max (\S+)", text, flags=re.M)
+    hold = re.findall(r"^worst slack min (\S+)", text, flags=re.M)
+    if setup:
+        figures["setup"] = float(setup[-1])
+    if hold:
+        figures["hold"] = float(hold[-1])
     else:
-        verdicts.judge("setup", setup >= 0, f"worst slack {setup:g} ps in {report.name}")
+        for title, body in report_sections(path).items():
+            if title.endswith("report_checks -path_delay min"):
+                found = re.findall(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", body, flags=re.M)
+                if found:
+                    figures["hold"] = float(found[-1])
+    return figures
 
-    hold = None
-    for title, body in sections.items():
-        if title.endswith("report_checks -path_delay min"):
-            found = re.findall(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", body, flags=re.M)
-            hold = float(found[-1]) if found else None
-    if hold is None:
-        verdicts.judge("hold", False, f"no hold path in {report}")
-    else:
-        verdicts.judge("hold", hold >= 0, f"worst slack {hold:g} ps in {report.name}")
+
+def probe_slack(lines, item):
+    values = tagged(lines, item)
+    if len(values) != 1:
+        raise ValueError(f"{len(values)} {item} figures")
+    return float(values[0]) * 1000.0 if "e" in values[0] else float(values[0])
 
 
 def judge_probe_timing(verdicts, runs):
-    # The flow's own report after the tree predates the post-tree repair and
-    # frees the scan pins, so the slack is measured in the probe, mode by mode.
     for item in ("setup", "hold"):
         figures, worst, ok = [], None, True
         for mode, (lines, problem) in runs.items():
-            values = tagged(lines, item) if lines is not None else []
-            if lines is None or len(values) != 1:
+            if lines is None:
                 ok = False
-                figures.append(f"{mode}: not measured ({problem or 'no figure'})")
+                figures.append(f"{mode}: not measured ({problem})")
                 continue
             try:
-                slack = float(values[0]) * 1000.0 if "e" in values[0] else float(values[0])
-            except ValueError:
+                slack = probe_slack(lines, item)
+            except ValueError as error:
                 ok = False
-                figures.append(f"{mode}: unreadable figure {values[0]}")
+                figures.append(f"{mode}: not read ({error})")
                 continue
             figures.append(f"{mode} {slack:g} ps")
             worst = slack if worst is None else min(worst, slack)
         ok = ok and worst is not None and worst >= 0
-        verdicts.judge(item, ok, "worst slack at the slow corner: " + ", ".join(figures))
+        verdicts.judge(item, ok, "worst slack at every corner: " + ", ".join(figures))
+
+
+def judge_parasitics(verdicts, runs, parasitics, problem):
+    if problem:
+        verdicts.judge("parasitics", False, problem)
+        return
+    kind, path = parasitics
+    if kind != "spef":
+        verdicts.judge("parasitics", True, f"estimated from the placement, priced by {path}")
+        return
+    faults, figures = [], []
+    for view, (lines, run_problem) in runs.items():
+        if lines is None:
+            faults.append(f"{view}: not read ({run_problem})")
+            continue
+        counts = tagged(lines, "annotation")
+        if len(counts) != 1 or int(counts[0].split()[0]) < 0:
+            faults.append(f"{view}: the annotation report could not be read")
+            continue
+        unannotated = int(counts[0].split()[1])
+        figures.append(unannotated)
+        if unannotated:
+            faults.append(f"{view}: {count(unannotated, 'driven net')} without parasitics")
+            faults += [f"{view}: {line}" for line in tagged(lines, "unannotated")]
+    verdicts.judge("parasitics", not faults, f"{path}, " + (
+        f"{count(max(figures), 'driven net')} without parasitics" if figures else "not read"), faults)
+
+
+def judge_agreement(verdicts, run, source, tolerance):
+    lines, problem = run
+    if source is None or not source.is_file():
+        verdicts.judge("agreement", False, f"no flow timing to compare with ({source or 'none found'})")
+        return
+    if lines is None:
+        verdicts.judge("agreement", False, f"the flow's view was not timed ({problem})")
+        return
+    try:
+        flow = flow_figures(source)
+    except (OSError, ValueError) as error:
+        verdicts.judge("agreement", False, f"{source} could not be read ({error})")
+        return
+    if "setup" not in flow:
+        verdicts.judge("agreement", False, f"no worst setup slack in {source}")
+        return
+    details, ok = [], True
+    for item in ("setup", "hold"):
+        if item not in flow:
+            details.append(f"{item}: {source.name} gives no figure")
+            continue
+        try:
+            gate = probe_slack(lines, item)
+        except ValueError as error:
+            ok = False
+            details.append(f"{item}: not read ({error})")
+            continue
+        gap = gate - flow[item]
+        ok = ok and abs(gap) <= tolerance
+        details.append(f"{item}: gate {gate:.2f} ps, flow {flow[item]:.2f} ps, off by {gap:+.2f} ps")
+    verdicts.judge("agreement", ok, f"the flow's view against {source.name}, within {tolerance:g} ps", details)
 
 
 def judge_drc(verdicts, report, log):
@@ -432,6 +584,54 @@ def newest_stage(results):
     return None
 
 
+def stage_spef(stage, results):
+    if stage == "6_final":
+        spef, odb = results / "6_final.spef", results / "6_final.odb"
+        if not spef.is_file():
+            return None, f"no SPEF {spef} for {stage}"
+        if odb.is_file() and spef.stat().st_mtime < odb.stat().st_mtime:
+            return None, f"{spef} is older than {odb.name}, so it belongs to another layout"
+        return spef, None
+
+    # The ECO writes 5_route.odb again and names each SPEF that it reads in
+    # its log. The last one belongs to its result.
+    log, start = results / "5_4_eco.log", results / "5_3_fillcell.odb"
+    if not log.is_file() or (start.is_file() and log.stat().st_mtime < start.stat().st_mtime):
+        return None, f"the ECO has not run on {start.name}, so no SPEF belongs to {stage}"
+    named = re.findall(r"^eco: parasitics of \S+ from the open extraction \((.+)\)$",
+                       log.read_text(errors="replace"), flags=re.M)
+    if not named:
+        return None, f"the ECO wrote no SPEF ({log} names none), so {stage} cannot be timed on its wires"
+    spef = results / Path(named[-1]).name
+    if not spef.is_file():
+        return None, f"no SPEF {spef}, which {log.name} names last"
+    if start.is_file() and spef.stat().st_mtime < start.stat().st_mtime:
+        return None, f"{spef} is older than {start.name}, so it belongs to another layout"
+    return spef, None
+
+
+def flow_source(stage, results, reports, logs):
+    folders = {"results": results, "reports": reports, "logs": logs}
+    found = None
+    for folder, name in FLOW_FIGURES[stage]:
+        path = folders[folder] / name
+        if path.is_file():
+            found = found or path
+            if "setup" in flow_figures(path):
+                return path
+    return found
+
+
+def router_report(given, reports, logs):
+    if given:
+        return given, logs / "5_2_route.log"
+    # The ECO routes again and writes a report of its own
+    route, eco = reports / DRC_REPORT, reports / ECO_DRC_REPORT
+    if eco.is_file() and (not route.is_file() or eco.stat().st_mtime >= route.stat().st_mtime):
+        return eco, logs / "5_4_eco.log"
+    return route, logs / "5_2_route.log"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judge a level's layout flow outputs for CI.")
     parser.add_argument("--level", required=True, choices=sorted(DESIGNS))
@@ -441,12 +641,16 @@ def main():
     parser.add_argument("--work", type=Path, help="folder for the probe scripts and logs")
     parser.add_argument("--def", dest="def_file", type=Path, help="layout to read instead of the stage's")
     parser.add_argument("--sdc", type=Path, help="constraints to read instead of the level's")
-    parser.add_argument("--report", type=Path, help="timing report to read instead of the stage's")
+    parser.add_argument("--spef", type=Path, help="parasitics of a routed layout given by --def")
+    parser.add_argument("--report", type=Path,
+                        help="the flow's timing report or log to compare with, instead of the stage's")
+    parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS,
+                        help=f"most that the gate's worst slack may differ from the flow's (ps, default {TOLERANCE_PS:g})")
     parser.add_argument("--drc-report", type=Path, help="router DRC report to read instead of the flow's")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD_EXE", "openroad"),
                         help="OpenROAD executable that reads the layout (default: $OPENROAD_EXE or openroad)")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
     if args.def_file and not args.stage:
         parser.error("--def needs --stage")
@@ -482,21 +686,53 @@ def main():
         if not path.is_file():
             return stop(f"{path} does not exist")
 
-    # Read the layout once in each mode
+    # Find the parasitics that the flow timed this stage on
+    problem = None
+    if stage not in ROUTED:
+        rc = settings["LAYER_PARASITICS_FILE"] or [f"{settings['PLATFORM_DIR'][0]}/setRC.tcl"]
+        parasitics = ("estimate", Path(rc[0]))
+    elif args.def_file:
+        parasitics = ("spef", args.spef)
+        if args.spef is None:
+            problem = f"no SPEF given for {layout.name} at the routed stage {stage}"
+    else:
+        spef, problem = stage_spef(stage, results)
+        parasitics = ("spef", spef)
+    if parasitics[1] is not None and not problem and not parasitics[1].is_file():
+        problem = f"{parasitics[1]} does not exist"
+    if problem:
+        parasitics = ("none", None)
+    else:
+        parasitics = (parasitics[0], parasitics[1].resolve())
+        say(f"  parasitics: {parasitics[1]}")
+
+    # The flow's stages write the constraints as they read them, with each
+    # port budget's reference register fixed where that stage chose it. The
+    # ECO reads the level's own again.
+    flow_sdc = results / f"{stage}.sdc"
+    if args.def_file or args.sdc or stage == "5_route" or not flow_sdc.is_file():
+        flow_sdc = sdc
+    say(f"  constraints of the flow's view: {flow_sdc}")
+
+    # Read the layout once in each mode, and once as the flow reads it
     runs = {}
-    for mode in MODES:
-        script = work / f"probe_{mode}.tcl"
-        layout_checks = mode == MODES[0]
-        script.write_text(probe_script(layout.resolve(), settings, sdc.resolve(), stage, layout_checks))
-        runs[mode] = run_probe(args.openroad, script, work / f"probe_{mode}.log", mode, args.threads)
+    for view in MODES + [FLOW_VIEW]:
+        script = work / f"probe_{view}.tcl"
+        layout_checks = view == MODES[0]
+        view_sdc = flow_sdc if view == FLOW_VIEW else sdc
+        constraints_first = view == FLOW_VIEW and stage == "5_route"
+        script.write_text(probe_script(layout.resolve(), settings, view_sdc.resolve(), stage, parasitics,
+                                       layout_checks, constraints_first))
+        runs[view] = run_probe(args.openroad, script, work / f"probe_{view}.log", view, args.threads, settings)
+    modes = {view: runs[view] for view in MODES}
 
     # Judge each item
-    judge_constraints(verdicts, runs)
-    layout_lines, problem = runs[MODES[0]]
+    judge_constraints(verdicts, modes)
+    layout_lines, run_problem = runs[MODES[0]]
     layout_items = ["macros", "supplies"] + (["unrouted"] if stage in ROUTED else [])
     if layout_lines is None:
         for item in layout_items:
-            verdicts.judge(item, False, f"not read: {problem}")
+            verdicts.judge(item, False, f"not read: {run_problem}")
     else:
         try:
             judge_macros(verdicts, layout_lines)
@@ -509,14 +745,18 @@ def main():
         verdicts.skip("unrouted", f"{stage} is before routing")
 
     if stage in ROUTED:
-        judge_drc(verdicts, args.drc_report or reports / DRC_REPORT, logs / "5_2_route.log")
+        judge_drc(verdicts, *router_report(args.drc_report, reports, logs))
     else:
         verdicts.skip("drc", f"{stage} is before routing")
 
-    if args.report:
-        judge_timing(verdicts, args.report)
+    judge_parasitics(verdicts, runs, parasitics, problem)
+    if problem:
+        for item in ("setup", "hold", "agreement"):
+            verdicts.judge(item, False, f"not timed: {problem}")
     else:
-        judge_probe_timing(verdicts, runs)
+        judge_probe_timing(verdicts, modes)
+        judge_agreement(verdicts, runs[FLOW_VIEW], args.report or flow_source(stage, results, reports, logs),
+                        args.tolerance)
 
     # Point out rows of this level that cover nothing
     for pattern, _ in rows:
