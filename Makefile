@@ -13,7 +13,8 @@ include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
 
-.PHONY: help sim slice top levels flat-gds flat-timing targets views signoff ci ci-function ci-flow ci-early ci-checks clean
+.PHONY: help sim slice top levels flat-gds flat-timing targets views signoff ci ci-function ci-function-slice \
+	ci-function-top ci-flow ci-flow-slice ci-flow-top ci-early ci-checks clean
 
 help:
 	@echo "make sim        testbench on the RTL, every run of tb/runs.txt"
@@ -73,27 +74,65 @@ views: levels
 	python3 scripts/collect_views.py --out build/views
 
 # Continuous integration
-ci: ci-flow ci-function ci-early ci-checks
+# The function checks run beside the flow, each with its own thread count,
+# one level after the other. The top's function checks also read the
+# slice's views, so they wait for the slice's part of the flow. Each part
+# prints its own time.
+CI_FLOW_THREADS ?= 8
+CI_GATE_THREADS ?= 3
+CI_SLICE_STAGE ?= final
+CI_SLICE_ABSTRACT ?= 6_final
+CI_TOP_STAGE ?= eco
+ci_gate_stage = $(if $(filter final,$(1)),6_final,$(if $(filter route eco,$(1)),5_route,$(if $(filter cts,$(1)),4_cts,3_place)))
+ci_flow_env = NUM_CORES=$(CI_FLOW_THREADS)
+ci_gate = OPENROAD_EXE=$(LAYOUT_EXE) python3 scripts/flow_gate.py --threads $(CI_GATE_THREADS)
+ci_start = @mkdir -p build/ci && date +%s > build/ci/$@.start && echo "$@: started"
+ci_done = @echo "$@: done in $$(( $$(date +%s) - $$(cat build/ci/$@.start) )) s"
+
+ci:
+	$(ci_start)
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-flow ci-function
+	$(MAKE) --no-print-directory ci-early ci-checks
+	$(ci_done)
 	@echo "ci: 4 passed, 0 failed"
 
-ci-function:
-	signoff run signoff/pdcp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.function
-	signoff run signoff/pdcp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.function
+ci-function: ci-function-slice ci-function-top
 
-ci-flow:
-	$(MAKE) $(CI_SLICE_STAGE)-slice def-slice
-	OPENROAD_EXE=$(LAYOUT_EXE) python3 scripts/flow_gate.py --level slice
-	$(MAKE) equiv-slice
-	$(MAKE) abstract-slice ABSTRACT_SOURCE=$(CI_SLICE_ABSTRACT)
-	$(MAKE) $(CI_TOP_STAGE)-top def-top
-	$(MAKE) equiv-top
-	OPENROAD_EXE=$(LAYOUT_EXE) python3 scripts/flow_gate.py --level top
+ci-function-slice:
+	$(ci_start)
+	signoff run signoff/pdcp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.function
+	$(ci_done)
+
+ci-function-top: ci-function-slice ci-flow-slice
+	$(ci_start)
+	signoff run signoff/pdcp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.function
+	$(ci_done)
+
+ci-flow: ci-flow-slice ci-flow-top
+
+ci-flow-slice:
+	$(ci_start)
+	$(ci_flow_env) $(MAKE) --no-print-directory -j 1 $(CI_SLICE_STAGE)-slice def-slice
+	$(ci_gate) --level slice --stage $(call ci_gate_stage,$(CI_SLICE_STAGE))
+	$(MAKE) --no-print-directory -j 1 equiv-slice
+	$(ci_flow_env) $(MAKE) --no-print-directory -j 1 abstract-slice ABSTRACT_SOURCE=$(CI_SLICE_ABSTRACT)
+	$(ci_done)
+
+ci-flow-top: ci-flow-slice
+	$(ci_start)
+	$(ci_flow_env) $(MAKE) --no-print-directory -j 1 $(CI_TOP_STAGE)-top def-top
+	$(MAKE) --no-print-directory -j 1 equiv-top
+	$(ci_gate) --level top --stage $(call ci_gate_stage,$(CI_TOP_STAGE))
+	$(ci_done)
 
 ci-early:
+	$(ci_start)
 	signoff run signoff/pdcp_slice.toml --early $(call results,slice)/3_place.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.early
 	signoff run signoff/pdcp_top.toml --early $(call results,top)/3_place.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.early
+	$(ci_done)
 
 ci-checks:
+	$(ci_start)
 	$(MAKE) -C tests/cases/floorplan all
 	$(MAKE) -C tests/cases/flow_gate all
 	$(MAKE) -C tests/cases/targets all
@@ -107,11 +146,7 @@ ci-checks:
 	scripts/check_floorplan.py --level top --def $(call results,top)/3_place.def \
 		--config flow/top/config.mk --config build/flow/top/plan/pdcp_top.mk \
 		--lef $(call results,slice)/pdcp_slice.lef
-
-# Stages that CI reaches at each level, until the level first routes
-CI_SLICE_STAGE ?= final
-CI_SLICE_ABSTRACT ?= 6_final
-CI_TOP_STAGE ?= cts
+	$(ci_done)
 
 # Sign-off from a clean build: every level, the sign-off command at each, then
 # the project's own checks on the results. Every step runs, and the target
