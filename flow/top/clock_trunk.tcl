@@ -188,6 +188,7 @@ lassign $column_x west_x middle_x east_x
 # of wire out and back, and 90 ps after the rest (top run 39).
 set column_strays [dict create]
 set spine_strays [dict create]
+set east_north_strays {}
 foreach x $column_x {
   dict set column_strays $x {}
   dict set spine_strays $x {}
@@ -202,6 +203,8 @@ foreach iterm [dict get $sinks clk_core column] {
   }
   if {abs($y - $spine_y) < 20.0} {
     dict lappend spine_strays $nearest [pin_name $iterm]
+  } elseif {$nearest == [lindex $column_x end] && $y > $spine_y} {
+    lappend east_north_strays [pin_name $iterm]
   } else {
     dict lappend column_strays $nearest [pin_name $iterm]
   }
@@ -279,7 +282,14 @@ foreach {name x turn} [list west $west_x $west_x east $east_x $east_x middle $mi
     lappend trunk_nets [output_net $buffer]
   }
   dict set branch_roots $x [input_pin [lindex $buffers end]]
-  foreach {group strays} [list $name [dict get $column_strays $x] ${name}_spine [dict get $spine_strays $x]] {
+  # The east column's north channel stations get a tap of their own. One
+  # tree over both channels clocked them 30 ps after the south's, up to
+  # 661 ps after the clock pin (top run 53), over the 650-ps limit.
+  set groups [list $name [dict get $column_strays $x] ${name}_spine [dict get $spine_strays $x]]
+  if {$name eq "east"} {
+    lappend groups east_north $east_north_strays
+  }
+  foreach {group strays} $groups {
     if {![llength $strays]} {
       continue
     }

@@ -98,8 +98,10 @@ export CLOCK_LEAF_SLEW ?= 40
 # on the open extraction's SPEF: clk_axil's entry registers came 130 ps
 # before its other registers, so their figure falls by that much; and the
 # registers within 20 um of the spine, which have a tap of their own since
-# run 45, take the hub registers' figure.
-export CLOCK_ROUTE_LATENESS ?= clk_core/slices 24 clk_core/registers 28 clk_core/ports 32 clk_core/gates 11 \
+# run 45, take the hub registers' figure. The slices' figure comes from top
+# run 54, on the sign-off's SPEF: their registers came 15 ps before their
+# estimate, and the flat timing's port hold lost that much (top run 56).
+export CLOCK_ROUTE_LATENESS ?= clk_core/slices 9 clk_core/registers 28 clk_core/ports 32 clk_core/gates 11 \
 	clk_core/strays 40 clk_core/west_strays 63 clk_core/middle_strays 14 clk_core/east_strays 45 clk_core/entry 4 clk_core/spine_strays 28 \
 	clk_axil/registers 18 clk_axil/ports 13 clk_axil/gates -11 clk_axil/entry -75
 # The hub's registers may lead the slices' for the spine's paths. The spine
