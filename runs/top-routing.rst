@@ -370,3 +370,45 @@ The ECO's own timing of the top, both corners in one session, read setup
 the synchronizers to the AXI4-Lite slave's state registers, which the
 sign-off's timer does not, and its setup repair spends its passes there.
 Its hold figures agreed with the sign-off's within 0.1 ps.
+
+Runs 54 to 58, the clock limits in the flat timing
+---------------------------------------------------
+
+Run 53 met setup and hold at sign-off, but the flat timing
+(``scripts/flat_timing.py`` on the sign-off's netlists and SPEF) read a
+``clk_core`` insertion of 661.1 ps against the limit of 650, at column 2's
+westbound leg B station in the north channel. The east column's station tap
+hung off the branch that runs from the trunk to the middle column and back
+east, and its stations came 50 ps after the slices before any delay was
+added.
+
+Run 54 fed that tap from the trunk where it climbs the gap west of the east
+column. The stations then came 57 ps before the estimate by which the trunk
+script balances them, so the skew grew to 157 ps (min 478.6 ps at the east
+column's south station), and the flat timing's port hold read -9.0 ps. Run
+55 corrected the east stations' and the slices' lateness figures from run
+54's routed arrivals: the skew was still 130 ps, because the east column's
+north and south stations, on one tree, now came 70 ps apart.
+
+Run 56 kept the east column's feed from its branch, as in run 53, and gave
+its north channel stations a tap of their own: insertion 637.3 ps and skew
+97.8 ps, but the flat port hold read -13.3 ps at ``pdcp_free_ready``, since
+the hub's registers came 47 ps after the slices. Run 57 lowered the slices'
+lateness figure from 24 to 9 ps, as run 54 had measured: hub-to-slice 20.8
+ps and the flat hold met, but column 1's north stations reached 653.3 ps.
+Run 58 gives every column's north channel stations their own tap.
+
+=====  ==============================================  =========  =========  =========  ==========  ===========
+run    change                                          setup SS   hold FF    insertion  skew        flat hold
+=====  ==============================================  =========  =========  =========  ==========  ===========
+53     (as above)                                      +10.88     +9.71      661.1      109.8       met
+54     east stations fed from the trunk at the gap     +22.52     +7.27      635.7      157.1       -9.0
+55     run 54 with lateness from its own arrivals      -29.13     +1.25      637.4      130.5       -0.4
+56     east north stations on a tap of their own       +22.02     +7.34      637.3      97.8        -13.3
+57     run 56, slices' lateness figure 9 ps            +28.04     +12.94     653.3      111.4       met
+=====  ==============================================  =========  =========  =========  ==========  ===========
+
+Setup and hold are the sign-off command's (``--only slack``), in ps;
+insertion (the latest register, slow corner) and skew are the flat timing's,
+in ps. Run 55 missed setup on a scan input's path to slice 0, whose wire the
+router took through a chain of buffers again.
