@@ -179,6 +179,7 @@ package pdcp_agent_pkg;
     pdcp_report reports[$];
     pdcp_report report_offer;
     bit reporting;
+    bit echo_reports;
     longint reports_offered_cycles;
     longint reports_taken;
     longint last_report_cycle = -1;
@@ -420,7 +421,17 @@ package pdcp_agent_pkg;
     endfunction
 
     function void report_taken();
+      pdcp_report echo;
       void'(model.report(leg, report_offer.handle, report_offer.status));
+      // Repeat the report at once as a drop, which the entry must count as dropped, the leg no longer being pending
+      if (echo_reports && report_offer.sdu != null) begin
+        echo = new();
+        echo.handle = report_offer.handle;
+        echo.status = STATUS_DROPPED;
+        echo.at = model.cycle + 1;
+        echo.sdu = null;
+        reports.push_front(echo);
+      end
       reports_taken++;
       last_report_cycle = model.cycle;
       report_offer = null;

@@ -13,6 +13,10 @@ module pdcp_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int AXIL_RESET_CYCLES = 16;
 
+  // One turn of the 64-row timer wheel plus one tick. An SDU allocated in the frame of a row scan
+  // took its start tick before that tick advanced, so this timer ends in the row being scanned.
+  localparam int WHEEL_TURN_TIMER = 65;
+
   // ====================================================================
   // Clocks and resets
 
@@ -1704,8 +1708,60 @@ module pdcp_tb;
     axil_traffic_on = 1;
   endtask
 
+  // Read the first SDU of an entry after a core reset with the token of the chunk that ended the
+  // entry's SDU before it. The reset leaves that chunk unlinked, so the read must end in an error beat.
+  task automatic token_across_reset();
+    pdcp_item item;
+    pdcp_sdu old_sdu;
+    pdcp_sdu new_sdu;
+    int chunk;
+    note("token of a chunk linked before a core reset");
+    old_sdu = null;
+    for (int i = 0; i < 16 && old_sdu == null; i++) begin
+      item = send(128, 0, plan_of(POL_NONE, POL_NONE), cycle + 1 + i % 4);
+      wait_issued(item);
+      if (item.sdu.slice == 0)
+        old_sdu = item.sdu;
+    end
+    if (old_sdu == null) begin
+      model.fail("bench: no SDU of two chunks reached slice 0");
+      return;
+    end
+    learn_chunks(0, old_sdu);
+    chunk = old_sdu.chunk_of[1];
+    core_reset();
+
+    // send one-chunk SDUs until one takes the same entry
+    new_sdu = null;
+    for (int i = 0; i < 16 && new_sdu == null; i++) begin
+      item = send(16, 0, plan_of(POL_NONE, POL_NONE), cycle + 1 + i % 4);
+      wait_issued(item);
+      if (item.sdu.handle == old_sdu.handle)
+        new_sdu = item.sdu;
+    end
+    if (new_sdu == null) begin
+      model.fail($sformatf("bench: no SDU took handle %03h again after the core reset", old_sdu.handle));
+      return;
+    end
+    request_at(0, head_request(new_sdu, 0), cycle + 1);
+    wait_leg_idle(0);
+    if (new_sdu.chunk_of[0] == chunk) begin
+      model.fail($sformatf("bench: %s took chunk %0d again after the core reset", new_sdu.name(), chunk));
+      return;
+    end
+
+    // read with the old tail chunk's token, which no SDU owns now
+    model.chunk_known_free[0][chunk] = 1;
+    request_at(1, {11'(new_sdu.handle), 1'b0, 8'(chunk), 2'd0, 10'd1}, cycle + 1);
+    wait_leg_idle(1);
+    model.chunk_known_free[0][chunk] = 0;
+    release_held();
+    wait_quiet("token across a core reset");
+  endtask
+
   task automatic test_resets();
     power_up();
+    token_across_reset();
     traffic_gap_percent = 0;
     fork
       traffic();
@@ -2062,14 +2118,19 @@ module pdcp_tb;
     end
   endtask
 
-  // One leg drops each SDU first, then the other reads it in full and reports it delivered, so
-  // the storage must stay readable while one leg alone is pending. Leg B drops first unless
-  // alternate is set, which gives even entries to leg A.
-  task automatic release_reading(pdcp_sdu list[$], bit alternate = 0);
+  // One leg drops each SDU first, then the other reads it in full and reports it with read_status, so
+  // the storage must stay readable while one leg alone is pending. Leg B drops first, unless a_first
+  // gives every entry to leg A or alternate gives it the even entries.
+  function automatic int first_to_drop(pdcp_sdu s, bit alternate, bit a_first);
+    return (a_first || (alternate && s.handle % 2 == 0)) ? 0 : 1;
+  endfunction
+
+  task automatic release_reading(pdcp_sdu list[$], bit alternate = 0, bit a_first = 0,
+                                 int read_status = STATUS_DELIVERED);
     pdcp_plan plan;
     int first;
     foreach (list[i]) begin
-      first = (alternate && list[i].handle % 2 == 0) ? 0 : 1;
+      first = first_to_drop(list[i], alternate, a_first);
       if (list[i].serve[first] && !list[i].reported[first])
         legs[first].queue_report(list[i].handle, STATUS_DROPPED, cycle + 1, list[i]);
     end
@@ -2077,11 +2138,12 @@ module pdcp_tb;
     wait_reports_sent(1);
     wait_cycles(8);
     foreach (list[i]) begin
-      first = (alternate && list[i].handle % 2 == 0) ? 0 : 1;
+      first = first_to_drop(list[i], alternate, a_first);
       if (list[i].serve[1 - first] && !list[i].reported[1 - first]) begin
         plan = plan_of(first ? POL_READ : POL_NONE, first ? POL_NONE : POL_READ);
         plan.head_max[1 - first] = 8;
         plan.cont_max[1 - first] = 8;
+        plan.status[1 - first] = read_status;
         list[i].plan = plan;
         legs[1 - first].issued(list[i]);
       end
@@ -2330,6 +2392,52 @@ module pdcp_tb;
     wait_slice_empty(0, "slice 0 storm");
   endtask
 
+  // With ticks of eight cycles, a tick spans two frames of the slice. Each pass allocates every
+  // entry of slice 0 in turn, one a tick, with a timer of one turn of the wheel, and the second pass
+  // is shifted by one frame. So every entry is allocated once in the frame in which the scan reads
+  // the row that its timer will expire in, and its bit must survive the scan's write-back.
+  task automatic wheel_turn_sweep();
+    pdcp_item items[$];
+    longint first;
+    longint start;
+    note("every entry of slice 0 with a timer of one wheel turn, allocated in each frame of a tick");
+    reg_write(ADDR_TICK_PERIOD, 7);
+    calibrate_ticks(1);
+    set_bearer(12, WHEEL_TURN_TIMER, 1'b1, 1'b0);
+    first = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      items.delete();
+      start = cycle + 16;
+      while (pass == 1 && (start - first) % 8 != 4)
+        start++;
+      for (int i = 0; i < ENTRIES; i++)
+        items.push_back(send(16, 12, plan_of(POL_NOTICE, POL_NOTICE), start + 8 * i));
+      foreach (items[i])
+        wait_first_beat(items[i]);
+      if (pass == 0)
+        first = items[0].sdu.first_cycle;
+      else if ((items[0].sdu.first_cycle - first) % 8 != 4)
+        model.fail($sformatf("bench: the second wheel pass started in cycle %0d, not 4 modulo 8 after cycle %0d",
+                             items[0].sdu.first_cycle, first));
+      foreach (items[i])
+        if (items[i].sdu.first_cycle != items[0].sdu.first_cycle + 8 * i) begin
+          model.fail($sformatf("bench: SDU %0d of the wheel pass started in cycle %0d, not one tick after the last",
+                               i, items[i].sdu.first_cycle));
+          break;
+        end
+      // The bench can't place these starts between ticks, so it bounds each return here: the timer's
+      // ticks, and 400 cycles for the release, both notices, both drops and the free port.
+      wait_slice_empty(0, $sformatf("wheel pass %0d", pass), 0, 4000);
+      foreach (items[i])
+        if (items[i].sdu.return_cycle > items[i].sdu.first_cycle + 8 * (WHEEL_TURN_TIMER + 1) + 400)
+          model.fail($sformatf("%s came back in cycle %0d, more than %0d ticks after its first beat in cycle %0d",
+                               items[i].sdu.name(), items[i].sdu.return_cycle, WHEEL_TURN_TIMER + 1,
+                               items[i].sdu.first_cycle));
+    end
+    reg_write(ADDR_TICK_PERIOD, 8);
+    calibrate_ticks();
+  endtask
+
   task automatic test_fill();
     pdcp_item item;
     pdcp_sdu held_sdus[$];
@@ -2358,6 +2466,20 @@ module pdcp_tb;
     release_reading(slice_list);
     wait_slice_empty(0, "slice 0 emptied");
 
+    // refill slice 0, and free each entry by two drops, leg A's first, so no entry may count as delivered
+    note("every entry of slice 0 dropped on leg A, then read and dropped on leg B");
+    for (int i = 0; i < ENTRIES; i++)
+      item = send(16, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+    slice_sdus(0, slice_list);
+    if (slice_list.size() != ENTRIES)
+      model.fail($sformatf("slice 0 took %0d of %0d SDUs", slice_list.size(), ENTRIES));
+    legs[0].echo_reports = 1;
+    release_reading(slice_list, 0, 1, STATUS_DROPPED);
+    legs[0].echo_reports = 0;
+    wait_slice_empty(0, "slice 0 dropped on both legs");
+    wheel_turn_sweep();
+
     fill_chunks();
     for (int pass = 0; pass < 5; pass++)
       entry_pass(pass);
@@ -2370,9 +2492,11 @@ module pdcp_tb;
       foreach (slice_list[i])
         held_sdus.push_back(slice_list[i]);
     end
+    legs[1].echo_reports = 1;
     foreach (held_sdus[i])
       legs[1].queue_report(held_sdus[i].handle, STATUS_DELIVERED, cycle + 1, held_sdus[i]);
     wait_reports_sent(1);
+    legs[1].echo_reports = 0;
     bound = cycle + 3000;
     do begin
       @(step_done);
@@ -2385,7 +2509,24 @@ module pdcp_tb;
 
     // release the other slices
     note("releasing the other slices");
+    legs[0].echo_reports = 1;
     release_reading(held_sdus, 1);
+    wait_quiet("fill");
+    legs[0].echo_reports = 0;
+
+    // hold every entry again, deliver each on leg A and drop it on leg B once its notice comes
+    note("leg A delivers every entry of every slice, leg B drops each on its notice");
+    for (int i = 0; i < capacity; i++)
+      item = send(16, 0, plan_of(POL_NONE, POL_NOTICE));
+    wait_issued(item);
+    held_sdus.delete();
+    for (int h = 0; h < HANDLES; h++)
+      if (model.by_handle[h] != null)
+        held_sdus.push_back(model.by_handle[h]);
+    if (held_sdus.size() != capacity)
+      model.fail($sformatf("%0d of %0d entries held for the last round", held_sdus.size(), capacity));
+    foreach (held_sdus[i])
+      legs[0].queue_report(held_sdus[i].handle, STATUS_DELIVERED, cycle + 1, held_sdus[i]);
     wait_quiet("fill");
     check_counters("fill");
   endtask
