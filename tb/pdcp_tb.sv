@@ -13,9 +13,10 @@ module pdcp_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int AXIL_RESET_CYCLES = 16;
 
-  // One turn of the 64-row timer wheel plus one tick. An SDU allocated in the frame of a row scan
-  // took its start tick before that tick advanced, so this timer ends in the row being scanned.
-  localparam int WHEEL_TURN_TIMER = 65;
+  // Four turns of the 64-row timer wheel and one tick. A pass of the wheel sweep holds every entry at
+  // once, so the timer outlasts its 256 ticks. An SDU allocated in the frame of a row scan took its
+  // start tick before that tick advanced, so this timer ends in the row being scanned.
+  localparam int WHEEL_SWEEP_TIMER = 257;
 
   // ====================================================================
   // Clocks and resets
@@ -2393,17 +2394,17 @@ module pdcp_tb;
   endtask
 
   // With ticks of eight cycles, a tick spans two frames of the slice. Each pass allocates every
-  // entry of slice 0 in turn, one a tick, with a timer of one turn of the wheel, and the second pass
-  // is shifted by one frame. So every entry is allocated once in the frame in which the scan reads
-  // the row that its timer will expire in, and its bit must survive the scan's write-back.
+  // entry of slice 0 in turn, one a tick, with a timer of whole turns of the wheel, and the second
+  // pass is shifted by one frame. So every entry is allocated once in the frame in which the scan
+  // reads the row that its timer will expire in, and its bit must survive the scan's write-back.
   task automatic wheel_turn_sweep();
     pdcp_item items[$];
     longint first;
     longint start;
-    note("every entry of slice 0 with a timer of one wheel turn, allocated in each frame of a tick");
+    note("every entry of slice 0 with a timer of whole wheel turns, allocated in each frame of a tick");
     reg_write(ADDR_TICK_PERIOD, 7);
     calibrate_ticks(1);
-    set_bearer(12, WHEEL_TURN_TIMER, 1'b1, 1'b0);
+    set_bearer(12, WHEEL_SWEEP_TIMER, 1'b1, 1'b0);
     first = 0;
     for (int pass = 0; pass < 2; pass++) begin
       items.delete();
@@ -2429,9 +2430,9 @@ module pdcp_tb;
       // ticks, and 400 cycles for the release, both notices, both drops and the free port.
       wait_slice_empty(0, $sformatf("wheel pass %0d", pass), 0, 4000);
       foreach (items[i])
-        if (items[i].sdu.return_cycle > items[i].sdu.first_cycle + 8 * (WHEEL_TURN_TIMER + 1) + 400)
+        if (items[i].sdu.return_cycle > items[i].sdu.first_cycle + 8 * (WHEEL_SWEEP_TIMER + 1) + 400)
           model.fail($sformatf("%s came back in cycle %0d, more than %0d ticks after its first beat in cycle %0d",
-                               items[i].sdu.name(), items[i].sdu.return_cycle, WHEEL_TURN_TIMER + 1,
+                               items[i].sdu.name(), items[i].sdu.return_cycle, WHEEL_SWEEP_TIMER + 1,
                                items[i].sdu.first_cycle));
     end
     reg_write(ADDR_TICK_PERIOD, 8);
