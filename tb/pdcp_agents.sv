@@ -423,7 +423,7 @@ package pdcp_agent_pkg;
     function void report_taken();
       pdcp_report echo;
       void'(model.report(leg, report_offer.handle, report_offer.status));
-      // Repeat the report at once as a drop, which the entry must count as dropped, the leg no longer being pending
+      // Repeat the report as a drop in the next cycle. The leg is no longer pending, so the entry must refuse it.
       if (echo_reports && report_offer.sdu != null) begin
         echo = new();
         echo.handle = report_offer.handle;
