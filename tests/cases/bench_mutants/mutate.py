@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Copy the RTL with the seed-2 survivors built in, each switched on by +bad_case=N"""
+
+import pathlib
+import shutil
+import sys
+
+SELECT = "bench_bad_case::number"
+
+# Each change: file, text to find, text to put in its place
+CHANGES = [
+    # 1: leg B's term of entry 143's delivered flag stuck at 1
+    ("pdcp_slice_entries.sv",
+     "(b_taken[e] & b_ack_delivered);",
+     f"(b_taken[e] & b_ack_delivered) | ({SELECT} == 1 && e == 143);"),
+    # 2: entry 178 starts its release without waiting for leg B
+    ("pdcp_slice_entries.sv",
+     "((a_taken[e] | b_taken[e]) & ~pend_a_next[e] & ~pend_b_next[e])",
+     f"((a_taken[e] | b_taken[e]) & ~pend_a_next[e] & (~pend_b_next[e] | ({SELECT} == 2 && e == 178)))"),
+    # 3: the tail link is pending out of reset
+    ("pdcp_slice_ingress.sv",
+     "      tail_valid <= 1'b0;",
+     f"      tail_valid <= ({SELECT} == 3);"),
+    # 4: leg B's notice for entry 199 clears entry 135 instead
+    ("pdcp_slice_entries.sv",
+     "b_notice_valid & (b_notice_pick == 8'(e));",
+     f"b_notice_valid & (b_notice_pick == (8'(e) ^ (({SELECT} == 4 && e == 199) ? 8'd64 : 8'd0)));"),
+    # 5: leg A's report on entry 121 is taken when leg A is not pending
+    ("pdcp_slice_entries.sv",
+     "a_hit[e] & state[e][1] & pend_a[e];",
+     f"a_hit[e] & state[e][1] & (pend_a[e] | ({SELECT} == 5 && e == 121));"),
+]
+
+PACKAGE = """// Bad case selection
+package bench_bad_case;
+  function automatic int read_number();
+    int value;
+    if (!$value$plusargs("bad_case=%d", value))
+      value = 0;
+    return value;
+  endfunction
+  int number = read_number();
+endpackage
+"""
+
+
+def main():
+    root = pathlib.Path(sys.argv[1]).resolve()
+    out = pathlib.Path(sys.argv[2]).resolve()
+    print(f"bench_mutants: copying the RTL to {out}", flush=True)
+    if out.exists():
+        shutil.rmtree(out)
+    shutil.copytree(root / "rtl", out)
+    (out / "bench_bad_case.sv").write_text(PACKAGE)
+
+    # Apply each change once, and fail on one that finds nothing
+    for file, old, new in CHANGES:
+        path = out / file
+        text = path.read_text()
+        if text.count(old) != 1:
+            print(f"bench_mutants: '{old}' found {text.count(old)} times in {file}")
+            return 1
+        path.write_text(text.replace(old, new))
+    print(f"bench_mutants: {len(CHANGES)} changes applied", flush=True)
+
+    # Point the file lists at the copy, the package first
+    for name in ["pdcp_slice.f", "pdcp_slice_models.f", "pdcp_top.f", "pdcp_top_models.f"]:
+        path = out / name
+        lines = [line.replace("rtl/", f"{out}/", 1) if line.startswith(("rtl/", "-f rtl/")) else line
+                 for line in path.read_text().splitlines()]
+        lines = [line.replace("-f rtl/", f"-f {out}/") for line in lines]
+        if name == "pdcp_top_models.f":
+            lines.insert(0, str(out / "bench_bad_case.sv"))
+        path.write_text("\n".join(lines) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
