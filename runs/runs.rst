@@ -427,7 +427,7 @@ slice-placement        the ``slice_id`` input paths of slice run A, and runs B a
 num-slices             the choice of six slices from the placed cell counts
 top-placement          the scratch top and top runs 1 to 9
 workload-sizing        the 0.59 ingress figure of a 320-SDU workload, and the 120-SDU run
-signoff-function       the sign-off command's function checks at both levels
+signoff-function       the function checks at both levels, and the mutants drawn with seed 2
 top-routing            top runs 10 to 45: the corridors, the stations, the grid, the trees, the repeaters, the ECO
 flat-timing            the flat timing of the routed design, the clocks and the targets
 signoff-levels         the sign-off command's full runs on the routed slice and top

@@ -1,58 +1,351 @@
-Sign-off function and early checks
-==================================
+Sign-off function checks
+========================
 
-These excerpts come from a run of ``make ci`` in a fresh clone, at the commit
-that added coverage to CI. That run ran the function checks without
-coverage; coverage passed at both levels in separate runs of the same
-command, 3 of 3 items each. The full sign-off run has not been made, because
-neither level is routed.
+The function checks (design, bench, coverage and mutants) pass at both levels
+in the full sign-off runs of slice flow run 8 and top run 45 (record
+signoff-levels), each with the mutants that the command draws by default. The
+mutants check draws 30 mutants over all modules and 20 more in control logic,
+and the bench must catch 85% and 70% of them. A drawn mutant that no run of
+``tb/runs.txt`` fails is a survivor.
 
-Function checks
----------------
+Mutants drawn with seed 2
+-------------------------
+
+To see whether the bench holds for mutants that the default draw missed, you
+can draw others with ``--seed``. These runs drew with seed 2 at both levels,
+on 3 threads:
 
 .. code-block:: text
 
-   pdcp_slice
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 17 s
-   PASS  bench        14 of 14 items passed, 58 s
-   OPEN  mutants      1 of 2 items passed, 387 s
-           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
-   figures: bench_ingress_beats_per_cycle=1 bench_lega_beats_per_burst_cycle=1
-            bench_legb_beats_per_burst_cycle=1 bench_acks_per_offered_cycle=1
-            bench_read_latency_cycles=12 bench_read_latency_slice_spread_cycles=0
+   signoff run signoff/pdcp_slice.toml --only mutants --seed 2 -j 3 --out build/signoff/mutants-slice-seed2
+   signoff run signoff/pdcp_top.toml --only mutants --seed 2 -j 3 --out build/signoff/mutants-top-seed2
 
-   pdcp_top
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 10 s
-   PASS  bench        15 of 15 items passed, 58 s
-   OPEN  mutants      1 of 2 items passed, 739 s
-           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+Both passed their bars on the bench of commit ``5171351``, with twelve
+survivors between them:
 
-   pdcp_top, after the testbench's last changes
-   OPEN  mutants      fail all: 76.667 % (at least 85), 23 of 30 caught
+.. code-block:: text
 
-The control-logic draw passes at both levels. The draw over all modules falls
-short, and the survivors point at weak tests rather than at the design:
+   pdcp_slice  PASS  mutants  86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 2 set aside)
+                              90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+   pdcp_top    PASS  mutants  90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+                              85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+           note: survivors were not tried for differences that no output uses: the design is too large
 
-* per-entry bits and entry compares that only show on entries the bench
-  rarely reaches (``wheel.due[143]``, ``wheel.direct_bit[172]``,
-  ``entries.state[77]``, the wheel's and the free walk's entry compares),
-* the ``clk_axil`` copy of the core reset synchronizer, and the AXI4-Lite
-  write handshake,
-* a stopped clock on one slice's timer wheel, which means that the bench does
-  not check every expiry's time closely enough.
+At the slice level every mutant lies in ``g_slice[0]``; at the top it lies in
+the slice named in the table. Mutant numbers are those of
+``mutants/mutants.csv`` under each ``--out`` folder.
 
-Each survivor needs a better test. Both levels stand in ``signoff/pending``
-with their scores.
+.. list-table:: Survivors of seed 2
+   :header-rows: 1
+   :widths: 7 5 24 30 34
+
+   * - level
+     - no.
+     - place
+     - mutation
+     - outcome with the new bench
+   * - slice
+     - 4
+     - ``pdcp_slice_wheel.sv:144``
+     - ``merge_bit[106]`` inverted
+     - survives, see below
+   * - slice
+     - 19
+     - ``pdcp_slice_entries.sv:129``
+     - leg B's term of ``delivered_next`` stuck at 1 (entry 143)
+     - caught by ``fill``, two drops on every entry
+   * - slice
+     - 25
+     - ``pdcp_slice_entries.sv:147``
+     - leg B's pending term of the release condition stuck at 0
+     - caught by ``fill``, two drops on every entry
+   * - slice
+     - 31
+     - ``pdcp_slice_entries.sv:168``
+     - ``alloc_hit[177]`` stuck at 0 as the clear of ``walked``
+     - equivalent, see below
+   * - slice
+     - 101
+     - ``pdcp_slice_ingress.sv:140``
+     - ``alloc_valid`` stuck at 1 in the hold of ``desc_valid``
+     - equivalent, see below
+   * - slice
+     - 104
+     - ``pdcp_slice_ingress.sv:99``
+     - reset value of ``tail_valid`` inverted
+     - caught by ``resets``, token across a core reset
+   * - top
+     - 1
+     - ``pdcp_hub_leg.sv:289``
+     - ``u_leg_a.prereserved`` inverted
+     - equivalent, see below
+   * - top
+     - 26
+     - ``pdcp_slice.sv:610``
+     - reset value of ``a_out_end`` inverted, slice 5
+     - survives, see below
+   * - top
+     - 29
+     - ``pdcp_slice_entries.sv:109``
+     - bit 6 of the entry number inverted in ``b_notice_hit``, slice 1
+     - caught by ``fill``, notice on leg B for every entry
+   * - top
+     - 91
+     - ``pdcp_slice_entries.sv:116``
+     - ``pend_a[121]`` stuck at 1 in ``a_taken``, slice 2
+     - caught by ``fill``, repeated reports
+   * - top
+     - 96
+     - ``pdcp_slice_ingress.sv:72``
+     - ``fill_entry`` loaded in every cycle, slice 4
+     - equivalent, see below
+   * - top
+     - 101
+     - ``pdcp_slice_entries.sv:137``
+     - ``state[e] == LIVE`` stuck at 1, slice 2
+     - survives, see below
+
+Why the bench missed them
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most survivors change one entry of one slice. The entry passes of ``fill``
+reach every entry of slice 0 in five ways, and the other slices' entries are
+reached in two, so four cases were left out:
+
+* Of the entries of slice 0 above 127, only every 24th (in the slice storm)
+  was freed by two drops without a timer, and entry 143 was not among them.
+  A delivered flag stuck on (19) then never showed in the free cause.
+* Leg B read an entry after leg A's drop only for the even entries of slices
+  1 to 5 and in random traffic, which reaches the low entries. A release that
+  starts while leg B is still pending (25, entry 178) shows only as an error
+  beat on such a read.
+* No directed step allocated an SDU in the frame in which the wheel's scan
+  reads the row of its own expiry, which takes a timer of one tick more than
+  whole turns. That is the only case in which the scan's write-back must
+  merge the new bit (4, which the new sweep still misses, see below).
+* No report was repeated on an entry that was releasing or waiting only for
+  the other leg, and leg B got no notice for the entries of slices 1 to 5.
+  A report taken for a leg that is not pending (91) and a notice that clears
+  the wrong entry (29) therefore went unseen.
+
+Mutant 104 sets ``tail_valid`` in reset, so the first frame after a core
+reset writes the link of the last SDU's tail chunk again and marks that
+chunk as linked. The bench never read a new SDU after a reset with a token
+of a chunk from before it.
+
+What the bench does now
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``fill`` run has four new steps, and ``resets`` one. Each reports its
+progress with the note given here.
+
+* *every entry of slice 0 dropped on leg A, then read and dropped on leg B*:
+  with the other slices full, 256 one-beat SDUs fill slice 0. Leg A drops
+  each, repeating every report as a second drop, then leg B reads each in
+  full and drops it. The model requires the cause "dropped" for each.
+* *every entry of slice 0 with a timer of whole wheel turns, allocated in
+  each frame of a tick*: the tick is set to 8 cycles, two slice frames. In
+  two passes, one SDU a tick takes each entry with a timer of 257 ticks, the
+  second pass one frame later than the first. An SDU allocated in the frame
+  of a row scan took its start tick just before that tick advanced, so 257
+  ticks (four turns and one) end in the row being scanned, and no SDU of a
+  pass expires before the pass has taken all 256 entries. Each SDU must come
+  back within its timer and 400 cycles, which the run checks itself because
+  the tick calibration can't place these starts between ticks.
+* *leg B delivers every entry of the other slices* and *releasing the other
+  slices* now repeat each report at once as a drop (leg B in the first, leg
+  A in the second). The entry must count it in ``DROPPED_REPORTS``, and the
+  counters are compared at the end.
+* *leg A delivers every entry of every slice, leg B drops each on its
+  notice*: 1,536 SDUs hold every entry again, and leg B must get a notice for
+  each before it drops it.
+* *token of a chunk linked before a core reset* (``resets``): an SDU of two
+  chunks is placed in slice 0, the core is reset, and a one-chunk SDU takes
+  the same entry. A read of it with the token of the old tail chunk must end
+  in an error beat.
+
+The ``fill`` run grew from about 66,000 to 86,000 cycles. The twelve runs of
+``make sim``'s script took 34.4 s together on commit ``c2cd597`` (``fill``
+12.0 s), on one thread beside two other jobs. The sign-off's clean runs of
+seed 2 took 36.7 s before the change and 39.4 s on commit ``ab34c6a``, on a
+machine under other load, so these times only show that the bench stays
+near the 40 s that the command asks for.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+The command did not prove these, so they stand as survivors. Each changes no
+output, for these reasons:
+
+* Slice 31: ``walked`` of an entry is set only when the free walk of that
+  entry ends, and the walk takes only releasing entries. The free of the
+  entry clears it. An entry is allocated only while free, so ``walked`` is
+  already 0 there, and the clear at allocation does nothing.
+* Slice 101: ``desc_valid`` stays high, so the ingress writes the descriptor
+  table at every phase 2, always with the entry, head and descriptor of the
+  last allocation, which it wrote in that allocation's frame. Phase 2 of the
+  table belongs to the ingress alone. After a core reset the repeated write
+  can carry the last allocation from before it into an entry that is now
+  free, which its next allocation writes again before any read.
+* Top 96: the hub holds ``ing_entry`` at the SDU's entry from its first beat
+  to its last, gaps included, and changes it only with a beat.
+  ``fill_entry`` is read only with a later beat of the same SDU, when the
+  copy that the mutant takes in every cycle holds the same entry.
+* Top 1: the inverted register also inverts its own hold path, so
+  ``prereserved`` alternates in every cycle in which no branch writes it. It
+  is read only when a run chunk may issue, at the burst's data slot. That
+  slot comes 2 cycles after a head command and 4 cycles after any other
+  command, and after an even number of cycles the alternation shows the
+  value last written.
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+Slice 4 loses entry 106's bit when that entry is allocated in the frame of
+its row's scan, but it also sets the bit in every other write-back of the
+scan. One turn later the row gets the bit back, so the loss shows only for a
+timer that ends at the first scan after the allocation (65 ticks in the
+sweep's frame). With such a timer the entries come free after 65 ticks and
+the allocator reuses the lowest, so a pass reaches entries 0 to 68 only,
+and with 257 ticks the bit is back before the timer ends. A sweep in windows
+of 64 entries, from the top window down with the entries below held, would
+reach entry 106 with a 65-tick timer, for an estimated 6,000 more cycles of
+``fill``. It has not been written. A scratch build of the RTL with this
+mutant and a probe bound to the wheel (neither kept) showed the 65-tick pass
+reaching entries 0 to 68 only, and ``fill`` passing on the same mutant with
+257 ticks.
+
+Two survivors change the ports only where the interface specification leaves
+the outcome free, so a bench written from it can't fail them:
+
+* Top 26 holds ``a_out_end`` of slice 5 high through a core reset, which
+  reaches ``lega_end`` while ``lega_valid`` is low. The interface
+  specification (section "Data stream") defines ``legX_end`` only on a beat,
+  and the bench reads it only then. A sentence there stating that the beat
+  outputs are 0 while ``legX_valid`` is low, from a given cycle of a core
+  reset, would let the bench fail it.
+* Top 101 runs the live entry's merge on a releasing entry of slice 2. After
+  an expiry, a delivery on one leg then owes the other leg a second notice,
+  and the release condition can assert again, which only clears a queued
+  expiry that the first release already cleared. The interface specification
+  (section "Discard notices") allows a notice twice for one SDU, an expiry
+  and then the other leg's delivery.
+
+Results on the new bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draws at seed 2 and the slice's default draw were repeated on the bench
+of commit ``ab34c6a``, which holds every change above except the sweep's
+timer (65 ticks there, 257 now). The top's default draw ran on commit
+``c2cd597``:
+
+=======================  ============  ======================  ======================
+level and seed           draw          before                  after
+=======================  ============  ======================  ======================
+slice, seed 2            all modules   26 of 30 (86.7%)        28 of 30 (93.3%)
+slice, seed 2            control       18 of 20 (90%)          19 of 20 (95%)
+top, seed 2              all modules   27 of 30 (90%)          28 of 30 (93.3%)
+top, seed 2              control       17 of 20 (85%)          18 of 20 (90%)
+slice, default seed      all modules   pass (signoff-levels)   29 of 30 (96.7%)
+slice, default seed      control       pass (signoff-levels)   20 of 20 (100%)
+top, default seed        all modules   pass (signoff-levels)   27 of 30 (90%)
+top, default seed        control       pass (signoff-levels)   16 of 20 (80%)
+=======================  ============  ======================  ======================
+
+The new checks fail the mutants with these lines:
+
+.. code-block:: text
+
+   slice 19  test=fill    SDU 1679 (handle 08f) returned with cause 0; allowed: dropped (timer 0, ...)
+   slice 25  test=fill    leg B error beat for handle 0b2 (SDU 1714 (handle 0b2)) where data was due
+   slice 104 test=resets  leg B beat of kind 0 for handle 000 where an error beat was due
+   top 29    test=fill    leg B has no notice for SDU 4844 (handle 1c7) by cycle 82115, though the other leg reported it delivered
+   top 91    test=fill    fill: counter at 020 reads 2047, expected 2048
+
+The default draw at the slice kept one survivor, 8, where ``walking[e]``
+follows ``busy`` alone, so entry ``e`` is passed over while another entry
+is walked. That only delays its free walk, and the interface specification
+gives no latency for the return of a handle. The sign-off record keeps no
+figure of the earlier default draws beyond their pass, so the table can't
+compare them. The draw over all modules at the top caught 26 of 30 after
+commit ``5f3775c``, and catches 27 now.
+
+The top's default draw kept seven survivors, which were not analysed for
+lack of time: 11 (``pdcp_reset_sync.sv:22``, the ``clk_axil`` copy of the
+core reset synchronizer), 14 (``pdcp_axil_slave.sv:130``, the write
+handshake), 19 (``pdcp_sram_64x256.sv:12``, the clock pin of slice 3's wheel
+memory stuck), 93 (``pdcp_hub_leg.sv:303``, leg B's burst state after a
+head command), 97 (``pdcp_slice_reader.sv:167``, slice 3's ``chunk_first``
+loaded in every cycle), 102 (``pdcp_slice_entries.sv:137``, the release
+condition of a releasing entry in slice 2, as top 101 above) and 108
+(``pdcp_slice_entries.sv:208``, ``timed[139]`` of slice 4 kept at
+allocation). The first three match survivors of the first CI run.
+
+Checks on the final bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit ``c2cd597`` the bench passes the command's own bench check at both
+levels, every run of ``make sim``'s script in Verilator, and the ``resets``
+run in the four-state simulator (``make sim-4state SIM4_TESTS=resets``):
+
+.. code-block:: text
+
+   pdcp_slice  PASS  design  14 of 14 items passed
+               PASS  bench   15 of 15 items passed, 170 s
+   pdcp_top    PASS  design  14 of 14 items passed
+               PASS  bench   16 of 16 items passed, 173 s
+   figures: bench_read_latency_cycles=14 bench_read_latency_slice_spread_cycles=0
+   make sim:   12 passed, 0 failed
+   sim-4state: resets, 1 passed, 0 failed
+
+The new checks also stand as a case of their own. ``make -C
+tests/cases/bench_mutants`` copies the RTL with five of the survivors built
+in (19, 25 and 104 of the slice, 29 and 91 of the top, each in every slice
+of the copy), switched on one at a time by ``+bad_case``, builds the bench
+once and passes only when ``fill`` or ``resets`` fails on every case. It
+passed:
+
+.. code-block:: text
+
+   bench_mutants: case 1, test fill
+   BENCH FAIL cycle 9313: SDU 1679 (handle 08f) returned with cause 0; allowed: dropped (...)
+   bench_mutants: case 2, test fill
+   BENCH FAIL cycle 9505: leg B error beat for handle 0b2 (SDU 1714 (handle 0b2)) where data was due
+   bench_mutants: case 3, test resets
+   BENCH FAIL cycle 242: leg B beat of kind 0 for handle 000 where an error beat was due
+   bench_mutants: case 4, test fill
+   BENCH FAIL cycle 15479: leg B notice 2 for SDU 1991 (handle 0c7), but 1 owed (delivery 0, timer 257, ...)
+   bench_mutants: case 5, test fill
+   BENCH FAIL cycle 85784: fill: counter at 020 reads 2042, expected 2048
+   bench_mutants: PASS
+
+The project's ``Makefile`` does not call this case yet.
+
+Not run on this bench: the draws at seed 2 with the 257-tick sweep, the
+gate-level runs and coverage of a full sign-off, and the four-state runs of
+``latency``, ``events`` and ``axil``, whose code did not change. ``fill`` is
+not among the four-state runs.
+
+First function run in CI
+------------------------
+
+The first run of the function checks in CI, before either level was routed,
+passed lock, design and bench at both levels and missed the bar over all
+modules, with 23 of 30 caught at the slice and 24 of 30 at the top. Its
+survivors were per-entry bits and compares that the bench rarely reached, the
+``clk_axil`` copy of the core reset synchronizer, the AXI4-Lite write
+handshake and a stopped clock on one slice's timer wheel. Commit ``5f3775c``
+answered them with the ``fill`` run and tighter checks, after which the
+default draw caught 96.7% at the slice and 86.7% at the top.
 
 Early checks on the placed levels
 ---------------------------------
 
+The same CI run made the early checks on each placed level:
+
 .. code-block:: text
 
    pdcp_slice (3_place.def)
-   PASS  lock         2 of 2 items passed, 0 s
    PASS  placement    2 of 2 items passed, 5 s
    PASS  exceptions   3 of 3 items passed, 90 s
    PASS  constrained  19 of 19 items passed, 90 s
@@ -60,16 +353,8 @@ Early checks on the placed levels
    figures: timed_endpoints=33464 exceptions=2 excepted_endpoints=0
 
    pdcp_top (3_place.def)
-   PASS  lock         2 of 2 items passed, 0 s
    PASS  placement    2 of 2 items passed, 5 s
    PASS  exceptions   3 of 3 items passed, 66 s
    PASS  constrained  19 of 19 items passed, 66 s
    PASS  sdc          21 of 21 items passed, 66 s
    figures: timed_endpoints=23124 exceptions=5 excepted_endpoints=234 max_delays_ns=9.1619
-
-Not run
--------
-
-Gate-level simulation, size, equivalence and structure inside the command,
-crossings, every layout, power and IR check, DRC, LVS, slack with extracted
-parasitics, clocks and electrical checks. They need routed levels.
