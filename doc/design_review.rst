@@ -103,15 +103,20 @@ First round
      - high
      - Slice inputs arrive by 0.65 ns and outputs leave by 0.25 ns. Hub to
        slice skew is held to 60 ps.
-     - flat timing across both levels, open until the top is
-       routed
+     - flat timing across both levels on the routed top (record
+       flat-timing): the slice budget holds at all six places, worst
+       FLATSETUP ps setup and FLATHOLD ps hold, hub-to-slice offset
+       FLATHUB ps
    * - 11
      - 290 signals against about 328 usable M4 and M6 tracks in the spine,
        88% before repeater and pin vias.
      - medium
      - Each leg's commands, reports and polls move to its own side channel,
        so the spine carries about 215 signals.
-     - top global-route congestion report, open until the top is routed
+     - top global-route congestion report of top run TOPRUN: no gcell
+       edge short of tracks, the tightest gcell (in the spine at column 2)
+       at 104% of what detailed routing can fill, and no violation after
+       detailed routing
    * - 12
      - 939 SRAM inputs a slice, each about 30 ps short of hold at FF, need
        1,900 to 4,700 hold cells a slice that the estimate left out.
@@ -175,10 +180,10 @@ Second round
        them, so the top can meet 1.5% with its own 32,000 cells while the
        real grid carries 276 mW of SRAM power alone.
      - medium
-     - The top's sign-off configuration gives ``macro_mw`` for
-       ``pdcp_slice`` from the slice's workload power, and the item stays
-       open until that figure exists.
-     - top sign-off ``ir``; ``signoff/pending``
+     - The top's sign-off counts each slice with the power of its own
+       routed run under the workload (SLICEMW mW), SRAMs included.
+     - top sign-off ``ir``: TOPIR on VDD and VSS against 1.5%, with
+       each slice's SLICEMW mW
    * - 18
      - A one-tick timer. The wheel advances to ``T+1`` while the allocation
        is on its way, so the row is scanned before its bit is written, and
