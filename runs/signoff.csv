@@ -5,34 +5,34 @@ pdcp_slice,bench_lega_beats_per_burst_cycle,1
 pdcp_slice,bench_legb_beats_per_burst_cycle,1
 pdcp_slice,bench_read_latency_cycles,14
 pdcp_slice,bench_read_latency_slice_spread_cycles,0
-pdcp_slice,cell_area_um2,6592.57
+pdcp_slice,cell_area_um2,6591.03
 pdcp_slice,core_area_um2,22500.4
 pdcp_slice,die_area_um2,22840.7
 pdcp_slice,excepted_endpoints,0
 pdcp_slice,exceptions,1
 pdcp_slice,hold_slack_ns,0.010212
 pdcp_slice,period_ns,0.9524
-pdcp_slice,power_mw,71.8345
-pdcp_slice,setup_slack_ns,0.000651
+pdcp_slice,power_mw,71.832
+pdcp_slice,setup_slack_ns,0.025038
 pdcp_slice,synth_cells,40879
 pdcp_slice,timed_endpoints,33464
-pdcp_slice,wire_length_um,601168
+pdcp_slice,wire_length_um,601162
 pdcp_top,bench_acks_per_offered_cycle,1
 pdcp_top,bench_ingress_beats_per_cycle,1
 pdcp_top,bench_lega_beats_per_burst_cycle,1
 pdcp_top,bench_legb_beats_per_burst_cycle,1
 pdcp_top,bench_read_latency_cycles,14
 pdcp_top,bench_read_latency_slice_spread_cycles,0
-pdcp_top,cell_area_um2,5562.4
+pdcp_top,cell_area_um2,5603.93
 pdcp_top,core_area_um2,174002
 pdcp_top,die_area_um2,176024
 pdcp_top,excepted_endpoints,234
 pdcp_top,exceptions,5
-pdcp_top,hold_slack_ns,0.009806
+pdcp_top,hold_slack_ns,0.012935
 pdcp_top,max_delays_ns,9.16192
 pdcp_top,period_ns,0.9524
 pdcp_top,power_mw,453.208
-pdcp_top,setup_slack_ns,0.004951
-pdcp_top,synth_cells,20483
+pdcp_top,setup_slack_ns,0.028035
+pdcp_top,synth_cells,20484
 pdcp_top,timed_endpoints,28212
-pdcp_top,wire_length_um,942236
+pdcp_top,wire_length_um,969115
