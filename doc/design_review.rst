@@ -103,19 +103,20 @@ First round
      - high
      - Slice inputs arrive by 0.65 ns and outputs leave by 0.25 ns. Hub to
        slice skew is held to 60 ps.
-     - flat timing across both levels on the routed top (record
-       flat-timing): the slice budget holds at all six places, worst
-       FLATSETUP ps setup and FLATHOLD ps hold, hub-to-slice offset
-       FLATHUB ps
+     - flat timing across both levels on the routed top (top run 57,
+       record flat-timing): the slice budget holds at all six places,
+       worst +60.0 ps setup and +14.0 ps hold, hub-to-slice offset
+       20.8 ps
    * - 11
      - 290 signals against about 328 usable M4 and M6 tracks in the spine,
        88% before repeater and pin vias.
      - medium
      - Each leg's commands, reports and polls move to its own side channel,
        so the spine carries about 215 signals.
-     - top global-route congestion report of top run TOPRUN: no gcell
-       edge short of tracks, the tightest gcell (in the spine at column 2)
-       at 104% of what detailed routing can fill, and no violation after
+     - top global-route congestion report of top run 57: no gcell edge
+       short of tracks, 102 M7 edges over their adjusted capacity with
+       free tracks left, the tightest gcell (in the spine at column 2) at
+       107% of what detailed routing can fill, and no violation after
        detailed routing
    * - 12
      - 939 SRAM inputs a slice, each about 30 ps short of hold at FF, need
@@ -355,3 +356,36 @@ reports, worked through the floorplan's corridors.
      - Registers within 20 um of the spine get a tap of their own, and the
        entry registers' lateness figure falls by 130 ps.
      - ``top-routing`` run 45; ``flat-timing``
+   * - 34
+     - Each slice's reset pipeline has its first top stage beside the
+       synchronizers at the southeast corner and its second beside the
+       slice's reset pin, one hop of up to 650 um to the west column in a
+       cycle: it missed setup by 73.7 ps (top run 47).
+     - high
+     - The pipeline stages stand evenly along the way from the corner, up
+       the east end and west along the spine.
+     - ``top-routing`` run 48; ``signoff-levels``
+   * - 35
+     - A scan input's path into a slice ends at the slice's setup arc on
+       ``scan_in``, which the slice's timing view keeps in the func mode and
+       which grows with the pin's slew. Left to the repair, the 570-um wire
+       from the scan ports at the southeast corner to the west column
+       carried idle buffers and drive-2 buffers on long wires, and missed
+       setup by up to 48.7 ps (top run 49).
+     - medium
+     - The ECO takes idle buffers off paths short of setup, gives their
+       long wires the slew split's chain of buffers and drives block inputs
+       on them from a strong buffer beside the pin.
+     - ``top-routing`` runs 50 to 53
+   * - 36
+     - Each column's bus stations in the north and south channels hang on
+       one clock tree from the spine, and the north ones come up to 90 ps
+       after the south ones: the latest reaches 653 to 661 ps against the
+       650-ps insertion limit.
+     - medium
+     - Open. A tap of its own for the east column's north stations took
+       the latest sink from 661.1 to 653.3 ps; a tap for every column's
+       north stations, a trunk feed and other lateness figures each missed
+       the slack, the skew or the insertion. The item stands in
+       ``signoff/pending``.
+     - ``top-routing`` runs 54 to 59; ``flat-timing``

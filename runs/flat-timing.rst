@@ -2,13 +2,15 @@ Flat timing and targets
 =======================
 
 The flat design was timed with ``make flat-timing`` on the sign-off runs'
-netlists and extracted parasitics: the top of top run 45 and the routed
-slice of slice flow run 8, whose parasitics were read once for each of the
-six places. Each mode and corner ran in a session of its own with the
-sign-off's 5% derates and 10% on the SRAMs, whose views are typical only, so
-every figure on a path at an SRAM is an estimate. ``make targets`` then read
-the layouts, the latency run on the flat netlist and the flat timing's
-summary. Both pass.
+netlists and extracted parasitics: the top of top run 57 and the routed
+slice of slice run 12, whose parasitics were read once for each of the six
+places. Each mode and corner ran in a session of its own with the sign-off's
+5% derates and 10% on the SRAMs, whose views are typical only, so every
+figure on a path at an SRAM is an estimate. Setup, hold, the slice budget at
+every place, the skew and the hub-to-slice offset pass. The core clock's
+insertion does not: its latest sinks, column 1's north leg B stations, come
+653.3 ps after the clock pin, 3.3 ps over the limit of 650 ps, so the run
+ends in FAIL (``signoff/pending``).
 
 Slice budget at each place
 --------------------------
@@ -20,18 +22,18 @@ shift is the same for hold and far from any setup limit):
 =====  ============  ============  ============  ============  ============  ============
 place  into, setup   inside        out of        into, hold    inside        out of
 =====  ============  ============  ============  ============  ============  ============
-0      +65.5         +57.6         +219.7        +106.1        +10.2         +39.1
-1      +175.8        +57.6         +265.7        +45.9         +10.2         +15.5
-2      +75.0         +57.6         +316.0        +82.6         +10.2         +36.1
-3      +58.6         +57.6         +138.0        +94.9         +10.2         +36.9
-4      +159.4        +57.6         +268.2        +50.1         +10.2         +14.9
-5      +76.3         +57.6         +396.1        +73.3         +10.2         +39.8
+0      +60.0         +57.6         +163.3        +95.2         +10.2         +15.2
+1      +192.2        +57.6         +365.8        +44.5         +10.2         +19.0
+2      +74.5         +57.6         +297.4        +55.2         +10.2         +18.1
+3      +77.5         +57.6         +85.1         +84.9         +10.2         +14.0
+4      +84.8         +57.6         +269.6        +45.0         +10.2         +21.0
+5      +75.7         +57.6         +380.3        +54.0         +10.2         +17.2
 =====  ============  ============  ============  ============  ============  ============
 
 The slice budget holds at every place. The worst setup path of the flat
-design is from ``pdcp_free_ready`` to ``u_free.pdcp_free_handle[0]`` (+15.0
-ps), and the worst hold path from ``pdcp_data[40]`` to
-``u_ingress.data_port[40]`` (+8.6 ps).
+design is from ``u_free.ready_port`` to ``u_regs.freed_dropped[31]`` (+30.9
+ps), and the worst hold path from ``pdcp_free_ready`` to
+``u_free.ready_port`` (+4.1 ps).
 
 Clocks
 ------
@@ -39,18 +41,17 @@ Clocks
 =========  ========  ======  =====  =====  =====  ======  ============
 corner     clock     pins    min    mean   max    skew    hub-to-slice
 =========  ========  ======  =====  =====  =====  ======  ============
-slow       clk_core  52,264  507.3  548.5  614.0  106.7   18.4
-slow       clk_axil  136     571.1  588.5  606.6  35.5
-fast       clk_core  52,264  342.3  381.7  435.1  92.7    17.7
-fast       clk_axil  136     357.6  403.7  410.9  53.3
+slow       clk_core  52,264  541.9  569.1  653.3  111.4   20.8
+slow       clk_axil  136     568.0  585.8  601.0  32.9
+fast       clk_core  52,264  358.0  400.4  468.8  110.8   21.8
+fast       clk_axil  136     349.4  403.2  409.8  60.4
 =========  ========  ======  =====  =====  =====  ======  ============
 
 Insertion is taken midway between early and late arrival, in ps; the shift
-mode gives the same figures. Every clock limit is met: on top run 39 the
-core clock's latest sinks (687 ps, the reset pipes by the spine, reached
-through a buffer in the south channel) and its skew (161 ps), and
-``clk_axil``'s skew (151 ps, its entry registers 130 ps early), had missed
-them (record top-routing, runs 40 to 45).
+mode gives the same figures. The skew, the hub-to-slice offset and
+``clk_axil``'s limits are met. The core clock's insertion is 3.3 ps over its
+limit, at the north stations of column 1, whose tree also serves the south
+stations (record top-routing, runs 54 to 59, for the attempts).
 
 Targets
 -------

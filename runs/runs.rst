@@ -459,7 +459,7 @@ num-slices             the choice of six slices from the placed cell counts
 top-placement          the scratch top and top runs 1 to 9
 workload-sizing        the 0.59 ingress figure of a 320-SDU workload, and the 120-SDU run
 signoff-function       the function checks at both levels, and the mutants drawn with seed 2
-top-routing            top runs 10 to 58: the corridors, the stations, the grid, the trees, the repeaters, the ECO
+top-routing            top runs 10 to 59: the corridors, the stations, the grid, the trees, the repeaters, the ECO
 slice-closure          slice runs 10 to 12: barred cells and the slice's setup margin
 views                  the hand-off views, loaded and timed against the sign-off
 flat-timing            the flat timing of the routed design, the clocks and the targets

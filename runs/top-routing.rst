@@ -371,7 +371,7 @@ the synchronizers to the AXI4-Lite slave's state registers, which the
 sign-off's timer does not, and its setup repair spends its passes there.
 Its hold figures agreed with the sign-off's within 0.1 ps.
 
-Runs 54 to 58, the clock limits in the flat timing
+Runs 54 to 59, the clock limits in the flat timing
 ---------------------------------------------------
 
 Run 53 met setup and hold at sign-off, but the flat timing
@@ -396,7 +396,12 @@ its north channel stations a tap of their own: insertion 637.3 ps and skew
 the hub's registers came 47 ps after the slices. Run 57 lowered the slices'
 lateness figure from 24 to 9 ps, as run 54 had measured: hub-to-slice 20.8
 ps and the flat hold met, but column 1's north stations reached 653.3 ps.
-Run 58 gives every column's north channel stations their own tap.
+Run 58 gave every column's north channel stations their own tap, and
+missed setup by 41.1 ps on a scan input's path to slice 0, with one pin over
+its slew limit. Run 59 took run 57 and raised the middle column's stations'
+lateness figure by 20 ps, so that their tap got no delay: the latest sink
+stayed at 652.4 ps and the skew grew to 129 ps. Run 57 is the one released,
+with its insertion listed in ``signoff/pending``.
 
 =====  ==============================================  =========  =========  =========  ==========  ===========
 run    change                                          setup SS   hold FF    insertion  skew        flat hold
@@ -406,6 +411,8 @@ run    change                                          setup SS   hold FF    ins
 55     run 54 with lateness from its own arrivals      -29.13     +1.25      637.4      130.5       -0.4
 56     east north stations on a tap of their own       +22.02     +7.34      637.3      97.8        -13.3
 57     run 56, slices' lateness figure 9 ps            +28.04     +12.94     653.3      111.4       met
+58     a north tap for every column                    -41.11     +13.51     not run    not run     not run
+59     run 57, middle stations' figure 34 ps           +4.43      +9.32      652.4      129.0       met
 =====  ==============================================  =========  =========  =========  ==========  ===========
 
 Setup and hold are the sign-off command's (``--only slack``), in ps;
