@@ -182,9 +182,9 @@ Second round
        real grid carries 276 mW of SRAM power alone.
      - medium
      - The top's sign-off counts each slice with the power of its own
-       routed run under the workload (SLICEMW mW), SRAMs included.
+       routed run under the workload (71.8 mW), SRAMs included.
      - top sign-off ``ir``: TOPIR on VDD and VSS against 1.5%, with
-       each slice's SLICEMW mW
+       each slice's 71.8 mW
    * - 18
      - A one-tick timer. The wheel advances to ``T+1`` while the allocation
        is on its way, so the row is scanned before its bit is written, and

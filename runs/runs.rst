@@ -462,6 +462,7 @@ signoff-function       the function checks at both levels, and the mutants drawn
 top-routing            top runs 10 to 59: the corridors, the stations, the grid, the trees, the repeaters, the ECO
 slice-closure          slice runs 10 to 12: barred cells and the slice's setup margin
 views                  the hand-off views, loaded and timed against the sign-off
+flow-gate              the flow gate on the flow's own extracted wires, and its two pending rows
 flat-timing            the flat timing of the routed design, the clocks and the targets
 signoff-levels         the sign-off command's full runs on the routed slice and top
 =====================  ===============================================================
