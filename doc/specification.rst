@@ -22,9 +22,11 @@ Figures in this chapter are of three kinds, and each is marked as such:
   because the SRAM views are typical-only. Figures taken before routing (the
   records slice-placement and top-placement) rest on placement parasitics.
 
-Both levels are routed and signed off: the slice in slice flow run 8 and the
-top in top run 45 (record signoff-levels). Unless a figure names another run,
-a measured layout figure comes from these two runs.
+The layouts of release 1.0 are slice run 12 (record slice-closure) and top
+run 57 (record top-routing). Unless a figure names another run, a measured
+layout figure comes from these two runs. Figures named as from the release
+run come from ``make signoff`` in a clean clone, which rebuilds the same two
+layouts from an empty build folder.
 
 Levels and sizes
 ----------------
@@ -172,7 +174,7 @@ such bounds for the same end points, so the constraints name the data pins
 without the clear pins and each bound covers its own end points. On the
 placed top of run 8, before this split, the bypass path from ``rst_axil_n`` to
 the AXI4-Lite slave was reported as unconstrained at 1,237 ps (record
-top-placement). The sign-off's timing of top run 45 holds both bounds and
+top-placement). The sign-off's timing of top run 57 holds both bounds and
 passes.
 
 The minimum lengths are given in the "Interface" chapter, section "Minimum
@@ -455,31 +457,33 @@ Margin at each place
 ~~~~~~~~~~~~~~~~~~~~
 
 The flat timing checks the budget at every place. It reads the routed
-netlists and extracted parasitics of the signed-off slice (slice flow run 8,
-read once for each place) and top (top run 45), with the sign-off's 5%
-derates, and times every path that enters or leaves each slice place, through
-to the flop inside the slice or at the hub. The margin of a place is the worst
-slack of those paths, setup at the slow corner and hold at the fast corner in
-mode ``func`` (record flat-timing):
+netlists and extracted parasitics of slice run 12 (read once for each place)
+and top run 57, with the sign-off's 5% derates, and times every path that
+enters or leaves each slice place, through to the flop inside the slice or at
+the hub. The margin of a place is the worst slack of those paths, setup at the
+slow corner and hold at the fast corner in mode ``func`` (record top-routing,
+runs 54 to 58):
 
 =====  ======  ===========  ===============  ================  ==============  ===============  =========
 place  column  orientation  setup in (ps)    setup out (ps)    hold in (ps)    hold out (ps)    margin
 =====  ======  ===========  ===============  ================  ==============  ===============  =========
-0      0       R0           +65.5            +219.7            +106.1          +39.1            +39.1
-1      1       R0           +175.8           +265.7            +45.9           +15.5            +15.5
-2      2       R0           +75.0            +316.0            +82.6           +36.1            +36.1
-3      0       MX           +58.6            +138.0            +94.9           +36.9            +36.9
-4      1       MX           +159.4           +268.2            +50.1           +14.9            +14.9
-5      2       MX           +76.3            +396.1            +73.3           +39.8            +39.8
+0      0       R0           +60.0            +163.3            +95.2           +15.2            +15.2
+1      1       R0           +192.2           +365.8            +44.5           +19.0            +19.0
+2      2       R0           +74.5            +297.4            +55.2           +18.1            +18.1
+3      0       MX           +77.5            +85.1             +84.9           +14.0            +14.0
+4      1       MX           +84.8            +269.6            +45.0           +21.0            +21.0
+5      2       MX           +75.7            +380.3            +54.0           +17.2            +17.2
 =====  ======  ===========  ===============  ================  ==============  ===============  =========
 
 The last column is the least of the four. Every place meets the budget, the
-worst by 58.6 ps for setup (place 3, an input path) and 14.9 ps for hold
-(place 4, an output path). The paths inside the slice have +57.6 ps of setup
-and +10.2 ps of hold slack at every place. The east places (2 and 5) keep
-about 75 ps of setup margin, where 130 ps was planned on estimated wires.
-Paths that end at an SRAM inside a slice rest on its typical-only view, so the
-inside figures are estimates.
+worst by 60.0 ps for setup (place 0, an input path) and 14.0 ps for hold
+(place 3, an output path into column 0's westbound leg A station). The worst
+input path of places 0, 3 and 4 comes from a scan input, which mode ``func``
+times into the slice's scan pins. The paths inside the slice have +57.6 ps of
+setup and +10.2 ps of hold slack at every place. The east places (2 and 5)
+keep about 75 ps of setup margin, where 130 ps was planned on estimated
+wires. None of the worst paths behind the table touches an SRAM, so none of
+these figures rests on the typical-only SRAM views.
 
 Before routing, the budget was checked at each level alone with placement
 parasitics (records slice-placement and top-placement). Those figures are
@@ -502,16 +506,16 @@ um) and is balanced to the hub's ``clk_core`` arrival.
 Trunk buffers sit at about 150 um, as for the repeaters of M6 (see the "Bus
 plan" chapter), and the trunk uses M6 and M7 with double spacing.
 
-====================================  ==================  ==================  ===========
-item                                  planned             measured            limit
-====================================  ==================  ==================  ===========
+====================================  ==================  ====================  ==============
+item                                  planned             measured              limit
+====================================  ==================  ====================  ==============
 trunk, corner to slice pin (640 um)   at most 380 ps      286 to 289 ps
-slice internal tree                   at most 220 ps      238 to 259 ps
-``clk_core`` insertion, all sinks     at most 600 ps      507 to 614 ps       650 ps
-``clk_axil`` insertion                about 600 ps        571 to 607 ps       760 ps
-hub-to-slice mean offset              at most 60 ps       18.4 ps             60 ps
-skew across both levels               at most 100 ps      106.7 ps            120 ps
-====================================  ==================  ==================  ===========
+slice internal tree                   at most 220 ps      237 ps, skew 23.6 ps
+``clk_core`` insertion, all sinks     at most 600 ps      541.9 to 653.3 ps     650 ps, missed
+``clk_axil`` insertion                about 600 ps        568.0 to 601.0 ps     760 ps
+hub-to-slice mean offset              at most 60 ps       20.8 ps               60 ps
+skew across both levels               at most 100 ps      111.4 ps              120 ps
+====================================  ==================  ====================  ==============
 
 The trunk is built by ``flow/top/clock_trunk.tcl``: a ``BUFx12f`` root at the
 port, three buffers along the south channel and up the gap west of the east
@@ -521,7 +525,8 @@ puts them. Below the trunk the tree builder makes a tree for each group of
 registers from a tap of its own: the hub's registers, its port registers, each
 clock gate's registers, the reset entry registers, each column's bus
 stations (fed from the trunk for the middle column and from the first buffer
-of the branch for the others, early enough to be delayed), and each column's
+of the branch for the others, early enough to be delayed, with the east
+column's north channel stations on a tap of their own), and each column's
 few registers within 20 um of the spine (the reset pipes), which one tree
 with the stations had reached through a buffer in a side channel. Each tree cell
 whose registers lie in one placement region is moved to their middle and
@@ -529,15 +534,29 @@ joins that region. Delay buffers then balance every group to the slices'
 mean register latency, allowing for the lateness that routing added to each
 group in a routed run (CLOCK_ROUTE_LATENESS in ``flow/top/config.mk``).
 The trunk and slice-pin figures are from the trunk at placement (slow
-corner), the slice tree from the routed slice, and the rest from the flat
-timing of the routed top (top run 45) at the slow corner, midway between
-early and late arrival (record flat-timing). Every limit is met, and the plan's
-own aims of 600 ps and 100 ps are not. At the fast corner ``clk_core`` reaches
-its 52,264 sinks between 342 and 435 ps (skew 92.7 ps, hub-to-slice offset
-17.7 ps) and ``clk_axil`` its 136 sinks between 358 and 411 ps (skew 53.3 ps).
-The shift mode gives the same figures. Top run 39 had missed the skew limit
-with 161 ps, on the reset pipes by the spine and on ``clk_axil``'s entry
-registers, which runs 40 to 45 mended (record top-routing).
+corner). The slice tree's figures are the mean register latency and the skew
+of slice run 12 at the slow corner, from its sign-off. The rest come from the
+flat timing of top run 57 with slice run 12 at the slow corner, midway between
+early and late arrival (record top-routing, runs 54 to 58).
+
+The core clock's insertion misses its limit. Its latest sinks, the leg B
+stations of column 1 in the north channel (``g_column[1].u_east_b``), are
+reached after 653.3 ps, 3.3 ps over the 650-ps limit. It is the one limit
+of the specification that the design misses, and it is listed as open in
+``signoff/pending`` (row ``flat-timing-insertion``). The stations of a
+column in both side channels hang on one clock tree, and the north ones come
+up to 90 ps after the south ones. Runs 54 to 58 fed the east column's stations
+from the trunk, gave the north stations taps of their own and changed the
+lateness figures, and each of them missed the insertion, the skew or the
+slack (record top-routing). Every other clock limit is met. The plan's own
+aims of 600 ps and 100 ps are not.
+
+At the fast corner ``clk_core`` reaches its 52,264 sinks between 358.0 and
+468.8 ps (skew 110.8 ps, hub-to-slice offset 21.8 ps) and ``clk_axil`` its
+136 sinks between 349.4 and 409.8 ps (skew 60.4 ps). The shift mode gives the
+same figures. Top run 39 had missed the skew limit with 161 ps, on the reset
+pipes by the spine and on ``clk_axil``'s entry registers, which runs 40 to 45
+mended (record top-routing).
 
 Power
 -----
@@ -687,13 +706,13 @@ placed cells, slice                   34,000            49,058                  
 placed cells, top (own)               32,000            33,562                           flat-timing, routed
 placed cells, block                   304,000           327,910                          flat-timing, routed
 slice utilization at start            63%               62.9%                            flat-timing
-slice setup and hold slack                              +0.65 ps, +10.2 ps               signoff-levels
-top setup and hold slack                                +4.95 ps, +9.8 ps                signoff-levels
-slice budget, worst place             130 ps            +58.6 ps setup, +14.9 ps hold    flat-timing
+slice setup and hold slack                              +25.0 ps, +10.2 ps               slice-closure, slice run 12
+top setup and hold slack                                +28.0 ps, +12.9 ps               top-routing, top run 57
+slice budget, worst place             130 ps            +60.0 ps setup, +14.0 ps hold    top-routing, flat timing
 worst read latency                    14 cycles         14 cycles                        testbench, RTL and flat netlist
-``clk_core`` insertion delay          at most 600 ps    507 to 614 ps                    flat-timing, slow corner
-skew across both levels               at most 100 ps    106.7 ps                         flat-timing, slow corner
-hub-to-slice mean offset              at most 60 ps     18.4 ps                          flat-timing, slow corner
+``clk_core`` insertion delay          at most 600 ps    541.9 to 653.3 ps (limit 650)    top-routing, flat timing, SS
+skew across both levels               at most 100 ps    111.4 ps                         top-routing, flat timing, SS
+hub-to-slice mean offset              at most 60 ps     20.8 ps                          top-routing, flat timing, SS
 static IR drop, slice and top         1.0%, 1.5%        0.52%, 0.84%                     signoff-levels
 power, slice and top                                    71.8 mW, 453 mW                  signoff-levels, estimate (SRAMs)
 SLVT share, flat                      below 35%         9.0%                             flat-timing
