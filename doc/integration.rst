@@ -73,20 +73,26 @@ the period and its first rising edge at time zero, and time the paths between
 the two clocks as synchronous. No path inside the block leads from one clock
 port to the other, so a generated clock is not used. Any offset that your tree
 leaves between the two pins comes off the slack of those paths. The top's
-worst slacks are +4.95 ps for setup and +9.8 ps for hold (top run 45).
+worst slacks are +28.0 ps for setup and +12.9 ps for hold (top run 57).
 
 Both clocks enter at the southeast corner and reach the port registers on the
-west edge through the block's own tree. The flat timing of the routed block
-measures this insertion delay (record flat-timing):
+west edge through the block's own tree. The flat timing of top run 57 with
+slice run 12 measures this insertion delay (record top-routing, runs 54 to
+58):
 
 ============  ======  ==================  ==========  =========  ======
 clock         corner  insertion (ps)      mean (ps)   skew (ps)  limit
 ============  ======  ==================  ==========  =========  ======
-``clk_core``  slow    507 to 614          548.5       106.7      650 ps
-``clk_axil``  slow    571 to 607          588.5       35.5       760 ps
-``clk_core``  fast    342 to 435          381.7       92.7
-``clk_axil``  fast    358 to 411          403.7       53.3
+``clk_core``  slow    541.9 to 653.3      569.1       111.4      650 ps
+``clk_axil``  slow    568.0 to 601.0      585.8       32.9       760 ps
+``clk_core``  fast    358.0 to 468.8      400.4       110.8
+``clk_axil``  fast    349.4 to 409.8      403.2       60.4
 ============  ======  ==================  ==========  =========  ======
+
+Note that the core clock's latest sinks, the leg B stations of the middle
+column in the north channel, are reached after 653.3 ps, 3.3 ps over the
+650-ps limit. This is the one limit that the block misses, and it is listed
+as open in ``signoff/pending``. Plan your tree with the measured figures.
 
 Balance your tree against this insertion delay, because the port budgets below
 count from the mean clock arrival at the block's port registers and not from
@@ -232,6 +238,6 @@ Known limitations
   are estimates, and the SRAMs are derated by 10% in timing.
 * The DRC deck samples windows: 354 of the top's 1,768 and 51 of the slice's
   252. Its pass does not cover every window.
-* The slice's hold repairs placed 48 ``HB1xp67`` delay cells, which the
-  platform's list of barred cells names. The sign-off accepts them.
+* The core clock's insertion delay is 653.3 ps at the slow corner, 3.3 ps
+  over the specification's 650 ps (see `Clocks and resets`_).
 * The views are built for six slices only.
