@@ -190,13 +190,13 @@ that it can't read.
 
 .. include:: bus_table.inc
 
-The table's title names the layout that it was made from. That layout is a
-rebuild of the top and not top run 45, whose routed database was not kept, so
-its slacks differ from those of the record signoff-levels. The sign-off's
-slack and electrical checks passed on it (setup +0.17 ps, hold +12.3 ps), and
-its other checks were not run on it. The slice's timing views in the table's timing
-come from the slice rebuilt with it, and are a little newer than those that
-the slack check read.
+The table's title names the layout that it was made from. It was made from
+the routed DEF of top run 57 and from the netlist and parasitics that the
+sign-off's slack and electrical checks wrote for that layout, with the
+abstract and timing views of slice run 12. Both checks passed on it (setup
++28.0 ps, hold +12.9 ps). The flow is deterministic, so the release run
+rebuilds the same layout. The leg B westbound bus keeps the least slack of
+the buses, +31.4 ps for setup at SS and +15.6 ps for hold at FF.
 
 The columns mean the following:
 
@@ -304,8 +304,8 @@ The resets and scan wires add about 100 RVT buffers.
 Buses as routed
 ~~~~~~~~~~~~~~~
 
-The routed top carries about three times the planned 4,820 bus cells (see
-`Routed buses`_). The repeaters at their derived spacing are only part of it.
+The routed top carries about twice the planned 4,820 bus cells, 7,596
+repeaters and 1,652 merge gates on the data buses (see `Routed buses`_). The repeaters at their derived spacing are only part of it.
 The flow also places a tap at each column and climb buffers, the hold repair
 pads the short paths into the stations, and the ECO splits every wire that
 comes within a tenth of the slew limit (record top-routing, runs 38 to 45).
