@@ -49,16 +49,19 @@ block      (both)                      304,000       302,111                42 S
 =========  ===============  =========  ============  =====================  ===============
 
 The slice figure comes from the final slice run and the top figure from top
-run 8 (records slice-placement and top-placement). After routing, the flat
-design holds 327,910 cells without fill, tap and decap cells, that is 49,058
-in each slice and 33,562 at the top (record flat-timing). That is 8% over the
-specification's 304,000, because the routed top adds the bus stations, the
-spine and channel repeaters and its hold buffers. A slice synthesizes to
+run 8 (records slice-placement and top-placement). A slice synthesizes to
 40,798 cells (7,743 registers) and places at 45,993, of which 2,261 are
-buffers. The top synthesizes to 16,872 cells of its own (4,628 registers) and
-places at 26,153, of which 9,020 are buffers. Counting tap cells, the block
-places at 6 x 49,315 + 35,138 = 331,028 cells. After clock tree synthesis and
-hold repair it holds about 313,000 cells without taps.
+buffers. The top of run 8 synthesized to 16,872 cells of its own (4,628
+registers) and placed at 26,153, of which 9,020 were buffers. After clock
+tree synthesis and hold repair the block held about 313,000 cells without
+taps.
+
+After routing, the flat design holds 327,478 cells without fill, tap and decap
+cells, that is 49,035 in each slice and 33,268 at the top (release run of
+slice run 12 and top run 57). That is 8% over the specification's 304,000,
+because the routed top adds the bus stations, the spine and channel repeaters
+and its hold buffers. Counting tap cells, the routed block holds 6 x 52,361 +
+37,133 = 351,299 cells.
 
 Number of slices
 ~~~~~~~~~~~~~~~~
@@ -225,7 +228,7 @@ difference between slices (same phase, start beat)     0        0          0
 
 The measured figures come from the testbench's latency run, which times every
 slice, phase, head and start beat, on the RTL and on the routed netlists of
-slice flow run 8 and top run 45 (record flat-timing). A monitor beside the
+slice run 12 and top run 57 in the release run. A monitor beside the
 testbench measures the acknowledgment's latency at the slice's entry state.
 The steps of each path are listed in the "Microarchitecture" chapter, section
 "Read latency", and the conditions under which the limit holds in the
@@ -596,9 +599,10 @@ total                                7      34.5
 
 The SRAMs of one slice draw about 49 mA at 0.70 V, and those of the block
 207 mW (296 mA). The sign-off measures the power at the typical corner with the
-activity of the testbench's workload run. A slice draws 71.8 mW (slice flow
-run 8), and the top 453 mW in all, counting each slice with those 71.8 mW (top
-run 45). Both figures include the SRAMs at their estimated power, so they are
+activity of the testbench's workload run. A slice draws 71.8 mW, of which its
+SRAMs take 55.2 mW (slice run 12). The top drew 453 mW in all, counting each
+slice with 71.8 mW (top run 45). The top's power has not been measured on top
+run 57. Both figures include the SRAMs at their estimated power, so they are
 estimates.
 
 The static drop is measured by the sign-off with ideal supplies at each
@@ -607,14 +611,14 @@ level's own pins: the slice's M6 pins and the top's M9 straps.
 =====  =========  ==============  ==============  ================
 level  limit      VDD             VSS             run
 =====  =========  ==============  ==============  ================
-slice  1.0%       0.52%           passes          slice flow run 8
+slice  1.0%       0.52%           0.50%           slice run 12
 top    1.5%       0.75%           0.84%           top run 45
 =====  =========  ==============  ==============  ================
 
-The two levels' drops add at a slice's cells. On VDD they come to 0.52 + 0.75
-= 1.27% of the supply. The record signoff-levels keeps only the slice's VDD
-figure, so on VSS the sum is known only to be below 1.0 + 0.84 = 1.84%. Both
-rails stay within the 2.5% limit.
+The top's static drop has not been measured on top run 57, so the table gives
+that of top run 45. The two levels' drops add at a slice's cells. On VDD they
+come to 0.52 + 0.75 = 1.27% of the supply and on VSS to 0.50 + 0.84 = 1.34%.
+Both rails stay within the 2.5% limit.
 
 Scan
 ----
@@ -626,19 +630,21 @@ flops shift. Chains are stitched after global placement.
 
 ``SCAN_CHAINS`` is ``4 * NUM_SLICES + 4``, 28 for six slices. Chain ``4s + k``
 runs through slice ``s``, and the last four hold the top's own flops. The top
-needs three ``clk_core`` chains, because it holds about 4,500 ``clk_core``
-flops, mostly the entry mirrors, the port flops and the bus launch flops.
+needs three ``clk_core`` chains, because it holds about 5,800 ``clk_core``
+flops, mostly the entry mirrors, the port flops, the bus launch flops and the
+stations.
 
-===========  ======  ============  =========  =======================
+===========  ======  ============  =========  ==========================
 level        chains  clock         flops      per chain (measured)
-===========  ======  ============  =========  =======================
+===========  ======  ============  =========  ==========================
 each slice   4       ``clk_core``  7,743      1,936, 1,936, 1,936, 1,935
-top          3       ``clk_core``  4,490      1,497, 1,497, 1,496
+top          3       ``clk_core``  5,762      1,921, 1,921, 1,920
 top          1       ``clk_axil``  132        132
-===========  ======  ============  =========  =======================
+===========  ======  ============  =========  ==========================
 
-The chain lengths are those of the final RTL, as stitched by the placement
-runs. The top's six synchronizer flops are on no chain.
+The chain lengths are those that the scan shift simulation traced in the
+routed netlists of slice run 12 and top run 57 in the release run. The top's
+six synchronizer flops are on no chain.
 
 Threshold voltages
 ------------------
@@ -657,8 +663,9 @@ block      5.2%                                 35%
 =========  ==============  ===================  =======
 
 The shares are of the cells without taps, from the final slice run and top
-run 8. After routing, SLVT cells make up 9.0% of the flat design's cells
-(slice flow run 8 and top run 45, record flat-timing).
+run 8. After routing, SLVT cells make up 8.9% of the flat design's cells, 8.8%
+of the slice's and 9.9% of the top's (release run of slice run 12 and top run
+57).
 
 Verification
 ------------
@@ -676,36 +683,43 @@ Verification
   reset alone and together, and the sustained workload that gives the figures
   in `Throughput`_ and the activity for power. All 12 runs of ``tb/runs.txt``
   pass on the RTL.
-* Each level is signed off on its own by the sign-off command, with its
+* Each level is checked on its own by the sign-off command, with its
   testbench on RTL and on netlists, mutants, equivalence, timing in each
-  corner and mode, the layout checks and static IR drop. Both levels pass
-  (slice flow run 8 and top run 45, record signoff-levels).
+  corner and mode, the layout checks and static IR drop. On slice run 12
+  every check passed but the mutants, which that run left out. On top run 57
+  the slack and electrical checks passed, and the full run was made only on
+  top run 45 (record signoff-levels). In the release run the sign-off command
+  stopped with an error at both levels before any check, so neither layout of
+  the release has a full sign-off run yet.
 * The flat timing reads both levels' routed netlists and extracted parasitics
   and times the paths into, inside and out of all six places at the slow and
   fast corners in both modes. It checks the slice budget (see `Margin at each
-  place`_) and the clock limits across both levels, and it passes.
+  place`_) and the clock limits across both levels. On top run 57 with slice
+  run 12 it meets every limit but the core clock's insertion (see `Clock
+  tree`_). In the release run it could not run, because it reads the
+  sign-off's netlists and parasitics.
 * A flat gate-level simulation of the latency run on the routed netlists shows
   a read latency of 14 cycles from all six slices and 5 cycles from a report
-  to the slice state.
+  to the slice state (release run).
 * A scan shift simulation on the routed netlists passes a pattern through each
   of the 28 chains (52,352 flops), and a short four-state simulation shows that
   no control output is unknown after reset, on the RTL and on the flat
-  netlist.
+  netlist (release run).
 
 Planned and measured figures
 ----------------------------
 
 You find the block's sign-off status in the README. The measured figures come
-from the signed-off runs (slice flow run 8, top run 45) unless the last column
-names another source.
+from slice run 12 and top run 57, and the last column names the run or record
+that gives each.
 
 ====================================  ================  ===============================  ==================================
 figure                                planned           measured                         source and kind
 ====================================  ================  ===============================  ==================================
-placed cells, slice                   34,000            49,058                           flat-timing, routed
-placed cells, top (own)               32,000            33,562                           flat-timing, routed
-placed cells, block                   304,000           327,910                          flat-timing, routed
-slice utilization at start            63%               62.9%                            flat-timing
+placed cells, slice                   34,000            49,035                           release run, routed
+placed cells, top (own)               32,000            33,268                           release run, routed
+placed cells, block                   304,000           327,478                          release run, routed
+slice utilization at start            63%               62.9%                            release run
 slice setup and hold slack                              +25.0 ps, +10.2 ps               slice-closure, slice run 12
 top setup and hold slack                                +28.0 ps, +12.9 ps               top-routing, top run 57
 slice budget, worst place             130 ps            +60.0 ps setup, +14.0 ps hold    top-routing, flat timing
@@ -713,8 +727,8 @@ worst read latency                    14 cycles         14 cycles               
 ``clk_core`` insertion delay          at most 600 ps    541.9 to 653.3 ps (limit 650)    top-routing, flat timing, SS
 skew across both levels               at most 100 ps    111.4 ps                         top-routing, flat timing, SS
 hub-to-slice mean offset              at most 60 ps     20.8 ps                          top-routing, flat timing, SS
-static IR drop, slice and top         1.0%, 1.5%        0.52%, 0.84%                     signoff-levels
-power, slice and top                                    71.8 mW, 453 mW                  signoff-levels, estimate (SRAMs)
-SLVT share, flat                      below 35%         9.0%                             flat-timing
-scan chains                           28                28, 52,352 flops                 flat-timing (scan shift)
+static IR drop, slice and top         1.0%, 1.5%        0.52%, 0.84%                     slice run 12, top run 45
+power, slice and top                                    71.8 mW, 453 mW                  slice run 12, top run 45, estimate
+SLVT share, flat                      below 35%         8.9%                             release run
+scan chains                           28                28, 52,352 flops                 release run (scan shift)
 ====================================  ================  ===============================  ==================================
