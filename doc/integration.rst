@@ -167,8 +167,9 @@ cross them. You find the grid in ``flow/top/pdn.tcl`` and
 route your signals over it.
 
 The sign-off measures the power at the typical corner with the activity of
-the testbench's sustained workload. A slice draws 71.8 mW, and the block 453
-mW in all, that is about 650 mA at 0.70 V. The SRAMs' share rests on their
+the testbench's sustained workload. A slice draws 71.8 mW (slice run 12). The
+block drew 453 mW in all, that is about 650 mA at 0.70 V (top run 45), and its
+power has not been measured on top run 57. The SRAMs' share rests on their
 typical-only views, so both figures are estimates.
 
 The static IR drop limit is 2.5% of the supply on each rail. Inside the block
@@ -179,13 +180,14 @@ sign-off measured with ideal supplies at the level's own pins:
 =====  ===============================  ======  ===============  ===============
 level  measured from                    share   VDD              VSS
 =====  ===============================  ======  ===============  ===============
-slice  its M6 pins                      1.0%    0.52%            passes
+slice  its M6 pins                      1.0%    0.52%            0.50%
 top    the M9 straps to the slice pins  1.5%    0.75%            0.84%
 =====  ===============================  ======  ===============  ===============
 
-The slice figure is from slice flow run 8 and the top figure from top run 45
-(record signoff-levels). The drop of your grid down to the block's M9 straps
-comes on top of these and is not part of the 2.5%.
+The slice figures are from slice run 12. The top figures are from top run 45
+(record signoff-levels), because the top's drop has not been measured on top
+run 57. The drop of your grid down to the block's M9 straps comes on top of
+these and is not part of the 2.5%.
 
 Scan
 ----
@@ -198,7 +200,7 @@ except those of the three reset synchronizers (six in all).
 chains       flip-flops of        clock         length
 ===========  ===================  ============  ==============================
 0 to 23      slice s, chain 4s+k  ``clk_core``  1,935 or 1,936
-24 to 26     the top              ``clk_core``  1,496 or 1,497
+24 to 26     the top              ``clk_core``  1,920 or 1,921
 27           the top              ``clk_axil``  132
 ===========  ===================  ============  ==============================
 
@@ -211,10 +213,10 @@ shift                    ``scan_mode`` and ``scan_en`` high, both clocks at 100 
 =======================  ==========================================================
 
 ``scan_en`` is also the test enable of each clock gate, and gated flip-flops
-shift with the rest. A shift simulation of the routed netlists of slice flow
-run 8 and top run 45 passes a pattern through every chain (record
-flat-timing). The block is timed in ``func`` and ``shift`` only, and no
-capture mode or test pattern is delivered.
+shift with the rest. A shift simulation of the routed netlists of slice run
+12 and top run 57 in the release run passes a pattern through every chain.
+The block is timed in ``func`` and ``shift`` only, and no capture mode or
+test pattern is delivered.
 
 What you provide
 ----------------
@@ -236,8 +238,11 @@ Known limitations
 
 * The SRAM views are typical-only. Timing and power figures that rest on them
   are estimates, and the SRAMs are derated by 10% in timing.
-* The DRC deck samples windows: 354 of the top's 1,768 and 51 of the slice's
-  252. Its pass does not cover every window.
+* The DRC deck samples windows: 354 of the top's 1,768 (top run 45) and 51
+  of the slice's 252 (slice run 12). Its pass does not cover every window.
 * The core clock's insertion delay is 653.3 ps at the slow corner, 3.3 ps
   over the specification's 650 ps (see `Clocks and resets`_).
+* The sign-off command's full run has been made on slice run 12, with all
+  checks but the mutants, and on top run 45. Top run 57, which the views are
+  built from, has had only its slack and electrical checks.
 * The views are built for six slices only.
