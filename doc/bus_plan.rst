@@ -190,12 +190,12 @@ that it can't read.
 
 .. include:: bus_table.inc
 
-The table's title names the layout that it was made from. It was made from
-the routed DEF of top run 57 and from the netlist and parasitics that the
-sign-off's slack and electrical checks wrote for that layout, with the
-abstract and timing views of slice run 12. Both checks passed on it (setup
-+28.0 ps, hold +12.9 ps). The flow is deterministic, so the release run
-rebuilds the same layout. The leg B westbound bus keeps the least slack of
+The table's title names the layout that it was made from. The script read
+the routed DEF of top run 57, the netlist and parasitics that the sign-off's
+slack and electrical checks wrote for that layout, and the abstract and
+timing views of slice run 12. Both checks passed on it (setup
++28.0 ps, hold +12.9 ps). The release run rebuilt the same routed DEF of
+both levels, byte for byte. The leg B westbound bus keeps the least slack of
 the buses, +31.4 ps for setup at SS and +15.6 ps for hold at FF.
 
 The columns mean the following:
@@ -348,8 +348,9 @@ for their double spacing, and the resets and scan control 4 more. The load
 falls towards the west as the chain wires leave for their slices. Over the
 slices, each column carries at most 215 leg signals on M7 (170 westbound and 45
 commands over the bottom row), against 204.3 / 0.064 = 3,192 M7 tracks across a
-slice. The sign-off's routing check passes on the routed top (top run 45,
-record signoff-levels).
+slice. The router left no DRC violation and no overflow on top run 57. The
+sign-off's routing check passed on top run 45 (record signoff-levels) and has
+not been run on top run 57.
 
 Slice budget in every place
 ---------------------------
