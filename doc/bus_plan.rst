@@ -425,8 +425,8 @@ buffers at the taps where the extracted figure falls short.
 The six places meet one budget with at least 130 ps to spare at SS, as
 planned, so the slice is hardened once and used in all places.
 
-The flat timing of the signed-off levels measures the margin at every place
-with extracted parasitics (record flat-timing). The "Specification" chapter,
-section "Margin at each place", gives the figures. Every place meets the
-budget, and the east places keep less setup margin than the table above
-plans.
+The flat timing of top run 57 with slice run 12 measures the margin at every
+place with extracted parasitics (record top-routing, runs 54 to 58). The
+"Specification" chapter, section "Margin at each place", gives the figures.
+Every place meets the budget, and the east places keep less setup margin
+than the table above plans (about 75 ps against 130 ps).
