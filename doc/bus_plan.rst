@@ -193,8 +193,8 @@ that it can't read.
 The table's title names the layout that it was made from. The script read
 the routed DEF of top run 57, the netlist and parasitics that the sign-off's
 slack and electrical checks wrote for that layout, and the abstract and
-timing views of slice run 12. Both checks passed on it (setup
-+28.0 ps, hold +12.9 ps). The release run rebuilt the same routed DEF of
+timing views of slice run 12. Both checks passed on it, with setup met by
+28.0 ps and hold by 12.9 ps. The release run rebuilt the same routed DEF of
 both levels, byte for byte. The leg B westbound bus keeps the least slack of
 the buses, +31.4 ps for setup at SS and +15.6 ps for hold at FF.
 
@@ -305,12 +305,12 @@ Buses as routed
 ~~~~~~~~~~~~~~~
 
 The routed top carries about twice the planned 4,820 bus cells, 7,596
-repeaters and 1,652 merge gates on the data buses (see `Routed buses`_). The repeaters at their derived spacing are only part of it.
-The flow also places a tap at each column and climb buffers, the hold repair
-pads the short paths into the stations, and the ECO splits every wire that
-comes within a tenth of the slew limit (record top-routing, runs 38 to 45).
-The cell-to-cell spacing on the paths is therefore shorter than the 110 to
-150 um derived above.
+repeaters and 1,652 merge gates on the data buses (see `Routed buses`_). The
+repeaters at their derived spacing are only part of it. The flow also places
+a tap at each column and climb buffers, the hold repair pads the short paths
+into the stations, and the ECO splits every wire that comes within a tenth of
+the slew limit (record top-routing, runs 38 to 45). The cell-to-cell spacing
+on the paths is therefore shorter than the 110 to 150 um derived above.
 
 The first placements put nearly all bus cells in the spine, because the placer
 takes the shortest way from the hub to the slice pins (top run 8, record

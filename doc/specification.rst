@@ -552,7 +552,7 @@ up to 90 ps after the south ones. Runs 54 to 58 fed the east column's stations
 from the trunk, gave the north stations taps of their own and changed the
 lateness figures, and each of them missed the insertion, the skew or the
 slack (record top-routing). Every other clock limit is met. The plan's own
-aims of 600 ps and 100 ps are not.
+aims of 600 ps and 100 ps are not met.
 
 At the fast corner ``clk_core`` reaches its 52,264 sinks between 358.0 and
 468.8 ps (skew 110.8 ps, hub-to-slice offset 21.8 ps) and ``clk_axil`` its
