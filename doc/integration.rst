@@ -242,7 +242,7 @@ Known limitations
   of the slice's 252 (slice run 12). Its pass does not cover every window.
 * The core clock's insertion delay is 653.3 ps at the slow corner, 3.3 ps
   over the specification's 650 ps (see `Clocks and resets`_).
-* The sign-off command's full run has been made on slice run 12, with all
-  checks but the mutants, and on top run 45. Top run 57, which the views are
-  built from, has had only its slack and electrical checks.
+* The sign-off command has run every check but the mutants on slice run 12.
+  On top run 57, which the views are built from, it has run only its slack
+  and electrical checks.
 * The views are built for six slices only.

@@ -687,17 +687,15 @@ Verification
   testbench on RTL and on netlists, mutants, equivalence, timing in each
   corner and mode, the layout checks and static IR drop. On slice run 12
   every check passed but the mutants, which that run left out. On top run 57
-  the slack and electrical checks passed, and the full run was made only on
-  top run 45 (record signoff-levels). In the release run the sign-off command
-  stopped with an error at both levels before any check, so neither layout of
-  the release has a full sign-off run yet.
+  the slack and electrical checks passed, and the other checks have not been
+  run on that layout. The record signoff-levels gives the full runs on the
+  earlier layouts (slice flow run 8 and top run 45).
 * The flat timing reads both levels' routed netlists and extracted parasitics
   and times the paths into, inside and out of all six places at the slow and
   fast corners in both modes. It checks the slice budget (see `Margin at each
   place`_) and the clock limits across both levels. On top run 57 with slice
   run 12 it meets every limit but the core clock's insertion (see `Clock
-  tree`_). In the release run it could not run, because it reads the
-  sign-off's netlists and parasitics.
+  tree`_).
 * A flat gate-level simulation of the latency run on the routed netlists shows
   a read latency of 14 cycles from all six slices and 5 cycles from a report
   to the slice state (release run).
