@@ -167,9 +167,9 @@ cross them. You find the grid in ``flow/top/pdn.tcl`` and
 route your signals over it.
 
 The sign-off measures the power at the typical corner with the activity of
-the testbench's sustained workload. A slice draws 71.8 mW (slice run 12). The
-block drew 453 mW in all, that is about 650 mA at 0.70 V (top run 45), and its
-power has not been measured on top run 57. The SRAMs' share rests on their
+the testbench's sustained workload. A slice draws 71.8 mW (release run of
+slice run 12). The block drew 453 mW in all, that is about 650 mA at 0.70 V
+(top run 45), and its power has not yet been measured on top run 57. The SRAMs' share rests on their
 typical-only views, so both figures are estimates.
 
 The static IR drop limit is 2.5% of the supply on each rail. Inside the block
@@ -184,9 +184,9 @@ slice  its M6 pins                      1.0%    0.52%            0.50%
 top    the M9 straps to the slice pins  1.5%    0.75%            0.84%
 =====  ===============================  ======  ===============  ===============
 
-The slice figures are from slice run 12. The top figures are from top run 45
-(record signoff-levels), because the top's drop has not been measured on top
-run 57. The drop of your grid down to the block's M9 straps comes on top of
+The slice figures are from the release run of slice run 12. The top figures
+are from top run 45 (record signoff-levels), because the top's drop has not
+yet been measured on top run 57. The drop of your grid down to the block's M9 straps comes on top of
 these and is not part of the 2.5%.
 
 Scan
@@ -239,10 +239,10 @@ Known limitations
 * The SRAM views are typical-only. Timing and power figures that rest on them
   are estimates, and the SRAMs are derated by 10% in timing.
 * The DRC deck samples windows: 354 of the top's 1,768 (top run 45) and 51
-  of the slice's 252 (slice run 12). Its pass does not cover every window.
+  of the slice's 252 (release run). Its pass does not cover every window.
 * The core clock's insertion delay is 653.3 ps at the slow corner, 3.3 ps
   over the specification's 650 ps (see `Clocks and resets`_).
-* The sign-off command has run every check but the mutants on slice run 12.
-  On top run 57, which the views are built from, it has run only its slack
-  and electrical checks.
+* The sign-off command passed slice run 12 in the release run. On top run
+  57, which the views are built from, its slack and electrical checks have
+  passed, and its full run had not finished when these notes were written.
 * The views are built for six slices only.

@@ -600,23 +600,23 @@ total                                7      34.5
 The SRAMs of one slice draw about 49 mA at 0.70 V, and those of the block
 207 mW (296 mA). The sign-off measures the power at the typical corner with the
 activity of the testbench's workload run. A slice draws 71.8 mW, of which its
-SRAMs take 55.2 mW (slice run 12). The top drew 453 mW in all, counting each
-slice with 71.8 mW (top run 45). The top's power has not been measured on top
-run 57. Both figures include the SRAMs at their estimated power, so they are
-estimates.
+SRAMs take 55.2 mW (release run of slice run 12). The top drew 453 mW in all,
+counting each slice with 71.8 mW (top run 45), and its power has not yet been
+measured on top run 57. Both figures include the SRAMs at their estimated
+power, so they are estimates.
 
 The static drop is measured by the sign-off with ideal supplies at each
 level's own pins: the slice's M6 pins and the top's M9 straps.
 
-=====  =========  ==============  ==============  ================
+=====  =========  ==============  ==============  =========================
 level  limit      VDD             VSS             run
-=====  =========  ==============  ==============  ================
-slice  1.0%       0.52%           0.50%           slice run 12
+=====  =========  ==============  ==============  =========================
+slice  1.0%       0.52%           0.50%           release run, slice run 12
 top    1.5%       0.75%           0.84%           top run 45
-=====  =========  ==============  ==============  ================
+=====  =========  ==============  ==============  =========================
 
-The top's static drop has not been measured on top run 57, so the table gives
-that of top run 45. The two levels' drops add at a slice's cells. On VDD they
+The top's static drop has not yet been measured on top run 57, so the table
+gives that of top run 45. The two levels' drops add at a slice's cells. On VDD they
 come to 0.52 + 0.75 = 1.27% of the supply and on VSS to 0.50 + 0.84 = 1.34%.
 Both rails stay within the 2.5% limit.
 
@@ -685,11 +685,12 @@ Verification
   pass on the RTL.
 * Each level is checked on its own by the sign-off command, with its
   testbench on RTL and on netlists, mutants, equivalence, timing in each
-  corner and mode, the layout checks and static IR drop. On slice run 12
-  every check passed but the mutants, which that run left out. On top run 57
-  the slack and electrical checks passed, and the other checks have not been
-  run on that layout. The record signoff-levels gives the full runs on the
-  earlier layouts (slice flow run 8 and top run 45).
+  corner and mode, the layout checks and static IR drop. In the release run
+  slice run 12 passed every check with ``--release`` (SIGNOFF PASS, 28
+  checks, 28 of 30 mutants caught). On top run 57 the slack and electrical
+  checks have passed, and the release run's full run of the top had not
+  finished when this chapter was written. The record signoff-levels gives the
+  full runs on the earlier layouts (slice flow run 8 and top run 45).
 * The flat timing reads both levels' routed netlists and extracted parasitics
   and times the paths into, inside and out of all six places at the slow and
   fast corners in both modes. It checks the slice budget (see `Margin at each
@@ -718,15 +719,15 @@ placed cells, slice                   34,000            49,035                  
 placed cells, top (own)               32,000            33,268                           release run, routed
 placed cells, block                   304,000           327,478                          release run, routed
 slice utilization at start            63%               62.9%                            release run
-slice setup and hold slack                              +25.0 ps, +10.2 ps               slice-closure, slice run 12
+slice setup and hold slack                              +25.0 ps, +10.2 ps               release run, slice run 12
 top setup and hold slack                                +28.0 ps, +12.9 ps               top-routing, top run 57
 slice budget, worst place             130 ps            +60.0 ps setup, +14.0 ps hold    top-routing, flat timing
 worst read latency                    14 cycles         14 cycles                        testbench, RTL and flat netlist
 ``clk_core`` insertion delay          at most 600 ps    541.9 to 653.3 ps (limit 650)    top-routing, flat timing, SS
 skew across both levels               at most 100 ps    111.4 ps                         top-routing, flat timing, SS
 hub-to-slice mean offset              at most 60 ps     20.8 ps                          top-routing, flat timing, SS
-static IR drop, slice and top         1.0%, 1.5%        0.52%, 0.84%                     slice run 12, top run 45
-power, slice and top                                    71.8 mW, 453 mW                  slice run 12, top run 45, estimate
+static IR drop, slice and top         1.0%, 1.5%        0.52%, 0.84%                     release run, top run 45
+power, slice and top                                    71.8 mW, 453 mW                  release run, top run 45, estimate
 SLVT share, flat                      below 35%         8.9%                             release run
 scan chains                           28                28, 52,352 flops                 release run (scan shift)
 ====================================  ================  ===============================  ==================================
