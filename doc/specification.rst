@@ -546,12 +546,12 @@ The core clock's insertion misses its limit. Its latest sinks, the leg B
 stations of column 1 in the north channel (``g_column[1].u_east_b``), are
 reached after 653.3 ps, 3.3 ps over the 650-ps limit. It is the one limit
 of the specification that the design misses, and it is listed as open in
-``signoff/pending`` (row ``flat-timing-insertion``). The stations of a
-column in both side channels hang on one clock tree, and the north ones come
-up to 90 ps after the south ones. Runs 54 to 58 fed the east column's stations
-from the trunk, gave the north stations taps of their own and changed the
-lateness figures, and each of them missed the insertion, the skew or the
-slack (record top-routing). Every other clock limit is met. The plan's own
+``signoff/pending`` (row ``flat-timing-insertion``). In the west and middle
+columns the stations of both side channels hang on one clock tree, and the
+north ones come up to 90 ps after the south ones. Runs 54 to 58 fed the east
+column's stations from the trunk, gave the north stations taps of their own
+and changed the lateness figures, and each of them missed the insertion, the
+skew or the slack (record top-routing). Every other clock limit is met. The plan's own
 aims of 600 ps and 100 ps are not met.
 
 At the fast corner ``clk_core`` reaches its 52,264 sinks between 358.0 and
