@@ -190,13 +190,13 @@ that it can't read.
 
 .. include:: bus_table.inc
 
-The table's title names the layout that it was made from. That layout is a
-rebuild of the top and not top run 45, whose routed database was not kept, so
-its slacks differ from those of the record signoff-levels. The sign-off's
-slack and electrical checks passed on it (setup +0.17 ps, hold +12.3 ps), and
-its other checks were not run on it. The slice's timing views in the table's timing
-come from the slice rebuilt with it, and are a little newer than those that
-the slack check read.
+The table's title names the layout that it was made from. The script read
+the routed DEF of top run 57, the netlist and parasitics that the sign-off's
+slack and electrical checks wrote for that layout, and the abstract and
+timing views of slice run 12. Both checks passed on it, with setup met by
+28.0 ps and hold by 12.9 ps. The release run rebuilt the same routed DEF of
+both levels, byte for byte. The leg B westbound bus keeps the least slack of
+the buses, +31.4 ps for setup at SS and +15.6 ps for hold at FF.
 
 The columns mean the following:
 
@@ -304,13 +304,13 @@ The resets and scan wires add about 100 RVT buffers.
 Buses as routed
 ~~~~~~~~~~~~~~~
 
-The routed top carries about three times the planned 4,820 bus cells (see
-`Routed buses`_). The repeaters at their derived spacing are only part of it.
-The flow also places a tap at each column and climb buffers, the hold repair
-pads the short paths into the stations, and the ECO splits every wire that
-comes within a tenth of the slew limit (record top-routing, runs 38 to 45).
-The cell-to-cell spacing on the paths is therefore shorter than the 110 to
-150 um derived above.
+The routed top carries about twice the planned 4,820 bus cells, 7,596
+repeaters and 1,652 merge gates on the data buses (see `Routed buses`_). The
+repeaters at their derived spacing are only part of it. The flow also places
+a tap at each column and climb buffers, the hold repair pads the short paths
+into the stations, and the ECO splits every wire that comes within a tenth of
+the slew limit (record top-routing, runs 38 to 45). The cell-to-cell spacing
+on the paths is therefore shorter than the 110 to 150 um derived above.
 
 The first placements put nearly all bus cells in the spine, because the placer
 takes the shortest way from the hub to the slice pins (top run 8, record
@@ -348,8 +348,9 @@ for their double spacing, and the resets and scan control 4 more. The load
 falls towards the west as the chain wires leave for their slices. Over the
 slices, each column carries at most 215 leg signals on M7 (170 westbound and 45
 commands over the bottom row), against 204.3 / 0.064 = 3,192 M7 tracks across a
-slice. The sign-off's routing check passes on the routed top (top run 45,
-record signoff-levels).
+slice. The router left no DRC violation and no overflow on top run 57. The
+sign-off's routing check passed on top run 45 (record signoff-levels) and has
+not been run on top run 57.
 
 Slice budget in every place
 ---------------------------
@@ -424,8 +425,8 @@ buffers at the taps where the extracted figure falls short.
 The six places meet one budget with at least 130 ps to spare at SS, as
 planned, so the slice is hardened once and used in all places.
 
-The flat timing of the signed-off levels measures the margin at every place
-with extracted parasitics (record flat-timing). The "Specification" chapter,
-section "Margin at each place", gives the figures. Every place meets the
-budget, and the east places keep less setup margin than the table above
-plans.
+The flat timing of top run 57 with slice run 12 measures the margin at every
+place with extracted parasitics (record top-routing, runs 54 to 58). The
+"Specification" chapter, section "Margin at each place", gives the figures.
+Every place meets the budget, and the east places keep less setup margin
+than the table above plans (about 75 ps against 130 ps).

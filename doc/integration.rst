@@ -73,20 +73,26 @@ the period and its first rising edge at time zero, and time the paths between
 the two clocks as synchronous. No path inside the block leads from one clock
 port to the other, so a generated clock is not used. Any offset that your tree
 leaves between the two pins comes off the slack of those paths. The top's
-worst slacks are +4.95 ps for setup and +9.8 ps for hold (top run 45).
+worst slacks are +28.0 ps for setup and +12.9 ps for hold (top run 57).
 
 Both clocks enter at the southeast corner and reach the port registers on the
-west edge through the block's own tree. The flat timing of the routed block
-measures this insertion delay (record flat-timing):
+west edge through the block's own tree. The flat timing of top run 57 with
+slice run 12 measures this insertion delay (record top-routing, runs 54 to
+58):
 
 ============  ======  ==================  ==========  =========  ======
 clock         corner  insertion (ps)      mean (ps)   skew (ps)  limit
 ============  ======  ==================  ==========  =========  ======
-``clk_core``  slow    507 to 614          548.5       106.7      650 ps
-``clk_axil``  slow    571 to 607          588.5       35.5       760 ps
-``clk_core``  fast    342 to 435          381.7       92.7
-``clk_axil``  fast    358 to 411          403.7       53.3
+``clk_core``  slow    541.9 to 653.3      569.1       111.4      650 ps
+``clk_axil``  slow    568.0 to 601.0      585.8       32.9       760 ps
+``clk_core``  fast    358.0 to 468.8      400.4       110.8
+``clk_axil``  fast    349.4 to 409.8      403.2       60.4
 ============  ======  ==================  ==========  =========  ======
+
+Note that the core clock's latest sinks, the leg B stations of the middle
+column in the north channel, are reached after 653.3 ps, 3.3 ps over the
+650-ps limit. This is the one limit that the block misses, and it is listed
+as open in ``signoff/pending``. Plan your tree with the measured figures.
 
 Balance your tree against this insertion delay, because the port budgets below
 count from the mean clock arrival at the block's port registers and not from
@@ -161,8 +167,9 @@ cross them. You find the grid in ``flow/top/pdn.tcl`` and
 route your signals over it.
 
 The sign-off measures the power at the typical corner with the activity of
-the testbench's sustained workload. A slice draws 71.8 mW, and the block 453
-mW in all, that is about 650 mA at 0.70 V. The SRAMs' share rests on their
+the testbench's sustained workload. A slice draws 71.8 mW (release run of
+slice run 12). The block drew 453 mW in all, that is about 650 mA at 0.70 V
+(top run 45), and its power has not yet been measured on top run 57. The SRAMs' share rests on their
 typical-only views, so both figures are estimates.
 
 The static IR drop limit is 2.5% of the supply on each rail. Inside the block
@@ -173,13 +180,14 @@ sign-off measured with ideal supplies at the level's own pins:
 =====  ===============================  ======  ===============  ===============
 level  measured from                    share   VDD              VSS
 =====  ===============================  ======  ===============  ===============
-slice  its M6 pins                      1.0%    0.52%            passes
+slice  its M6 pins                      1.0%    0.52%            0.50%
 top    the M9 straps to the slice pins  1.5%    0.75%            0.84%
 =====  ===============================  ======  ===============  ===============
 
-The slice figure is from slice flow run 8 and the top figure from top run 45
-(record signoff-levels). The drop of your grid down to the block's M9 straps
-comes on top of these and is not part of the 2.5%.
+The slice figures are from the release run of slice run 12. The top figures
+are from top run 45 (record signoff-levels), because the top's drop has not
+yet been measured on top run 57. The drop of your grid down to the block's M9 straps comes on top of
+these and is not part of the 2.5%.
 
 Scan
 ----
@@ -192,7 +200,7 @@ except those of the three reset synchronizers (six in all).
 chains       flip-flops of        clock         length
 ===========  ===================  ============  ==============================
 0 to 23      slice s, chain 4s+k  ``clk_core``  1,935 or 1,936
-24 to 26     the top              ``clk_core``  1,496 or 1,497
+24 to 26     the top              ``clk_core``  1,920 or 1,921
 27           the top              ``clk_axil``  132
 ===========  ===================  ============  ==============================
 
@@ -205,10 +213,10 @@ shift                    ``scan_mode`` and ``scan_en`` high, both clocks at 100 
 =======================  ==========================================================
 
 ``scan_en`` is also the test enable of each clock gate, and gated flip-flops
-shift with the rest. A shift simulation of the routed netlists of slice flow
-run 8 and top run 45 passes a pattern through every chain (record
-flat-timing). The block is timed in ``func`` and ``shift`` only, and no
-capture mode or test pattern is delivered.
+shift with the rest. A shift simulation of the routed netlists of slice run
+12 and top run 57 in the release run passes a pattern through every chain.
+The block is timed in ``func`` and ``shift`` only, and no capture mode or
+test pattern is delivered.
 
 What you provide
 ----------------
@@ -230,8 +238,11 @@ Known limitations
 
 * The SRAM views are typical-only. Timing and power figures that rest on them
   are estimates, and the SRAMs are derated by 10% in timing.
-* The DRC deck samples windows: 354 of the top's 1,768 and 51 of the slice's
-  252. Its pass does not cover every window.
-* The slice's hold repairs placed 48 ``HB1xp67`` delay cells, which the
-  platform's list of barred cells names. The sign-off accepts them.
+* The DRC deck samples windows: 354 of the top's 1,768 (top run 45) and 51
+  of the slice's 252 (release run). Its pass does not cover every window.
+* The core clock's insertion delay is 653.3 ps at the slow corner, 3.3 ps
+  over the specification's 650 ps (see `Clocks and resets`_).
+* The sign-off command passed slice run 12 in the release run. On top run
+  57, which the views are built from, its slack and electrical checks have
+  passed, and its full run had not finished when these notes were written.
 * The views are built for six slices only.
