@@ -349,8 +349,8 @@ falls towards the west as the chain wires leave for their slices. Over the
 slices, each column carries at most 215 leg signals on M7 (170 westbound and 45
 commands over the bottom row), against 204.3 / 0.064 = 3,192 M7 tracks across a
 slice. The router left no DRC violation and no overflow on top run 57. The
-sign-off's routing check passed on top run 45 (record signoff-levels) and has
-not been run on top run 57.
+sign-off's routing check passed on top run 57 in the release run (record
+signoff-levels).
 
 Slice budget in every place
 ---------------------------

@@ -183,7 +183,7 @@ Second round
      - medium
      - The top's sign-off counts each slice with the power of its own
        routed run under the workload (71.8 mW), SRAMs included.
-     - top sign-off ``ir``: TOPIR on VDD and VSS against 1.5%, with
+     - top sign-off ``ir``: 0.81% and 0.86% on VDD and VSS against 1.5% (release run of top run 57), with
        each slice's 71.8 mW
    * - 18
      - A one-tick timer. The wheel advances to ``T+1`` while the allocation

@@ -168,9 +168,9 @@ route your signals over it.
 
 The sign-off measures the power at the typical corner with the activity of
 the testbench's sustained workload. A slice draws 71.8 mW (release run of
-slice run 12). The block drew 453 mW in all, that is about 650 mA at 0.70 V
-(top run 45), and its power has not yet been measured on top run 57. The SRAMs' share rests on their
-typical-only views, so both figures are estimates.
+slice run 12). The block draws 454 mW in all, that is about 650 mA at 0.70 V
+(release run of top run 57). The SRAMs' share rests on their typical-only
+views, so both figures are estimates.
 
 The static IR drop limit is 2.5% of the supply on each rail. Inside the block
 the drops of its two levels add at a slice's cells, so the limit is shared out
@@ -181,13 +181,12 @@ sign-off measured with ideal supplies at the level's own pins:
 level  measured from                    share   VDD              VSS
 =====  ===============================  ======  ===============  ===============
 slice  its M6 pins                      1.0%    0.52%            0.50%
-top    the M9 straps to the slice pins  1.5%    0.75%            0.84%
+top    the M9 straps to the slice pins  1.5%    0.81%            0.86%
 =====  ===============================  ======  ===============  ===============
 
-The slice figures are from the release run of slice run 12. The top figures
-are from top run 45 (record signoff-levels), because the top's drop has not
-yet been measured on top run 57. The drop of your grid down to the block's M9 straps comes on top of
-these and is not part of the 2.5%.
+The figures are from the release run of slice run 12 and top run 57 (record
+signoff-levels). The drop of your grid down to the block's M9 straps comes on
+top of these and is not part of the 2.5%.
 
 Scan
 ----
@@ -238,11 +237,15 @@ Known limitations
 
 * The SRAM views are typical-only. Timing and power figures that rest on them
   are estimates, and the SRAMs are derated by 10% in timing.
-* The DRC deck samples windows: 354 of the top's 1,768 (top run 45) and 51
-  of the slice's 252 (release run). Its pass does not cover every window.
+* The DRC deck samples windows: 354 of the top's 1,768 and 51 of the
+  slice's 252 in each run. The release run and four more draws at each
+  level passed (record signoff-levels), but their windows may overlap, so
+  some windows are unchecked.
 * The core clock's insertion delay is 653.3 ps at the slow corner, 3.3 ps
   over the specification's 650 ps (see `Clocks and resets`_).
-* The sign-off command passed slice run 12 in the release run. On top run
-  57, which the views are built from, its slack and electrical checks have
-  passed, and its full run had not finished when these notes were written.
+* The sign-off command passed both levels in the release run, with the
+  release bars. The views check reads the top's stand-alone func SDC at the
+  slow corner 3.05 ps below the sign-off's worst setup (+24.98 against
+  +28.04 ps), over its 2-ps tolerance, because the two timers choose
+  different reference registers for the port budgets.
 * The views are built for six slices only.

@@ -600,9 +600,8 @@ total                                7      34.5
 The SRAMs of one slice draw about 49 mA at 0.70 V, and those of the block
 207 mW (296 mA). The sign-off measures the power at the typical corner with the
 activity of the testbench's workload run. A slice draws 71.8 mW, of which its
-SRAMs take 55.2 mW (release run of slice run 12). The top drew 453 mW in all,
-counting each slice with 71.8 mW (top run 45), and its power has not yet been
-measured on top run 57. Both figures include the SRAMs at their estimated
+SRAMs take 55.2 mW (release run of slice run 12). The top draws 454 mW in all,
+counting each slice with 71.8 mW (release run of top run 57). Both figures include the SRAMs at their estimated
 power, so they are estimates.
 
 The static drop is measured by the sign-off with ideal supplies at each
@@ -612,13 +611,12 @@ level's own pins: the slice's M6 pins and the top's M9 straps.
 level  limit      VDD             VSS             run
 =====  =========  ==============  ==============  =========================
 slice  1.0%       0.52%           0.50%           release run, slice run 12
-top    1.5%       0.75%           0.84%           top run 45
+top    1.5%       0.81%           0.86%           release run, top run 57
 =====  =========  ==============  ==============  =========================
 
-The top's static drop has not yet been measured on top run 57, so the table
-gives that of top run 45. The two levels' drops add at a slice's cells. On VDD they
-come to 0.52 + 0.75 = 1.27% of the supply and on VSS to 0.50 + 0.84 = 1.34%.
-Both rails stay within the 2.5% limit.
+The two levels' drops add at a slice's cells. On VDD they come to 0.52 +
+0.81 = 1.33% of the supply and on VSS to 0.50 + 0.86 = 1.36%. Both rails stay
+within the 2.5% limit.
 
 Scan
 ----
@@ -687,10 +685,8 @@ Verification
   testbench on RTL and on netlists, mutants, equivalence, timing in each
   corner and mode, the layout checks and static IR drop. In the release run
   slice run 12 passed every check with ``--release`` (SIGNOFF PASS, 28
-  checks, 28 of 30 mutants caught). On top run 57 the slack and electrical
-  checks have passed, and the release run's full run of the top had not
-  finished when this chapter was written. The record signoff-levels gives the
-  full runs on the earlier layouts (slice flow run 8 and top run 45).
+  checks, 28 of 30 mutants caught), and so did top run 57 (SIGNOFF PASS, 29
+  checks). The record signoff-levels gives both runs.
 * The flat timing reads both levels' routed netlists and extracted parasitics
   and times the paths into, inside and out of all six places at the slow and
   fast corners in both modes. It checks the slice budget (see `Margin at each
@@ -726,8 +722,8 @@ worst read latency                    14 cycles         14 cycles               
 ``clk_core`` insertion delay          at most 600 ps    541.9 to 653.3 ps (limit 650)    top-routing, flat timing, SS
 skew across both levels               at most 100 ps    111.4 ps                         top-routing, flat timing, SS
 hub-to-slice mean offset              at most 60 ps     20.8 ps                          top-routing, flat timing, SS
-static IR drop, slice and top         1.0%, 1.5%        0.52%, 0.84%                     release run, top run 45
-power, slice and top                                    71.8 mW, 453 mW                  release run, top run 45, estimate
+static IR drop, slice and top         1.0%, 1.5%        0.52%, 0.86%                     release run
+power, slice and top                                    71.8 mW, 454 mW                  release run, estimate
 SLVT share, flat                      below 35%         8.9%                             release run
 scan chains                           28                28, 52,352 flops                 release run (scan shift)
 ====================================  ================  ===============================  ==================================

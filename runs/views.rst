@@ -185,3 +185,28 @@ Not checked
   places against the DEF's. The flat GDS was written but not read back.
 * The slice's Liberty views are written on its ``6_final.spef``, the layout
   tool's extraction, as the top's sign-off reads them.
+
+Release run
+-----------
+
+The release run of commit ``99fedd4`` (record signoff-levels) built the views
+from a clean clone (top run 57, slice run 12) and ran ``make views-check``
+against the top's full sign-off report of the same run. The views loaded
+without error. Seven of the eight figures agree within 0.11 ps; the func
+mode's setup at the slow corner does not:
+
+.. code-block:: text
+
+   mode   corner check   views ps  sign-off ps  difference  worst path
+   func   slow   setup     +24.98       +28.04       -3.05  legb_req[14] -> u_leg_b.req_port[14]$_DFF_P_/D  FAIL
+   func   slow   hold      +17.15       +17.25       -0.11
+   func   fast   setup    +207.95      +207.92       +0.03
+   func   fast   hold      +12.91       +12.94       -0.02
+   shift  slow   setup    +305.37      +305.48       -0.11
+   views_check: FAIL pdcp_top
+
+The stand-alone SDC carries the port budgets resolved to numbers by the
+layout tool's timer, which picks another register near the mean clock
+arrival than the sign-off's does, and the leg B input ports then read 3.05
+ps tighter, over the 2-ps tolerance. The miss stands in
+``signoff/pending`` (``views-check-setup``).
