@@ -22,7 +22,9 @@ foreach room $plan_rooms {
 lassign [dict get $rooms hub] hub_x0 hub_y0 hub_x1 hub_y1
 lassign [dict get $rooms south_channel] south_x0 south_y0 south_x1 south_y1
 lassign [dict get $rooms spine] spine_x0 spine_y0 spine_x1 spine_y1
+lassign [dict get $rooms north_channel] north_x0 north_y0 north_x1 north_y1
 set south_y [expr {($south_y0 + $south_y1) / 2.0}]
+set north_y [expr {($north_y0 + $north_y1) / 2.0}]
 set spine_y [expr {($spine_y0 + $spine_y1) / 2.0}]
 set hub_x [expr {($hub_x0 + $hub_x1) / 2.0}]
 
@@ -187,10 +189,12 @@ lassign $column_x west_x middle_x east_x
 # few registers (the reset pipes) below a buffer in the south channel, 240 um
 # of wire out and back, and 90 ps after the rest (top run 39).
 set column_strays [dict create]
+set north_strays [dict create]
 set spine_strays [dict create]
-set east_north_strays {}
+set stray_x [dict create]
 foreach x $column_x {
   dict set column_strays $x {}
+  dict set north_strays $x {}
   dict set spine_strays $x {}
 }
 foreach iterm [dict get $sinks clk_core column] {
@@ -203,10 +207,12 @@ foreach iterm [dict get $sinks clk_core column] {
   }
   if {abs($y - $spine_y) < 20.0} {
     dict lappend spine_strays $nearest [pin_name $iterm]
-  } elseif {$nearest == [lindex $column_x end] && $y > $spine_y} {
-    lappend east_north_strays [pin_name $iterm]
+  } elseif {$y > $spine_y} {
+    dict lappend north_strays $nearest [pin_name $iterm]
+    dict lappend stray_x north/$nearest $x
   } else {
     dict lappend column_strays $nearest [pin_name $iterm]
+    dict lappend stray_x south/$nearest $x
   }
 }
 
@@ -253,7 +259,7 @@ set trunk_nets {}
 set tap_nets {}
 set hub_registers [concat [dict get $sinks clk_core registers_pins] [dict get $sinks clk_core ports_pins]]
 set hub_loads [concat $hub_registers [dict get $sinks clk_core gates_pins]]
-set loads [concat {*}[dict values $columns] {*}[dict values $column_strays] {*}[dict values $spine_strays] $hub_loads [dict get $sinks clk_core entry_pins]]
+set loads [concat {*}[dict values $columns] {*}[dict values $column_strays] {*}[dict values $north_strays] {*}[dict values $spine_strays] $hub_loads [dict get $sinks clk_core entry_pins]]
 lassign [dict get $sinks clk_core port] port_x port_y
 set root [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
   -location [list $port_x $south_y] -buffer_name clk_core_root -net_name clk_core_root]
@@ -275,6 +281,7 @@ foreach buffer [buffer_path $loads $path $trunk_step $trunk_cell clk_core_trunk]
 set reach [expr {($middle_x - $west_x) / 2.0}]
 set branch_roots [dict create]
 set stray_roots [dict create]
+set channel_taps {}
 foreach {name x turn} [list west $west_x $west_x east $east_x $east_x middle $middle_x [expr {$middle_x + $reach}]] {
   set path [list [list $middle_x $spine_y] [list $turn $spine_y] [list $x $spine_y]]
   set buffers [buffer_path [dict get $columns $x] $path $reach $trunk_cell clk_core_$name]
@@ -282,13 +289,15 @@ foreach {name x turn} [list west $west_x $west_x east $east_x $east_x middle $mi
     lappend trunk_nets [output_net $buffer]
   }
   dict set branch_roots $x [input_pin [lindex $buffers end]]
-  # The east column's north channel stations get a tap of their own. One
-  # tree over both channels clocked them 30 ps after the south's, up to
-  # 661 ps after the clock pin (top run 53), over the 650-ps limit.
-  set groups [list $name [dict get $column_strays $x] ${name}_spine [dict get $spine_strays $x]]
-  if {$name eq "east"} {
-    lappend groups east_north $east_north_strays
-  }
+  # The stations of each side channel get a tap of their own in that
+  # channel, reached from the spine by a climb of trunk buffers over the
+  # slice. One tree over both channels clocked the north stations up to 90
+  # ps after the south ones, and a tree from a tap at the spine climbed
+  # through a weak buffer and a 160-um wire along the channel, up to 653 ps
+  # after the clock pin (top run 57), over the 650-ps limit. The tree below
+  # a channel tap then spans the channel alone.
+  set groups [list ${name}_south [dict get $column_strays $x] ${name}_north [dict get $north_strays $x] \
+    ${name}_spine [dict get $spine_strays $x]]
   foreach {group strays} $groups {
     if {![llength $strays]} {
       continue
@@ -301,7 +310,22 @@ foreach {name x turn} [list west $west_x $west_x east $east_x $east_x middle $mi
       $input disconnect
       $input connect $feed
     }
-    lappend tap_nets [output_net $buffer]
+    if {$group eq "${name}_spine"} {
+      lappend tap_nets [output_net $buffer]
+    } else {
+      set side [lindex [split $group _] end]
+      set places [dict get $stray_x $side/$x]
+      set tap_x [expr {[tcl::mathop::+ {*}$places] / [llength $places]}]
+      set tap_y [expr {$side eq "north" ? $north_y : $south_y}]
+      set climb [buffer_path $strays [list [list $x $spine_y] [list $tap_x $spine_y] [list $tap_x $tap_y]] \
+        $trunk_step $trunk_cell clk_core_${group}_climb]
+      lappend trunk_nets [output_net $buffer]
+      foreach upper [lrange $climb 1 end] {
+        lappend trunk_nets [output_net $upper]
+      }
+      lappend tap_nets [output_net [lindex $climb 0]]
+      lappend channel_taps [lindex $climb 0]
+    }
     dict set stray_roots $group [list [input_pin $buffer] $strays]
   }
 }
@@ -400,6 +424,14 @@ foreach net $trunk_nets {
   }
 }
 foreach inst $trunk_cells {
+  set group [region_group $block {*}[$inst getLocation]]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+}
+# The channel taps join the region of their stations likewise.
+foreach cell $channel_taps {
+  set inst [$block findInst [get_full_name $cell]]
   set group [region_group $block {*}[$inst getLocation]]
   if {$group ne "NULL"} {
     $group addInst $inst

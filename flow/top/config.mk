@@ -92,17 +92,21 @@ export CLOCK_TAP_SKEW ?= 20
 export CLOCK_LEAF_SLEW ?= 40
 # Routing moves each group's mean arrival away from the estimate by which the
 # trunk script balances it (ps, slow corner). The figures are top run 36's
-# routed arrivals (6_final.odb with its SPEF) against its estimates; the
-# station groups of each column have figures of their own. Only the
-# differences between groups count. Two figures come from top run 39, read
+# routed arrivals (6_final.odb with its SPEF) against its estimates. Only
+# the differences between groups count. Two figures come from top run 39, read
 # on the open extraction's SPEF: clk_axil's entry registers came 130 ps
 # before its other registers, so their figure falls by that much; and the
 # registers within 20 um of the spine, which have a tap of their own since
 # run 45, take the hub registers' figure. The slices' figure comes from top
 # run 54, on the sign-off's SPEF: their registers came 15 ps before their
 # estimate, and the flat timing's port hold lost that much (top run 56).
+# The bus stations of each column and side channel hang on a tap of their
+# own in that channel since top run 60, and all of them take the strays'
+# figure. Figures of their own from run 60's arrivals (run 61) put the
+# latest register at 669 ps, since the router then took the trunk's climb
+# up the gap 27 ps slower; the figures stay as in run 60.
 export CLOCK_ROUTE_LATENESS ?= clk_core/slices 9 clk_core/registers 28 clk_core/ports 32 clk_core/gates 11 \
-	clk_core/strays 40 clk_core/west_strays 63 clk_core/middle_strays 14 clk_core/east_strays 45 clk_core/entry 4 clk_core/spine_strays 28 \
+	clk_core/strays 40 clk_core/entry 4 clk_core/spine_strays 28 \
 	clk_axil/registers 18 clk_axil/ports 13 clk_axil/gates -11 clk_axil/entry -75
 # The hub's registers may lead the slices' for the spine's paths. The spine
 # repeaters leave those paths over 40 ps to spare, and a lead takes the port
