@@ -108,8 +108,11 @@ views-spef:
 	done
 
 # Stand-alone constraints of each level, mode and corner, from the routed
-# databases and the parasitics above
+# designs and the parasitics above. They are resolved in the timer that the
+# sign-off uses: the layout tool's timer counted the port budgets from
+# another register near the mean clock arrival (record views).
 SDC_OUT ?= build/sdc
+STANDALONE_EXE ?= openroad
 SRAM_LIBS := $(foreach macro,$(SRAM_MASTERS),$(asap7)/lib/NLDM/$(macro).lib)
 
 standalone-sdc:
@@ -117,15 +120,16 @@ standalone-sdc:
 	for level in slice top; do \
 	  for mode in func shift; do \
 	    for corner in slow typical fast; do \
-	      if [ $$level = slice ]; then macros="$(SRAM_LIBS)"; \
-	      else macros=$(call results,slice)/pdcp_slice_$$corner.lib; fi; \
+	      if [ $$level = slice ]; then macros="$(SRAM_LIBS)"; lefs="$(macro_lefs_slice)"; \
+	      else macros=$(call results,slice)/pdcp_slice_$$corner.lib; lefs="$(macro_lefs_top)"; fi; \
 	      results=$(FLOW_WORK)/$$level/results/asap7/pdcp_$$level/base; \
 	      STANDALONE_DESIGN=pdcp_$$level STANDALONE_MODE=$$mode STANDALONE_CORNER=$$corner \
-	      STANDALONE_ODB=$$results/6_final.odb STANDALONE_SPEF=$(SPEF_OUT)/pdcp_$$level.spef \
+	      STANDALONE_LEFS="$(CELL_LEFS) $$lefs" STANDALONE_DEF=$$results/6_final.def \
+	      STANDALONE_SPEF=$(SPEF_OUT)/pdcp_$$level.spef \
 	      STANDALONE_SDC=constraints/pdcp_$$level.sdc STANDALONE_MACRO_LIBS="$$macros" \
 	      STANDALONE_PLATFORM=$(asap7) \
 	      STANDALONE_OUT=$(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.sdc \
-	      $(LAYOUT_EXE) -exit -no_init -threads 1 scripts/standalone_sdc.tcl > $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log 2>&1 \
+	      $(STANDALONE_EXE) -no_splash -no_init -threads 1 -exit scripts/standalone_sdc.tcl > $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log 2>&1 \
 	        || { tail -5 $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log; exit 1; }; \
 	      grep "^standalone_sdc: wrote" $(SDC_OUT)/pdcp_$${level}_$${mode}_$$corner.log; \
 	    done; \

@@ -56,4 +56,19 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 file mkdir [file dirname $spef]
 write_spef $spef
+
+# Divide the hierarchy with '|', as the sign-off's parasitics do. Instance
+# names of the flat netlist hold '/', and with '/' as the divider a timer
+# takes them for a hierarchy and leaves their nets without parasitics (over
+# a thousand nets of the top in OpenROAD's timer).
+set handle [open $spef]
+set text [read $handle]
+close $handle
+if {![regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text]} {
+    puts "extract_views: cannot run: no '*DIVIDER /' line in $spef"
+    exit 2
+}
+set handle [open $spef w]
+puts -nonewline $handle $text
+close $handle
 puts "extract_views: wrote $spef"
