@@ -400,7 +400,7 @@ Run 58 gave every column's north channel stations their own tap, and
 missed setup by 41.1 ps on a scan input's path to slice 0, with one pin over
 its slew limit. Run 59 took run 57 and raised the middle column's stations'
 lateness figure by 20 ps, so that their tap got no delay: the latest sink
-stayed at 652.4 ps and the skew grew to 129 ps. Run 57 is the one released,
+stayed at 652.4 ps and the skew grew to 129 ps. Run 57 was released as 1.0,
 with its insertion listed in ``signoff/pending``.
 
 =====  ==============================================  =========  =========  =========  ==========  ===========
@@ -419,3 +419,59 @@ Setup and hold are the sign-off command's (``--only slack``), in ps;
 insertion (the latest register, slow corner) and skew are the flat timing's,
 in ps. Run 55 missed setup on a scan input's path to slice 0, whose wire the
 router took through a chain of buffers again.
+
+Runs 60 and 61, a tap in each side channel
+------------------------------------------
+
+Run 57's latest sinks read in the flat timing's session (sign-off netlists
+and SPEF, slow corner) show the cause of the 653.3 ps. The middle column's
+stations hung on one tree from a tap at the spine. Its north half climbed
+over slice 1 to a ``BUFx8`` at (257, 250) um, which drove a 163-um wire
+along the north channel to a ``BUFx24``: 41 ps of wire into the ``BUFx8``,
+80 ps of wire after it and a slew of 261 ps at the ``BUFx24``'s input. The
+tree builder had priced that wire as M5 at placement. The column's south
+stations came at 542 to 565 ps, its north ones at 652 to 653 ps. The west
+and east columns' station trees spread less (565 to 610 ps and 557 to
+641 ps), the east one's north half already on a tap of its own.
+
+Run 60 gives the stations of each column and side channel (north and south,
+six groups) a tap of their own in the channel itself, at the middle of the
+group's registers, and feeds it from the spine by a climb of ``BUFx12f``
+trunk buffers on the trunk's layers and rule (one buffer for climbs up to
+225 um). The spine buffer ahead of each climb is where the balancing adds
+delay. The tree below each tap then spans its channel alone. All six groups
+take the strays' lateness figure of 40 ps. A first try left the north
+groups off the root buffer's load list, so the middle column's north climb
+hung on the clock port's own net, 340 um away, and the estimate of every
+sink rose by 100 ps; it was stopped at the tree stage and not routed.
+
+Run 61 gave each of the six groups a lateness figure of its own, the strays'
+figure less the amount by which the group had come before the slices' mid
+arrival of 554 ps in run 60 (31, 23, 16, 11, 38 and 48 ps for the west,
+middle and east columns, north then south). The router then took the
+trunk's climb up the gap west of the east column another way: the wire from
+the first trunk buffer to the second took 55 ps against 27 ps in run 60,
+with a slew of 167 ps against 83 ps, and every sink came about 27 ps later.
+Its latest register reached 669.2 ps and its flat hold missed by 2.1 ps at
+``legb_req[3]``. The figures stay as in run 60, which is the layout kept.
+
+=====  ==============================================  =========  =========  =========  ==========  ===========
+run    change                                          setup SS   hold FF    insertion  skew        flat hold
+=====  ==============================================  =========  =========  =========  ==========  ===========
+57     (as above)                                      +28.04     +12.94     653.3      111.4       met
+60     a tap in each side channel, by a trunk climb    +19.04     +9.56      626.0      114.9       +9.1
+61     run 60, a lateness figure for each group        +5.57      +7.84      669.2      114.2       -2.1
+=====  ==============================================  =========  =========  =========  ==========  ===========
+
+Setup and hold are the sign-off command's (``--only slack,electrical``, both
+passing), in ps; insertion, skew and flat hold come from the flat timing
+(``make flat-timing`` on the sign-off's netlists and SPEF), in ps. In run 60
+the core clock reaches its sinks between 511.1 ps (column 1's westbound leg B
+station in the north channel) and 626.0 ps (``u_ingress.stage_data[13]``,
+behind the ingress stage's clock gate, whose tree came 50 ps after the
+others before any delay was added), with a hub-to-slice offset of 15.2 ps;
+the flat setup is +19.0 ps and every slice place meets its budget. The
+station groups' mean arrivals in run 60 are 545 and 537 ps (west column,
+north and south), 530 and 525 ps (middle) and 552 and 562 ps (east); the
+slices' means are 540 ps in the west column and 566 to 568 ps in the others.
+
