@@ -383,9 +383,40 @@ reports, worked through the floorplan's corridors.
        after the south ones: the latest reaches 653 to 661 ps against the
        650-ps insertion limit.
      - medium
-     - Open. A tap of its own for the east column's north stations took
-       the latest sink from 661.1 to 653.3 ps; a tap for every column's
-       north stations, a trunk feed and other lateness figures each missed
-       the slack, the skew or the insertion. The item stands in
-       ``signoff/pending``.
-     - ``top-routing`` runs 54 to 59; ``flat-timing``
+     - The stations of each column and side channel get a tap of their own
+       in that channel, fed from the spine by a climb of trunk buffers on
+       the trunk's layers, so that each tree spans one channel. The tree
+       from a tap at the spine had climbed through a weak buffer and a
+       163-um wire along the channel. The latest sink came down from 653.3
+       to 626.0 ps (skew 114.9 ps).
+     - ``top-routing`` runs 54 to 61; ``flat-timing``
+
+Hand-off views
+--------------
+
+The views check compares the top's hand-off views, loaded in a fresh timing
+session, with the sign-off's timing of the same layout. This row comes from
+its miss at release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 37
+     - The stand-alone SDC resolves the port budgets from the register that
+       the working constraints' helper finds nearest the mean clock
+       arrival. The layout tool's timer ranked another register first than
+       the sign-off's timer, 3.1 ps later at its late arrival, and the views
+       check read the top's setup 3.05 ps below the sign-off (tolerance 2
+       ps). The hand-off SPEF also named ``/`` as its divider, which the
+       flat netlist's instance names hold, so that an OpenSTA-based timer
+       left over a thousand of the top's nets without parasitics.
+     - medium
+     - The generator runs in the timer that the sign-off runs, and the
+       hand-off SPEF divides with ``|``, as the sign-off's does.
+     - ``views``

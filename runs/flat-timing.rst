@@ -1,16 +1,19 @@
 Flat timing and targets
 =======================
 
-The flat design was timed with ``make flat-timing`` on the sign-off runs'
-netlists and extracted parasitics: the top of top run 57 and the routed
+The flat design was timed with ``make flat-timing`` on the sign-off's
+netlists and extracted parasitics: the top of top run 60 and the routed
 slice of slice run 12, whose parasitics were read once for each of the six
 places. Each mode and corner ran in a session of its own with the sign-off's
 5% derates and 10% on the SRAMs, whose views are typical only, so every
-figure on a path at an SRAM is an estimate. Setup, hold, the slice budget at
-every place, the skew and the hub-to-slice offset pass. The core clock's
-insertion does not: its latest sinks, column 1's north leg B stations, come
-653.3 ps after the clock pin, 3.3 ps over the limit of 650 ps, so the run
-ends in FAIL (``signoff/pending``).
+figure on a path at an SRAM is an estimate. Every item passes: setup, hold,
+the slice budget at every place, the core clock's insertion, the skew and
+the hub-to-slice offset.
+
+Release 1.0 (top run 57) had missed the insertion limit: its latest sinks,
+column 1's north leg B stations, came 653.3 ps after the clock pin, 3.3 ps
+over 650 ps. Top run 60 gives the stations of each side channel a tap of
+their own in that channel (record top-routing, runs 60 and 61).
 
 Slice budget at each place
 --------------------------
@@ -22,18 +25,18 @@ shift is the same for hold and far from any setup limit):
 =====  ============  ============  ============  ============  ============  ============
 place  into, setup   inside        out of        into, hold    inside        out of
 =====  ============  ============  ============  ============  ============  ============
-0      +60.0         +57.6         +163.3        +95.2         +10.2         +15.2
-1      +192.2        +57.6         +365.8        +44.5         +10.2         +19.0
-2      +74.5         +57.6         +297.4        +55.2         +10.2         +18.1
-3      +77.5         +57.6         +85.1         +84.9         +10.2         +14.0
-4      +84.8         +57.6         +269.6        +45.0         +10.2         +21.0
-5      +75.7         +57.6         +380.3        +54.0         +10.2         +17.2
+0      +31.8         +57.6         +181.4        +104.8        +10.2         +52.3
+1      +213.0        +57.6         +305.6        +37.4         +10.2         +46.1
+2      +96.0         +57.6         +301.4        +61.5         +10.2         +49.7
+3      +48.4         +57.6         +74.5         +91.6         +10.2         +51.5
+4      +75.8         +57.6         +240.7        +36.2         +10.2         +52.1
+5      +98.3         +57.6         +369.2        +57.7         +10.2         +51.9
 =====  ============  ============  ============  ============  ============  ============
 
 The slice budget holds at every place. The worst setup path of the flat
-design is from ``u_free.ready_port`` to ``u_regs.freed_dropped[31]`` (+30.9
-ps), and the worst hold path from ``pdcp_free_ready`` to
-``u_free.ready_port`` (+4.1 ps).
+design is from ``u_free.ready_port`` to ``u_regs.freed_dropped[31]`` (+19.0
+ps), and the worst hold path from ``pdcp_data[114]`` to
+``u_ingress.data_port[114]`` (+9.1 ps).
 
 Clocks
 ------
@@ -41,17 +44,19 @@ Clocks
 =========  ========  ======  =====  =====  =====  ======  ============
 corner     clock     pins    min    mean   max    skew    hub-to-slice
 =========  ========  ======  =====  =====  =====  ======  ============
-slow       clk_core  52,264  541.9  569.1  653.3  111.4   20.8
-slow       clk_axil  136     568.0  585.8  601.0  32.9
-fast       clk_core  52,264  358.0  400.4  468.8  110.8   21.8
-fast       clk_axil  136     349.4  403.2  409.8  60.4
+slow       clk_core  52,264  511.1  557.5  626.0  114.9   15.2
+slow       clk_axil  136     538.1  556.6  577.3  39.2
+fast       clk_core  52,264  348.1  389.8  423.2  75.1    16.8
+fast       clk_axil  136     349.5  378.4  385.0  35.5
 =========  ========  ======  =====  =====  =====  ======  ============
 
 Insertion is taken midway between early and late arrival, in ps; the shift
-mode gives the same figures. The skew, the hub-to-slice offset and
-``clk_axil``'s limits are met. The core clock's insertion is 3.3 ps over its
-limit, at the north stations of column 1, whose tree also serves the south
-stations (record top-routing, runs 54 to 59, for the attempts).
+mode gives the same figures. Every clock limit is met. At the slow corner
+the core clock's earliest sink is column 1's westbound leg B station in the
+north channel (``g_column[1].u_west_b``) and its latest the ingress stage's
+registers behind their clock gate (``u_ingress.stage_data[13]``). The west
+column's slices come at 540 ps on average, the others' at 566 to 568 ps.
+The skew leaves 5.1 ps to its limit; the plan's aim of 100 ps is not met.
 
 Targets
 -------

@@ -105,8 +105,9 @@ setup, slow            +0.17 ps      -1.19 ps             -0.36 ps
 hold, fast             +12.28 ps     -0.12 ps             +12.28 ps
 =====================  ============  ===================  ===================
 
-The top's SPEF is then the sign-off's own but for its date line, and the
-slice's differs only in the node numbers of 18 coupling capacitances. The
+The top's SPEF is then the sign-off's own but for its date line and its
+hierarchy divider (see "The reference register and the SPEF's divider"
+below), and the slice's differs only in the node numbers of 18 coupling capacitances. The
 stand-alone SDC and the top's Liberty views are generated from the same
 SPEF. The mean clock arrival at the top's port
 registers shows the difference: the sign-off's slow-corner session takes
@@ -208,5 +209,50 @@ mode's setup at the slow corner does not:
 The stand-alone SDC carries the port budgets resolved to numbers by the
 layout tool's timer, which picks another register near the mean clock
 arrival than the sign-off's does, and the leg B input ports then read 3.05
-ps tighter, over the 2-ps tolerance. The miss stands in
-``signoff/pending`` (``views-check-setup``).
+ps tighter, over the 2-ps tolerance. The miss stood in ``signoff/pending``
+(``views-check-setup``) until the change below.
+
+The reference register and the SPEF's divider
+---------------------------------------------
+
+On the release's top (run 57), with the sign-off's own SPEF loaded in both,
+the layout tool's session ranked ``u_leg_b.queue_0[8]`` nearest the mean
+clock arrival of the top's 5,764 registers (0.025 ps from it) and
+``u_leg_b.out_token[7]``, the sign-off's choice, sixth (0.072 ps). Their
+midway arrivals lie 0.1 ps apart, but their late arrivals 3.1 ps (619.09
+against 615.95 ps), and the late arrival is what a ``-max`` budget counts
+from. OpenROAD's timer, the one that the sign-off runs, picked
+``out_token[7]`` on the same inputs. The generator now runs there, on the
+routed DEF with the cell and block LEFs in place of the database.
+
+The same probe found the hand-off SPEF at fault. Its header named ``/`` as
+the hierarchy divider, while the flat netlist's instance names hold ``/``
+(``g_column[1].u_east_b/out_bus[23]$_DFF_P_``). OpenROAD's timer then looked
+those names up as hierarchy, left over a thousand of the top's nets without
+parasitics (``STA-1650``) and picked yet another register
+(``u_leg_b.queue_0[26]``). The sign-off's SPEF divides with ``|``. ``make
+views-spef`` now writes ``|`` too, and its top SPEF equals the sign-off's but
+for the date line. The layout tool read both alike, which is why the views
+check had agreed on the other figures.
+
+``make views`` on top run 60 (slice run 12) picked the sign-off's registers
+(``u_ingress.entry_free[833]`` for ``clk_core`` and ``u_axil.wdata_port[6]``
+for ``clk_axil``, as in the sign-off's effective constraints) and ``make
+views-check`` against the same layout's slack-only sign-off run passed:
+
+.. code-block:: text
+
+   mode   corner check   views ps  sign-off ps  difference
+   func   slow   setup     +19.02       +19.04       -0.02
+   func   slow   hold      +16.96       +16.91       +0.06
+   func   fast   setup    +206.48      +206.54       -0.06
+   func   fast   hold       +9.56        +9.55       +0.00
+   shift  slow   setup    +305.35      +305.46       -0.11
+   shift  slow   hold      +16.96       +16.91       +0.06
+   shift  fast   setup    +336.55      +336.58       -0.03
+   shift  fast   hold       +8.58        +9.55       -0.98
+   views_check: PASS pdcp_top
+
+The shift mode's hold at the fast corner stands 0.98 ps from the sign-off's,
+inside the tolerance, on the same path (``pdcp_data[114]`` to
+``u_ingress.data_port[114]``); its cause was not traced.
