@@ -191,12 +191,12 @@ that it can't read.
 .. include:: bus_table.inc
 
 The table's title names the layout that it was made from. The script read
-the routed DEF of top run 57, the netlist and parasitics that the sign-off's
-slack and electrical checks wrote for that layout, and the abstract and
-timing views of slice run 12. Both checks passed on it, with setup met by
-28.0 ps and hold by 12.9 ps. The release run rebuilt the same routed DEF of
-both levels, byte for byte. The leg B westbound bus keeps the least slack of
-the buses, +31.4 ps for setup at SS and +15.6 ps for hold at FF.
+the routed DEF of top run 60, the netlist and parasitics that the sign-off's
+record run wrote for that layout (its slack check passed, with setup met by
+19.0 ps and hold by 9.6 ps), and the abstract and timing views of slice run
+12. The reset and scan signals keep the least setup slack of the buses,
++36.9 ps at SS on a scan input, and the leg A westbound bus the least hold
+slack, +18.7 ps at FF.
 
 The columns mean the following:
 
@@ -348,9 +348,8 @@ for their double spacing, and the resets and scan control 4 more. The load
 falls towards the west as the chain wires leave for their slices. Over the
 slices, each column carries at most 215 leg signals on M7 (170 westbound and 45
 commands over the bottom row), against 204.3 / 0.064 = 3,192 M7 tracks across a
-slice. The router left no DRC violation and no overflow on top run 57. The
-sign-off's routing check passed on top run 57 in the release run (record
-signoff-levels).
+slice. The router left no DRC violation and no overflow on top run 60, and
+the sign-off's routing check passed on it (record signoff-levels).
 
 Slice budget in every place
 ---------------------------
@@ -425,8 +424,8 @@ buffers at the taps where the extracted figure falls short.
 The six places meet one budget with at least 130 ps to spare at SS, as
 planned, so the slice is hardened once and used in all places.
 
-The flat timing of top run 57 with slice run 12 measures the margin at every
-place with extracted parasitics (record top-routing, runs 54 to 58). The
-"Specification" chapter, section "Margin at each place", gives the figures.
-Every place meets the budget, and the east places keep less setup margin
-than the table above plans (about 75 ps against 130 ps).
+The flat timing of top run 60 with slice run 12 measures the margin at every
+place with extracted parasitics (record flat-timing). The "Specification"
+chapter, section "Margin at each place", gives the figures. Every place
+meets the budget, and the east places keep less setup margin than the table
+above plans (96 to 98 ps against 130 ps).

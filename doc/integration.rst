@@ -73,26 +73,23 @@ the period and its first rising edge at time zero, and time the paths between
 the two clocks as synchronous. No path inside the block leads from one clock
 port to the other, so a generated clock is not used. Any offset that your tree
 leaves between the two pins comes off the slack of those paths. The top's
-worst slacks are +28.0 ps for setup and +12.9 ps for hold (top run 57).
+worst slacks are +19.0 ps for setup and +9.6 ps for hold (top run 60).
 
 Both clocks enter at the southeast corner and reach the port registers on the
-west edge through the block's own tree. The flat timing of top run 57 with
-slice run 12 measures this insertion delay (record top-routing, runs 54 to
-58):
+west edge through the block's own tree. The flat timing of top run 60 with
+slice run 12 measures this insertion delay (record flat-timing):
 
 ============  ======  ==================  ==========  =========  ======
 clock         corner  insertion (ps)      mean (ps)   skew (ps)  limit
 ============  ======  ==================  ==========  =========  ======
-``clk_core``  slow    541.9 to 653.3      569.1       111.4      650 ps
-``clk_axil``  slow    568.0 to 601.0      585.8       32.9       760 ps
-``clk_core``  fast    358.0 to 468.8      400.4       110.8
-``clk_axil``  fast    349.4 to 409.8      403.2       60.4
+``clk_core``  slow    511.1 to 626.0      557.5       114.9      650 ps
+``clk_axil``  slow    538.1 to 577.3      556.6       39.2       760 ps
+``clk_core``  fast    348.1 to 423.2      389.8       75.1
+``clk_axil``  fast    349.5 to 385.0      378.4       35.5
 ============  ======  ==================  ==========  =========  ======
 
-Note that the core clock's latest sinks, the leg B stations of the middle
-column in the north channel, are reached after 653.3 ps, 3.3 ps over the
-650-ps limit. This is the one limit that the block misses, and it is listed
-as open in ``signoff/pending``. Plan your tree with the measured figures.
+Both clocks meet their insertion and skew limits. Plan your tree with the
+measured figures.
 
 Balance your tree against this insertion delay, because the port budgets below
 count from the mean clock arrival at the block's port registers and not from
@@ -241,11 +238,4 @@ Known limitations
   slice's 252 in each run. The release run and four more draws at each
   level passed (record signoff-levels), but their windows may overlap, so
   some windows are unchecked.
-* The core clock's insertion delay is 653.3 ps at the slow corner, 3.3 ps
-  over the specification's 650 ps (see `Clocks and resets`_).
-* The sign-off command passed both levels in the release run, with the
-  release bars. The views check reads the top's stand-alone func SDC at the
-  slow corner 3.05 ps below the sign-off's worst setup (+24.98 against
-  +28.04 ps), over its 2-ps tolerance, because the two timers choose
-  different reference registers for the port budgets.
 * The views are built for six slices only.

@@ -464,29 +464,29 @@ netlists and extracted parasitics of slice run 12 (read once for each place)
 and top run 57, with the sign-off's 5% derates, and times every path that
 enters or leaves each slice place, through to the flop inside the slice or at
 the hub. The margin of a place is the worst slack of those paths, setup at the
-slow corner and hold at the fast corner in mode ``func`` (record top-routing,
-runs 54 to 58):
+slow corner and hold at the fast corner in mode ``func`` (record flat-timing,
+top run 60):
 
 =====  ======  ===========  ===============  ================  ==============  ===============  =========
 place  column  orientation  setup in (ps)    setup out (ps)    hold in (ps)    hold out (ps)    margin
 =====  ======  ===========  ===============  ================  ==============  ===============  =========
-0      0       R0           +60.0            +163.3            +95.2           +15.2            +15.2
-1      1       R0           +192.2           +365.8            +44.5           +19.0            +19.0
-2      2       R0           +74.5            +297.4            +55.2           +18.1            +18.1
-3      0       MX           +77.5            +85.1             +84.9           +14.0            +14.0
-4      1       MX           +84.8            +269.6            +45.0           +21.0            +21.0
-5      2       MX           +75.7            +380.3            +54.0           +17.2            +17.2
+0      0       R0           +31.8            +181.4            +104.8          +52.3            +31.8
+1      1       R0           +213.0           +305.6            +37.4           +46.1            +37.4
+2      2       R0           +96.0            +301.4            +61.5           +49.7            +49.7
+3      0       MX           +48.4            +74.5             +91.6           +51.5            +48.4
+4      1       MX           +75.8            +240.7            +36.2           +52.1            +36.2
+5      2       MX           +98.3            +369.2            +57.7           +51.9            +51.9
 =====  ======  ===========  ===============  ================  ==============  ===============  =========
 
 The last column is the least of the four. Every place meets the budget, the
-worst by 60.0 ps for setup (place 0, an input path) and 14.0 ps for hold
-(place 3, an output path into column 0's westbound leg A station). The worst
-input path of places 0, 3 and 4 comes from a scan input, which mode ``func``
-times into the slice's scan pins. The paths inside the slice have +57.6 ps of
-setup and +10.2 ps of hold slack at every place. The east places (2 and 5)
-keep about 75 ps of setup margin, where 130 ps was planned on estimated
-wires. None of the worst paths behind the table touches an SRAM, so none of
-these figures rests on the typical-only SRAM views.
+worst by 31.8 ps for setup (place 0, from the scan input ``scan_in[2]``,
+which mode ``func`` times into the slice's scan pins) and 36.2 ps for hold
+(place 4, from the reset pipeline's last top stage into the slice's reset
+stage). The paths inside the slice have +57.6 ps of setup and +10.2 ps of
+hold slack at every place. The east places (2 and 5) keep 96 to 98 ps of
+setup margin, where 130 ps was planned on estimated wires. None of the
+worst paths behind the table passes an SRAM, so none of these figures rests
+on the typical-only SRAM views.
 
 Before routing, the budget was checked at each level alone with placement
 parasitics (records slice-placement and top-placement). Those figures are
@@ -512,12 +512,12 @@ plan" chapter), and the trunk uses M6 and M7 with double spacing.
 ====================================  ==================  ====================  ==============
 item                                  planned             measured              limit
 ====================================  ==================  ====================  ==============
-trunk, corner to slice pin (640 um)   at most 380 ps      286 to 289 ps
+trunk, corner to slice pin (640 um)   at most 380 ps      346.9 to 376.1 ps
 slice internal tree                   at most 220 ps      237 ps, skew 23.6 ps
-``clk_core`` insertion, all sinks     at most 600 ps      541.9 to 653.3 ps     650 ps, missed
-``clk_axil`` insertion                about 600 ps        568.0 to 601.0 ps     760 ps
-hub-to-slice mean offset              at most 60 ps       20.8 ps               60 ps
-skew across both levels               at most 100 ps      111.4 ps              120 ps
+``clk_core`` insertion, all sinks     at most 600 ps      511.1 to 626.0 ps     650 ps
+``clk_axil`` insertion                about 600 ps        538.1 to 577.3 ps     760 ps
+hub-to-slice mean offset              at most 60 ps       15.2 ps               60 ps
+skew across both levels               at most 100 ps      114.9 ps              120 ps
 ====================================  ==================  ====================  ==============
 
 The trunk is built by ``flow/top/clock_trunk.tcl``: a ``BUFx12f`` root at the
@@ -527,36 +527,36 @@ columns, and a feed to the hub. The trunk's cells are held where the script
 puts them. Below the trunk the tree builder makes a tree for each group of
 registers from a tap of its own: the hub's registers, its port registers, each
 clock gate's registers, the reset entry registers, each column's bus
-stations (fed from the trunk for the middle column and from the first buffer
-of the branch for the others, early enough to be delayed, with the east
-column's north channel stations on a tap of their own), and each column's
-few registers within 20 um of the spine (the reset pipes), which one tree
-with the stations had reached through a buffer in a side channel. Each tree cell
+stations in each side channel, and each column's few registers within 20 um
+of the spine (the reset pipes), which one tree with the stations had reached
+through a buffer in a side channel. The stations' taps stand in their
+channel, at the middle of their registers, and a climb of trunk buffers
+over the slice feeds each from the spine (from the trunk for the middle
+column and from the first buffer of the branch for the others, early enough
+to be delayed), so that each tree spans one channel. Each tree cell
 whose registers lie in one placement region is moved to their middle and
 joins that region. Delay buffers then balance every group to the slices'
 mean register latency, allowing for the lateness that routing added to each
 group in a routed run (CLOCK_ROUTE_LATENESS in ``flow/top/config.mk``).
-The trunk and slice-pin figures are from the trunk at placement (slow
-corner). The slice tree's figures are the mean register latency and the skew
-of slice run 12 at the slow corner, from its sign-off. The rest come from the
-flat timing of top run 57 with slice run 12 at the slow corner, midway between
-early and late arrival (record top-routing, runs 54 to 58).
+The trunk figure is the late arrival at the slices' clock pins in the
+routed top run 60 with the sign-off's SPEF (slow corner). The slice tree's
+figures are the mean register latency and the skew of slice run 12 at the
+slow corner, from its sign-off. The rest come from the flat timing of top
+run 60 with slice run 12 at the slow corner, midway between early and late
+arrival (record flat-timing).
 
-The core clock's insertion misses its limit. Its latest sinks, the leg B
-stations of column 1 in the north channel (``g_column[1].u_east_b``), are
-reached after 653.3 ps, 3.3 ps over the 650-ps limit. It is the one limit
-of the specification that the design misses, and it is listed as open in
-``signoff/pending`` (row ``flat-timing-insertion``). In the west and middle
-columns the stations of both side channels hang on one clock tree, and the
-north ones come up to 90 ps after the south ones. Runs 54 to 58 fed the east
-column's stations from the trunk, gave the north stations taps of their own
-and changed the lateness figures, and each of them missed the insertion, the
-skew or the slack (record top-routing). Every other clock limit is met. The plan's own
-aims of 600 ps and 100 ps are not met.
+Every clock limit is met. The core clock's latest sinks are the ingress
+stage's registers behind their clock gate (``u_ingress.stage_data``), whose
+tree came 50 ps after the others before any delay was added; its earliest
+are column 1's westbound leg B station in the north channel. Release 1.0
+(top run 57) had missed the insertion limit by 3.3 ps, when each column's
+stations of both channels hung on one tree from the spine (record
+top-routing, runs 54 to 61). The plan's own aims of 600 ps and 100 ps are
+not met.
 
-At the fast corner ``clk_core`` reaches its 52,264 sinks between 358.0 and
-468.8 ps (skew 110.8 ps, hub-to-slice offset 21.8 ps) and ``clk_axil`` its
-136 sinks between 349.4 and 409.8 ps (skew 60.4 ps). The shift mode gives the
+At the fast corner ``clk_core`` reaches its 52,264 sinks between 348.1 and
+423.2 ps (skew 75.1 ps, hub-to-slice offset 16.8 ps) and ``clk_axil`` its
+136 sinks between 349.5 and 385.0 ps (skew 35.5 ps). The shift mode gives the
 same figures. Top run 39 had missed the skew limit with 161 ps, on the reset
 pipes by the spine and on ``clk_axil``'s entry registers, which runs 40 to 45
 mended (record top-routing).
