@@ -18,6 +18,10 @@ module pdcp_tb;
   // start tick before that tick advanced, so this timer ends in the row being scanned.
   localparam int WHEEL_SWEEP_TIMER = 257;
 
+  // One turn of the wheel and one tick, so that an SDU allocated in the frame of a row scan expires
+  // at the very next scan of that row. Its bit must then come from the scan's merge.
+  localparam int WINDOW_SWEEP_TIMER = 65;
+
   // ====================================================================
   // Clocks and resets
 
@@ -2522,8 +2526,94 @@ module pdcp_tb;
                                items[i].sdu.name(), items[i].sdu.return_cycle, WHEEL_SWEEP_TIMER + 1,
                                items[i].sdu.first_cycle));
     end
+    window_sweep();
     reg_write(ADDR_TICK_PERIOD, 8);
     calibrate_ticks();
+  endtask
+
+  // A timer of one turn and one tick lets an entry come free after 65 ticks, so a pass can take at most
+  // 130 entries at two a tick. The sweep therefore takes slice 0 in two windows of 128 entries, the
+  // upper one first, with every other entry of slice 0 held. SDUs go in every frame, so each pass
+  // puts every other entry of the window in the frame of a row scan, and the second pass the others.
+  // Even SDUs are served by leg A alone and odd ones by leg B alone, which keeps each leg's notices
+  // below one a tick.
+  task automatic window_sweep();
+    pdcp_item items[$];
+    pdcp_item holders[$];
+    pdcp_sdu held[$];
+    longint first;
+    longint start;
+    longint bound;
+    int low;
+    note("each window of 128 entries of slice 0 with a timer of one wheel turn and a tick, two SDUs a tick");
+    set_bearer(13, WINDOW_SWEEP_TIMER, 1'b0, 1'b0);
+    set_bearer(14, WINDOW_SWEEP_TIMER, 1'b0, 1'b1);
+
+    // hold every entry of slice 0
+    for (int i = 0; i < ENTRIES; i++)
+      holders.push_back(send(16, 0, plan_of(POL_NONE, POL_NONE)));
+    wait_issued(holders[ENTRIES - 1]);
+
+    first = 0;
+    for (int window = 1; window >= 0; window--) begin
+      low = 128 * window;
+
+      // free the window's entries
+      held.delete();
+      foreach (holders[i])
+        if (holders[i].sdu.state == SDU_LIVE && holders[i].sdu.handle >= low && holders[i].sdu.handle < low + 128)
+          held.push_back(holders[i].sdu);
+      foreach (held[i])
+        report_both(held[i], STATUS_DROPPED, STATUS_DROPPED, cycle + 1);
+      wait_slice_empty(0, $sformatf("window %0d freed", window), ENTRIES - 128);
+
+      for (int pass = 0; pass < 2; pass++) begin
+        items.delete();
+        start = cycle + 16;
+        while (first != 0 && (start - first) % 8 != 4 * pass)
+          start++;
+        for (int i = 0; i < 128; i++)
+          items.push_back(send(16, 13 + i % 2, plan_of(POL_NOTICE, POL_NOTICE), start + 4 * i));
+        foreach (items[i])
+          wait_first_beat(items[i]);
+        if (first == 0)
+          first = items[0].sdu.first_cycle;
+        else if ((items[0].sdu.first_cycle - first) % 8 != 4 * pass)
+          model.fail($sformatf("bench: window pass started in cycle %0d, in the wrong frame for cycle %0d",
+                               items[0].sdu.first_cycle, first));
+        foreach (items[i])
+          if (items[i].sdu.first_cycle != items[0].sdu.first_cycle + 4 * i) begin
+            model.fail($sformatf("bench: SDU %0d of the window pass started in cycle %0d, not one frame after the last",
+                                 i, items[i].sdu.first_cycle));
+            break;
+          end
+        wait_slice_empty(0, $sformatf("window %0d pass %0d", window, pass), ENTRIES - 128, 4000);
+
+        // check the entries, and bound each return as in the whole-turn sweep
+        foreach (items[i]) begin
+          if (items[i].sdu.handle != low + i)
+            model.fail($sformatf("bench: SDU %0d of the window pass took handle %03h, not %03h", i,
+                                 items[i].sdu.handle, low + i));
+          bound = items[i].sdu.first_cycle + 8 * (WINDOW_SWEEP_TIMER + 1) + 400;
+          if (items[i].sdu.return_cycle > bound)
+            model.fail($sformatf("%s came back in cycle %0d, more than %0d ticks after its first beat in cycle %0d",
+                                 items[i].sdu.name(), items[i].sdu.return_cycle, WINDOW_SWEEP_TIMER + 1,
+                                 items[i].sdu.first_cycle));
+        end
+      end
+
+      // hold the window again
+      for (int i = 0; i < 128; i++)
+        holders.push_back(send(16, 0, plan_of(POL_NONE, POL_NONE)));
+      wait_issued(holders[holders.size() - 1]);
+    end
+
+    // release slice 0
+    held.delete();
+    slice_sdus(0, held);
+    foreach (held[i])
+      report_both(held[i], STATUS_DROPPED, STATUS_DROPPED, cycle + 1);
+    wait_slice_empty(0, "window sweep");
   endtask
 
   task automatic test_fill();
