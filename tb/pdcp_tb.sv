@@ -22,6 +22,9 @@ module pdcp_tb;
   // at the very next scan of that row. Its bit must then come from the scan's merge.
   localparam int WINDOW_SWEEP_TIMER = 65;
 
+  // Long enough to fill, drop and refill every entry within one tick
+  localparam int STALE_ROW_TICK = 8192;
+
   // ====================================================================
   // Clocks and resets
 
@@ -1513,7 +1516,59 @@ module pdcp_tb;
     end
     release_held();
     wait_quiet("timers");
+    stale_wheel_rows();
     check_counters("timers");
+  endtask
+
+  // Hold every entry with a 64-tick timer, drop each on both legs and refill it with an SDU of no
+  // timer, all within one long tick. Each old timer's wheel row is that tick's own row, so the old bits
+  // stay there until the row's next scan, 64 ticks later, which must drop them. The SDUs without a timer
+  // are then held past the tick 1,024 ticks on, when a bit kept for them would be due.
+  task automatic stale_wheel_rows();
+    pdcp_item items[$];
+    logic [31:0] value;
+    logic [9:0] long_tick;
+    longint churn_start;
+    longint deadline;
+    int capacity;
+    capacity = ENTRIES * model.num_slices;
+    note($sformatf("all %0d entries reused without a timer in the tick of their old timer's wheel row", capacity));
+    set_bearer(7, 64, 1'b1, 1'b0);
+    reg_write(ADDR_TICK_PERIOD, STALE_ROW_TICK - 1);
+    wait_cycles(32);
+    reg_read(ADDR_TICK_NOW, value, 0);
+    long_tick = value[9:0];
+    churn_start = cycle;
+
+    // fill with timed SDUs, then drop them all
+    for (int i = 0; i < capacity; i++)
+      items.push_back(send(16, 7, plan_of(POL_NONE, POL_NONE)));
+    wait_issued(items[capacity - 1]);
+    if (model.held_count != capacity)
+      model.fail($sformatf("bench: %0d of %0d entries held by timed SDUs", model.held_count, capacity));
+    release_held(STATUS_DROPPED);
+    wait_quiet("timed SDUs dropped");
+
+    // refill every entry with an SDU of no timer
+    items.delete();
+    for (int i = 0; i < capacity; i++)
+      items.push_back(send(16, 0, plan_of(POL_NONE, POL_NONE)));
+    wait_issued(items[capacity - 1]);
+    reg_read(ADDR_TICK_NOW, value, 0);
+    note($sformatf("entries refilled %0d cycles into tick %0d", cycle - churn_start, long_tick));
+    if (value[9:0] != long_tick)
+      model.fail($sformatf("bench: the refill ended in tick %0d, not in tick %0d", value[9:0], long_tick));
+
+    // return to ticks of eight cycles once the long tick ends, and wait past its 1,024th successor
+    reg_write(ADDR_TICK_PERIOD, 7);
+    deadline = cycle + STALE_ROW_TICK;
+    do
+      reg_read(ADDR_TICK_NOW, value, 0);
+    while (value[9:0] == long_tick && cycle < deadline);
+    wait_cycles(8 * 1026 + 100);
+    note("no SDU without a timer expired");
+    release_held(STATUS_DROPPED);
+    wait_quiet("stale wheel rows");
   endtask
 
   // ---------------------------------------------------------------------
