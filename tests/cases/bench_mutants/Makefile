@@ -1,12 +1,13 @@
-# Bench runs against the seed-2 mutant survivors
+# Bench runs against mutant survivors
 
 ROOT := ../../..
 WORK := build/tests/bench_mutants
 THREADS ?= 3
 BENCH := tb/pdcp_ref_model.sv tb/pdcp_agents.sv tb/pdcp_tb.sv
 
-# Case number, then the run that must fail on it
-CASES := 1:fill 2:fill 3:resets 4:fill 5:fill
+# Case number, then the run that must fail on it. Every variable starts at all ones, as in the
+# sign-off's mutant runs, which decides case 6.
+CASES := 1:fill 2:fill 3:resets 4:fill 5:fill 6:timers 7:fill
 
 .PHONY: all build
 
@@ -15,7 +16,7 @@ all: build
 	for entry in $(CASES); do \
 	  number=$${entry%%:*}; test=$${entry#*:}; \
 	  echo "bench_mutants: case $$number, test $$test"; \
-	  $(WORK)/obj/Vpdcp_tb +test=$$test +bad_case=$$number +period_ns=0.9524 > $(WORK)/case$$number.log 2>&1; \
+	  $(WORK)/obj/Vpdcp_tb +test=$$test +bad_case=$$number +verilator+rand+reset+1 +period_ns=0.9524 > $(WORK)/case$$number.log 2>&1; \
 	  if grep -q "^BENCH FAIL" $(WORK)/case$$number.log; then \
 	    grep -m 1 "^BENCH FAIL" $(WORK)/case$$number.log; \
 	  else \
@@ -27,7 +28,7 @@ all: build
 # Build the bench once on a copy of the RTL that holds every case
 build:
 	cd $(ROOT) && python3 tests/cases/bench_mutants/mutate.py . $(WORK)/rtl
-	cd $(ROOT) && verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	cd $(ROOT) && verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --output-split 20000 --output-split-cfuncs 1000 \
 	  --top-module pdcp_tb -Mdir $(WORK)/obj -f $(WORK)/rtl/pdcp_top_models.f -f $(WORK)/rtl/pdcp_top.f \
 	  $(BENCH) > $(WORK)/build.log 2>&1 || { tail -20 $(WORK)/build.log; exit 1; }
 	@echo "bench_mutants: built $(WORK)/obj/Vpdcp_tb"

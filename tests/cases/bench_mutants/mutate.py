@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Copy the RTL with the seed-2 survivors built in, each switched on by +bad_case=N"""
+"""Copy the RTL with mutant survivors built in, each switched on by +bad_case=N"""
 
 import pathlib
 import shutil
 import sys
 
 SELECT = "bench_bad_case::number"
+SLICE = "bench_slice"
 
 # Each change: file, text to find, text to put in its place
 CHANGES = [
@@ -29,7 +30,27 @@ CHANGES = [
     ("pdcp_slice_entries.sv",
      "a_hit[e] & state[e][1] & pend_a[e];",
      f"a_hit[e] & state[e][1] & (pend_a[e] | ({SELECT} == 5 && e == 121));"),
+    # 6: timed[139] of slice 4 never written, so it keeps its start value (all ones in these runs)
+    ("pdcp_slice_entries.sv",
+     "        timed[e] <= alloc_timed;",
+     f"        if (!({SELECT} == 6 && {SLICE} == 4 && e == 139)) timed[e] <= alloc_timed;"),
+    # 7: merge_bit[106] of slice 0 inverted
+    ("pdcp_slice_wheel.sv",
+     "merge_bit[e] = alloc_merge & (merge_entry == 8'(e)) & (merge_row == scan_tick[5:0]);",
+     f"merge_bit[e] = (alloc_merge & (merge_entry == 8'(e)) & (merge_row == scan_tick[5:0])) ^ ({SELECT} == 7 && {SLICE} == 0 && e == 106);"),
 ]
+
+# Modules that a change limits to one slice, and the line that their slice number goes above
+SLICE_ANCHORS = [
+    ("pdcp_slice_entries.sv", "  localparam logic [1:0] FREE = 2'd0;"),
+    ("pdcp_slice_wheel.sv", "  logic         scan_pending;"),
+]
+
+SLICE_DECLARATION = """  // Slice of this instance, for the bad cases
+  int bench_slice;
+  initial bench_slice = bench_bad_case::slice_of($sformatf("%m"));
+
+"""
 
 PACKAGE = """// Bad case selection
 package bench_bad_case;
@@ -40,6 +61,14 @@ package bench_bad_case;
     return value;
   endfunction
   int number = read_number();
+
+  // Take the slice from an instance path such as pdcp_tb.dut.g_slice[3].u_slice
+  function automatic int slice_of(string path);
+    for (int i = 0; i + 8 < path.len(); i++)
+      if (path.substr(i, i + 7) == "g_slice[")
+        return path.substr(i + 8, i + 8).atoi();
+    return -1;
+  endfunction
 endpackage
 """
 
@@ -52,6 +81,15 @@ def main():
         shutil.rmtree(out)
     shutil.copytree(root / "rtl", out)
     (out / "bench_bad_case.sv").write_text(PACKAGE)
+
+    # Give each module that a change limits to one slice its slice number
+    for file, anchor in SLICE_ANCHORS:
+        path = out / file
+        text = path.read_text()
+        if text.count(anchor) != 1:
+            print(f"bench_mutants: '{anchor}' found {text.count(anchor)} times in {file}")
+            return 1
+        path.write_text(text.replace(anchor, SLICE_DECLARATION + anchor))
 
     # Apply each change once, and fail on one that finds nothing
     for file, old, new in CHANGES:
