@@ -209,11 +209,11 @@ sweep's frame). With such a timer the entries come free after 65 ticks and
 the allocator reuses the lowest, so a pass reaches entries 0 to 68 only,
 and with 257 ticks the bit is back before the timer ends. A sweep in windows
 of 64 entries, from the top window down with the entries below held, would
-reach entry 106 with a 65-tick timer, for an estimated 6,000 more cycles of
-``fill``. It has not been written. A scratch build of the RTL with this
-mutant and a probe bound to the wheel (neither kept) showed the 65-tick pass
-reaching entries 0 to 68 only, and ``fill`` passing on the same mutant with
-257 ticks.
+reach entry 106 with a 65-tick timer. The section `Survivors of the top's
+default draw`_ below describes the sweep that now does this. A scratch build
+of the RTL with this mutant and a probe bound to the wheel (neither kept)
+showed the 65-tick pass reaching entries 0 to 68 only, and ``fill`` passing
+on the same mutant with 257 ticks.
 
 Two survivors change the ports only where the interface specification leaves
 the outcome free, so a bench written from it can't fail them:
@@ -270,16 +270,9 @@ figure of the earlier default draws beyond their pass, so the table can't
 compare them. The draw over all modules at the top caught 26 of 30 after
 commit ``5f3775c``, and catches 27 now.
 
-The top's default draw kept seven survivors, which were not analysed for
-lack of time: 11 (``pdcp_reset_sync.sv:22``, the ``clk_axil`` copy of the
-core reset synchronizer), 14 (``pdcp_axil_slave.sv:130``, the write
-handshake), 19 (``pdcp_sram_64x256.sv:12``, the clock pin of slice 3's wheel
-memory stuck), 93 (``pdcp_hub_leg.sv:303``, leg B's burst state after a
-head command), 97 (``pdcp_slice_reader.sv:167``, slice 3's ``chunk_first``
-loaded in every cycle), 102 (``pdcp_slice_entries.sv:137``, the release
-condition of a releasing entry in slice 2, as top 101 above) and 108
-(``pdcp_slice_entries.sv:208``, ``timed[139]`` of slice 4 kept at
-allocation). The first three match survivors of the first CI run.
+The top's default draw kept seven survivors, 11, 14, 19, 93, 97, 102 and
+108, which the section `Survivors of the top's default draw`_ below
+analyses. The first three match survivors of the first CI run.
 
 Checks on the final bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,6 +318,231 @@ Not run on this bench: the draws at seed 2 with the 257-tick sweep, the
 gate-level runs and coverage of a full sign-off, and the four-state runs of
 ``latency``, ``events`` and ``axil``, whose code did not change. ``fill`` is
 not among the four-state runs.
+
+Survivors of the top's default draw
+-----------------------------------
+
+The top's default draw was repeated on commit ``27284c7`` to name each
+survivor's exact change:
+
+.. code-block:: text
+
+   signoff run signoff/pdcp_top.toml --only mutants -j 2 --out build/signoff/mutants-top
+
+   PASS  mutants      2 of 2 items passed, 1792 s
+   note: survivor 11 (all): rtl/pdcp_reset_sync.sv:22: u_core_reset_sync.rst_in_n stuck at 1 in '!rst_in_n', in the logic of u_core_reset_sync_axil.rst_out
+   note: survivor 14 (all): rtl/pdcp_axil_slave.sv:130: the case match for 'if (axil_awready) begin' stuck at 1, in the logic of u_axil.write_taken
+   note: survivor 19 (all): rtl/pdcp_sram_64x256.sv:12: ... stuck at 1 at pin clk of g_slice[3].u_slice.timers.macro
+   note: survivor 93 (control): rtl/pdcp_hub_leg.sv:303: bit 0 of a constant inverted in '(head_beats == 10'd0) ? DRAIN : RUN', in the logic of u_leg_b.state
+   note: survivor 97 (control): rtl/pdcp_slice_reader.sv:167: g_slice[3].u_slice.reader_b.data_go stuck at 1 as the condition of 'if (data_go) begin', in the logic of ...chunk_first
+   note: survivor 102 (control): rtl/pdcp_slice_entries.sv:137: 'state[e] == LIVE' stuck at 1, in the logic of g_slice[2].u_slice.entries.release_start
+   note: survivor 108 (control): rtl/pdcp_slice_entries.sv:208: g_slice[4].u_slice.entries.alloc_hit[139] stuck at 0 as the condition of 'if (alloc_hit[e]) begin', in the logic of ...timed
+
+It caught 27 of 30 over all modules and 16 of 20 in control logic, as on
+commit ``c2cd597``, with the same seven survivors. The command runs every mutant from a start in which every variable
+is all ones (``+verilator+rand+reset+1`` in ``mutants/runs/*.log.cmd``),
+which decides two of the verdicts below.
+
+.. list-table:: Verdicts
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - no.
+     - change
+     - verdict
+   * - 11
+     - the pin term of the ``clk_axil`` copy of the core reset synchronizer
+       reads 0, so in test modes that copy never asserts
+     - not defined by the interface specification
+   * - 14
+     - ``write_taken`` takes its ``IDLE`` rule in every state
+     - equivalent
+   * - 19
+     - the clock of slice 3's wheel memory stuck at 1
+     - equivalent from the command's start state
+   * - 93
+     - leg B's burst state takes the unused code 3 in place of ``DRAIN``
+       after a head command with beats 0
+     - equivalent
+   * - 97
+     - ``chunk_first`` of slice 3's leg B reader loaded in every cycle
+     - equivalent
+   * - 102
+     - ``release_start`` of an entry of slice 2 also asserts when a report
+       clears the last pending leg of a releasing entry
+     - equivalent
+   * - 108
+     - ``timed[139]`` of slice 4 never written, so it stays at its start
+       value of 1
+     - caught by ``timers``, new step
+
+Slice seed 2 survivor 4 (``merge_bit[106]`` of slice 0 inverted) is now
+caught by ``fill``, new step.
+
+Why each change is equivalent or undefined
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* 11: the wrapper passes its pin to its output only while ``scan_mode`` is
+  high. In function the interface specification holds ``scan_mode`` low, and
+  in shift it holds ``rst_core_n`` high, where the pin term is 0 anyway. The
+  change shows only with ``scan_mode`` high and ``rst_core_n`` low, a reset in
+  a test mode, which the interface specification does not define. The
+  specification (section "Resets") states that every wrapper passes its pin in
+  test modes, but no test applies a reset with ``scan_mode`` high.
+* 14: ``axil_awready`` and ``axil_arready`` are set only from ``take_write``
+  and ``take_read``, which need the ``IDLE`` state and both readies low, and
+  the state leaves ``IDLE`` only on one of those readies. So a ready is high
+  only in ``IDLE``, and in every other state the ``IDLE`` rule holds
+  ``write_taken`` as the design does.
+* 19: the wheel only tells the scan which entries to look at. Each entry is
+  retired from its own state, timed flag and expiry, compared with the
+  scanned tick. With the clock stuck, the row register holds the memory
+  output's start value, which in the command's runs is all ones, so every
+  scan looks at every entry and retires each timed entry exactly when it is
+  due. From a zero start no entry of slice 3 would expire through its wheel.
+  The bench can't set the memory's start value.
+* 93: every read of leg B's state compares it with ``NEW`` or ``RUN``, and a
+  state that is neither leaves only on the burst's last beat. Code 3 is
+  therefore handled exactly as ``DRAIN``.
+* 97: ``chunk_first`` is read only in the four beat cycles that follow a
+  chunk's read. A command of the leg's next burst can reach the slice within
+  that time only when the hub had sent this chunk past the burst's end (the
+  SDU's last beat or an error beat came first), so the burst has already
+  ended. On such a trailing beat the beat index is above the chunk's start
+  beat, so neither the start-beat test nor the start check can send a beat.
+* 102: ``release_start`` only clears the entry's bit in the wheel's expiry
+  queue. A bit is queued only for a filling or live entry and is cleared
+  when the release starts, so a releasing entry's bit is already 0.
+
+A scratch build of the RTL (not kept) checked the claims for 14, 97 and 102
+as assertions in all twelve runs, from a zero start, and all passed:
+
+.. code-block:: text
+
+   14   no cycle with axil_awready or axil_arready high outside IDLE
+   97   67,152 beat cycles, 62 with chunk_first differing from a copy loaded in every cycle
+        (4 of them in slice 3's leg B reader), all after the burst's end, none with a different beat
+   102  4,313 reports that cleared the last pending leg of a releasing entry,
+        and no queued entry that was neither filling nor live
+
+The same build with the stopped clock of 19 failed ``timers`` from a zero
+start, where the command's start of all ones lets every run pass:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 1280: leg A has no notice for SDU 7 (handle 301) by cycle 1269, whose timer of 1 ticks ran out by cycle 1213
+
+New steps
+~~~~~~~~~
+
+*all 1536 entries reused without a timer in the tick of their old timer's
+wheel row* (``timers``): the tick is lengthened to 8,192 cycles, and within
+one tick every entry is filled with an SDU of a 64-tick timer, dropped on
+both legs, and refilled with an SDU of no timer. Each old bit then sits in
+the row of that tick, which is scanned again 64 ticks later. With the ticks
+back at 8 cycles, the SDUs are held past the tick 1,024 ticks on, when a bit
+kept for a timed flag left at 1 is due (108). The bench fails any notice or
+expiry of an SDU without a timer. The refill took 6,968 cycles of the
+8,192.
+
+*each window of 128 entries of slice 0 with a timer of one wheel turn and a
+tick, two SDUs a tick* (``fill``): with the other slices full, slice 0 is
+held except for one window of 128 entries, the upper window first. Two
+passes allocate the window's entries in order, one SDU per slice frame,
+the second pass shifted by a frame, with a timer of 65 ticks. Every entry
+is thus allocated once in the frame of the scan of its own row, with a timer
+that ends at that row's next scan, where a lost merge delays the expiry by
+a wheel turn (slice seed 2 survivor 4). Even SDUs are served by leg A alone
+and odd ones by leg B alone, which keeps each leg's notices below one a
+tick, and each SDU must come back within 66 ticks and 400 cycles of its
+first beat.
+
+=========  =============  ============  ==============================
+run        cycles before  cycles after  seconds on commit ``dff6f90``
+=========  =============  ============  ==============================
+timers     17,850         37,500        5.4
+fill       86,100         96,400        13.5
+=========  =============  ============  ==============================
+
+The seconds come from ``make sim``'s script on commit ``dff6f90``, run with
+2 build threads beside another build, where all twelve runs passed in
+41.2 s together:
+
+.. code-block:: text
+
+   python3 scripts/run_bench.py --build build/sim --threads 2
+   bench: test=timers pass in 5.4 s
+   bench: test=fill pass in 13.5 s
+   12 passed, 0 failed
+
+``tests/cases/bench_mutants`` now also holds 108 as case 6 and slice seed 2
+survivor 4 as case 7, each limited to its own slice of the copy, and runs
+every case from the command's start of all ones. ``make -C
+tests/cases/bench_mutants THREADS=1`` passed on commit ``dff6f90``:
+
+.. code-block:: text
+
+   bench_mutants: case 5, test fill
+   BENCH FAIL cycle 96314: fill: counter at 020 reads 2042, expected 2048
+   bench_mutants: case 6, test timers
+   BENCH FAIL cycle 34437: leg A notice 1 for SDU 4484 (handle 48b), but 0 owed (delivery 0, timer 0, expiry from cycle -1)
+   bench_mutants: case 7, test fill
+   BENCH FAIL cycle 27024: leg A has no notice for SDU 3050 (handle 06a) by cycle 27008, whose timer of 65 ticks ran out by cycle 26892
+   bench_mutants: PASS
+
+Cases 1 to 4 failed on the same lines as before.
+
+Figures
+~~~~~~~
+
+The draws were repeated on commit ``dff6f90``, which holds both new steps,
+side by side with 2 threads for the top and 1 for the slice:
+
+.. code-block:: text
+
+   signoff run signoff/pdcp_top.toml --only design,bench,mutants -j 2 --out build/signoff/mutants-top-after
+   signoff run signoff/pdcp_slice.toml --only design,bench,mutants --seed 2 -j 1 --out build/signoff/mutants-slice-seed2-after
+
+   pdcp_top    PASS  design   14 of 14 items passed, 5 s
+               PASS  bench    16 of 16 items passed, 244 s
+                     note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+               PASS  mutants  2 of 2 items passed, 1656 s
+   pdcp_slice  PASS  design   14 of 14 items passed, 4 s
+               PASS  bench    15 of 15 items passed, 397 s
+                     note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+               PASS  mutants  2 of 2 items passed, 1760 s
+
+   top 108     test=timers  BENCH FAIL cycle 34437: leg A notice 1 for SDU 4484 (handle 48b), but 0 owed (delivery 0, timer 0, expiry from cycle -1)
+   slice 4     test=fill    BENCH FAIL cycle 27024: leg A has no notice for SDU 3050 (handle 06a) by cycle 27008, whose timer of 65 ticks ran out by cycle 26892
+
+=======================  ============  ========================  ========================
+level and seed           draw          before                    after
+=======================  ============  ========================  ========================
+top, default seed        all modules   27 of 30 (90%)            27 of 30 (90%)
+top, default seed        control       16 of 20 (80%)            17 of 20 (85%)
+slice, seed 2            all modules   28 of 30 (93.3%)          29 of 30 (96.7%)
+slice, seed 2            control       19 of 20 (95%)            19 of 20 (95%)
+=======================  ============  ========================  ========================
+
+The top's figures before come from the run on commit ``27284c7`` above, and
+the slice's from the run on commit ``ab34c6a`` (section `Results on the new
+bench`_), which was not repeated. The top keeps 11, 14, 19, 93, 97 and 102,
+and the slice keeps 31 and 101 (section `Equivalent mutants`_).
+
+Still open:
+
+* The twelve runs now take 41 s and 42 s in the command's bench check, on a
+  machine under other load, over the 40 s that it asks for. The two new steps
+  cost about 30,000 cycles. Taking window 0 first, into an empty slice 0,
+  would need no held entries for it and save about 1,500 cycles, which alone
+  does not bring the runs below 40 s.
+* No test applies a reset with ``scan_mode`` high (11), and the bench can't
+  set the start value of an SRAM's output (19).
+* The verdicts for 14, 97 and 102 rest on the reasoning above and on
+  assertions in twelve runs, not on a proof. The command could not decide
+  them in its minute per mutant.
+* Not run on this bench: the gate-level runs, coverage and the four-state
+  runs of a full sign-off, and the slice's default draw.
 
 First function run in CI
 ------------------------
