@@ -165,8 +165,8 @@ route your signals over it.
 
 The sign-off measures the power at the typical corner with the activity of
 the testbench's sustained workload. A slice draws 71.8 mW (release run of
-slice run 12). The block draws 454 mW in all, that is about 650 mA at 0.70 V
-(release run of top run 57). The SRAMs' share rests on their typical-only
+slice run 12). The block draws 453.7 mW in all, that is about 650 mA at 0.70 V
+(release run of top run 60). The SRAMs' share rests on their typical-only
 views, so both figures are estimates.
 
 The static IR drop limit is 2.5% of the supply on each rail. Inside the block
@@ -178,10 +178,10 @@ sign-off measured with ideal supplies at the level's own pins:
 level  measured from                    share   VDD              VSS
 =====  ===============================  ======  ===============  ===============
 slice  its M6 pins                      1.0%    0.52%            0.50%
-top    the M9 straps to the slice pins  1.5%    0.81%            0.86%
+top    the M9 straps to the slice pins  1.5%    0.91%            0.84%
 =====  ===============================  ======  ===============  ===============
 
-The figures are from the release run of slice run 12 and top run 57 (record
+The figures are from the release run of slice run 12 and top run 60 (record
 signoff-levels). The drop of your grid down to the block's M9 straps comes on
 top of these and is not part of the 2.5%.
 
@@ -210,7 +210,7 @@ shift                    ``scan_mode`` and ``scan_en`` high, both clocks at 100 
 
 ``scan_en`` is also the test enable of each clock gate, and gated flip-flops
 shift with the rest. A shift simulation of the routed netlists of slice run
-12 and top run 57 in the release run passes a pattern through every chain.
+12 and top run 60 in the release run passes a pattern through every chain.
 The block is timed in ``func`` and ``shift`` only, and no capture mode or
 test pattern is delivered.
 
@@ -236,6 +236,6 @@ Known limitations
   are estimates, and the SRAMs are derated by 10% in timing.
 * The DRC deck samples windows: 354 of the top's 1,768 and 51 of the
   slice's 252 in each run. The release run and four more draws at each
-  level passed (record signoff-levels), but their windows may overlap, so
-  some windows are unchecked.
+  level passed (record signoff-levels). The top's five draws together
+  reached about 728 of its windows, so about 1,040 have not been checked.
 * The views are built for six slices only.

@@ -22,8 +22,8 @@ Figures in this chapter are of three kinds, and each is marked as such:
   because the SRAM views are typical-only. Figures taken before routing (the
   records slice-placement and top-placement) rest on placement parasitics.
 
-The layouts of release 1.0 are slice run 12 (record slice-closure) and top
-run 57 (record top-routing). Unless a figure names another run, a measured
+The layouts of release 1.1 are slice run 12 (record slice-closure) and top
+run 60 (record top-routing). Unless a figure names another run, a measured
 layout figure comes from these two runs. Figures named as from the release
 run come from ``make signoff`` in a clean clone, which rebuilds the same two
 layouts from an empty build folder.
@@ -56,12 +56,12 @@ registers) and placed at 26,153, of which 9,020 were buffers. After clock
 tree synthesis and hold repair the block held about 313,000 cells without
 taps.
 
-After routing, the flat design holds 327,478 cells without fill, tap and decap
-cells, that is 49,035 in each slice and 33,268 at the top (release run of
-slice run 12 and top run 57). That is 8% over the specification's 304,000,
+After routing, the flat design holds 327,608 cells without fill, tap and decap
+cells, that is 49,035 in each slice and 33,398 at the top (release run of
+slice run 12 and top run 60). That is 8% over the specification's 304,000,
 because the routed top adds the bus stations, the spine and channel repeaters
 and its hold buffers. Counting tap cells, the routed block holds 6 x 52,361 +
-37,133 = 351,299 cells.
+37,263 = 351,429 cells.
 
 Number of slices
 ~~~~~~~~~~~~~~~~
@@ -177,7 +177,7 @@ such bounds for the same end points, so the constraints name the data pins
 without the clear pins and each bound covers its own end points. On the
 placed top of run 8, before this split, the bypass path from ``rst_axil_n`` to
 the AXI4-Lite slave was reported as unconstrained at 1,237 ps (record
-top-placement). The sign-off's timing of top run 57 holds both bounds and
+top-placement). The sign-off's timing of top run 60 holds both bounds and
 passes.
 
 The minimum lengths are given in the "Interface" chapter, section "Minimum
@@ -228,7 +228,7 @@ difference between slices (same phase, start beat)     0        0          0
 
 The measured figures come from the testbench's latency run, which times every
 slice, phase, head and start beat, on the RTL and on the routed netlists of
-slice run 12 and top run 57 in the release run. A monitor beside the
+slice run 12 and top run 60 in the release run. A monitor beside the
 testbench measures the acknowledgment's latency at the slice's entry state.
 The steps of each path are listed in the "Microarchitecture" chapter, section
 "Read latency", and the conditions under which the limit holds in the
@@ -461,7 +461,7 @@ Margin at each place
 
 The flat timing checks the budget at every place. It reads the routed
 netlists and extracted parasitics of slice run 12 (read once for each place)
-and top run 57, with the sign-off's 5% derates, and times every path that
+and top run 60, with the sign-off's 5% derates, and times every path that
 enters or leaves each slice place, through to the flop inside the slice or at
 the hub. The margin of a place is the worst slack of those paths, setup at the
 slow corner and hold at the fast corner in mode ``func`` (record flat-timing,
@@ -600,8 +600,8 @@ total                                7      34.5
 The SRAMs of one slice draw about 49 mA at 0.70 V, and those of the block
 207 mW (296 mA). The sign-off measures the power at the typical corner with the
 activity of the testbench's workload run. A slice draws 71.8 mW, of which its
-SRAMs take 55.2 mW (release run of slice run 12). The top draws 454 mW in all,
-counting each slice with 71.8 mW (release run of top run 57). Both figures include the SRAMs at their estimated
+SRAMs take 55.2 mW (release run of slice run 12). The top draws 453.7 mW in all,
+counting each slice with 71.8 mW (release run of top run 60). Both figures include the SRAMs at their estimated
 power, so they are estimates.
 
 The static drop is measured by the sign-off with ideal supplies at each
@@ -611,11 +611,11 @@ level's own pins: the slice's M6 pins and the top's M9 straps.
 level  limit      VDD             VSS             run
 =====  =========  ==============  ==============  =========================
 slice  1.0%       0.52%           0.50%           release run, slice run 12
-top    1.5%       0.81%           0.86%           release run, top run 57
+top    1.5%       0.91%           0.84%           release run, top run 60
 =====  =========  ==============  ==============  =========================
 
 The two levels' drops add at a slice's cells. On VDD they come to 0.52 +
-0.81 = 1.33% of the supply and on VSS to 0.50 + 0.86 = 1.36%. Both rails stay
+0.91 = 1.43% of the supply and on VSS to 0.50 + 0.84 = 1.34%. Both rails stay
 within the 2.5% limit.
 
 Scan
@@ -641,7 +641,7 @@ top          1       ``clk_axil``  132        132
 ===========  ======  ============  =========  ==========================
 
 The chain lengths are those that the scan shift simulation traced in the
-routed netlists of slice run 12 and top run 57 in the release run. The top's
+routed netlists of slice run 12 and top run 60 in the release run. The top's
 six synchronizer flops are on no chain.
 
 Threshold voltages
@@ -662,8 +662,8 @@ block      5.2%                                 35%
 
 The shares are of the cells without taps, from the final slice run and top
 run 8. After routing, SLVT cells make up 8.9% of the flat design's cells, 8.8%
-of the slice's and 9.9% of the top's (release run of slice run 12 and top run
-57).
+of the slice's and 10.0% of the top's (release run of slice run 12 and top run
+60).
 
 Verification
 ------------
@@ -685,14 +685,13 @@ Verification
   testbench on RTL and on netlists, mutants, equivalence, timing in each
   corner and mode, the layout checks and static IR drop. In the release run
   slice run 12 passed every check with ``--release`` (SIGNOFF PASS, 28
-  checks, 28 of 30 mutants caught), and so did top run 57 (SIGNOFF PASS, 29
+  checks, 28 of 30 mutants caught), and so did top run 60 (SIGNOFF PASS, 29
   checks). The record signoff-levels gives both runs.
 * The flat timing reads both levels' routed netlists and extracted parasitics
   and times the paths into, inside and out of all six places at the slow and
   fast corners in both modes. It checks the slice budget (see `Margin at each
-  place`_) and the clock limits across both levels. On top run 57 with slice
-  run 12 it meets every limit but the core clock's insertion (see `Clock
-  tree`_).
+  place`_) and the clock limits across both levels. On top run 60 with slice
+  run 12 it meets every limit (see `Clock tree`_).
 * A flat gate-level simulation of the latency run on the routed netlists shows
   a read latency of 14 cycles from all six slices and 5 cycles from a report
   to the slice state (release run).
@@ -705,25 +704,25 @@ Planned and measured figures
 ----------------------------
 
 You find the block's sign-off status in the README. The measured figures come
-from slice run 12 and top run 57, and the last column names the run or record
+from slice run 12 and top run 60, and the last column names the run or record
 that gives each.
 
 ====================================  ================  ===============================  ==================================
 figure                                planned           measured                         source and kind
 ====================================  ================  ===============================  ==================================
 placed cells, slice                   34,000            49,035                           release run, routed
-placed cells, top (own)               32,000            33,268                           release run, routed
-placed cells, block                   304,000           327,478                          release run, routed
+placed cells, top (own)               32,000            33,398                           release run, routed
+placed cells, block                   304,000           327,608                          release run, routed
 slice utilization at start            63%               62.9%                            release run
 slice setup and hold slack                              +25.0 ps, +10.2 ps               release run, slice run 12
-top setup and hold slack                                +28.0 ps, +12.9 ps               top-routing, top run 57
-slice budget, worst place             130 ps            +60.0 ps setup, +14.0 ps hold    top-routing, flat timing
+top setup and hold slack                                +19.0 ps, +9.6 ps                release run, top run 60
+slice budget, worst place             130 ps            +31.8 ps setup, +36.2 ps hold    flat-timing
 worst read latency                    14 cycles         14 cycles                        testbench, RTL and flat netlist
-``clk_core`` insertion delay          at most 600 ps    541.9 to 653.3 ps (limit 650)    top-routing, flat timing, SS
-skew across both levels               at most 100 ps    111.4 ps                         top-routing, flat timing, SS
-hub-to-slice mean offset              at most 60 ps     20.8 ps                          top-routing, flat timing, SS
-static IR drop, slice and top         1.0%, 1.5%        0.52%, 0.86%                     release run
-power, slice and top                                    71.8 mW, 454 mW                  release run, estimate
+``clk_core`` insertion delay          at most 600 ps    511.1 to 626.0 ps (limit 650)    flat-timing, SS
+skew across both levels               at most 100 ps    114.9 ps (limit 120)             flat-timing, SS
+hub-to-slice mean offset              at most 60 ps     15.2 ps                          flat-timing, SS
+static IR drop, slice and top         1.0%, 1.5%        0.52%, 0.91%                     release run
+power, slice and top                                    71.8 mW, 453.7 mW                release run, estimate
 SLVT share, flat                      below 35%         8.9%                             release run
 scan chains                           28                28, 52,352 flops                 release run (scan shift)
 ====================================  ================  ===============================  ==================================

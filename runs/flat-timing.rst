@@ -66,21 +66,23 @@ target                                      limit        measured
 ==========================================  ===========  ==========
 slice utilization at start                  63%          62.9%
 widest top channel                          12 um        11.9 um
-SLVT share, both levels flat                35%          9.0%
-placed cells, both levels flat              about 304k   327,910
-placed cells, one slice                                  49,058
-placed cells, top                                        33,562
+SLVT share, both levels flat                35%          8.9%
+placed cells, both levels flat              about 304k   327,608
+placed cells, one slice                                  49,035
+placed cells, top                                        33,398
 SRAMs placed                                42           42
 read latency, every slice                   14 cycles    14
 acknowledgment to slice state               6 cycles     5
 ==========================================  ===========  ==========
 
 ``make targets`` passes every item, the clock figures of the table above
-included. The cell count leaves out fill, tap and decap cells. It is 8% over
-the specification's figure because of the stations, the spine and channel
-repeaters and the hold buffers of the routed top.
+included. The figures are those of the release run of 1.1 (record
+signoff-levels), which rebuilt the same layouts and gave the same flat
+timing as above. The cell count leaves out fill, tap and decap cells. It is
+8% over the specification's figure because of the stations, the spine and
+channel repeaters and the hold buffers of the routed top.
 
-The flat gate-level runs on the routed netlists of the same runs pass:
+The flat gate-level runs on the routed netlists of the same run pass:
 ``scan-shift-slice`` and ``scan-shift-top`` (28 chains, 52,352 flops),
 ``sim-gate-latency`` (read latency 14 cycles from every slice, spread 0,
 acknowledgment 5 cycles) and ``sim-4state-gate``.

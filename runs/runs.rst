@@ -435,13 +435,29 @@ without tap cells, and the SLVT share is of the cells without taps.
      -
      -
      - top-routing
+   * - top
+     - 60: a clock tap in each side channel for its stations
+     - final
+     - +19.0
+     - 0
+     - +9.6
+     - 0 after the ECO
+     - 0
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-routing, signoff-levels
 
 Run 9's slacks are those that the flow gate measures in its own session at the
 slow corner, in the func mode, with placement parasitics. The slacks of top
 runs 25 to 39 are the flow's own timing of the extracted top, each corner in
 a session of its own (setup at the slow corner, hold at the fast corner); run
 45's are the same on the open extraction that its ECO reads. Slice run 12
-and top run 57 give the sign-off command's own slacks (``--only slack``).
+and top runs 57 and 60 give the sign-off command's own slacks (``--only
+slack``).
 
 Run A's cell counts come from its placement report. It synthesized to 42,194
 cells. The final slice synthesizes to 40,798 cells (7,743 registers) and the
@@ -459,7 +475,7 @@ num-slices             the choice of six slices from the placed cell counts
 top-placement          the scratch top and top runs 1 to 9
 workload-sizing        the 0.59 ingress figure of a 320-SDU workload, and the 120-SDU run
 signoff-function       the function checks at both levels, and the mutants drawn with seed 2
-top-routing            top runs 10 to 59: the corridors, the stations, the grid, the trees, the repeaters, the ECO
+top-routing            top runs 10 to 61: the corridors, the stations, the grid, the trees, the repeaters, the ECO
 slice-closure          slice runs 10 to 12: barred cells and the slice's setup margin
 views                  the hand-off views, loaded and timed against the sign-off
 flow-gate              the flow gate on the flow's own extracted wires, and its two pending rows

@@ -1,46 +1,52 @@
 Sign-off of both levels
 =======================
 
-Release 1.0 was signed off from one commit, ``99fedd4``: ``make signoff``
-ran in a fresh clone of it with an empty build folder and
+Release 1.1 was signed off from one commit, ``27284c7`` (tag ``v1.1``):
+``make signoff`` ran in a fresh clone of it with an empty build folder and
 ``SIGNOFF_FLAGS=--release``, so that both sign-off runs applied the release
 bars and compared their figures with ``runs/signoff.csv``. It rebuilt both
-levels (slice run 12 and top run 57, the same layouts byte for byte as the
+levels (slice run 12 and top run 60, the same layouts byte for byte as the
 runs recorded in slice-closure and top-routing), ran the sign-off command in
 full at both levels, then the views check, the flat timing, the scan shift,
-the flat latency and four-state runs and ``make targets``. The lines below
-are excerpts of its log (``make signoff: exit 2 after 6087 s``).
+the flat latency and four-state runs and ``make targets``. Every step
+passed. The lines below are excerpts of its log (``make signoff: exit 0
+after 7824 s``), taken while two DRC draws of the top shared the machine.
 
-The figures in ``runs/signoff.csv`` were written before, by the sign-off
-command's ``--record`` on the same layouts with the checks that produce them
-(the top's power kept its figure from top run 45, since that partial run had
-no full slice run to count the slices with). A release refuses to record.
+The top's figures in ``runs/signoff.csv`` were written before, by the
+sign-off command's ``--record`` on top run 60 with bench, size, placement,
+routing, exceptions, constrained, sdc, slack and goals. Its power kept the
+figure recorded earlier (453.2 mW), since that partial run had no full slice
+run to count the slices with; the release measured 453.7 mW. The slice's
+figures are those of slice run 12, recorded for release 1.0. A release
+refuses to record.
+
+The clone stood outside the project's folder, so the ``lock`` check had
+nothing to compare there (N/A). ``signoff run --only lock`` in the project's
+folder passes at both levels on the same commit.
 
 Slice
 -----
 
 .. code-block:: text
 
-   PASS  lvs          7 of 7 items passed, 122 s
-   PASS  electrical   13 of 13 items passed, 497 s
-   PASS  slack        36 of 36 items passed, 499 s
-   PASS  clocks       10 of 10 items passed, 920 s
-   PASS  routing      6 of 6 items passed, 1149 s
-   PASS  ir           2 of 2 items passed, 1188 s
+   PASS  lvs          7 of 7 items passed, 166 s
+   PASS  electrical   13 of 13 items passed, 425 s
+   PASS  slack        36 of 36 items passed, 430 s
+   PASS  clocks       10 of 10 items passed, 938 s
+   PASS  routing      6 of 6 items passed, 1287 s
+   PASS  power        3 of 3 items passed, 1317 s
+   PASS  ir           2 of 2 items passed, 1502 s
            note: static, with ideal supplies: VDD over its 21 pin shapes on M6; VSS over its 21 pin shapes on M6
-   PASS  gatesim      24 of 24 items passed, 1573 s
-   PASS  drc          3 of 3 items passed, 1583 s
-           note: the deck ran on 51 of the die's 252 windows; --seed draws others
-   PASS  mutants      2 of 2 items passed, 1809 s
-   PASS  goals        1 of 1 items passed, 0 s
+   PASS  gatesim      24 of 24 items passed, 1822 s
+   PASS  drc          3 of 3 items passed, 1844 s
+   PASS  mutants      2 of 2 items passed, 2114 s
    PASS  record       20 of 20 items passed, 0 s
-   figures: ... setup_slack_ns=0.025038 hold_slack_ns=0.010212 power_mw=71.832 ir_drop_pct=0.521 ... (shortened)
+   figures: ... power_mw=71.832 setup_slack_ns=0.025038 hold_slack_ns=0.010212 ... (shortened)
    SIGNOFF PASS pdcp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The slice meets setup by 25.0 ps at the slow corner, on the input
-``b_ack_slice[1]`` to ``b_ack_hit``, and hold by 10.2 ps at the fast corner
-inside the slice; the static drop is 0.52% on VDD. No cell of the
-platform's barred list stands in it, and its outline of 22,841 um2 meets the
+The slice is the same as in release 1.0 and gives the same figures: setup
+met by 25.0 ps and hold by 10.2 ps, a static drop of 0.52% on VDD and 0.50%
+on VSS, 71.8 mW, no barred cell, and an outline of 22,841 um2 against the
 goal of 22,850 um2.
 
 Top
@@ -48,89 +54,108 @@ Top
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 264 s
-   PASS  slack        42 of 42 items passed, 265 s
-   PASS  lvs          7 of 7 items passed, 472 s
-   PASS  clocks       16 of 16 items passed, 972 s
-   PASS  ir           2 of 2 items passed, 1069 s
+   PASS  crossings    4 of 4 items passed, 281 s
+   PASS  electrical   13 of 13 items passed, 328 s
+   PASS  slack        42 of 42 items passed, 330 s
+   PASS  lvs          7 of 7 items passed, 476 s
+   PASS  clocks       16 of 16 items passed, 993 s
+   PASS  power        4 of 4 items passed, 1128 s
+           note: each pdcp_slice counts with the 71.83 mW of its own run
+   PASS  routing      6 of 6 items passed, 1207 s
+   PASS  ir           2 of 2 items passed, 1295 s
            note: static, with ideal supplies: VDD over its 32 pin shapes on M9; VSS over its 32 pin shapes on M9
-   PASS  routing      6 of 6 items passed, 1144 s
-   PASS  gatesim      24 of 24 items passed, 1376 s
-   PASS  mutants      2 of 2 items passed, 2908 s
-   PASS  drc          3 of 3 items passed, 3598 s
+   PASS  gatesim      24 of 24 items passed, 1547 s
+   PASS  mutants      2 of 2 items passed, 3470 s
+   PASS  drc          3 of 3 items passed, 4159 s
            note: the deck ran on 354 of the die's 1768 windows; --seed draws others
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       21 of 21 items passed, 0 s
-   figures: ... setup_slack_ns=0.028035 hold_slack_ns=0.012935 power_mw=453.82 ir_drop_pct=0.865 ... (shortened)
+   figures: ... power_mw=453.74 setup_slack_ns=0.01904 hold_slack_ns=0.009555 ... (shortened)
    SIGNOFF PASS pdcp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The top meets setup by 28.0 ps at the slow corner and hold by 12.9 ps at the
+The top meets setup by 19.0 ps at the slow corner and hold by 9.6 ps at the
 fast corner, with no pin over its slew or load limit. The static drop is
-0.81% on VDD and 0.86% on VSS against 1.5%, and the top's power is 454 mW at
-the typical corner, each slice counted with the 71.8 mW of its own run. The
-``levels`` check read the slice's full report of the same run, and ``record``
-compared 21 figures with ``runs/signoff.csv``.
+0.91% on VDD (at the middle column's north station climb, by the spine) and
+0.84% on VSS against 1.5%, and the block draws 453.7 mW at the typical
+corner under the workload, each slice counted with its own run's 71.8 mW.
+The ``levels`` check read the slice's full report of the same run. The
+mutants check kept seven survivors of its draw (record signoff-function).
 
 The project's own checks
 ------------------------
 
 .. code-block:: text
 
-   views_check: FAIL func slow setup: +24.98 ps against the sign-off's +28.04 ps, -3.05 ps apart
-   func   slow   setup     +24.98       +28.04       -3.05  legb_req[14] -> u_leg_b.req_port[14]$_DFF_P_/D  FAIL
-   views_check: FAIL pdcp_top
-   flat_timing: FAIL
+   func   slow   setup     +19.02       +19.04       -0.02  u_free.ready_port$_DFF_P_/QN -> u_regs.freed_dropped[31]$_SDFF_PP0_/D
+   shift  fast   hold       +8.58        +9.55       -0.98  pdcp_data[114] -> u_ingress.data_port[114]$_DFF_P_/D
+   views_check: PASS pdcp_top
+   func_slow    PASS       setup      +19.0       35  u_free.ready_port$_DFF_P_/QN -> u_regs.freed_dropped[31]$_SDFF_PP0_/D
+   func_fast    PASS       hold        +9.1       38  pdcp_data[114] -> u_ingress.data_port[114]$_DFF_P_/D
+   flat_timing: PASS
+   scan_shift: pdcp_slice: 4 chains, 7743 flops
    SCAN SHIFT PASS
    scan_shift: pdcp_top: 28 chains, 52352 flops
    SCAN SHIFT PASS
+   gate_latency: read latency at most 14 cycles (limit 14), spread between slices 0; acknowledgment 5 cycles (limit 6)
    GATE LATENCY PASS
-   sim-4state: 4 passed, 0 failed
    sim-4state: PASS
-   sim-4state-gate: 4 passed, 0 failed
    sim-4state-gate: PASS
-     FAIL clk_core insertion, func_slow (ps): 653.3 (at most 650)
-   targets: 6 checks, 2 failed items
-   make signoff: exit 2 after 6087 s
+     PASS clk_core insertion, func_slow (ps): 626.0 (at most 650)
+     PASS clk_core skew across both levels, func_slow (ps): 114.9 (at most 120)
+   targets: PASS
+   make signoff: exit 0 after 7824 s
 
-The flat timing fails on one limit: the core clock's insertion delay is
-653.3 ps at column 1's north leg B stations, 3.3 ps over the specification's
-650 ps (record flat-timing, ``signoff/pending``). ``make targets`` reports
-that item as failed too, since it reads the flat timing's summary. The views
-check fails as well: the stand-alone func SDC at the slow corner reads the
-top's worst setup 3.05 ps below the sign-off's (+24.98 against +28.04 ps, on
-another port input of leg B), over its 2-ps tolerance, because the two
-timers choose different reference registers near the mean clock arrival for
-the port budgets (record views, ``signoff/pending``). The scan shift, the
-flat latency and the four-state runs pass.
+The views check agrees with the sign-off within 0.11 ps on seven of its
+eight figures and within 0.98 ps on the eighth (record views). The flat
+timing meets every limit (record flat-timing), and ``make targets`` passes
+every item.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit ``99fedd4``, top run 57) passed the sign-off command at
+both levels in the same way (``make signoff: exit 2 after 6087 s``), with
+setup met by 28.0 ps and hold by 12.9 ps at the top, 0.81% and 0.86% of
+static drop and 454 mW. Two of the project's own checks failed there. The
+flat timing read the core clock's insertion at 653.3 ps, 3.3 ps over 650 ps,
+at column 1's north leg B stations (``make targets`` reported the same
+item). The views check read the top's stand-alone func SDC at the slow
+corner 3.05 ps below the sign-off's worst setup (+24.98 against +28.04 ps),
+over its 2-ps tolerance, because the two timers chose different reference
+registers for the port budgets. Records top-routing (runs 60 and 61) and
+views give the fixes.
 
 Other draws of the DRC deck
 ---------------------------
 
 The deck checks a fifth of the windows at each level in one run, drawn by a
-seed. ``signoff run --only drc --seed N`` drew others on the same layouts
-(slice run 12, top run 57):
+seed. ``signoff run --only drc --seed N`` drew others: at the slice on slice
+run 12 (for release 1.0, the same layout) and at the top on top run 60.
 
-======  ======  ==============================  ========
-level   seed    windows                         result
-======  ======  ==============================  ========
+======  ======  ==============================  ========  ========
+level   seed    windows                         result    seconds
+======  ======  ==============================  ========  ========
 slice   0       51 of 252 (the release run)     pass
 slice   1       51 of 252                       pass
 slice   2       51 of 252                       pass
 slice   3       51 of 252                       pass
 slice   4       51 of 252                       pass
-top     0       354 of 1,768 (the release run)  pass
-top     1       354 of 1,768                    pass
-top     2       354 of 1,768                    pass
-top     3       354 of 1,768                    pass
-top     4       354 of 1,768                    pass
-======  ======  ==============================  ========
+top     0       354 of 1,768 (the release run)  pass      4,159
+top     1       354 of 1,768                    pass      3,710
+top     2       354 of 1,768                    pass      3,716
+top     3       354 of 1,768                    pass      3,532
+top     4       354 of 1,768                    pass      3,566
+======  ======  ==============================  ========  ========
 
-The windows of different seeds may overlap, and their union was not
-counted: the five draws at the slice hold 255 windows in all against its
-252, and the five at the top 1,770 against its 1,768, so some windows of
-each level may be unchecked. No marker was found in any draw, so nothing
-needed a fix.
+No marker was found in any draw, so nothing needed a fix. The draws
+overlap. A short KLayout script (not kept) placed each window file of the
+top's five draws by the lower-left corner that most of its layers share,
+on a 2-um grid: the five draws together reached about 728 of the 1,768
+windows (41%), so about 1,040 windows of the top have not been checked by
+any draw. The grid merges a few neighbouring windows (it found 349 to 351
+of each draw's 354), so the figure is approximate. The slice's draws were
+not counted; their five draws hold 255 windows against its 252.
 
 Earlier runs
 ------------
