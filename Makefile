@@ -13,7 +13,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
 
-.PHONY: help sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc views-check picture \
+.PHONY: help eco1-src sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc views-check picture \
 	signoff ci ci-function ci-function-slice ci-function-top ci-flow ci-flow-slice ci-flow-top ci-early ci-checks clean
 
 help:
@@ -27,6 +27,20 @@ help:
 	@echo "make picture    floorplan picture for the README, from the routed top"
 	@echo "make ci         the checks that CI runs on every landing"
 	@echo "make signoff    every level from a clean build, then the sign-off command"
+
+# Sources of the top's first ECO: a copy of the released RTL and testbench
+# with the ECO's patches applied
+ECO1_SRC := build/eco1/src
+ECO1_PATCHES := $(sort $(wildcard eco/pdcp_top_eco1_*.patch))
+
+eco1-src:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  echo "eco1-src: applying $$patch"; \
+	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
 
 # Testbench on the RTL
 sim:
