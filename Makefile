@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 4
 SIM_BUILD := build/sim
 
 include tools/flow.mk
+include tools/eco.mk
 include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
