@@ -14,7 +14,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
 
-.PHONY: help eco1-src sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc views-check picture \
+.PHONY: help eco1-src top-eco1 sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc views-check picture \
 	signoff ci ci-function ci-function-slice ci-function-top ci-flow ci-flow-slice ci-flow-top ci-early ci-checks clean
 
 help:
@@ -55,6 +55,13 @@ top: slice final-top
 	$(MAKE) flat-gds
 
 levels: slice top
+
+# The top's first ECO, on the released top, and its flat GDS
+top-eco1: top eco1-src
+	$(MAKE) eco1
+	mkdir -p build/flat
+	$(PYTHON_EXE) scripts/merge_gds.py --top $(FLOW_WORK)/top/results/asap7/pdcp_top/eco1/6_final.gds \
+		--block pdcp_slice=$(call results,slice)/6_final.gds --out build/flat/pdcp_top_eco1_flat.gds
 
 # Flat GDS, the top with each slice's own layout
 PYTHON_EXE ?= python3

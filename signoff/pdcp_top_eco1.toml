@@ -5,10 +5,10 @@ related_clocks = [["clk_core", "clk_axil"]]
 
 # The patched RTL's synthesis, and the released top's layout after the ECO
 [files]
-synth = "build/eco1/synth/pdcp_top.v"
-def = "build/eco1/results/6_final.def"
+synth = "build/flow/top/results/asap7/pdcp_top/eco1/1_2_yosys.v"
+def = "build/flow/top/results/asap7/pdcp_top/eco1/6_final.def"
 # The flat GDS, in which each slice is drawn as in its own GDS
-gds = "build/eco1/flat/pdcp_top_flat.gds"
+gds = "build/flat/pdcp_top_eco1_flat.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +17,29 @@ sdc = ["constraints/pdcp_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pdcp_top.sdc"]
+
+# The released top, which the ECO changes only by adding cells and wires
+[frozen]
+start = "build/flow/top/results/asap7/pdcp_top/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a functional ECO on the routed top of release 1.1: new cells go into free sites, and no cell of the release moves"
+
+# No cell of the release moves or goes, filler cells aside, which the check
+# does not count. The ECO adds the 267 cells of the counters from the
+# patched synthesis, 74 cells of the read term, a buffer beside each of the
+# 15 registers that the new cells read, and the buffers and sizes that the
+# repair of the new paths takes (164 in the ECO's run).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 600
 
 # Hardened slice, with one timing view a corner
 [[macro]]
