@@ -42,6 +42,15 @@ eco1-src:
 	  echo "eco1-src: applying $$patch"; \
 	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
+	mkdir -p $(ECO1_SRC)/sim
+	for list in rtl/*.f; do \
+	  sed -e 's#^-f rtl/#-f $(ECO1_SRC)/sim/#' -e 's#^rtl/#$(ECO1_SRC)/rtl/#' $$list > $(ECO1_SRC)/sim/$$(basename $$list); \
+	done
+
+# The simulations of the ECO'd top take its patched sources and bench
+ECO1_SIM_VARS = SIM4_DESIGN="-f $(ECO1_SRC)/sim/pdcp_top_models.f -f $(ECO1_SRC)/sim/pdcp_top.f" \
+	SIM_DESIGN_JSON=designs/pdcp_top_eco1.json SIM4_BUILD=build/sim4-eco1 \
+	GATESIM_TOP_RESULTS=$(FLOW_WORK)/top/results/asap7/pdcp_top/eco1 GATESIM_BUILD=build/gatesim-eco1
 
 # Testbench on the RTL
 sim:
@@ -63,6 +72,12 @@ top-eco1: top eco1-src
 	$(PYTHON_EXE) scripts/merge_gds.py --top $(FLOW_WORK)/top/results/asap7/pdcp_top/eco1/6_final.gds \
 		--block pdcp_slice=$(call results,slice)/6_final.gds --out build/flat/pdcp_top_eco1_flat.gds
 
+# The top that the views and checks take: the released one (base) or its
+# ECO (eco1), and the flat GDS that goes with it
+TOP_VARIANT ?= base
+top_results = $(FLOW_WORK)/top/results/asap7/pdcp_top/$(TOP_VARIANT)
+top_flat_gds = build/flat/$(if $(filter base,$(TOP_VARIANT)),pdcp_top_flat.gds,pdcp_top_$(TOP_VARIANT)_flat.gds)
+
 # Flat GDS, the top with each slice's own layout
 PYTHON_EXE ?= python3
 flat-gds:
@@ -72,7 +87,7 @@ flat-gds:
 
 # Floorplan picture for the README, from the routed top and the floorplan plan
 picture:
-	$(PYTHON_EXE) scripts/floorplan_picture.py --top-def $(call results,top)/6_final.def \
+	$(PYTHON_EXE) scripts/floorplan_picture.py --top-def $(top_results)/6_final.def \
 		--plan $(FLOW_WORK)/top/plan/pdcp_top.tcl --slice-lef $(call results,slice)/pdcp_slice.lef \
 		--slice-def $(call results,slice)/6_final.def --macro-lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 		--out doc/images/top_floorplan.png
@@ -83,8 +98,8 @@ SIGNOFF_OUT ?= build/signoff
 FLAT_WORK ?= build/flat
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/pdcp_slice/layout/final.v
 FLAT_SLICE_SPEF ?= $(SIGNOFF_OUT)/pdcp_slice/parasitics/{corner}.spef
-FLAT_TOP ?= --top-netlist $(SIGNOFF_OUT)/pdcp_top/layout/final.v --top-spef '$(SIGNOFF_OUT)/pdcp_top/parasitics/{corner}.spef'
-TARGETS_TOP_ODB ?= $(call results,top)/6_final.odb
+FLAT_TOP ?= --top-netlist $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/layout/final.v --top-spef '$(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/{corner}.spef'
+TARGETS_TOP_ODB ?= $(top_results)/6_final.odb
 BENCH_LOG ?= build/gatesim/latency/netlist.log
 
 flat-timing:
@@ -101,10 +116,12 @@ targets:
 		--bench-log $(BENCH_LOG) --flat-summary $(FLAT_WORK)/report/summary.json
 
 # Hand-off views
-views: levels
+views: $(if $(filter base,$(TOP_VARIANT)),levels,top-eco1)
 	$(MAKE) views-spef
-	$(MAKE) abstract-top standalone-sdc TOP_ABSTRACT_SPEF=$(abspath $(SPEF_OUT))/pdcp_top.spef
-	python3 scripts/collect_views.py --flow-work $(FLOW_WORK) --spef $(SPEF_OUT) --sdc $(SDC_OUT) --out build/views
+	$(MAKE) $(if $(filter base,$(TOP_VARIANT)),abstract-top,abstract-top-$(TOP_VARIANT)) standalone-sdc \
+		TOP_ABSTRACT_SPEF=$(abspath $(SPEF_OUT))/pdcp_top.spef
+	python3 scripts/collect_views.py --flow-work $(FLOW_WORK) --spef $(SPEF_OUT) --sdc $(SDC_OUT) \
+		--top-variant $(TOP_VARIANT) --flat $(top_flat_gds) --out build/views
 
 # Parasitics of each routed level, extracted as the sign-off extracts them.
 # The layout tool's own extraction put the top's clock arrival 23 ps early
@@ -122,7 +139,8 @@ views-spef:
 	mkdir -p $(SPEF_OUT)
 	for level in slice top; do \
 	  if [ $$level = slice ]; then macros="$(macro_lefs_slice)"; else macros="$(macro_lefs_top)"; fi; \
-	  EXTRACT_LEFS="$(CELL_LEFS) $$macros" EXTRACT_DEF=$(FLOW_WORK)/$$level/results/asap7/pdcp_$$level/base/6_final.def \
+	  if [ $$level = slice ]; then results=$(call results,slice); else results=$(top_results); fi; \
+	  EXTRACT_LEFS="$(CELL_LEFS) $$macros" EXTRACT_DEF=$$results/6_final.def \
 	  EXTRACT_RULES=$(asap7)/rcx_patterns.rules EXTRACT_TIMER_RC=$(asap7)/setRC.tcl EXTRACT_SPEF=$(SPEF_OUT)/pdcp_$$level.spef \
 	  $(EXTRACT_EXE) -no_splash -no_init -threads 1 -exit scripts/extract_views.tcl > $(SPEF_OUT)/pdcp_$$level.log 2>&1 \
 	    || { tail -5 $(SPEF_OUT)/pdcp_$$level.log; exit 1; }; \
@@ -144,7 +162,7 @@ standalone-sdc:
 	    for corner in slow typical fast; do \
 	      if [ $$level = slice ]; then macros="$(SRAM_LIBS)"; lefs="$(macro_lefs_slice)"; \
 	      else macros=$(call results,slice)/pdcp_slice_$$corner.lib; lefs="$(macro_lefs_top)"; fi; \
-	      results=$(FLOW_WORK)/$$level/results/asap7/pdcp_$$level/base; \
+	      if [ $$level = slice ]; then results=$(call results,slice); else results=$(top_results); fi; \
 	      STANDALONE_DESIGN=pdcp_$$level STANDALONE_MODE=$$mode STANDALONE_CORNER=$$corner \
 	      STANDALONE_LEFS="$(CELL_LEFS) $$lefs" STANDALONE_DEF=$$results/6_final.def \
 	      STANDALONE_SPEF=$(SPEF_OUT)/pdcp_$$level.spef \
@@ -160,9 +178,10 @@ standalone-sdc:
 
 # The top's hand-off views in a fresh timing session, against the sign-off's
 # figures of the same layout
+TOP_SIGNOFF ?= pdcp_top
 views-check:
 	LAYOUT_EXE=$(LAYOUT_EXE) python3 scripts/views_check.py --views build/views \
-		--report $(SIGNOFF_OUT)/pdcp_top/report.json --out build/views_check
+		--report $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/report.json --out build/views_check
 
 # Continuous integration
 # The function checks run beside the flow, each with its own thread count,
@@ -185,12 +204,12 @@ ci_done = @echo "$@: done in $$(( $$(date +%s) - $$(cat build/ci/$@.start) )) s"
 
 ci:
 	$(ci_start)
-	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-flow ci-function
+	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-flow ci-function
 	$(MAKE) --no-print-directory ci-early ci-checks
 	$(ci_done)
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
 
-ci-function: ci-function-slice ci-function-top
+ci-function: ci-function-slice ci-function-top ci-function-eco1
 
 ci-function-slice:
 	$(ci_start)
@@ -202,7 +221,14 @@ ci-function-top: ci-function-slice ci-flow-slice
 	signoff run signoff/pdcp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.function
 	$(ci_done)
 
-ci-flow: ci-flow-slice ci-flow-top
+# The ECO's function checks run on its patched sources, beside the top's
+ci-function-eco1: ci-function-slice ci-flow-slice
+	$(ci_start)
+	$(MAKE) --no-print-directory eco1-src
+	signoff run signoff/pdcp_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top_eco1.function
+	$(ci_done)
+
+ci-flow: ci-flow-slice ci-flow-top ci-flow-eco1
 
 ci-flow-slice:
 	$(ci_start)
@@ -219,10 +245,25 @@ ci-flow-top: ci-flow-slice
 	$(ci_gate) --level top --stage $(call ci_top_gate_stage,$(CI_TOP_STAGE))
 	$(ci_done)
 
+# The ECO on the top that CI routed, its gate on the final stage with the
+# open extraction's parasitics, and its proof against the patched RTL
+eco1_results := $(FLOW_WORK)/top/results/asap7/pdcp_top/eco1
+eco1_reports := $(FLOW_WORK)/top/reports/asap7/pdcp_top/eco1
+
+ci-flow-eco1: ci-flow-top
+	$(ci_start)
+	$(ci_flow_env) $(MAKE) --no-print-directory -j 1 top-eco1
+	$(ci_gate) --level top --stage 6_final --def $(eco1_results)/6_final.def --spef $(eco1_results)/6_final.spef \
+		--report $(eco1_reports)/6_finish.rpt --drc-report $$(ls -t $(eco1_reports)/5_*drc.rpt | head -1) \
+		--work build/ci/gate-eco1
+	$(MAKE) --no-print-directory -j 1 equiv-eco1
+	$(ci_done)
+
 ci-early:
 	$(ci_start)
 	signoff run signoff/pdcp_slice.toml --early $(call results,slice)/3_place.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.early
 	signoff run signoff/pdcp_top.toml --early $(call results,top)/3_place.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.early
+	signoff run signoff/pdcp_top_eco1.toml --early $(eco1_results)/6_final.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top_eco1.early
 	$(ci_done)
 
 ci-checks:
@@ -246,23 +287,35 @@ ci-checks:
 		--config flow/slice/config.mk
 	scripts/check_floorplan.py --level top --cells-only --def $(call results,top)/6_final.def \
 		--config flow/top/config.mk --lef $(call results,slice)/pdcp_slice.lef
+	scripts/check_floorplan.py --level top --cells-only --def $(eco1_results)/6_final.def \
+		--config flow/top/config.mk --lef $(call results,slice)/pdcp_slice.lef
 	$(ci_done)
 
-# Sign-off from a clean build: every level, the sign-off command at each, then
-# the project's own checks on the results. Every step runs, and the target
-# fails at the end if any of them failed. SIGNOFF_FLAGS passes options to both
-# sign-off runs, such as --release --record for a release.
+# Sign-off from a clean build: every level, the released top and its ECO,
+# the sign-off command at each, then the project's own checks on the ECO'd
+# top, which the release hands over. Every step runs, and the target fails
+# at the end if any of them failed. SIGNOFF_FLAGS passes options to every
+# sign-off run, such as --release for a release.
+signoff_configs := pdcp_slice pdcp_top pdcp_top_eco1
+
 signoff:
-	rm -rf build/flow build/signoff build/flat build/gatesim build/views
-	$(MAKE) views
+	rm -rf build/flow build/signoff build/flat build/gatesim build/gatesim-eco1 build/sim4-eco1 build/views build/eco1
+	$(MAKE) views TOP_VARIANT=eco1
 	status=0; \
-	for step in "signoff run signoff/pdcp_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pdcp_slice" \
-	  "signoff run signoff/pdcp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pdcp_top" \
-	  "$(MAKE) views-check" \
-	  "$(MAKE) flat-timing" "$(MAKE) scan-shift-slice scan-shift-top" "$(MAKE) sim-gate-latency" \
-	  "$(MAKE) sim-4state sim-4state-gate" "$(MAKE) targets"; do \
+	for step in $(foreach config,$(signoff_configs),"signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(config)") \
+	  "$(MAKE) views-check TOP_SIGNOFF=pdcp_top_eco1" "$(MAKE) flat-timing TOP_SIGNOFF=pdcp_top_eco1" \
+	  "$(MAKE) scan-shift-slice scan-shift-top-eco1" "$(MAKE) sim-gate-latency-eco1" \
+	  "$(MAKE) sim-4state-eco1 sim-4state-gate-eco1" "$(MAKE) targets-eco1"; do \
 	  echo "signoff: $$step"; $$step || { status=1; echo "signoff: failed: $$step"; }; \
 	done; exit $$status
 
+# The project's own checks on the ECO'd top
+.PHONY: scan-shift-top-eco1 sim-gate-latency-eco1 sim-4state-eco1 sim-4state-gate-eco1 targets-eco1
+scan-shift-top-eco1 sim-gate-latency-eco1 sim-4state-eco1 sim-4state-gate-eco1: eco1-src
+	$(MAKE) $(@:-eco1=) $(ECO1_SIM_VARS)
+
+targets-eco1:
+	$(MAKE) targets TOP_VARIANT=eco1 BENCH_LOG=build/gatesim-eco1/latency/netlist.log
+
 clean:
-	rm -rf build/flow build/sim build/ci build/signoff build/views build/spef build/sdc build/views_check
+	rm -rf build/flow build/sim build/ci build/signoff build/views build/spef build/sdc build/views_check build/eco1

@@ -11,10 +11,10 @@ CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 
 
-def views(flow_work, spef, sdc, flat):
+def views(flow_work, spef, sdc, flat, top_variant):
     """(name in the hand-off folder, source) of every view."""
     slice_results = flow_work / "slice/results/asap7/pdcp_slice/base"
-    top_results = flow_work / "top/results/asap7/pdcp_top/base"
+    top_results = flow_work / "top/results/asap7/pdcp_top" / top_variant
     found = []
     for design, results in (("pdcp_slice", slice_results), ("pdcp_top", top_results)):
         found += [
@@ -36,11 +36,12 @@ def main():
     parser.add_argument("--spef", default="build/spef", help="folder of the extracted parasitics")
     parser.add_argument("--sdc", default="build/sdc", help="folder of the stand-alone constraints")
     parser.add_argument("--flat", default="build/flat/pdcp_top_flat.gds")
+    parser.add_argument("--top-variant", default="base", help="the top's flow variant, such as an ECO's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     # Check that every view is there before anything is copied
-    listed = views(Path(args.flow_work), Path(args.spef), Path(args.sdc), Path(args.flat))
+    listed = views(Path(args.flow_work), Path(args.spef), Path(args.sdc), Path(args.flat), args.top_variant)
     missing = [str(source) for _, source in listed if not source.is_file()]
     if missing:
         for source in missing:
