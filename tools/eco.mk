@@ -63,3 +63,14 @@ eco1-final: eco1-timing
 		&& $(call orfs_eco1) do-finish do-gds)
 
 eco1: eco1-final
+
+# Abstract of the ECO'd top for chip integration, as abstract-top writes the
+# released top's
+.PHONY: abstract-top-eco1
+abstract-top-eco1:
+	$(call run_stage,top,abstract_eco1,$(eco1_results)/6_final.odb \
+		$(flow_root)/constraints/pdcp_top.sdc $(common_tcl)/abstract.tcl $(flow_root)/flow/top/abstract_supply.tcl \
+		$(flow_root)/flow/top/eco1.mk $(slice_abstract) $(call results,slice)/pdcp_slice_typical.lib \
+		$(TOP_ABSTRACT_SPEF),\
+		$(eco1_results)/pdcp_top_fast.lib,\
+		$(call orfs_eco1) -f $(flow_mk) ABSTRACT_SOURCE=6_final ABSTRACT_SPEF=$(TOP_ABSTRACT_SPEF) abstract-top-views)

@@ -14,6 +14,16 @@ eqcheck_constants_slice := scan_en
 eqcheck_constants_top := scan_en scan_mode
 EQCHECK_REMOVE_PORTS ?= scan_out
 
+# The top's ECO is proved as the top is, on its own stage and patched sources
+eqcheck_constants_eco1 := $(eqcheck_constants_top)
+eqcheck_clocks_eco1 = $(eqcheck_clocks_top)
+eqcheck_resets_eco1 = $(eqcheck_resets_top)
+eqcheck_reset_level_eco1 = $(eqcheck_reset_level_top)
+design_eco1 := pdcp_top
+eqcheck_flow_eco1 := top
+eqcheck_results_eco1 = $(FLOW_WORK)/top/results/asap7/pdcp_top/eco1
+eqcheck_root_eco1 = $(flow_root)/build/eco1/src
+
 eqcheck_clocks_slice := clk_core
 eqcheck_clocks_top := clk_core clk_axil
 
@@ -32,7 +42,9 @@ EQCHECK_RESET_CYCLES ?= 8
 # stitched in placement, so before it the synthesis netlist is taken.
 eqcheck_stages := 6_final 5_route 4_cts 3_place
 eqcheck_stage = $(or $(EQCHECK_STAGE),$(firstword $(foreach stage,$(eqcheck_stages),\
-	$(if $(wildcard $(call results,$(1))/$(stage).odb),$(stage)))),1_synth)
+	$(if $(wildcard $(call eqcheck_results,$(1))/$(stage).odb),$(stage)))),1_synth)
+eqcheck_results = $(or $(eqcheck_results_$(1)),$(call results,$(1)))
+eqcheck_root = $(or $(eqcheck_root_$(1)),$(flow_root))
 
 # eqcheck refuses a path through a symbolic link, and build/ is one, so the
 # folder is named by its real path. The inputs go one folder below it.
@@ -59,17 +71,17 @@ eqcheck-$(1):
 	mkdir -p $$(folder)/in
 
 # Take the flow's libraries, black boxes and parameters
-	$$(call orfs,$(1)) print-LIB_FILES print-SYNTH_BLACKBOXES print-SYNTH_PARAMETERS \
+	$$(call orfs,$(or $(eqcheck_flow_$(1)),$(1))) print-LIB_FILES print-SYNTH_BLACKBOXES print-SYNTH_PARAMETERS \
 	  | sed -n "s/^\([A-Z_]*\): *\(.*\)$$$$/\1='\2'/p" > $$(folder)/flow.vars
 
 # Write the netlist of the stage, without the cells that have no logic
 	if [ "$$(stage)" = 1_synth ]; then \
-	  cp $(call results,$(1))/1_2_yosys.v $$(folder)/flow.v; \
-	elif [ "$$(stage)" = 6_final ] && [ -f $(call results,$(1))/6_final.v ]; then \
-	  cp $(call results,$(1))/6_final.v $$(folder)/flow.v; \
+	  cp $(call eqcheck_results,$(1))/1_2_yosys.v $$(folder)/flow.v; \
+	elif [ "$$(stage)" = 6_final ] && [ -f $(call eqcheck_results,$(1))/6_final.v ]; then \
+	  cp $(call eqcheck_results,$(1))/6_final.v $$(folder)/flow.v; \
 	else \
 	  printf '%s\n' \
-	    'read_db $(call results,$(1))/$$(stage).odb' \
+	    'read_db $(call eqcheck_results,$(1))/$$(stage).odb' \
 	    'set physical {}' \
 	    'foreach library [[ord::get_db] getLibs] {' \
 	    '  foreach master [$$$$library getMasters] {' \
@@ -101,7 +113,7 @@ eqcheck-$(1):
 	  $$$$(for parameter in $$$$SYNTH_PARAMETERS; do echo -G $$$$parameter; done) \
 	  $$(addprefix --remove-port ,$(EQCHECK_REMOVE_PORTS)) \
 	  --findings $$(folder)/in/ref.findings -o $$(folder)/in/ref.v \
-	  $$(addprefix $(flow_root)/,$$(call eqcheck_sources,$(1))) > $$(folder)/ref.log 2>&1 \
+	  $$(addprefix $(call eqcheck_root,$(1))/,$$(call eqcheck_sources,$(1))) > $$(folder)/ref.log 2>&1 \
 	  || { tail -20 $$(folder)/ref.log; exit 1; }
 
 # Write the job. Where the reference holds an x (an index past the end of
@@ -140,9 +152,10 @@ eqcheck-$(1):
 	exit $$$$status
 endef
 
-$(foreach level,$(flow_levels),$(eval $(call eqcheck_rules,$(level))))
+$(foreach level,$(flow_levels) eco1,$(eval $(call eqcheck_rules,$(level))))
 
 # Names that the top Makefile uses
-.PHONY: equiv-slice equiv-top
+.PHONY: equiv-slice equiv-top equiv-eco1
 equiv-slice: eqcheck-slice
 equiv-top: eqcheck-top
+equiv-eco1: eqcheck-eco1

@@ -10,8 +10,9 @@ SIM4_TESTS ?= latency events resets axil
 SIM4_SEED ?= 1
 SIM4_DESIGN ?= -f rtl/pdcp_top_models.f -f rtl/pdcp_top.f
 
-sim_period = $$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-sim_bench = $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+SIM_DESIGN_JSON ?= design.json
+sim_period = $$(python3 -c "import json; print(json.load(open('$(SIM_DESIGN_JSON)'))['clocks'][0]['period_ns'])")
+sim_bench = $$(python3 -c "import json; print(' '.join(json.load(open('$(SIM_DESIGN_JSON)'))['bench']['files']))")
 
 .PHONY: sim-4state sim-4state-gate
 
@@ -48,9 +49,10 @@ GATESIM_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATESIM_SLICE_NETLIST ?= $(call results,slice)/6_final.v
 
 # The top's newest stage, until it is routed
+GATESIM_TOP_RESULTS ?= $(call results,top)
 gatesim_top_stages := 6_final 5_route 4_cts
 GATESIM_TOP_STAGE ?= $(firstword $(foreach stage,$(gatesim_top_stages),\
-	$(if $(wildcard $(call results,top)/$(stage).odb),$(stage))))
+	$(if $(wildcard $(GATESIM_TOP_RESULTS)/$(stage).odb),$(stage))))
 
 gatesim_cells := $(GATESIM_BUILD)/cells/asap7_cells.v
 gatesim_models := $(GATESIM_BUILD)/cells/models.f
@@ -77,10 +79,10 @@ gatesim-netlists:
 	@test -n "$(GATESIM_TOP_STAGE)" || { echo "$@: the top has no stage from 4_cts on"; exit 1; }
 	cp $(GATESIM_SLICE_NETLIST) $(gatesim_slice)
 	@echo "$@: the top's $(GATESIM_TOP_STAGE) with the slice's 6_final"
-	if [ "$(GATESIM_TOP_STAGE)" = 6_final ] && [ -f $(call results,top)/6_final.v ]; then \
-	  cp $(call results,top)/6_final.v $(gatesim_top); \
+	if [ "$(GATESIM_TOP_STAGE)" = 6_final ] && [ -f $(GATESIM_TOP_RESULTS)/6_final.v ]; then \
+	  cp $(GATESIM_TOP_RESULTS)/6_final.v $(gatesim_top); \
 	else \
-	  echo "read_db $(call results,top)/$(GATESIM_TOP_STAGE).odb" > $(GATESIM_BUILD)/netlists/write_top.tcl; \
+	  echo "read_db $(GATESIM_TOP_RESULTS)/$(GATESIM_TOP_STAGE).odb" > $(GATESIM_BUILD)/netlists/write_top.tcl; \
 	  echo "write_verilog $(abspath $(gatesim_top))" >> $(GATESIM_BUILD)/netlists/write_top.tcl; \
 	  $(LAYOUT_EXE) -exit $(GATESIM_BUILD)/netlists/write_top.tcl; \
 	fi
