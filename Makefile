@@ -278,6 +278,7 @@ ci-checks:
 	$(MAKE) -C tests/cases/gate_latency all
 	$(MAKE) -C tests/cases/views_check all LAYOUT_EXE=$(LAYOUT_EXE)
 	$(MAKE) -C tests/cases/bus_report all LAYOUT_EXE=$(LAYOUT_EXE)
+	$(MAKE) -C tests/cases/drc_union all PYTHON_EXE=$(PYTHON_EXE)
 	scripts/check_floorplan.py --level slice --def $(call results,slice)/3_place.def \
 		--config flow/slice/config.mk --config build/flow/slice/plan/pdcp_slice.mk
 	scripts/check_floorplan.py --level top --def $(call results,top)/3_place.def \
