@@ -75,7 +75,7 @@ proc source_net {block driver pin} {
   set key "[$driver getName]/$pin"
   if {![dict exists $::sources $key]} {
     set index [dict size $::sources]
-    set net [new_net $block "eco1_source_$index"]
+    set net [new_net $block "eco1_net_source_$index"]
     set buffer [add_cell $block $::env(ECO1_SOURCE_BUFFER) "eco1_source_$index" [dict create A [pin_net $driver $pin] Y $net]]
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
@@ -102,7 +102,7 @@ foreach cell $cone_cells {
       continue
     }
     if {![dict exists $nets $net_name]} {
-      dict set nets $net_name [new_net $block "eco1_$net_name"]
+      dict set nets $net_name [new_net $block "eco1_net$net_name"]
     }
     dict set connections $pin [dict get $nets $net_name]
   }
@@ -135,7 +135,7 @@ set rst_n [source_net $block [find_inst $block "u_hub_reset_last.stage\$_DFF_P_"
 # Decode the three addresses: bits 9 to 4 and 1 low for all of them
 set term [dict create]
 foreach name {req high low free base both a0 sel_c_n sel_d_n sel_id} {
-  dict set term $name [new_net $block "eco1_read_$name"]
+  dict set term $name [new_net $block "eco1_net_read_$name"]
 }
 add_cell $block INVx1_ASAP7_75t_R eco1_read_req [dict create A $req_n Y [dict get $term req]]
 add_cell $block AND3x1_ASAP7_75t_R eco1_read_high \
@@ -170,8 +170,8 @@ foreach side {a b} {
 for {set bit 0} {$bit < 32} {incr bit} {
   set flop [find_inst $block "u_regs.access_rdata\[$bit\]\$_SDFFE_PP0P_"]
   set old [pin_net $flop D]
-  set field [new_net $block "eco1_read_field_$bit"]
-  set next [new_net $block "eco1_read_next_$bit"]
+  set field [new_net $block "eco1_net_read_field_$bit"]
+  set next [new_net $block "eco1_net_read_next_$bit"]
   add_cell $block OAI22x1_ASAP7_75t_R "eco1_read_field_$bit" \
     [dict create A1 [dict get $term sel_c_n] A2 [lindex [dict get $counters a] $bit] \
       B1 [dict get $term sel_d_n] B2 [lindex [dict get $counters b] $bit] Y $field]
@@ -351,6 +351,13 @@ foreach inst $::added {
 
 # Route the nets whose pins changed, and fill the rows again
 reroute_changed $block $pins_before eco1_insert
+
+# List the new cells for the timing sessions, which add their repairs
+set list [open $::env(RESULTS_DIR)/5_1_eco1_insert.cells w]
+foreach inst $::added {
+  puts $list [$inst getName]
+}
+close $list
 
 write_db $::env(RESULTS_DIR)/5_1_eco1_insert.odb
 puts "eco1: wrote 5_1_eco1_insert.odb"

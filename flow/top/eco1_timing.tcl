@@ -47,12 +47,15 @@ proc extract {block name} {
 
 # The cells that the ECO added, and the pins that it reconnected
 set added {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match eco1_* $name] || [string match {u_regs.notices_*} $name]} {
-    lappend added $inst
+set listed [split [string trim [read [open $::env(RESULTS_DIR)/[file rootname $::env(ECO1_TIMING_IN)].cells]]] "\n"]
+foreach name $listed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco1: listed cell $name is not in the database"
   }
+  lappend added $inst
 }
+set names_before [lmap inst [$block getInsts] {$inst getName}]
 set endpoints {}
 foreach inst $added {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -155,5 +158,34 @@ for {set round 1} {$round <= $::env(ECO1_ROUNDS)} {incr round} {
   extract $block ${tag}_$round
   report_slacks "round $round" $endpoints
   report_checks -path_delay max -to $endpoints -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+# List the repair's cells with the others
+set known [dict create]
+foreach name $names_before {
+  dict set known $name 1
+}
+set list [open $::env(RESULTS_DIR)/$tag.cells w]
+foreach name $listed {
+  puts $list $name
+}
+set repaired 0
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    puts $list [$inst getName]
+    lappend added $inst
+    incr repaired
+  }
+}
+close $list
+puts "eco1: $mode added $repaired cells in its repair, [llength $added] new cells in all"
+
+# Show that no new cell lies on a path from the reset ports, whose test-mode
+# bound through the synchronizers the released ECO reads at the function's
+# period
+set pins [get_pins -of_objects [get_cells [lmap inst $added {$inst getName}]]]
+set reset_paths [find_timing_paths -from [get_ports {rst_core_n rst_axil_n}] -through $pins -group_path_count 10]
+puts "eco1: $mode, [llength $reset_paths] paths from the reset ports through a new cell"
+if {[llength $reset_paths]} {
+  error "eco1: new cells lie on the reset's paths"
 }
 write_db $::env(RESULTS_DIR)/$::env(ECO1_TIMING_OUT)
