@@ -446,7 +446,7 @@ cycle.
 =========  ======================  ====  ============  ============================================================
 address    name                    type  reset         fields
 =========  ======================  ====  ============  ============================================================
-0x000      ``ID``                  RO    0x5044_0000   [7:0] ``NUM_SLICES``
+0x000      ``ID``                  RO    0x5044_0100   [15:8] revision, [7:0] ``NUM_SLICES``
 0x004      ``TICK_PERIOD``         RW    0x0000_03FF   [23:0] core cycles per tick, minus one; a value below 7 acts as 7; a write applies from the next tick
 0x008      ``TICK_NOW``            RO    0             [9:0] tick counter
 0x010      ``SDUS_IN``             RO    0             SDUs whose handle was issued
@@ -457,6 +457,8 @@ address    name                    type  reset         fields
 0x024      ``DROPPED_REPORTS_B``   RO    0             reports of leg B that were dropped
 0x028      ``ERROR_BEATS_A``       RO    0             error beats sent on leg A
 0x02C      ``ERROR_BEATS_B``       RO    0             error beats sent on leg B
+0x030      ``NOTICES_A``           RO    0             cycles in which ``lega_notice_valid`` is high (from release 1.2)
+0x034      ``NOTICES_B``           RO    0             cycles in which ``legb_notice_valid`` is high (from release 1.2)
 0x100+4b   ``BEARER[b]``           RW    0x0001_0000   [9:0] timer in ticks (0: none), [16] duplication, [17] primary leg (0 A, 1 B)
 =========  ======================  ====  ============  ============================================================
 
@@ -464,6 +466,18 @@ Counters are 32 bits and wrap. A ``FREED_*`` counter counts a handle once PDCP
 has taken it (``pdcp_free_valid`` and ``pdcp_free_ready`` high), and not while
 it is offered. A change of ``BEARER[b]`` applies to SDUs whose
 first beat is taken from the second cycle after the write's response is sent.
+
+``NOTICES_A`` and ``NOTICES_B`` count the notices of their own leg, and a cycle
+with a notice on both legs adds one to each. They were added in release 1.2,
+which also sets the revision field of ``ID`` to 1. In release 1.1 the revision
+field reads 0, and 0x030 and 0x034 are unmapped and read 0:
+
+=======  ========  ==================  ================================
+release  ID[15:8]  ID with six slices  0x030 and 0x034
+=======  ========  ==================  ================================
+1.1      0         0x5044_0006         unmapped, read 0
+1.2      1         0x5044_0106         ``NOTICES_A``, ``NOTICES_B``
+=======  ========  ==================  ================================
 
 Scan
 ----
