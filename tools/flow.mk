@@ -41,7 +41,7 @@ define run_stage
 	  test -f $$input || { echo "$(2)-$(1): missing input $$input"; exit 1; }; \
 	done
 	@stamp=$(FLOW_WORK)/$(1)/stamps/$(2); \
-	sum=$$( (echo '$(strip $(5)) $(filter-out FLOW_WORK=%,$(MAKEOVERRIDES))'; cat $(3)) | sha256sum | cut -c1-64 ); \
+	sum=$$( (echo '$(strip $(5)) $(filter-out FLOW_WORK=% TOP_VARIANT=%,$(MAKEOVERRIDES))'; cat $(3)) | sha256sum | cut -c1-64 ); \
 	if [ -f "$$stamp" ] && [ "$$(cat $$stamp)" = "$$sum" ] && [ -f $(4) ]; then \
 	  echo "$(2)-$(1): inputs unchanged, kept $(notdir $(4))"; \
 	else \
