@@ -420,3 +420,62 @@ its miss at release 1.0.
      - The generator runs in the timer that the sign-off runs, and the
        hand-off SPEF divides with ``|``, as the sign-off's does.
      - ``views``
+
+ECO 1
+-----
+
+The notice counters and the revision field were worked through against the
+released layout and RTL before the ECO stage was written. These cases came
+from that reading and from the stage's first runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - Leg B's ``notice_valid`` flop stands by the north edge, about 200 um
+       from the register block. With the new gates hung on its output wire,
+       the counter's enable came 553 ps late in slew and setup read -646.5
+       ps at the slow corner.
+     - high
+     - A buffer beside each released register that the new cells read, on
+       a net of its own that the repair may buffer, then repair of the new
+       paths only: +9.1 ps.
+     - ``eco1``
+   * - 39
+     - Synthesis builds the whole read multiplexer again for the new
+       addresses, so its version cannot be taken without removing released
+       cells.
+     - medium
+     - The read term is ORed into the next value of ``access_rdata``, which
+       the released multiplexer leaves 0 at 0x030, 0x034 and in
+       ``ID[15:8]``; the equivalence check proves the result equal to the
+       patched RTL.
+     - ``eco1``, ``make equiv-eco1``
+   * - 40
+     - A notice on both legs in one cycle. A counter wired to the other leg
+       passes a bench in which the legs always get their notices in pairs.
+     - medium
+     - The ``registers`` run sends traffic that gives both legs a notice in
+       one cycle and leg B more notices than leg A, and checks both counters.
+     - ``registers``, ``eco1-function``
+   * - 41
+     - A counter wraps after 2^32 notices, which no simulation reaches.
+     - low
+     - None in the bench. The counter is a plain 32-bit sum in the RTL, and
+       the netlist is proved equal to it.
+     - ``make equiv-eco1``
+   * - 42
+     - The released ECO stage times both modes in one session at the
+       function's period and reads the reset's test-mode bound through the
+       synchronizers at about -350 ps, which the sign-off does not time.
+     - medium
+     - The new stage times each mode alone, as the sign-off does, keeps
+       every released cell and net, and shows that no new cell lies on a
+       path from the reset ports.
+     - ``eco1``
