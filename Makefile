@@ -179,9 +179,10 @@ standalone-sdc:
 # The top's hand-off views in a fresh timing session, against the sign-off's
 # figures of the same layout
 TOP_SIGNOFF ?= pdcp_top
+TOP_CONFIG ?= $(TOP_SIGNOFF)
 views-check:
 	LAYOUT_EXE=$(LAYOUT_EXE) python3 scripts/views_check.py --views build/views \
-		--report $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/report.json --out build/views_check
+		--report $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/report.json --configuration $(TOP_CONFIG) --out build/views_check
 
 # Continuous integration
 # The function checks run beside the flow, each with its own thread count,

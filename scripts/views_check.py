@@ -21,6 +21,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="build/views", help="folder that make views fills")
     parser.add_argument("--design", default="pdcp_top")
+    parser.add_argument("--configuration", help="sign-off configuration of the report, such as an ECO's (default: the design)")
     parser.add_argument("--macro-libs", nargs="*", default=["{views}/pdcp_slice_{corner}.lib"],
                         help="Liberty views of the macros that the netlist holds; {views} and {corner} are filled in")
     parser.add_argument("--report", default="build/signoff/pdcp_top/report.json",
@@ -165,8 +166,9 @@ def main():
         figures = report["figures"]
     except (ValueError, KeyError) as error:
         cannot(f"{report_path} has no figures ({error})")
-    if report.get("name") not in (None, design):
-        cannot(f"{report_path} is the report of {report.get('name')}, not {design}")
+    configuration = arguments.configuration or design
+    if report.get("name") not in (None, configuration):
+        cannot(f"{report_path} is the report of {report.get('name')}, not {configuration}")
     print(f"views_check: sign-off report of {report.get('name')}, verdict {report.get('verdict')}")
 
     # Views that the check reads
