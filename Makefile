@@ -22,8 +22,9 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make slice      slice flow to GDS and its abstract"
 	@echo "make top        top flow to GDS, on the slice's abstract"
+	@echo "make top-eco1   the ECO on the released top, and its flat GDS"
 	@echo "make flat-gds   flat GDS of the top with the slices' layout merged in"
-	@echo "make views      hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC)"
+	@echo "make views      hand-off views of the ECO'd top (GDS, LEF, Liberty, netlists, SPEF, SDC)"
 	@echo "make views-check  the top's views timed against its sign-off report"
 	@echo "make picture    floorplan picture for the README, from the routed top"
 	@echo "make ci         the checks that CI runs on every landing"
@@ -74,7 +75,7 @@ top-eco1: top eco1-src
 
 # The top that the views and checks take: the released one (base) or its
 # ECO (eco1), and the flat GDS that goes with it
-TOP_VARIANT ?= base
+TOP_VARIANT ?= eco1
 top_results = $(FLOW_WORK)/top/results/asap7/pdcp_top/$(TOP_VARIANT)
 top_flat_gds = build/flat/$(if $(filter base,$(TOP_VARIANT)),pdcp_top_flat.gds,pdcp_top_$(TOP_VARIANT)_flat.gds)
 
@@ -178,7 +179,7 @@ standalone-sdc:
 
 # The top's hand-off views in a fresh timing session, against the sign-off's
 # figures of the same layout
-TOP_SIGNOFF ?= pdcp_top
+TOP_SIGNOFF ?= pdcp_top_eco1
 TOP_CONFIG ?= $(TOP_SIGNOFF)
 views-check:
 	LAYOUT_EXE=$(LAYOUT_EXE) python3 scripts/views_check.py --views build/views \
