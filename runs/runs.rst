@@ -481,4 +481,6 @@ views                  the hand-off views, loaded and timed against the sign-off
 flow-gate              the flow gate on the flow's own extracted wires, and its two pending rows
 flat-timing            the flat timing of the routed design, the clocks and the targets
 signoff-levels         the sign-off command's full runs on the routed slice and top
+eco1                   the ECO of release 1.2 on the routed top, its cells and figures
+eco1-function          the ECO's bench patch, and the runs that check it
 =====================  ===============================================================
