@@ -281,6 +281,7 @@ ci-checks:
 	$(MAKE) -C tests/cases/views_check all LAYOUT_EXE=$(LAYOUT_EXE)
 	$(MAKE) -C tests/cases/bus_report all LAYOUT_EXE=$(LAYOUT_EXE)
 	$(MAKE) -C tests/cases/drc_union all PYTHON_EXE=$(PYTHON_EXE)
+	$(MAKE) -C tests/cases/changed_windows all
 	scripts/check_floorplan.py --level slice --def $(call results,slice)/3_place.def \
 		--config flow/slice/config.mk --config build/flow/slice/plan/pdcp_slice.mk
 	scripts/check_floorplan.py --level top --def $(call results,top)/3_place.def \
