@@ -36,6 +36,12 @@ pdcp_top,setup_slack_ns,0.01904
 pdcp_top,synth_cells,20484
 pdcp_top,timed_endpoints,28212
 pdcp_top,wire_length_um,966871
+pdcp_top_eco1,bench_acks_per_offered_cycle,1
+pdcp_top_eco1,bench_ingress_beats_per_cycle,1
+pdcp_top_eco1,bench_lega_beats_per_burst_cycle,1
+pdcp_top_eco1,bench_legb_beats_per_burst_cycle,1
+pdcp_top_eco1,bench_read_latency_cycles,14
+pdcp_top_eco1,bench_read_latency_slice_spread_cycles,0
 pdcp_top_eco1,cell_area_um2,5678.05
 pdcp_top_eco1,core_area_um2,174002
 pdcp_top_eco1,die_area_um2,176024
@@ -44,6 +50,7 @@ pdcp_top_eco1,exceptions,5
 pdcp_top_eco1,hold_slack_ns,0.009837
 pdcp_top_eco1,max_delays_ns,9.16192
 pdcp_top_eco1,period_ns,0.9524
+pdcp_top_eco1,power_mw,453.841
 pdcp_top_eco1,setup_slack_ns,0.009146
 pdcp_top_eco1,synth_cells,20834
 pdcp_top_eco1,timed_endpoints,28468
