@@ -196,6 +196,12 @@ has not yet been given back. The cause is:
 * else 0 (delivered) when at least one leg reported it delivered,
 * else 1 (dropped).
 
+Each slice frees the storage of its released SDUs one at a time, at one chunk
+a frame, and takes the next one by entry (handle bits 7:0), lowest first. When
+the releases of one slice's SDUs start in the order of their entries, one at a
+time and with no leg pending, their handles are therefore returned in that
+order.
+
 Read legs
 ---------
 
@@ -258,6 +264,12 @@ A burst ends after the number of data beats asked for, or earlier at the SDU's
 last beat, which has ``legX_end`` high. ``legX_last`` is high on the burst's
 final beat in either case. ``legX_bytes`` is 0 on every beat but the SDU's
 last, which carries the byte count that PDCP gave with it.
+
+In a cycle without a beat, ``legX_data``, ``legX_kind``, ``legX_last``,
+``legX_end``, ``legX_bytes`` and ``legX_token`` are all 0. This holds from 8
+cycles after the first ``clk_core`` edge that samples ``rst_core_n`` low, through
+the reset and after it, and so in every cycle once the first core reset has
+acted.
 
 A burst is answered with a single error beat (kind 2, ``legX_last`` and
 ``legX_end`` high, data and ``legX_bytes`` zero) in place of its data when:
@@ -339,14 +351,19 @@ port                            dir  description
 
 A notice is owed to leg X for an SDU when:
 
-* the other leg reports it delivered while X is still pending, or
+* the other leg reports it delivered while the SDU is live and X is still
+  pending, or
 * its timer expires while X is still pending.
+
+A report that reaches the slice after the release has started owes no notice,
+so a delivery on one leg after the expiry brings the other leg no second
+notice.
 
 A notice is sent at most once per owed event, at most one per cycle per leg,
 and never waits behind data. A notice can arrive before PDCP has passed the
 handle to the leg (an expiry held over filling is applied when the handle is
 issued), after the leg's own report (a report takes up to 6 cycles to reach the
-slice), and twice for one SDU (an expiry, then the other leg's delivery). The
+slice), and twice for one SDU (the other leg's delivery, then an expiry). The
 leg ignores a notice for an SDU that it has already reported, and otherwise
 reports the SDU once it holds the handle. An owed notice is cancelled when leg X reports the
 SDU itself, and when the SDU's storage is released and the handle returned. A
@@ -482,3 +499,10 @@ chains hold the top's own flip-flops: three on ``clk_core`` and one on
 ``clk_axil``. Every flip-flop but those of the reset synchronizers is on a
 chain. Shift runs at 100 MHz on both clocks, with ``rst_core_n`` and
 ``rst_axil_n`` high. In function, hold ``scan_mode`` and ``scan_en`` low.
+
+While ``scan_mode`` is high, each reset is taken from its pin past its
+synchronizer. With ``scan_en`` low, a core reset then acts as in function
+(section `What each reset does`_), and the AXI4-Lite port refuses new
+transfers from the same ``clk_axil`` edge. The core logic leaves reset 2 cycles
+sooner, at most 6 cycles after the first ``clk_core`` edge that samples
+``rst_core_n`` high.
