@@ -295,6 +295,16 @@ module pdcp_tb;
       model.fail("axil_rdata is unknown while valid");
   endfunction
 
+  // Beat outputs of a leg that sends no beat
+  function automatic void check_beats_idle();
+    if (lega_valid === 1'b0 && {lega_data, lega_kind, lega_last, lega_end, lega_bytes, lega_token} !== '0)
+      model.fail($sformatf("leg A beat outputs not 0 without a beat (kind %b, last %b, end %b, bytes %h, token %h, data %h)",
+                           lega_kind, lega_last, lega_end, lega_bytes, lega_token, lega_data));
+    if (legb_valid === 1'b0 && {legb_data, legb_kind, legb_last, legb_end, legb_bytes, legb_token} !== '0)
+      model.fail($sformatf("leg B beat outputs not 0 without a beat (kind %b, last %b, end %b, bytes %h, token %h, data %h)",
+                           legb_kind, legb_last, legb_end, legb_bytes, legb_token, legb_data));
+  endfunction
+
   // ====================================================================
   // One clk_core cycle of the bench, run at the falling edge
 
@@ -349,8 +359,10 @@ module pdcp_tb;
 
     if (core_phase != PHASE_RUN && cycle >= core_reset_start + RESET_WINDOW)
       check_core_quiet();
-    if (reset_acted_once && !(core_phase != PHASE_RUN && cycle < core_reset_start + RESET_WINDOW))
+    if (reset_acted_once && !(core_phase != PHASE_RUN && cycle < core_reset_start + RESET_WINDOW)) begin
       check_known();
+      check_beats_idle();
+    end
 
     if (core_phase == PHASE_RUN && cycle == core_leave + 2)
       foreach (legs[i])
