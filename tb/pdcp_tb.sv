@@ -13,6 +13,9 @@ module pdcp_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int AXIL_RESET_CYCLES = 16;
 
+  // With scan_mode high the core reset skips its two synchronizer stages
+  localparam int SCAN_RESET_LEAVE = RESET_WINDOW - 2;
+
   // Four turns of the 64-row timer wheel and one tick. A pass of the wheel sweep holds every entry at
   // once, so the timer outlasts its 256 ticks. An SDU allocated in the frame of a row scan took its
   // start tick before that tick advanced, so this timer ends in the row being scanned.
@@ -33,12 +36,14 @@ module pdcp_tb;
   logic clk_axil;
   logic rst_core_n;
   logic rst_axil_n;
+  logic scan_mode;
 
   initial begin
     clk_core = 1'b0;
     clk_axil = 1'b0;
     rst_core_n = 1'b0;
     rst_axil_n = 1'b0;
+    scan_mode = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.9524;
     // Toggle clk_axil on every rising clk_core edge, in the same time step, so the two stay aligned.
@@ -187,7 +192,7 @@ module pdcp_tb;
     .axil_rready        (axil_rready),
     .axil_rdata         (axil_rdata),
     .axil_rresp         (axil_rresp),
-    .scan_mode          (1'b0),
+    .scan_mode          (scan_mode),
     .scan_en            (1'b0),
     .scan_in            ('0),
     .scan_out           ()
@@ -2088,7 +2093,58 @@ module pdcp_tb;
     note($sformatf("%0d of 24 accesses aborted by the AXI4-Lite reset", aborted));
     if (aborted == 0)
       model.fail("no access was aborted by the AXI4-Lite reset");
+    scan_mode_resets();
     check_counters("AXI4-Lite resets");
+  endtask
+
+  // Core resets with scan_mode high, each starting from four cycles before an access is offered
+  // to one cycle after. The reset then skips its synchronizer, so the port must refuse the access
+  // from the first edge and the core must leave reset two cycles sooner than in function.
+  task automatic scan_mode_resets();
+    pdcp_axil_op op;
+    int offset;
+    int refused;
+    note("core reset with scan_mode high around a write and a read");
+    scan_mode = 1'b1;
+    refused = 0;
+    for (int step = 0; step < 12; step++) begin
+      offset = step / 2 - 4;
+      wait_axil_edge();
+      op = new();
+      if (step % 2 == 0) begin
+        op.do_write = 1;
+        op.write_address = ADDR_BEARER + 12'h01C;
+        op.write_data = 32'h0002_0200 + 32'(step);
+      end else begin
+        op.do_read = 1;
+        op.read_address = ADDR_BEARER + 12'h01C;
+      end
+      if (offset >= 0) begin
+        axil.ops.push_back(op);
+        wait_cycles(offset);
+      end
+      fork
+        core_reset();
+        begin
+          if (offset < 0) begin
+            wait_cycles(-offset);
+            axil.ops.push_back(op);
+          end
+        end
+      join
+      if (core_leave > core_release + SCAN_RESET_LEAVE)
+        model.fail($sformatf("with scan_mode high the core left reset %0d cycles after the first edge that sampled rst_core_n high",
+                             core_leave - core_release));
+      wait_cycles(60);
+      if (!op.done)
+        model.fail($sformatf("an AXI4-Lite %s offered around a core reset with scan_mode high was never answered",
+                             op.do_write ? "write" : "read"));
+      if ((op.do_write ? op.write_response : op.read_response) == 2'b10)
+        refused++;
+    end
+    scan_mode = 1'b0;
+    note($sformatf("%0d of 12 accesses answered with SLVERR, the core out of reset %0d cycles after release",
+                   refused, core_leave - core_release));
   endtask
 
   // ---------------------------------------------------------------------
