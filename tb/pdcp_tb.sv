@@ -2681,14 +2681,16 @@ module pdcp_tb;
     for (int window = 1; window >= 0; window--) begin
       low = 128 * window;
 
-      // free the window's entries
+      // free the window's entries in order, one a cycle
       held.delete();
       foreach (holders[i])
         if (holders[i].sdu.state == SDU_LIVE && holders[i].sdu.handle >= low && holders[i].sdu.handle < low + 128)
           held.push_back(holders[i].sdu);
+      held.sort(s) with (s.handle);
       foreach (held[i])
         report_both(held[i], STATUS_DROPPED, STATUS_DROPPED, cycle + 1);
       wait_slice_empty(0, $sformatf("window %0d freed", window), ENTRIES - 128);
+      check_return_order(held, $sformatf("window %0d freed", window));
 
       for (int pass = 0; pass < 2; pass++) begin
         items.delete();
@@ -2830,6 +2832,18 @@ module pdcp_tb;
       legs[0].queue_report(held_sdus[i].handle, STATUS_DELIVERED, cycle + 1, held_sdus[i]);
     wait_quiet("fill");
     check_counters("fill");
+  endtask
+
+  // Handles released in the order of the list, one slice's entries in ascending order, must come
+  // back in that order, since the slice frees the lowest released entry first.
+  task automatic check_return_order(pdcp_sdu list[$], string what);
+    for (int i = 1; i < list.size(); i++)
+      if (list[i].return_cycle <= list[i - 1].return_cycle) begin
+        model.fail($sformatf("%s: %s came back in cycle %0d, not after %s (cycle %0d), whose release started first",
+                             what, list[i].name(), list[i].return_cycle, list[i - 1].name(),
+                             list[i - 1].return_cycle));
+        return;
+      end
   endtask
 
   // ---------------------------------------------------------------------
