@@ -669,7 +669,9 @@ package pdcp_ref_pkg;
       s.reported[leg] = 1;
       s.status[leg] = status;
       s.report_cycle[leg] = cycle;
-      if (status == STATUS_DELIVERED && s.serve[other] && !s.reported[other]) begin
+      // A delivery owes the other leg a notice only while the SDU is live, not once its expiry has
+      // surely started the release.
+      if (status == STATUS_DELIVERED && s.serve[other] && !s.reported[other] && !expiry_certain(s, cycle)) begin
         s.owed_delivery[other]++;
         if (s.owed_delivery[other] == 1) begin
           s.delivery_event[other] = cycle;

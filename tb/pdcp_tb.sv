@@ -2831,6 +2831,7 @@ module pdcp_tb;
     foreach (held_sdus[i])
       legs[0].queue_report(held_sdus[i].handle, STATUS_DELIVERED, cycle + 1, held_sdus[i]);
     wait_quiet("fill");
+    delivery_after_expiry();
     check_counters("fill");
   endtask
 
@@ -2844,6 +2845,50 @@ module pdcp_tb;
                              list[i - 1].return_cycle));
         return;
       end
+  endtask
+
+  // Every entry of every slice expires while both legs hold it. Once both notices have come and
+  // every release has surely started, leg A delivers each SDU and leg B drops it 64 cycles later.
+  // The release has begun, so the delivery owes leg B no second notice.
+  task automatic delivery_after_expiry();
+    pdcp_item item;
+    pdcp_sdu list[$];
+    longint settled;
+    longint bound;
+    bit waiting;
+    note("every entry of every slice expires, then leg A delivers it and leg B drops it");
+    reg_write(ADDR_TICK_PERIOD, 8);
+    calibrate_ticks(1);
+    set_bearer(15, 2, 1'b1, 1'b0);
+    for (int i = 0; i < ENTRIES * model.num_slices; i++)
+      item = send(16, 15, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+
+    // take the slices in turn, so that every slice frees its entries at once
+    for (int entry = 0; entry < ENTRIES; entry++)
+      for (int slice = 0; slice < model.num_slices; slice++)
+        if (model.by_handle[slice * ENTRIES + entry] != null)
+          list.push_back(model.by_handle[slice * ENTRIES + entry]);
+
+    // wait for both notices of every SDU, past the latest release
+    settled = 0;
+    foreach (list[i])
+      if (model.release_deadline(list[i]) > settled)
+        settled = model.release_deadline(list[i]);
+    bound = cycle + 8000;
+    do begin
+      wait_cycles(16);
+      waiting = cycle <= settled;
+      foreach (list[i])
+        if (list[i].notices[0] == 0 || list[i].notices[1] == 0)
+          waiting = 1;
+    end while (waiting && cycle < bound);
+
+    foreach (list[i]) begin
+      legs[0].queue_report(list[i].handle, STATUS_DELIVERED, cycle + 1, list[i]);
+      legs[1].queue_report(list[i].handle, STATUS_DROPPED, cycle + 64, list[i]);
+    end
+    wait_quiet("delivery after expiry");
   endtask
 
   // ---------------------------------------------------------------------
