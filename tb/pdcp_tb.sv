@@ -2462,8 +2462,71 @@ module pdcp_tb;
     note($sformatf("%0d reads with tokens of freed chunks, %0d with tokens of chunks of other SDUs", stale, taken));
     if (stale == 0 || taken == 0)
       model.fail("bench: the refill left no stale token of each kind to read");
+    refill_again(new_sdus);
     release_held(STATUS_DROPPED, 0);
     wait_slice_empty(0, "chunks of slice 0");
+  endtask
+
+  // The first refill reuses chunks of the released SDUs, and which ones depends on where the earlier
+  // steps left the chunk pool's pick. Free the first refill alone, refill its entries once more and
+  // read each new SDU with the token of the chunk that the first refill held in its entry, so the
+  // chunks that the first refill reused are read stale too.
+  task automatic refill_again(pdcp_sdu first[$]);
+    pdcp_item item;
+    pdcp_sdu live[$];
+    pdcp_sdu second[$];
+    bit used[CHUNKS];
+    int stale;
+    int taken;
+    int leg;
+    int chunk;
+    note("the refilled entries freed, refilled again and read with the tokens of the first refill");
+    foreach (first[i])
+      report_both(first[i], STATUS_DROPPED, STATUS_DROPPED, cycle + 1);
+    wait_slice_empty(0, "first refill released", model.held_in_slice[0] - first.size());
+    for (int i = 0; i < first.size(); i++)
+      item = send(16, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+    slice_sdus(0, live);
+    foreach (live[i])
+      if (live[i].beats == 1) begin
+        second.push_back(live[i]);
+        request_at(0, head_request(live[i], 0), cycle + 1);
+      end
+    wait_leg_idle(0, 20000);
+
+    // read each SDU of the second refill with the token of the first refill's chunk in its entry
+    foreach (used[c])
+      used[c] = 0;
+    foreach (live[i])
+      foreach (live[i].chunk_of[k])
+        if (live[i].chunk_of[k] >= 0)
+          used[live[i].chunk_of[k]] = 1;
+    foreach (used[c])
+      model.chunk_known_free[0][c] = !used[c];
+    stale = 0;
+    taken = 0;
+    leg = 0;
+    foreach (second[i])
+      foreach (first[j]) begin
+        chunk = first[j].chunk_of[0];
+        if (first[j].handle != second[i].handle || first[j].state != SDU_RETURNED || chunk < 0
+            || chunk == second[i].chunk_of[0])
+          continue;
+        if (used[chunk])
+          taken++;
+        else
+          stale++;
+        request_at(leg, {11'(second[i].handle), 1'b0, 8'(chunk), 2'd0, 10'd1}, cycle + 1);
+        leg = 1 - leg;
+      end
+    wait_leg_idle(0, 20000);
+    wait_leg_idle(1, 20000);
+    foreach (used[c])
+      model.chunk_known_free[0][c] = 0;
+    note($sformatf("%0d reads with tokens of freed chunks, %0d with tokens of chunks of other SDUs", stale, taken));
+    if (stale == 0)
+      model.fail("bench: the second refill left no stale token to read");
   endtask
 
   // Walk the entries of slice 0 in order, each SDU held so that the next takes the next entry.
