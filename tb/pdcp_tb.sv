@@ -26,7 +26,7 @@ module pdcp_tb;
   localparam int WINDOW_SWEEP_TIMER = 65;
 
   // Long enough to fill, drop and refill every entry within one tick
-  localparam int STALE_ROW_TICK = 8192;
+  localparam int STALE_ROW_TICK = 7424;
 
   // ====================================================================
   // Clocks and resets
