@@ -7,7 +7,7 @@
 # outputs equal from reset with registers free. Only exit 0 is a proof.
 
 set -u
-case_name=${1:?case: m14, m19, m93, m97-reader, m97-slice, m97-top, m102-entries, m102-slice, m102-top}
+case_name=${1:?case: m14, m19, m93, m97-reader, m97-slice, m97-top, m102-entries, m102-slice, m102-top, m101s2-entries}
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "${2:-$root/build/mutant_equiv}")/$case_name
 budget=${EQCHECK_BUDGET_S:-1200}
@@ -51,6 +51,10 @@ case $case_name in
   m102-entries|m102-slice|m102-top)
     edit_file=pdcp_slice_entries.sv
     edit='s/^      if \(state\[e\] == LIVE\) begin\n        \/\/ Delivery/      if ((e == MUTANT_ENTRY) & (state[e] == RELEASING) & ((a_taken[e] | b_taken[e]) & ~pend_a_next[e] & ~pend_b_next[e])) begin\n        release_start[e] = 1\x27b1;\n      end\n\n      if (state[e] == LIVE) begin\n        \/\/ Delivery/m' ;;
+  m101s2-entries)
+    top=pdcp_slice_entries; files="pdcp_slice_entries.sv pdcp_slice_picker.sv pdcp_slice_first16.sv"; constants=""
+    edit_file=pdcp_slice_entries.sv
+    edit='s/^      if \(live_hit\[e\]\) begin\n        state_next\[e\] = LIVE;/      if ((e == MUTANT_ENTRY) & (state[e] != LIVE) & (expire_hit[e] | ((a_taken[e] | b_taken[e]) & ~pend_a_next[e] & ~pend_b_next[e]))) begin\n        state_next[e] = RELEASING;\n      end\n\n      if (live_hit[e]) begin\n        state_next[e] = LIVE;/m' ;;
   *)
     echo "mutant_equiv: unknown case $case_name"; exit 4 ;;
 esac
@@ -73,7 +77,7 @@ for file in $files; do
 done
 perl -0pi -e "$edit" "$work/mutant/$edit_file"
 case $case_name in
-  m102-*) perl -0pi -e 's/(  localparam logic \[1:0\] FREE = 2.d0;)/  localparam int MUTANT_ENTRY = '"${MUTANT_ENTRY:-0}"';\n$1/' "$work/mutant/$edit_file" ;;
+  m101s2-*|m102-*) perl -0pi -e 's/(  localparam logic \[1:0\] FREE = 2.d0;)/  localparam int MUTANT_ENTRY = '"${MUTANT_ENTRY:-0}"';\n$1/' "$work/mutant/$edit_file" ;;
 esac
 if diff -q "$work/golden/$edit_file" "$work/mutant/$edit_file" > /dev/null; then
   echo "mutant_equiv: the change found nothing in $edit_file"; exit 4
