@@ -266,10 +266,10 @@ final beat in either case. ``legX_bytes`` is 0 on every beat but the SDU's
 last, which carries the byte count that PDCP gave with it.
 
 In a cycle without a beat, ``legX_data``, ``legX_kind``, ``legX_last``,
-``legX_end``, ``legX_bytes`` and ``legX_token`` are all 0. This holds from 8
-cycles after the first ``clk_core`` edge that samples ``rst_core_n`` low, through
-the reset and after it, and so in every cycle once the first core reset has
-acted.
+``legX_end``, ``legX_bytes`` and ``legX_token`` are all 0. Only before the
+first core reset, and in the first 8 cycles of each core reset (counted from
+the first ``clk_core`` edge that samples ``rst_core_n`` low), can they hold
+other values.
 
 A burst is answered with a single error beat (kind 2, ``legX_last`` and
 ``legX_end`` high, data and ``legX_bytes`` zero) in place of its data when:
@@ -503,6 +503,6 @@ chain. Shift runs at 100 MHz on both clocks, with ``rst_core_n`` and
 While ``scan_mode`` is high, each reset is taken from its pin past its
 synchronizer. With ``scan_en`` low, a core reset then acts as in function
 (section `What each reset does`_), and the AXI4-Lite port refuses new
-transfers from the same ``clk_axil`` edge. The core logic leaves reset 2 cycles
+transfers from the same ``clk_axil`` edge as in function. The core logic leaves reset 2 cycles
 sooner, at most 6 cycles after the first ``clk_core`` edge that samples
 ``rst_core_n`` high.
