@@ -7,7 +7,7 @@ BENCH := tb/pdcp_ref_model.sv tb/pdcp_agents.sv tb/pdcp_tb.sv
 
 # Case number, then the run that must fail on it. Every variable starts at all ones, as in the
 # sign-off's mutant runs, which decides case 6.
-CASES := 1:fill 2:fill 3:resets 4:fill 5:fill 6:timers 7:fill
+CASES := 1:fill 2:fill 3:resets 4:fill 5:fill 6:timers 7:fill 8:fill 9:fill 10:axil 11:latency
 
 .PHONY: all build
 

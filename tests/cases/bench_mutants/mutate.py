@@ -38,13 +38,41 @@ CHANGES = [
     ("pdcp_slice_wheel.sv",
      "merge_bit[e] = alloc_merge & (merge_entry == 8'(e)) & (merge_row == scan_tick[5:0]);",
      f"merge_bit[e] = (alloc_merge & (merge_entry == 8'(e)) & (merge_row == scan_tick[5:0])) ^ ({SELECT} == 7 && {SLICE} == 0 && e == 106);"),
+    # 8: entry 6 of slice 0 passed over by the free walk while any entry is walked
+    ("pdcp_slice_freewalk.sv",
+     "walking[e] = busy & (walk_entry == 8'(e));",
+     f"walking[e] = busy & ((walk_entry == 8'(e)) | ({SELECT} == 8 && {SLICE} == 0 && e == 6));"),
+    # 9: chunk 86 of slice 0 marked linked by every link write
+    ("pdcp_slice_pool.sv",
+     "link_hit[c] = link_valid & (link_chunk == 8'(c));",
+     f"link_hit[c] = link_valid & ((link_chunk == 8'(c)) | ({SELECT} == 9 && {SLICE} == 0 && c == 86));"),
+    # 10: the clk_axil copy of the core reset never asserts while scan_mode is high
+    ("pdcp_reset_sync.sv",
+     "assign rst_out = scan_mode ? !rst_in_n : !stage_n[1];",
+     f"assign rst_out = scan_mode ? (!rst_in_n && !({SELECT} == 10 && bench_axil_copy)) : !stage_n[1];"),
+    # 11: a_out_end of slice 5 set in reset
+    ("pdcp_slice.sv",
+     "      a_out_end <= 1'b0;",
+     f"      a_out_end <= ({SELECT} == 11 && {SLICE} == 5);"),
 ]
 
 # Modules that a change limits to one slice, and the line that their slice number goes above
 SLICE_ANCHORS = [
     ("pdcp_slice_entries.sv", "  localparam logic [1:0] FREE = 2'd0;"),
     ("pdcp_slice_wheel.sv", "  logic         scan_pending;"),
+    ("pdcp_slice_freewalk.sv", "  logic [255:0] walking;"),
+    ("pdcp_slice_pool.sv", "  logic [255:0] free_map;"),
+    ("pdcp_slice.sv", "  // Input flops"),
 ]
+
+# The reset synchronizer whose instance a change names, and the line that the flag goes above
+SYNC_ANCHOR = ("pdcp_reset_sync.sv", "  logic [1:0] stage_n;")
+
+SYNC_DECLARATION = """  // Whether this is the clk_axil copy of the core reset, for the bad cases
+  bit bench_axil_copy;
+  initial bench_axil_copy = bench_bad_case::in_path($sformatf("%m"), "u_core_reset_sync_axil");
+
+"""
 
 SLICE_DECLARATION = """  // Slice of this instance, for the bad cases
   int bench_slice;
@@ -69,6 +97,13 @@ package bench_bad_case;
         return path.substr(i + 8, i + 8).atoi();
     return -1;
   endfunction
+
+  function automatic bit in_path(string path, string name);
+    for (int i = 0; i + name.len() <= path.len(); i++)
+      if (path.substr(i, i + name.len() - 1) == name)
+        return 1;
+    return 0;
+  endfunction
 endpackage
 """
 
@@ -90,6 +125,8 @@ def main():
             print(f"bench_mutants: '{anchor}' found {text.count(anchor)} times in {file}")
             return 1
         path.write_text(text.replace(anchor, SLICE_DECLARATION + anchor))
+    path = out / SYNC_ANCHOR[0]
+    path.write_text(path.read_text().replace(SYNC_ANCHOR[1], SYNC_DECLARATION + SYNC_ANCHOR[1], 1))
 
     # Apply each change once, and fail on one that finds nothing
     for file, old, new in CHANGES:
