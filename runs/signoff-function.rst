@@ -544,6 +544,347 @@ Still open:
 * Not run on this bench: the gate-level runs, coverage and the four-state
   runs of a full sign-off, and the slice's default draw.
 
+Open behaviour settled on the release 1.1 bench
+-----------------------------------------------
+
+Four survivors of release 1.1 (commit ``27284c7``) were said to change the
+ports only where the interface specification leaves the behaviour open, so a
+bench written from it could not fail them. The specification now states each
+rule as the released RTL behaves, in the section where it belongs, and the
+bench checks it within its twelve runs. The released RTL passes every new
+check.
+
+.. list-table:: Behaviour settled
+   :header-rows: 1
+   :widths: 10 26 36 10 18
+
+   * - survivor
+     - change
+     - rule in the interface specification
+     - section
+     - run that checks it
+   * - top default 11
+     - the ``clk_axil`` copy of the core reset never asserts while
+       ``scan_mode`` is high
+     - while ``scan_mode`` is high each reset is taken from its pin. With
+       ``scan_en`` low a core reset acts as in function, the AXI4-Lite port
+       refuses new transfers from the same edge, and the core leaves reset 2
+       cycles sooner, at most 6 cycles after the first edge that samples
+       ``rst_core_n`` high
+     - Scan
+     - ``axil``
+   * - slice default 8
+     - ``walking[6]`` follows ``busy`` alone, so entry 6 is passed over while
+       any other entry is walked
+     - a slice frees its released SDUs one at a time, at one chunk a frame,
+       lowest entry first, so handles whose releases start in entry order
+       come back in that order
+     - Free port
+     - ``fill``
+   * - top seed 2, 26
+     - ``a_out_end`` of slice 5 set in reset, so ``lega_end`` is high through
+       a core reset
+     - every beat output of a leg is 0 in a cycle without a beat, from 8
+       cycles into a core reset on
+     - Data stream
+     - every run
+   * - top seed 2, 101
+     - ``state[e] == LIVE`` stuck at 1 for entry 188 of slice 2, in the
+       logic of ``state``
+     - a delivery owes the other leg a notice only while the SDU is live, so
+       a notice comes twice only as a delivery and then an expiry (the
+       specification had the order the other way round)
+     - Discard notices
+     - ``fill``
+
+New checks
+~~~~~~~~~~
+
+* *Beat outputs without a beat* (every run): from 8 cycles into each core
+  reset, including the power-up reset, a cycle in which ``legX_valid`` is low
+  must show ``legX_data``, ``legX_kind``, ``legX_last``, ``legX_end``,
+  ``legX_bytes`` and ``legX_token`` at 0.
+* *core reset with scan_mode high around a write and a read* (``axil``):
+  twelve core resets with ``scan_mode`` high and ``scan_en`` low, starting
+  from 4 cycles before a write or read is offered to 1 cycle after. The
+  existing check fails any access taken after the first ``clk_axil`` edge of
+  the reset, and the core must leave reset within 6 cycles. It left after 4
+  cycles by the bench's count, 2 fewer than in function.
+* *window sweep in entry order* (``fill``): each window of 128 entries of
+  slice 0 is freed by drops on both legs in one cycle per entry, in entry
+  order, and the handles must come back in that order.
+* *every entry of every slice expires, then leg A delivers it and leg B drops
+  it* (``fill``): 1,536 SDUs with a 2-tick timer expire while both legs hold
+  them. Once both notices of each have come and every release has surely
+  started, leg A delivers each SDU and leg B drops it 64 cycles later, taking
+  the slices in turn. The model now owes no notice for a delivery taken after
+  the expiry's latest start, so a second notice to leg B fails the run.
+
+Each rule was read from the RTL. The return order follows from the free walk
+and the free picker of each slice, which both take the lowest candidate
+entry.
+
+Mutant 101 of the seed-2 draw is not what the earlier analysis described (see
+`Survivors that remain`_). The mutant changes only ``state_next`` of entry
+188, and a releasing entry stays releasing whether or not the live branch
+runs, so it is equivalent. The equivalence check proves it (section `Proofs
+with the equivalence checker`_). The notice rule was settled all the same,
+because the specification gave the notice order that the RTL never makes.
+
+Slice survivor 25
+~~~~~~~~~~~~~~~~~
+
+Survivor 25 of the slice's default draw marks chunk 86 of slice 0 as linked at
+every link write (``link_hit[86]`` follows ``link_valid``). A read whose token
+names chunk 86 after it was freed then passes the ownership check if the
+reader's entry last owned it. It survived a clean run of ``make signoff
+SIGNOFF_FLAGS=--release`` on commit ``51f65d5``, and again on this branch
+before the changes:
+
+.. code-block:: text
+
+   signoff run signoff/pdcp_slice.toml --only mutants -j 4 --out build/signoff/mut-slice-default-base
+   note: survivor 8 (all): rtl/pdcp_slice_freewalk.sv:41: 'walk_entry == 8'(e)' stuck at 1, in the logic of freewalk.walking
+   note: survivor 25 (all): rtl/pdcp_slice_pool.sv:33: 'link_chunk == 8'(c)' stuck at 1, in the logic of pool.link_hit
+
+The slice's default draw on commit ``ab34c6a`` caught it (section `Results
+on the new bench`_). The mutant's own bench build was rebuilt with the
+testbench of commit ``c2cd597``, and ``fill`` failed on it:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 28009: leg A beat of kind 0 for handle 02b where an error beat was due
+
+Of the later changes to ``tb/``, ``e5c2292`` changes a comment and
+``3be2e47`` only ``timers``, so commit ``b64a218``, which put the window sweep
+into ``fill``, lost it. ``fill_chunks`` holds slice 0 in 128 SDUs of two
+chunks, frees half of them, refills the freed entries with 64 SDUs of one
+chunk, and reads each new SDU with the tokens of its entry's old SDU. Only
+the old chunks that the refill did not reuse are read stale, and which those
+are depends on where the earlier steps left the chunk pool's pick. On the
+current bench the refill took chunks 0 to 62 and 86, so entry 43 read chunk
+86 as a chunk of another SDU, which is an error beat with or without the
+mutant.
+
+``fill_chunks`` now frees the first refill alone, refills its entries once
+more and reads each new SDU with the token of the chunk that the first refill
+held in its entry. The second refill took the same chunks again except one,
+and that one read is stale:
+
+.. code-block:: text
+
+   fill: the refilled entries freed, refilled again and read with the tokens of the first refill
+   fill: 1 reads with tokens of freed chunks, 0 with tokens of chunks of other SDUs
+
+The window sweep's passes are unchanged, so slice seed-2 survivor 4 stays
+caught (case 7 of ``tests/cases/bench_mutants`` below). The stale-token reads
+reach 65 of the 256 chunks of slice 0. A link mark stuck at another chunk,
+such as one of chunks 0 to 62, would still go unseen.
+
+Results
+~~~~~~~
+
+The draws were repeated with the command's mutant runs on the final bench of
+this branch (commit ``6b49dbe``), with 4 threads:
+
+.. code-block:: text
+
+   signoff run signoff/pdcp_slice.toml --only mutants -j 4 --out build/signoff/mut-slice-default
+   signoff run signoff/pdcp_top.toml --only mutants --seed 2 -j 4 --out build/signoff/mut-top-seed2
+   signoff run signoff/pdcp_top.toml --only mutants -j 4 --out build/signoff/mut-top-default
+
+   pdcp_slice  PASS  mutants  2 of 2 items passed, 495 s
+   pdcp_top    PASS  mutants  2 of 2 items passed, 955 s   (seed 2)
+               note: survivor 1 (all): rtl/pdcp_hub_leg.sv:289: u_leg_a.prereserved inverted
+               note: survivor 96 (control): rtl/pdcp_slice_ingress.sv:72: 'chunk_start & beat_first' stuck at 1, in the logic of g_slice[4].u_slice.ingress.fill_entry
+               note: survivor 101 (control): rtl/pdcp_slice_entries.sv:137: 'state[e] == LIVE' stuck at 1 as the condition of 'if (state[e] == LIVE) begin', in the logic of g_slice[2].u_slice.entries.state_next
+   pdcp_top    PASS  mutants  2 of 2 items passed, 1059 s   (default seed)
+               note: survivor 14 (all): rtl/pdcp_axil_slave.sv:130: the case match for 'if (axil_awready) begin' stuck at 1, in the logic of u_axil.write_taken
+               note: survivor 19 (all): rtl/pdcp_sram_64x256.sv:12: ... stuck at 1 at pin clk of g_slice[3].u_slice.timers.macro
+               note: survivor 93 (control): rtl/pdcp_hub_leg.sv:303: bit 0 of a constant inverted in '(head_beats == 10'd0) ? DRAIN : RUN', in the logic of u_leg_b.state
+               note: survivor 97 (control): rtl/pdcp_slice_reader.sv:167: g_slice[3].u_slice.reader_b.data_go stuck at 1 as the condition of 'if (data_go) begin', in the logic of ...chunk_first
+
+=======================  ============  ========================  ========================
+level and seed           draw          before                    after
+=======================  ============  ========================  ========================
+slice, default seed      all modules   28 of 30 (93.3%)          30 of 30 (100%)
+slice, default seed      control       20 of 20 (100%)           20 of 20 (100%)
+top, seed 2              all modules   28 of 30 (93.3%)          29 of 30 (96.7%)
+top, seed 2              control       18 of 20 (90%)            18 of 20 (90%)
+top, default seed        all modules   27 of 30 (90%)            28 of 30 (93.3%)
+top, default seed        control       17 of 20 (85%)            18 of 20 (90%)
+=======================  ============  ========================  ========================
+
+The slice's figures before come from its run on commit ``6544552`` above, the
+top's default draw from commit ``dff6f90`` (section `Figures`_) and the top's
+seed-2 draw from commit ``ab34c6a`` (section `Results on the new bench`_).
+
+The survivors now fail with these lines (from ``mutants/runs/NUMBER.log``):
+
+.. code-block:: text
+
+   slice 8   test=fill   BENCH FAIL cycle 25880: window 0 freed: SDU 2311 (handle 007) came back in cycle 25153, not after SDU 2310 (handle 006) (cycle 25627), whose release started first
+   slice 25  test=fill   BENCH FAIL cycle 40205: leg A beat of kind 0 for handle 000 where an error beat was due
+   top 26    test=latency  BENCH FAIL cycle 8: leg A beat outputs not 0 without a beat (kind 00, last 0, end 1, bytes 0, token 000, data 00000000000000000000000000000000)
+   top 11    test=axil     BENCH FAIL cycle 6662: the AXI4-Lite port accepted an access 2 clk_axil cycles into a core reset
+   top 102   test=fill     BENCH FAIL cycle 100843: leg B notice 2 for SDU 6927 (handle 241), but 1 owed (delivery 0, timer 2, expiry from cycle 98102)
+
+Survivor 102 of the top's default draw, taken for equivalent (section `Why
+each change is equivalent or undefined`_), is caught too. It asserts
+``release_start`` of entry 65 of slice 2 again when a report clears the last
+pending leg of the releasing entry. In the new ``fill`` round it gave leg B
+a second notice for handle 241 after the expiry, so the change reaches the
+ports, and the reasoning that ``release_start`` only clears a bit that is
+already 0 was wrong. How the second release start leads to the notice was
+not traced.
+
+Bench mutant cases
+~~~~~~~~~~~~~~~~~~
+
+``tests/cases/bench_mutants`` holds four more survivors, built by hand into
+the copy of the RTL, each limited to its own slice or instance: case 8 is
+slice survivor 8 (entry 6 of slice 0), case 9 slice survivor 25 (chunk 86 of
+slice 0), case 10 top survivor 11 (the ``u_core_reset_sync_axil`` instance
+alone), and case 11 top seed-2 survivor 26 (slice 5). Seed-2 survivor 101 is
+equivalent and has no case. The case passed on the final bench, with its
+build target run first and its C++ compile finished apart with two threads
+(``make -C tests/cases/bench_mutants all -o build``):
+
+.. code-block:: text
+
+   bench_mutants: case 7, test fill
+   BENCH FAIL cycle 27024: leg A has no notice for SDU 3050 (handle 06a) by cycle 27008, whose timer of 65 ticks ran out by cycle 26892
+   bench_mutants: case 8, test fill
+   BENCH FAIL cycle 25880: window 0 freed: SDU 2311 (handle 007) came back in cycle 25153, not after SDU 2310 (handle 006) (cycle 25627), whose release started first
+   bench_mutants: case 9, test fill
+   BENCH FAIL cycle 40205: leg A beat of kind 0 for handle 000 where an error beat was due
+   bench_mutants: case 10, test axil
+   BENCH FAIL cycle 6662: the AXI4-Lite port accepted an access 2 clk_axil cycles into a core reset
+   bench_mutants: case 11, test latency
+   BENCH FAIL cycle 8: leg A beat outputs not 0 without a beat (kind 00, last 0, end 1, bytes 0, token 000, data 00000000000000000000000000000000)
+   bench_mutants: PASS
+
+Cases 1 to 6 failed as before, case 5 now in cycle 102122 and case 6 in
+cycle 33669.
+
+Bench time
+~~~~~~~~~~
+
+The new steps cost 7,006 cycles (fill 5,808 and axil 1,198), and a shorter
+long tick in ``timers`` (7,424 cycles in place of 8,192, above the 6,968 that
+its refill takes) saves 768. The seconds come from the two benches built
+alike with Verilator and run in turns, each run of the old bench followed by
+the same run of the new one, on a machine under a load of about 17 on its 15
+cores, so they vary by up to 0.7 s a run:
+
+==========  =============  ============  ==========  =========
+run         cycles before  cycles after  s before    s after
+==========  =============  ============  ==========  =========
+workload    8,508          8,508         1.2         1.1
+latency     5,181          5,181         0.7         0.7
+events      11,738         11,738        1.5         1.5
+timers      37,508         36,740        5.4         5.3
+storm       8,898          8,898         1.6         1.3
+limits      25,400         25,400        3.4         3.5
+resets      23,098         23,098        3.0         3.7
+axil        6,550          7,748         1.0         1.0
+registers   7,900          7,900         1.0         1.4
+random 1    29,810         29,810        4.3         3.8
+random 2    23,440         23,440        2.9         3.0
+fill        96,350         102,158       15.5        15.0
+total       284,381        290,619       41.5        41.3
+==========  =============  ============  ==========  =========
+
+The cycles grew by 2.2%, so at the old bench's speed the twelve runs take
+about 42.4 s, still over the 40 s that the command asks for. The simulation
+spends about 77% of its time in the slices' sequential logic, so only fewer
+cycles would help. No step was cut, because the records do not show which
+mutants each step alone catches.
+
+Proofs with the equivalence checker
+-----------------------------------
+
+Survivors 14, 19, 93, 97 and 102 of the top's default draw were called
+equivalent by reasoning and by assertions in a scratch build. Each was tried
+with eqcheck, the mutant built by hand in a copy of the RTL, synthesized, and
+compared with the released unit from its reset, registers free, and
+``scan_en`` held at 0 (``tools/mutant_equiv.sh``, where the exact commands
+stand). The smallest unit was tried first, and the enclosing slice where the
+claim needs more than the module. Only exit 0 is a proof.
+
+.. list-table:: Equivalence attempts
+   :header-rows: 1
+   :widths: 8 18 8 66
+
+   * - survivor
+     - unit
+     - exit
+     - result
+   * - 14
+     - ``pdcp_axil_slave``
+     - 0
+     - proved: "EQUIVALENT (exit 0): the Lean checker accepted the
+       certificate of mode reset, with registers free", in 1 s
+   * - 19
+     - ``pdcp_sram_64x256``
+     - 1
+     - not proved, and not equivalent from a zero start: the difference is
+       at the memory's clock pin (``macro.clk``). The mutant passes the
+       command only because its runs start the memory's output at all ones
+   * - 93
+     - ``pdcp_hub_leg`` (leg B's parameters)
+     - 2
+     - not proved: "INCONCLUSIVE (exit 2): budget-exhausted ... no relation
+       between the registers was found" after 393 s of a 600 s budget. With
+       1,800 s and one thread the search ended after 1,159 s with "no-proof
+       no relation between the registers was found". The mutant's state code
+       3 stands for the released ``DRAIN``, and the search pairs registers
+       one to one, which does not express that
+   * - 97
+     - ``pdcp_slice_reader``, ``pdcp_slice``
+     - 1, 1
+     - not proved: both units differ at a beat output (``out_end``,
+       ``b_out_end``) for command sequences that the hub never sends. The
+       claim rests on the hub's order of commands, so only the top could
+       prove it, which was not tried (see below)
+   * - 102
+     - ``pdcp_slice_entries``, ``pdcp_slice``
+     - 1, 2
+     - not proved: the entries module differs at its output
+       ``release_start[65]``. The slice ran out of its 1,500 s budget
+       ("INCONCLUSIVE (exit 2) ... no relation between the registers was
+       found"), having seen only ``wheel.queued[65]`` differ, at no port.
+       The new ``fill`` round shows it is not equivalent (above)
+   * - seed-2 101
+     - ``pdcp_slice_entries``
+     - 0
+     - proved: "EQUIVALENT (exit 0): the Lean checker accepted the
+       certificate of mode reset, with registers free", in 6 s
+
+A proof from reset shows the claim for every input sequence after the reset,
+which covers every run of the bench. 14 and seed-2 101 move from
+"equivalent by reasoning" to proved, and are no longer survivors to answer.
+19, 93 and 97 stay listed as survivors with their earlier verdicts, which
+still rest on reasoning and assertions, and 102 is now caught. The top was
+not tried for 97: eqcheck's relation search ran out of its budget on the
+slice alone for 102, and the top holds six slices and the hub.
+
+Still open
+~~~~~~~~~~
+
+* Survivors 19, 93 and 97 of the top's default draw stay, not proved: 19
+  differs from a zero start, eqcheck found no relation for 93, and 97 rests
+  on the hub's order of commands, which only the top holds. Seed-2 survivors
+  1 and 96 of the top and 31 and 101 of the slice were not tried.
+* The stale-token reads of ``fill`` reach 65 of the 256 chunks of slice 0.
+* The twelve runs take about 42 s, over the 40 s that the command asks for.
+* The intermediate commits of the bench were not run one by one. The final
+  bench passes all twelve runs in Verilator and the four-state runs of
+  ``resets``, ``latency``, ``events`` and ``axil`` (``make sim-4state``).
+* Not run on this bench: the slice's seed-2 draw, the gate-level runs and
+  coverage of a full sign-off, and ``fill`` and ``timers`` in the four-state
+  simulator.
+
 First function run in CI
 ------------------------
 
