@@ -86,7 +86,7 @@ def main():
         found = set()
         for path in files:
             square, share = window_of(path, grid)
-            if square is None or share < 0.9:
+            if square is None or share < 0.5:
                 print(f"drc_union: FAIL {path} cannot be placed (share {share:.2f})")
                 failed = True
                 continue

@@ -13,6 +13,9 @@ module pdcp_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int AXIL_RESET_CYCLES = 16;
 
+  // With scan_mode high the core reset skips its two synchronizer stages
+  localparam int SCAN_RESET_LEAVE = RESET_WINDOW - 2;
+
   // Four turns of the 64-row timer wheel and one tick. A pass of the wheel sweep holds every entry at
   // once, so the timer outlasts its 256 ticks. An SDU allocated in the frame of a row scan took its
   // start tick before that tick advanced, so this timer ends in the row being scanned.
@@ -23,7 +26,7 @@ module pdcp_tb;
   localparam int WINDOW_SWEEP_TIMER = 65;
 
   // Long enough to fill, drop and refill every entry within one tick
-  localparam int STALE_ROW_TICK = 8192;
+  localparam int STALE_ROW_TICK = 7424;
 
   // ====================================================================
   // Clocks and resets
@@ -33,12 +36,14 @@ module pdcp_tb;
   logic clk_axil;
   logic rst_core_n;
   logic rst_axil_n;
+  logic scan_mode;
 
   initial begin
     clk_core = 1'b0;
     clk_axil = 1'b0;
     rst_core_n = 1'b0;
     rst_axil_n = 1'b0;
+    scan_mode = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.9524;
     // Toggle clk_axil on every rising clk_core edge, in the same time step, so the two stay aligned.
@@ -187,7 +192,7 @@ module pdcp_tb;
     .axil_rready        (axil_rready),
     .axil_rdata         (axil_rdata),
     .axil_rresp         (axil_rresp),
-    .scan_mode          (1'b0),
+    .scan_mode          (scan_mode),
     .scan_en            (1'b0),
     .scan_in            ('0),
     .scan_out           ()
@@ -295,6 +300,16 @@ module pdcp_tb;
       model.fail("axil_rdata is unknown while valid");
   endfunction
 
+  // Beat outputs of a leg that sends no beat
+  function automatic void check_beats_idle();
+    if (lega_valid === 1'b0 && {lega_data, lega_kind, lega_last, lega_end, lega_bytes, lega_token} !== '0)
+      model.fail($sformatf("leg A beat outputs not 0 without a beat (kind %b, last %b, end %b, bytes %h, token %h, data %h)",
+                           lega_kind, lega_last, lega_end, lega_bytes, lega_token, lega_data));
+    if (legb_valid === 1'b0 && {legb_data, legb_kind, legb_last, legb_end, legb_bytes, legb_token} !== '0)
+      model.fail($sformatf("leg B beat outputs not 0 without a beat (kind %b, last %b, end %b, bytes %h, token %h, data %h)",
+                           legb_kind, legb_last, legb_end, legb_bytes, legb_token, legb_data));
+  endfunction
+
   // ====================================================================
   // One clk_core cycle of the bench, run at the falling edge
 
@@ -349,8 +364,10 @@ module pdcp_tb;
 
     if (core_phase != PHASE_RUN && cycle >= core_reset_start + RESET_WINDOW)
       check_core_quiet();
-    if (reset_acted_once && !(core_phase != PHASE_RUN && cycle < core_reset_start + RESET_WINDOW))
+    if (reset_acted_once && !(core_phase != PHASE_RUN && cycle < core_reset_start + RESET_WINDOW)) begin
       check_known();
+      check_beats_idle();
+    end
 
     if (core_phase == PHASE_RUN && cycle == core_leave + 2)
       foreach (legs[i])
@@ -2076,7 +2093,58 @@ module pdcp_tb;
     note($sformatf("%0d of 24 accesses aborted by the AXI4-Lite reset", aborted));
     if (aborted == 0)
       model.fail("no access was aborted by the AXI4-Lite reset");
+    scan_mode_resets();
     check_counters("AXI4-Lite resets");
+  endtask
+
+  // Core resets with scan_mode high, each starting from four cycles before an access is offered
+  // to one cycle after. The reset then skips its synchronizer, so the port must refuse the access
+  // from the first edge and the core must leave reset two cycles sooner than in function.
+  task automatic scan_mode_resets();
+    pdcp_axil_op op;
+    int offset;
+    int refused;
+    note("core reset with scan_mode high around a write and a read");
+    scan_mode = 1'b1;
+    refused = 0;
+    for (int step = 0; step < 12; step++) begin
+      offset = step / 2 - 4;
+      wait_axil_edge();
+      op = new();
+      if (step % 2 == 0) begin
+        op.do_write = 1;
+        op.write_address = ADDR_BEARER + 12'h01C;
+        op.write_data = 32'h0002_0200 + 32'(step);
+      end else begin
+        op.do_read = 1;
+        op.read_address = ADDR_BEARER + 12'h01C;
+      end
+      if (offset >= 0) begin
+        axil.ops.push_back(op);
+        wait_cycles(offset);
+      end
+      fork
+        core_reset();
+        begin
+          if (offset < 0) begin
+            wait_cycles(-offset);
+            axil.ops.push_back(op);
+          end
+        end
+      join
+      if (core_leave > core_release + SCAN_RESET_LEAVE)
+        model.fail($sformatf("with scan_mode high the core left reset %0d cycles after the first edge that sampled rst_core_n high",
+                             core_leave - core_release));
+      wait_cycles(60);
+      if (!op.done)
+        model.fail($sformatf("an AXI4-Lite %s offered around a core reset with scan_mode high was never answered",
+                             op.do_write ? "write" : "read"));
+      if ((op.do_write ? op.write_response : op.read_response) == 2'b10)
+        refused++;
+    end
+    scan_mode = 1'b0;
+    note($sformatf("%0d of 12 accesses answered with SLVERR, the core out of reset %0d cycles after release",
+                   refused, core_leave - core_release));
   endtask
 
   // ---------------------------------------------------------------------
@@ -2394,8 +2462,71 @@ module pdcp_tb;
     note($sformatf("%0d reads with tokens of freed chunks, %0d with tokens of chunks of other SDUs", stale, taken));
     if (stale == 0 || taken == 0)
       model.fail("bench: the refill left no stale token of each kind to read");
+    refill_again(new_sdus);
     release_held(STATUS_DROPPED, 0);
     wait_slice_empty(0, "chunks of slice 0");
+  endtask
+
+  // The first refill reuses chunks of the released SDUs, and which ones depends on where the earlier
+  // steps left the chunk pool's pick. Free the first refill alone, refill its entries once more and
+  // read each new SDU with the token of the chunk that the first refill held in its entry, so the
+  // chunks that the first refill reused are read stale too.
+  task automatic refill_again(pdcp_sdu first[$]);
+    pdcp_item item;
+    pdcp_sdu live[$];
+    pdcp_sdu second[$];
+    bit used[CHUNKS];
+    int stale;
+    int taken;
+    int leg;
+    int chunk;
+    note("the refilled entries freed, refilled again and read with the tokens of the first refill");
+    foreach (first[i])
+      report_both(first[i], STATUS_DROPPED, STATUS_DROPPED, cycle + 1);
+    wait_slice_empty(0, "first refill released", model.held_in_slice[0] - first.size());
+    for (int i = 0; i < first.size(); i++)
+      item = send(16, 0, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+    slice_sdus(0, live);
+    foreach (live[i])
+      if (live[i].beats == 1) begin
+        second.push_back(live[i]);
+        request_at(0, head_request(live[i], 0), cycle + 1);
+      end
+    wait_leg_idle(0, 20000);
+
+    // read each SDU of the second refill with the token of the first refill's chunk in its entry
+    foreach (used[c])
+      used[c] = 0;
+    foreach (live[i])
+      foreach (live[i].chunk_of[k])
+        if (live[i].chunk_of[k] >= 0)
+          used[live[i].chunk_of[k]] = 1;
+    foreach (used[c])
+      model.chunk_known_free[0][c] = !used[c];
+    stale = 0;
+    taken = 0;
+    leg = 0;
+    foreach (second[i])
+      foreach (first[j]) begin
+        chunk = first[j].chunk_of[0];
+        if (first[j].handle != second[i].handle || first[j].state != SDU_RETURNED || chunk < 0
+            || chunk == second[i].chunk_of[0])
+          continue;
+        if (used[chunk])
+          taken++;
+        else
+          stale++;
+        request_at(leg, {11'(second[i].handle), 1'b0, 8'(chunk), 2'd0, 10'd1}, cycle + 1);
+        leg = 1 - leg;
+      end
+    wait_leg_idle(0, 20000);
+    wait_leg_idle(1, 20000);
+    foreach (used[c])
+      model.chunk_known_free[0][c] = 0;
+    note($sformatf("%0d reads with tokens of freed chunks, %0d with tokens of chunks of other SDUs", stale, taken));
+    if (stale == 0)
+      model.fail("bench: the second refill left no stale token to read");
   endtask
 
   // Walk the entries of slice 0 in order, each SDU held so that the next takes the next entry.
@@ -2613,14 +2744,16 @@ module pdcp_tb;
     for (int window = 1; window >= 0; window--) begin
       low = 128 * window;
 
-      // free the window's entries
+      // free the window's entries in order, one a cycle
       held.delete();
       foreach (holders[i])
         if (holders[i].sdu.state == SDU_LIVE && holders[i].sdu.handle >= low && holders[i].sdu.handle < low + 128)
           held.push_back(holders[i].sdu);
+      held.sort(s) with (s.handle);
       foreach (held[i])
         report_both(held[i], STATUS_DROPPED, STATUS_DROPPED, cycle + 1);
       wait_slice_empty(0, $sformatf("window %0d freed", window), ENTRIES - 128);
+      check_return_order(held, $sformatf("window %0d freed", window));
 
       for (int pass = 0; pass < 2; pass++) begin
         items.delete();
@@ -2761,7 +2894,64 @@ module pdcp_tb;
     foreach (held_sdus[i])
       legs[0].queue_report(held_sdus[i].handle, STATUS_DELIVERED, cycle + 1, held_sdus[i]);
     wait_quiet("fill");
+    delivery_after_expiry();
     check_counters("fill");
+  endtask
+
+  // Handles released in the order of the list, one slice's entries in ascending order, must come
+  // back in that order, since the slice frees the lowest released entry first.
+  task automatic check_return_order(pdcp_sdu list[$], string what);
+    for (int i = 1; i < list.size(); i++)
+      if (list[i].return_cycle <= list[i - 1].return_cycle) begin
+        model.fail($sformatf("%s: %s came back in cycle %0d, not after %s (cycle %0d), whose release started first",
+                             what, list[i].name(), list[i].return_cycle, list[i - 1].name(),
+                             list[i - 1].return_cycle));
+        return;
+      end
+  endtask
+
+  // Every entry of every slice expires while both legs hold it. Once both notices have come and
+  // every release has surely started, leg A delivers each SDU and leg B drops it 64 cycles later.
+  // The release has begun, so the delivery owes leg B no second notice.
+  task automatic delivery_after_expiry();
+    pdcp_item item;
+    pdcp_sdu list[$];
+    longint settled;
+    longint bound;
+    bit waiting;
+    note("every entry of every slice expires, then leg A delivers it and leg B drops it");
+    reg_write(ADDR_TICK_PERIOD, 8);
+    calibrate_ticks(1);
+    set_bearer(15, 2, 1'b1, 1'b0);
+    for (int i = 0; i < ENTRIES * model.num_slices; i++)
+      item = send(16, 15, plan_of(POL_NONE, POL_NONE));
+    wait_issued(item);
+
+    // take the slices in turn, so that every slice frees its entries at once
+    for (int entry = 0; entry < ENTRIES; entry++)
+      for (int slice = 0; slice < model.num_slices; slice++)
+        if (model.by_handle[slice * ENTRIES + entry] != null)
+          list.push_back(model.by_handle[slice * ENTRIES + entry]);
+
+    // wait for both notices of every SDU, past the latest release
+    settled = 0;
+    foreach (list[i])
+      if (model.release_deadline(list[i]) > settled)
+        settled = model.release_deadline(list[i]);
+    bound = cycle + 8000;
+    do begin
+      wait_cycles(16);
+      waiting = cycle <= settled;
+      foreach (list[i])
+        if (list[i].notices[0] == 0 || list[i].notices[1] == 0)
+          waiting = 1;
+    end while (waiting && cycle < bound);
+
+    foreach (list[i]) begin
+      legs[0].queue_report(list[i].handle, STATUS_DELIVERED, cycle + 1, list[i]);
+      legs[1].queue_report(list[i].handle, STATUS_DROPPED, cycle + 64, list[i]);
+    end
+    wait_quiet("delivery after expiry");
   endtask
 
   // ---------------------------------------------------------------------
