@@ -32,7 +32,7 @@
          credits_given[leg] = 0;
          beats_spent[leg] = 0;
          last_burst_end[leg] = leave - 1;
-@@ -1117,12 +1125,12 @@
+@@ -1119,12 +1127,12 @@
        word = {address[11:2], 2'b00};
        value = '0;
        if (word == ADDR_ID)
@@ -47,7 +47,7 @@
          return 0;
        return 1;
      endfunction
-@@ -1137,10 +1145,20 @@
+@@ -1139,10 +1147,20 @@
          ADDR_DROPPED_REPORTS_B: return dropped_reports[1];
          ADDR_ERROR_BEATS_A: return error_beats[0];
          ADDR_ERROR_BEATS_B: return error_beats[1];
@@ -70,7 +70,7 @@
        word = {address[11:2], 2'b00};
 --- a/tb/pdcp_tb.sv
 +++ b/tb/pdcp_tb.sv
-@@ -444,6 +444,7 @@
+@@ -461,6 +461,7 @@
      // Watch the outputs
      if (core_run) begin
        model.check_handle_deadline();
@@ -78,7 +78,7 @@
        if (pdcp_handle_valid === 1'b1) begin
          s = model.handle_issued(int'(pdcp_handle));
          if (s != null) begin
-@@ -793,20 +794,22 @@
+@@ -810,20 +811,22 @@
    task automatic read_id();
      logic [31:0] value;
      reg_read(ADDR_ID, value, 0);
@@ -104,7 +104,7 @@
        reg_read(address, value);
        expected = model.counter_value(address);
        if (value != 32'(expected))
-@@ -815,6 +818,8 @@
+@@ -832,6 +835,8 @@
      note($sformatf("%s: counters match (SDUs %0d, freed %0d/%0d/%0d, dropped reports %0d/%0d, error beats %0d/%0d)",
                     when, model.sdus_in, model.freed[0], model.freed[1], model.freed[2], model.dropped_reports[0],
                     model.dropped_reports[1], model.error_beats[0], model.error_beats[1]));
@@ -113,7 +113,7 @@
    endtask
  
    // Find where ticks start by polling TICK_NOW, once the written period is in effect.
-@@ -2088,8 +2093,9 @@
+@@ -2156,8 +2161,9 @@
      pdcp_plan plan;
      pdcp_sdu s;
      logic [31:0] value;
@@ -125,7 +125,7 @@
      power_up();
  
      // read the reset values
-@@ -2217,12 +2223,44 @@
+@@ -2285,12 +2291,44 @@
      end
      wait_quiet("mixed traffic", 40000);
      check_counters("mixed traffic");
