@@ -9,6 +9,16 @@ your grid to its straps on M8 and M9. Its behaviour at the ports and registers
 is specified in the "Interface" chapter, and its floorplan and clocking in the
 "Specification" chapter.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional ECO on the routed top: the
+notice counters ``NOTICES_A`` and ``NOTICES_B`` and the revision field in
+``ID`` (see the "Interface" chapter, section Registers). The block's
+outline, pins, pin order and ports are those of release 1.1, and so are the
+slice's views, so you can replace a release 1.1 block with it in place. The
+top's netlist, GDS, SPEF, Liberty views and constraints are new.
+
 Deliverables
 ------------
 
@@ -72,20 +82,20 @@ constraints declare ``clk_axil`` as a clock of its own on its port, with twice
 the period and its first rising edge at time zero, and time the paths between
 the two clocks as synchronous. No path inside the block leads from one clock
 port to the other, so a generated clock is not used. Any offset that your tree
-leaves between the two pins comes off the slack of those paths. The top's
-worst slacks are +19.0 ps for setup and +9.6 ps for hold (top run 60).
+leaves between the two pins comes off the slack of those paths. The ECO'd
+top's worst slacks are +9.1 ps for setup and +9.8 ps for hold (record eco1).
 
 Both clocks enter at the southeast corner and reach the port registers on the
-west edge through the block's own tree. The flat timing of top run 60 with
-slice run 12 measures this insertion delay (record flat-timing):
+west edge through the block's own tree. The flat timing of the ECO'd top
+with slice run 12 measures this insertion delay (record eco1):
 
 ============  ======  ==================  ==========  =========  ======
 clock         corner  insertion (ps)      mean (ps)   skew (ps)  limit
 ============  ======  ==================  ==========  =========  ======
-``clk_core``  slow    511.1 to 626.0      557.5       114.9      650 ps
-``clk_axil``  slow    538.1 to 577.3      556.6       39.2       760 ps
+``clk_core``  slow    511.1 to 626.2      557.5       115.1      650 ps
+``clk_axil``  slow    538.1 to 577.3      557.0       39.2       760 ps
 ``clk_core``  fast    348.1 to 423.2      389.8       75.1
-``clk_axil``  fast    349.5 to 385.0      378.4       35.5
+``clk_axil``  fast    349.5 to 385.3      378.6       35.8
 ============  ======  ==================  ==========  =========  ======
 
 Both clocks meet their insertion and skew limits. Plan your tree with the
@@ -165,8 +175,8 @@ route your signals over it.
 
 The sign-off measures the power at the typical corner with the activity of
 the testbench's sustained workload. A slice draws 71.8 mW (release run of
-slice run 12). The block draws 453.7 mW in all, that is about 650 mA at 0.70 V
-(release run of top run 60). The SRAMs' share rests on their typical-only
+slice run 12). The ECO'd block draws 453.8 mW in all, that is about 650 mA
+at 0.70 V (record eco1). The SRAMs' share rests on their typical-only
 views, so both figures are estimates.
 
 The static IR drop limit is 2.5% of the supply on each rail. Inside the block
@@ -188,7 +198,7 @@ top of these and is not part of the 2.5%.
 Scan
 ----
 
-The block has 28 scan chains with 52,352 flip-flops in all. Each chain holds
+The block has 28 scan chains with 52,416 flip-flops in all. Each chain holds
 at most 2,000 flip-flops of one clock domain. Every flip-flop is on a chain
 except those of the three reset synchronizers (six in all).
 
@@ -196,7 +206,8 @@ except those of the three reset synchronizers (six in all).
 chains       flip-flops of        clock         length
 ===========  ===================  ============  ==============================
 0 to 23      slice s, chain 4s+k  ``clk_core``  1,935 or 1,936
-24 to 26     the top              ``clk_core``  1,920 or 1,921
+24 to 26     the top              ``clk_core``  1,920 or 1,921, and 1,984 on the chain
+                                                that holds the notice counters
 27           the top              ``clk_axil``  132
 ===========  ===================  ============  ==============================
 
@@ -210,7 +221,7 @@ shift                    ``scan_mode`` and ``scan_en`` high, both clocks at 100 
 
 ``scan_en`` is also the test enable of each clock gate, and gated flip-flops
 shift with the rest. A shift simulation of the routed netlists of slice run
-12 and top run 60 in the release run passes a pattern through every chain.
+12 and the ECO'd top passes a pattern through every chain.
 The block is timed in ``func`` and ``shift`` only, and no capture mode or
 test pattern is delivered.
 
@@ -235,7 +246,6 @@ Known limitations
 * The SRAM views are typical-only. Timing and power figures that rest on them
   are estimates, and the SRAMs are derated by 10% in timing.
 * The DRC deck samples windows: 354 of the top's 1,768 and 51 of the
-  slice's 252 in each run. The release run and four more draws at each
-  level passed (record signoff-levels). The top's five draws together
-  reached about 728 of its windows, so about 1,040 have not been checked.
+  slice's 252 in each run. Record signoff-levels gives the draws of release
+  1.2 and the windows that they reached at each level.
 * The views are built for six slices only.
