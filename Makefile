@@ -247,8 +247,8 @@ ci-flow-top: ci-flow-slice
 	$(ci_gate) --level top --stage $(call ci_top_gate_stage,$(CI_TOP_STAGE))
 	$(ci_done)
 
-# The ECO on the top that CI routed, its gate on the final stage with the
-# open extraction's parasitics, and its proof against the patched RTL
+# The ECO on the top that CI routed, its gate on the final stage with that
+# stage's own parasitics, and its proof against the patched RTL
 eco1_results := $(FLOW_WORK)/top/results/asap7/pdcp_top/eco1
 eco1_reports := $(FLOW_WORK)/top/reports/asap7/pdcp_top/eco1
 
