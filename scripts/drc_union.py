@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--gds", required=True, help="the die's GDS, as the draws read it")
     parser.add_argument("--top", required=True)
     parser.add_argument("--draw", nargs="+", required=True, help="sign-off output folders of DRC draws")
+    parser.add_argument("--earlier", help="this script's JSON of draws on an earlier layout of the same die")
+    parser.add_argument("--changed", help="changed_windows.py's JSON of the windows that differ from that layout")
     parser.add_argument("--out", help="JSON file of each draw's windows and the union")
     args = parser.parse_args()
 
@@ -101,6 +103,21 @@ def main():
             union |= found
         result["draws"][str(folder)] = {"status": status, "windows": sorted(map(list, found))}
         print(f"drc_union: {folder}: {status}, {len(found)} windows, union {len(union)} of {total}")
+    # Windows of the earlier layout's draws in which nothing changed
+    if bool(args.earlier) != bool(args.changed):
+        print("drc_union: FAIL --earlier needs --changed, and the other way round")
+        return 1
+    if args.earlier:
+        earlier = json.loads(Path(args.earlier).read_text())
+        changed = json.loads(Path(args.changed).read_text())
+        if earlier["windows"] != total or changed["windows"] != total:
+            print("drc_union: FAIL the earlier draws or the changed windows belong to another grid")
+            return 1
+        carried = set(map(tuple, earlier["union"])) - set(map(tuple, changed["changed"]))
+        result["carried"] = sorted(map(list, carried))
+        print(f"drc_union: {len(carried)} windows of the earlier draws hold no change, "
+              f"{len(carried - union)} of them in no draw of this layout")
+        union |= carried
     result["union"] = sorted(map(list, union))
     missing = sorted(set((i, j) for i in range(grid[4]) for j in range(grid[5])) - union)
     result["missing"] = sorted(map(list, missing))

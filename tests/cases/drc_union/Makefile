@@ -4,10 +4,10 @@ UNION := ../../../scripts/drc_union.py
 PYTHON_EXE ?= python3
 WORK := ../../../build/tests/drc_union
 
-.PHONY: all case covered partial failed
+.PHONY: all case covered partial failed carried
 
-all: covered partial failed
-	@echo "drc_union cases: 3 passed, 0 failed"
+all: covered partial failed carried
+	@echo "drc_union cases: 4 passed, 0 failed"
 
 case:
 	$(PYTHON_EXE) make_case.py $(WORK)
@@ -29,3 +29,12 @@ failed: case
 		$(WORK)/draw_failed > $(WORK)/failed.log 2>&1 || status=$$?; cat $(WORK)/failed.log; \
 	grep -q "FAIL .*draw_failed: its DRC check is fail" $(WORK)/failed.log && test $$status -ne 0 \
 		&& echo "case failed: failed as it must"
+
+# Draw a on an earlier layout, in which window (0, 0) changed since: its other
+# two windows count, with draw b's three
+carried: case
+	$(PYTHON_EXE) $(UNION) --gds $(WORK)/die.gds --top case_top --draw $(WORK)/draw_a --out $(WORK)/earlier.json
+	echo '{"windows": 6, "changed": [[0, 0]]}' > $(WORK)/changed.json
+	$(PYTHON_EXE) $(UNION) --gds $(WORK)/die.gds --top case_top --draw $(WORK)/draw_b \
+		--earlier $(WORK)/earlier.json --changed $(WORK)/changed.json | tee $(WORK)/carried.log
+	grep -q "5 of 6 windows in a passing draw, 1 in none" $(WORK)/carried.log
