@@ -1,6 +1,64 @@
 Sign-off of both levels
 =======================
 
+DRC in every window of release 1.2
+----------------------------------
+
+The DRC deck of the sign-off command checks a fifth of a die's 10-um windows
+in one run, drawn by its seed. ``signoff run CONFIG --only drc --seed N``
+ran further draws, each with its own ``--out``, three deck runs at a time
+and two draws side by side, at a low priority beside the other runs.
+``scripts/drc_union.py`` places each window file that a draw wrote on the
+die's grid and counts the union of the windows in passing draws.
+
+The seeds were chosen ahead of the runs: the draw's rule, read from the
+sign-off command's installed source, favours windows with many signal
+wires, so that the sparse windows over the SRAMs come up only in a few
+seeds among thousands. The draws of 40,000 seeds at the slice and 30,000 at
+the top were computed from each layout's wires, and the seeds were taken
+greedily, each adding the most windows that no earlier seed held. The
+union below is counted from the files that the draws wrote, and it agreed
+with the computed draws in every window.
+
+Slice
+~~~~~
+
+The slice is unchanged since release 1.1 (slice run 12). Its 24 draws hold
+every one of its 252 windows, and none found a marker:
+
+======  =======  =====  ======  =======
+seed    windows  union  result  seconds
+======  =======  =====  ======  =======
+18915   51       51     pass    692
+0       51       95     pass    735
+20854   51       122    pass    560
+24485   51       146    pass    621
+1831    51       159    pass    581
+18171   51       171    pass    623
+21634   51       180    pass    592
+19118   51       188    pass    601
+17315   51       195    pass    783
+16572   51       201    pass    809
+25672   51       207    pass    758
+7804    51       212    pass    766
+8695    51       217    pass    1,300
+36689   51       222    pass    1,263
+13965   51       226    pass    1,806
+13248   51       230    pass    1,844
+596     51       233    pass    670
+88      51       236    pass    741
+1477    51       239    pass    767
+3901    51       242    pass    817
+4305    51       245    pass    892
+21883   51       248    pass    875
+49      51       250    pass    1,749
+24225   51       252    pass    1,721
+======  =======  =====  ======  =======
+
+Each draw took 9 to 31 minutes on three threads, the later ones slowed by
+the runs that shared the machine.
+
+
 Release 1.1 was signed off from one commit, ``27284c7`` (tag ``v1.1``):
 ``make signoff`` ran in a fresh clone of it with an empty build folder and
 ``SIGNOFF_FLAGS=--release``, so that both sign-off runs applied the release
