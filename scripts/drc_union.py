@@ -68,7 +68,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True, help="the die's GDS, as the draws read it")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--draw", nargs="+", required=True, help="sign-off output folders of DRC draws")
+    parser.add_argument("--draw", nargs="*", default=[], help="sign-off output folders of DRC draws")
+    parser.add_argument("--counted", nargs="*", default=[],
+                        help="this script's JSON of draws on the same layout, counted before their window files were removed")
     parser.add_argument("--earlier", help="this script's JSON of draws on an earlier layout of the same die")
     parser.add_argument("--changed", help="changed_windows.py's JSON of the windows that differ from that layout")
     parser.add_argument("--out", help="JSON file of each draw's windows and the union")
@@ -78,6 +80,18 @@ def main():
     total = grid[4] * grid[5]
     print(f"drc_union: {args.top} has {grid[4]} x {grid[5]} = {total} windows")
     union, result, failed = set(), {"windows": total, "draws": {}}, False
+    for path in args.counted:
+        counted = json.loads(Path(path).read_text())
+        if counted["windows"] != total:
+            print(f"drc_union: FAIL {path} belongs to another grid")
+            failed = True
+            continue
+        for folder, entry in counted["draws"].items():
+            if entry["status"] == "pass":
+                union |= set(map(tuple, entry["windows"]))
+            result["draws"][folder] = entry
+            print(f"drc_union: {folder} (counted before): {entry['status']}, {len(entry['windows'])} windows, "
+                  f"union {len(union)} of {total}")
     for folder in args.draw:
         report = Path(folder) / "report.json"
         files = sorted((Path(folder) / "drc").glob("window*.gds"), key=lambda p: int(re.sub(r"\D", "", p.stem)))

@@ -4,10 +4,10 @@ UNION := ../../../scripts/drc_union.py
 PYTHON_EXE ?= python3
 WORK := ../../../build/tests/drc_union
 
-.PHONY: all case covered partial failed carried
+.PHONY: all case covered partial failed carried counted
 
-all: covered partial failed carried
-	@echo "drc_union cases: 4 passed, 0 failed"
+all: covered partial failed carried counted
+	@echo "drc_union cases: 5 passed, 0 failed"
 
 case:
 	$(PYTHON_EXE) make_case.py $(WORK)
@@ -38,3 +38,10 @@ carried: case
 	$(PYTHON_EXE) $(UNION) --gds $(WORK)/die.gds --top case_top --draw $(WORK)/draw_b \
 		--earlier $(WORK)/earlier.json --changed $(WORK)/changed.json | tee $(WORK)/carried.log
 	grep -q "5 of 6 windows in a passing draw, 1 in none" $(WORK)/carried.log
+
+# Draw a counted before, draw b from its files
+counted: case
+	$(PYTHON_EXE) $(UNION) --gds $(WORK)/die.gds --top case_top --draw $(WORK)/draw_a --out $(WORK)/counted_a.json
+	$(PYTHON_EXE) $(UNION) --gds $(WORK)/die.gds --top case_top --counted $(WORK)/counted_a.json \
+		--draw $(WORK)/draw_b | tee $(WORK)/counted.log
+	grep -q "6 of 6 windows in a passing draw, 0 in none" $(WORK)/counted.log
