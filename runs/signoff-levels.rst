@@ -1,6 +1,58 @@
 Sign-off of both levels
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 was signed off from one commit, ``f7da929``: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` ran in a fresh clone of it with an
+empty build folder. It rebuilt the slice and the released top, byte for byte
+as release 1.1 (GDS files apart from their dates, ``scripts/compare_builds.py``
+against the build of release 1.1's run), ran the ECO stage, whose layout came
+out byte for byte as the one that the DRC draws below read, and ran the
+sign-off command for ``pdcp_slice``, ``pdcp_top`` (release 1.1, as frozen)
+and ``pdcp_top_eco1``, then the project's checks on the ECO'd top.
+
+.. code-block:: text
+
+   SIGNOFF PASS pdcp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pdcp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  slack        42 of 42 items passed, 147 s
+   PASS  frozen       5 of 5 items passed, 148 s
+   PASS  drc          3 of 3 items passed, 2291 s
+           note: the deck ran on 354 of the die's 1768 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pdcp_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   views_check: PASS pdcp_top
+   flat_timing: PASS
+   scan_shift: pdcp_top: 28 chains, 52416 flops
+   SCAN SHIFT PASS
+   GATE LATENCY PASS
+   sim-4state: 4 passed, 0 failed
+   sim-4state-gate: 4 passed, 0 failed
+   targets: 6 checks, 0 failed items
+   make signoff: exit 0 after 7670 s
+
+The slice took 1,271 s, the released top 2,280 s and the ECO'd top 2,291
+s, on eight threads, while CI and DRC draws shared the machine. The slice
+meets setup by 25.0 ps and hold by 10.2 ps, and the released top keeps its
+figures of release 1.1 (``record`` passed 20 and 21 figures).
+
+The ECO'd top meets setup by 9.1 ps at the slow corner, on the new counter's
+carry chain from ``u_leg_b.notice_valid`` to ``u_regs.notices_b[31]``, and
+hold by 9.8 ps at the fast corner. The frozen check found 520 cells added,
+none moved, removed or resized, and 690 nets routed again, within the
+goals. The static drop is 0.91% against 1.5%, and the block draws 453.8 mW
+at the typical corner, each slice counted with its own run's 71.8 mW (an
+estimate, since the SRAMs have typical-only views). The flat timing of the
+ECO'd top with the slice reads setup +9.1 ps and hold +9.0 ps, the core
+clock's insertion 511.1 to 626.2 ps with a skew of 115.1 ps, and the
+hub-to-slice offset 14.5 ps. The targets read 328,128 placed cells flat and
+an SLVT share of 8.9%.
+
+
 DRC in every window of release 1.2
 ----------------------------------
 
@@ -57,6 +109,46 @@ seed    windows  union  result  seconds
 
 Each draw took 9 to 31 minutes on three threads, the later ones slowed by
 the runs that shared the machine.
+
+Top
+~~~
+
+The top was drawn on the ECO'd layout, the one that the release run rebuilt
+byte for byte. Seed 0 is the release run's own draw. No draw found a
+marker:
+
+======  =======  =====  ======  =======
+seed    windows  union  result  seconds
+======  =======  =====  ======  =======
+590     354      354    pass    4,889
+8817    354      553    pass    4,967
+1709    354      683    pass    5,501
+14144   354      807    pass    5,488
+0       354      915    pass    in the release run
+3569    354      1004   pass    3,746
+13743   354      1091   pass    3,679
+======  =======  =====  ======  =======
+
+Each draw took 61 to 92 minutes on three threads at a low priority. The
+seven draws hold 1,091 of the top's 1,768 windows. The five draws of
+release 1.1's top (seeds 0 to 4, record below) hold 750 windows of that
+layout. ``scripts/changed_windows.py`` compared the two layouts' DEFs: the
+ECO changed components or wires in 68 windows, so 682 windows of those
+draws hold the same shapes in release 1.2, and 190 of them lie in no draw
+of the ECO'd layout. Together 1,281 of the 1,768 windows have been checked
+with the shapes that release 1.2 holds, and 487 have been in no draw:
+
+.. code-block:: text
+
+   drc_union: build/signoff/drc-top-s13743 (counted before): pass, 354 windows, union 1091 of 1768
+   drc_union: 682 windows of the earlier draws hold no change, 190 of them in no draw of this layout
+   drc_union: 1281 of 1768 windows in a passing draw, 487 in none
+
+The draws that cover those 487 windows were computed: 16 more seeds
+(6000, 16422, 24055, 24759, 13714, 4202, 306, 24743, 27640, 13309, 1666,
+11275, 14332, 205, 7047, 17665, and six more of one to six windows each)
+would reach them, about 20 hours of deck runs on three threads at the pace
+above. They were not run in this release, so those windows stay open.
 
 
 Release 1.1 was signed off from one commit, ``27284c7`` (tag ``v1.1``):
