@@ -144,10 +144,9 @@ with the shapes that release 1.2 holds, and 487 have been in no draw:
    drc_union: 682 windows of the earlier draws hold no change, 190 of them in no draw of this layout
    drc_union: 1281 of 1768 windows in a passing draw, 487 in none
 
-The draws that cover those 487 windows were computed: 16 more seeds
+The draws that cover those 487 windows were computed: 19 more seeds
 (6000, 16422, 24055, 24759, 13714, 4202, 306, 24743, 27640, 13309, 1666,
-11275, 14332, 205, 7047, 17665, and six more of one to six windows each)
-would reach them, about 20 hours of deck runs on three threads at the pace
+11275, 14332, 205, 7047, 17665, 1336, 4903 and 165) would reach them, about 20 hours of deck runs on three threads at the pace
 above. They were not run in this release, so those windows stay open.
 
 
