@@ -806,7 +806,7 @@ Proofs with the equivalence checker
 
 Survivors 14, 19, 93, 97 and 102 of the top's default draw were called
 equivalent by reasoning and by assertions in a scratch build. Each was tried
-with eqcheck, the mutant built by hand in a copy of the RTL, synthesized, and
+with the equivalence checker, the mutant built by hand in a copy of the RTL, synthesized, and
 compared with the released unit from its reset, registers free, and
 ``scan_en`` held at 0 (``tools/mutant_equiv.sh``, where the exact commands
 stand). The smallest unit was tried first, and the enclosing slice where the
@@ -866,15 +866,16 @@ which covers every run of the bench. 14 and seed-2 101 move from
 "equivalent by reasoning" to proved, and are no longer survivors to answer.
 19, 93 and 97 stay listed as survivors with their earlier verdicts, which
 still rest on reasoning and assertions, and 102 is now caught. The top was
-not tried for 97: eqcheck's relation search ran out of its budget on the
+not tried for 97: the equivalence checker's relation search ran out of its budget on the
 slice alone for 102, and the top holds six slices and the hub.
 
 Still open
 ~~~~~~~~~~
 
 * Survivors 19, 93 and 97 of the top's default draw stay, not proved: 19
-  differs from a zero start, eqcheck found no relation for 93, and 97 rests
-  on the hub's order of commands, which only the top holds. Seed-2 survivors
+  differs from a zero start, the equivalence checker found no relation for
+  93 (proved later by induction, section `Survivor 93 by induction`_), and
+  97 rests on the hub's order of commands, which only the top holds. Seed-2 survivors
   1 and 96 of the top and 31 and 101 of the slice were not tried.
 * The stale-token reads of ``fill`` reach 65 of the 256 chunks of slice 0.
 * The twelve runs take about 42 s, over the 40 s that the command asks for.
@@ -884,6 +885,56 @@ Still open
 * Not run on this bench: the slice's seed-2 draw, the gate-level runs and
   coverage of a full sign-off, and ``fill`` and ``timers`` in the four-state
   simulator.
+
+Survivor 93 by induction
+------------------------
+
+The equivalence checker's relation search pairs registers one to one, and
+found no relation for survivor 93, whose burst state takes code 3 where the
+released unit takes ``DRAIN`` (2). Yosys's induction over a stated relation
+stands in for that step (``scripts/mutant_induct.sh``). The script copies
+``rtl/pdcp_hub_leg.sv`` twice and applies the mutant's change to one copy.
+In both copies alike it adds a helper signal ``state_class``, which reads
+code 3 as 2, and loads the two request registers on their load enable at
+``clk_core`` in place of the gated clock, which is the clock gate's function
+with ``scan_en`` low. Both copies take leg B's parameters (``NUM_SLICES=6``,
+``LINK_PHASE=2``, ``STATIONS=1``). ``equiv_make`` pairs every signal of the
+same name except ``state``, the outputs included, and ``equiv_induct`` shows
+that when every paired signal agrees in one cycle, each agrees in the next.
+Two copies that start from the same state, as every mutant run of the
+sign-off command does (all ones), therefore agree at every port in every
+cycle.
+
+.. code-block:: text
+
+   mutant_induct: m93 in build/mutant_induct/m93
+     Found 568 unproven $equiv cells (97 groups) in equiv:
+     Proved 563 previously unproven $equiv cells.
+     Found 5 unproven $equiv cells in module equiv:
+     Proved 5 previously unproven $equiv cells.
+     Found 568 $equiv cells in equiv:
+       Of those cells 568 are proven and 0 are unproven.
+       Equivalence successfully proven!
+   mutant_induct: m93 PROVED, every matched signal and port agrees from a common start state
+
+The same script fails where the change is not equivalent: case
+``m93-wrong`` writes ``RUN`` (1) at the same site and leaves three signals
+unproved, ``state_class`` among them, with exit 1. Without the helper signal
+in either copy, the real mutant also failed (three unproved, ``issue_error``
+among them), so the relation is what carries the proof.
+``tests/cases/mutant_induct`` runs both cases in CI. The proof took about
+one second.
+
+What it rests on:
+
+* the two copies start from the same state. From different start states
+  (as from a reset with unreset registers free) it shows nothing, and it
+  was not tried that way;
+* the clock gates are replaced by load enables in both copies, so the clock
+  gate cell itself is not part of the proof.
+
+Survivor 93 is therefore proved equivalent, and is no longer a survivor to
+answer. 19 and 97 stay listed, as above.
 
 First function run in CI
 ------------------------
