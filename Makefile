@@ -15,7 +15,7 @@ include tools/sim.mk
 include model/model.mk
 
 .PHONY: help eco1-src top-eco1 sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc views-check picture \
-	signoff ci ci-function ci-function-slice ci-function-top ci-function-eco1 ci-eco1-src ci-flow ci-flow-slice ci-flow-top ci-flow-eco1 ci-early ci-checks clean
+	signoff ci ci-function ci-function-slice ci-function-top ci-flow ci-flow-slice ci-flow-top ci-early ci-checks clean
 
 help:
 	@echo "make sim        testbench on the RTL, every run of tb/runs.txt"
@@ -193,12 +193,10 @@ views-check:
 		--report $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/report.json --configuration $(TOP_CONFIG) --out build/views_check
 
 # Continuous integration
-# The function checks run beside the flow, each with its own thread count.
-# The slice's start at once; the top's and the ECO'd top's also read the
-# slice's views, so they wait for the slice's part of the flow. The early
-# runs and the check cases read the routed levels, so they wait for the
-# flow and then run beside the top's function checks. Each part prints its
-# own time.
+# The function checks run beside the flow, each with its own thread count,
+# one level after the other. The top's function checks also read the
+# slice's views, so they wait for the slice's part of the flow. Each part
+# prints its own time.
 CI_FLOW_THREADS ?= 8
 CI_GATE_THREADS ?= 3
 CI_SLICE_STAGE ?= final
@@ -215,7 +213,8 @@ ci_done = @echo "$@: done in $$(( $$(date +%s) - $$(cat build/ci/$@.start) )) s"
 
 ci:
 	$(ci_start)
-	$(MAKE) --no-print-directory -j 6 --output-sync=line ci-flow ci-function ci-early ci-checks
+	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-flow ci-function
+	$(MAKE) --no-print-directory ci-early ci-checks
 	$(ci_done)
 	@echo "ci: 5 passed, 0 failed"
 
@@ -226,19 +225,15 @@ ci-function-slice:
 	signoff run signoff/pdcp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.function
 	$(ci_done)
 
-ci-function-top: ci-flow-slice
+ci-function-top: ci-function-slice ci-flow-slice
 	$(ci_start)
 	signoff run signoff/pdcp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.function
 	$(ci_done)
 
-# The ECO's function checks run on its patched sources, beside the top's.
-# The sources are written once, ahead of the checks and the ECO stage, whose
-# own call then finds them unchanged.
-ci-eco1-src:
-	$(MAKE) --no-print-directory eco1-src
-
-ci-function-eco1: ci-flow-slice ci-eco1-src
+# The ECO's function checks run on its patched sources, beside the top's
+ci-function-eco1: ci-function-slice ci-flow-slice
 	$(ci_start)
+	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/pdcp_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top_eco1.function
 	$(ci_done)
 
@@ -264,7 +259,7 @@ ci-flow-top: ci-flow-slice
 eco1_results := $(FLOW_WORK)/top/results/asap7/pdcp_top/eco1
 eco1_reports := $(FLOW_WORK)/top/reports/asap7/pdcp_top/eco1
 
-ci-flow-eco1: ci-flow-top ci-eco1-src
+ci-flow-eco1: ci-flow-top
 	$(ci_start)
 	$(ci_flow_env) $(MAKE) --no-print-directory -j 1 top-eco1
 	$(ci_gate) --level top --stage 6_final --def $(eco1_results)/6_final.def --spef $(eco1_results)/6_final.spef \
@@ -273,28 +268,28 @@ ci-flow-eco1: ci-flow-top ci-eco1-src
 	$(MAKE) --no-print-directory -j 1 equiv-eco1
 	$(ci_done)
 
-ci-early: ci-flow
+ci-early:
 	$(ci_start)
 	signoff run signoff/pdcp_slice.toml --early $(call results,slice)/3_place.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.early
 	signoff run signoff/pdcp_top.toml --early $(call results,top)/3_place.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.early
 	signoff run signoff/pdcp_top_eco1.toml --early $(eco1_results)/6_final.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top_eco1.early
 	$(ci_done)
 
-ci-checks: ci-flow
+ci-checks:
 	$(ci_start)
-	$(MAKE) -j 1 -C tests/cases/floorplan all
-	$(MAKE) -j 1 -C tests/cases/flow_gate all
-	$(MAKE) -j 1 -C tests/cases/targets all
-	$(MAKE) -j 1 -C tests/cases/flat_timing all LAYOUT_EXE=$(LAYOUT_EXE)
-	$(MAKE) -j 1 -C tests/cases/clock_report all LAYOUT_EXE=$(LAYOUT_EXE)
-	$(MAKE) -j 1 -C tests/cases/scan_shift all
-	$(MAKE) -j 1 -C tests/cases/four_state all
-	$(MAKE) -j 1 -C tests/cases/gate_latency all
-	$(MAKE) -j 1 -C tests/cases/views_check all LAYOUT_EXE=$(LAYOUT_EXE)
-	$(MAKE) -j 1 -C tests/cases/bus_report all LAYOUT_EXE=$(LAYOUT_EXE)
-	$(MAKE) -j 1 -C tests/cases/drc_union all PYTHON_EXE=$(PYTHON_EXE)
-	$(MAKE) -j 1 -C tests/cases/changed_windows all
-	$(MAKE) -j 1 -C tests/cases/mutant_induct all
+	$(MAKE) -C tests/cases/floorplan all
+	$(MAKE) -C tests/cases/flow_gate all
+	$(MAKE) -C tests/cases/targets all
+	$(MAKE) -C tests/cases/flat_timing all LAYOUT_EXE=$(LAYOUT_EXE)
+	$(MAKE) -C tests/cases/clock_report all LAYOUT_EXE=$(LAYOUT_EXE)
+	$(MAKE) -C tests/cases/scan_shift all
+	$(MAKE) -C tests/cases/four_state all
+	$(MAKE) -C tests/cases/gate_latency all
+	$(MAKE) -C tests/cases/views_check all LAYOUT_EXE=$(LAYOUT_EXE)
+	$(MAKE) -C tests/cases/bus_report all LAYOUT_EXE=$(LAYOUT_EXE)
+	$(MAKE) -C tests/cases/drc_union all PYTHON_EXE=$(PYTHON_EXE)
+	$(MAKE) -C tests/cases/changed_windows all
+	$(MAKE) -C tests/cases/mutant_induct all
 	scripts/check_floorplan.py --level slice --def $(call results,slice)/3_place.def \
 		--config flow/slice/config.mk --config build/flow/slice/plan/pdcp_slice.mk
 	scripts/check_floorplan.py --level top --def $(call results,top)/3_place.def \
