@@ -247,5 +247,6 @@ Known limitations
   are estimates, and the SRAMs are derated by 10% in timing.
 * The DRC deck samples windows: 354 of the top's 1,768 and 51 of the
   slice's 252 in each run. Record signoff-levels gives the draws of release
-  1.2 and the windows that they reached at each level.
+  1.2, which together hold every window of both levels, none with a
+  marker.
 * The views are built for six slices only.

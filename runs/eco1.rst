@@ -165,7 +165,8 @@ What was not checked here
 
 The release run of commit ``f7da929`` gave ``SIGNOFF PASS pdcp_top_eco1``
 with every check of the command, and the project's checks passed on the
-ECO'd top (record signoff-levels). 487 of the top's 1,768 DRC windows have
-been in no draw with release 1.2's shapes (same record). The bench patch's
+ECO'd top (record signoff-levels). Further DRC draws on the ECO'd layout
+then held every one of the top's 1,768 windows, with no marker (same
+record). The bench patch's
 intermediate versions were not run one by one, and no gate-level run of the
 patched bench was made outside the sign-off command's own.

@@ -474,13 +474,13 @@ slice-placement        the ``slice_id`` input paths of slice run A, and runs B a
 num-slices             the choice of six slices from the placed cell counts
 top-placement          the scratch top and top runs 1 to 9
 workload-sizing        the 0.59 ingress figure of a 320-SDU workload, and the 120-SDU run
-signoff-function       the function checks at both levels, and the mutants drawn with seed 2
+signoff-function       the function checks at both levels, the mutants drawn with seed 2, and the survivors' proofs
 top-routing            top runs 10 to 61: the corridors, the stations, the grid, the trees, the repeaters, the ECO
 slice-closure          slice runs 10 to 12: barred cells and the slice's setup margin
 views                  the hand-off views, loaded and timed against the sign-off
 flow-gate              the flow gate on the flow's own extracted wires, and its two pending rows
 flat-timing            the flat timing of the routed design, the clocks and the targets
-signoff-levels         the sign-off command's full runs on the routed slice and top
+signoff-levels         the sign-off command's full runs on the routed slice and top, and the DRC draws
 eco1                   the ECO of release 1.2 on the routed top, its cells and figures
 eco1-function          the ECO's bench patch, and the runs that check it
 =====================  ===============================================================

@@ -115,7 +115,23 @@ Top
 
 The top was drawn on the ECO'd layout, the one that the release run rebuilt
 byte for byte. Seed 0 is the release run's own draw. No draw found a
-marker:
+marker.
+
+The first seven draws held 1,091 of the top's 1,768 windows. The seeds for
+the other 677 were chosen from the draws of 600,000 seeds, computed from the
+layout's wires as above, in two steps:
+
+* 17 seeds, taken greedily, for the 487 windows that no draw of either
+  release had held (30,000 seeds had needed 19);
+* seeds 1 to 4 for the windows that only release 1.1's draws (seeds 0 to
+  4) had held, in windows that the ECO did not change. The ECO changed the
+  wire counts that weight the draw in only 68 windows, so these seeds draw
+  much as they did on release 1.1's layout, and the four hold all of those
+  windows. With them, the union no longer rests on release 1.1's draws.
+
+The 17 draws ran five side by side with three deck threads each, the last
+two with six. Seeds 1 to 4 ran beside those two, with four each. All ran at
+a low priority.
 
 ======  =======  =====  ======  =======
 seed    windows  union  result  seconds
@@ -127,28 +143,50 @@ seed    windows  union  result  seconds
 0       354      915    pass    in the release run
 3569    354      1004   pass    3,746
 13743   354      1091   pass    3,679
+39022   354      1172   pass    3,893
+203231  354      1249   pass    3,772
+255855  354      1316   pass    3,885
+105809  354      1374   pass    3,843
+261878  354      1425   pass    3,858
+468078  354      1471   pass    3,874
+336807  354      1512   pass    4,011
+42158   354      1548   pass    3,963
+489594  354      1582   pass    4,138
+368889  354      1612   pass    4,026
+210176  354      1635   pass    3,819
+559461  354      1661   pass    3,781
+533576  354      1677   pass    4,005
+31126   354      1694   pass    3,967
+220219  354      1707   pass    3,964
+114784  354      1717   pass    3,008
+545284  354      1727   pass    3,069
+1       354      1738   pass    3,972
+2       354      1750   pass    3,911
+3       354      1760   pass    3,977
+4       354      1768   pass    3,933
 ======  =======  =====  ======  =======
 
-Each draw took 61 to 92 minutes on three threads at a low priority. The
-seven draws hold 1,091 of the top's 1,768 windows. The five draws of
-release 1.1's top (seeds 0 to 4, record below) hold 750 windows of that
-layout. ``scripts/changed_windows.py`` compared the two layouts' DEFs: the
-ECO changed components or wires in 68 windows, so 682 windows of those
-draws hold the same shapes in release 1.2, and 190 of them lie in no draw
-of the ECO'd layout. Together 1,281 of the 1,768 windows have been checked
-with the shapes that release 1.2 holds, and 487 have been in no draw:
+The union counts the windows that each draw's files list on this layout
+alone (``scripts/drc_union.py``), and every one of the 1,768 windows is in a
+passing draw of the ECO'd layout:
 
 .. code-block:: text
 
-   drc_union: build/signoff/drc-top-s13743 (counted before): pass, 354 windows, union 1091 of 1768
-   drc_union: 682 windows of the earlier draws hold no change, 190 of them in no draw of this layout
-   drc_union: 1281 of 1768 windows in a passing draw, 487 in none
+   drc_union: build/signoff/drc-top-s1: pass, 354 windows, union 1738 of 1768
+   drc_union: build/signoff/drc-top-s2: pass, 354 windows, union 1750 of 1768
+   drc_union: build/signoff/drc-top-s3: pass, 354 windows, union 1760 of 1768
+   drc_union: build/signoff/drc-top-s4: pass, 354 windows, union 1768 of 1768
+   drc_union: 1768 of 1768 windows in a passing draw, 0 in none
 
-The draws that cover those 487 windows were computed: 19 more seeds
-(6000, 16422, 24055, 24759, 13714, 4202, 306, 24743, 27640, 13309, 1666,
-11275, 14332, 205, 7047, 17665, 1336, 4903 and 165) would reach them, about 20 hours of deck runs on three threads at the pace
-above. They were not run in this release, so those windows stay open.
-
+The first seven draws took 61 to 92 minutes each on three threads. Of the
+later ones, those with three threads took 63 to 69 minutes, the two with
+six 50 and 51, and seeds 1 to 4 with four threads 65 to 66, the first 20
+minutes of them beside a CI run that was then stopped. No draw found a
+marker, and the sign-off command's ``drc_violations`` figure is 0 in each.
+The windows that the draws listed agreed with the computed draws in every
+window. Seeds 114784 and 545284 were first started with three threads
+and stopped about ten minutes in, to be run again with six; only the
+second runs count.
 
 Release 1.1 was signed off from one commit, ``27284c7`` (tag ``v1.1``):
 ``make signoff`` ran in a fresh clone of it with an empty build folder and
