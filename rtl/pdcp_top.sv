@@ -318,6 +318,8 @@ module pdcp_top #(
     .slice_drop_b       (slice_drop_b),
     .error_beat_a       (error_beat_a),
     .error_beat_b       (error_beat_b),
+    .notice_a           (lega_notice_valid),
+    .notice_b           (legb_notice_valid),
     .bearer_cfg         (bearer_cfg),
     .tick_now           (tick_now),
     .spine_tick_advance (spine_tick_advance),

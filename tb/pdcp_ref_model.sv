@@ -65,9 +65,12 @@ package pdcp_ref_pkg;
   localparam logic [11:0] ADDR_DROPPED_REPORTS_B = 12'h024;
   localparam logic [11:0] ADDR_ERROR_BEATS_A = 12'h028;
   localparam logic [11:0] ADDR_ERROR_BEATS_B = 12'h02C;
+  localparam logic [11:0] ADDR_NOTICES_A = 12'h030;
+  localparam logic [11:0] ADDR_NOTICES_B = 12'h034;
   localparam logic [11:0] ADDR_BEARER = 12'h100;
 
   localparam logic [31:0] ID_BASE = 32'h5044_0000;
+  localparam logic [7:0] ID_REVISION = 8'd1;
   localparam logic [31:0] TICK_PERIOD_RESET = 32'h0000_03FF;
   localparam logic [31:0] TICK_PERIOD_MASK = 32'h00FF_FFFF;
   localparam logic [31:0] BEARER_RESET = 32'h0001_0000;
@@ -258,6 +261,10 @@ package pdcp_ref_pkg;
     longint freed[3];
     longint dropped_reports[2];
     longint error_beats[2];
+    longint notices_sent[2];
+
+    // cycles with a notice on both legs, over the whole run
+    longint notice_pairs;
 
     // SDUs
     int next_serial;
@@ -386,6 +393,7 @@ package pdcp_ref_pkg;
       for (int leg = 0; leg < 2; leg++) begin
         dropped_reports[leg] = 0;
         error_beats[leg] = 0;
+        notices_sent[leg] = 0;
         credits_given[leg] = 0;
         beats_spent[leg] = 0;
         last_burst_end[leg] = leave - 1;
@@ -1119,12 +1127,12 @@ package pdcp_ref_pkg;
       word = {address[11:2], 2'b00};
       value = '0;
       if (word == ADDR_ID)
-        value = ID_BASE | 32'(num_slices);
+        value = ID_BASE | {16'd0, ID_REVISION, 8'd0} | 32'(num_slices);
       else if (word == ADDR_TICK_PERIOD)
         value = tick_period;
       else if (word >= ADDR_BEARER && word < ADDR_BEARER + 12'h080)
         value = bearer_value[(word - ADDR_BEARER) >> 2];
-      else if (word == ADDR_TICK_NOW || (word >= ADDR_SDUS_IN && word <= ADDR_ERROR_BEATS_B))
+      else if (word == ADDR_TICK_NOW || (word >= ADDR_SDUS_IN && word <= ADDR_NOTICES_B))
         return 0;
       return 1;
     endfunction
@@ -1139,8 +1147,18 @@ package pdcp_ref_pkg;
         ADDR_DROPPED_REPORTS_B: return dropped_reports[1];
         ADDR_ERROR_BEATS_A: return error_beats[0];
         ADDR_ERROR_BEATS_B: return error_beats[1];
+        ADDR_NOTICES_A: return notices_sent[0];
+        ADDR_NOTICES_B: return notices_sent[1];
         default: return -1;
       endcase
+    endfunction
+
+    // Count the notices on the leg ports in one cycle, as NOTICES_A and NOTICES_B do
+    function void notice_cycle(bit notice_a, bit notice_b);
+      notices_sent[0] += notice_a;
+      notices_sent[1] += notice_b;
+      if (notice_a && notice_b)
+        notice_pairs++;
     endfunction
 
     function void register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
