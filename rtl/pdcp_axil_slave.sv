@@ -52,6 +52,8 @@ module pdcp_axil_slave (
 
   logic [2:0]  state;
   logic        write_taken;
+  logic        write_ready;
+  logic        core_rst_seen;
   logic        core_rst_hub_seen;
   logic        core_down;
   logic        can_accept;
@@ -69,30 +71,34 @@ module pdcp_axil_slave (
     araddr_port <= axil_araddr;
   end
 
-  // Keep the port closed while the core is in reset, from the first
-  // synchronized edge until the core's own pipeline has released it.
+  // Keep the port closed while the core is in reset, from the edge after
+  // the first synchronized one until the core's own pipeline has released
+  // it. The synchronizer's copy is asserted without a clock edge, so it is
+  // taken into one flop before any flop uses it as data.
   always_ff @(posedge clk_axil) begin
+    core_rst_seen <= core_rst_sync;
     core_rst_hub_seen <= core_rst_hub;
   end
 
-  assign core_down = core_rst_sync || core_rst_hub_seen;
+  assign core_down = core_rst_seen || core_rst_hub_seen;
 
-  // Raise both write readies together, and prefer the write
-  assign can_accept = (state == IDLE) && !axil_awready && !axil_arready && !core_down && !access_ack;
+  // Raise both write readies together from one flop, and prefer the write
+  assign can_accept = (state == IDLE) && !write_ready && !axil_arready && !core_down && !access_ack;
   assign take_write = can_accept && axil_awvalid && axil_wvalid;
   assign take_read = can_accept && !(axil_awvalid && axil_wvalid) && axil_arvalid;
 
   always_ff @(posedge clk_axil) begin
     if (rst_axil) begin
-      axil_awready <= 1'b0;
-      axil_wready <= 1'b0;
+      write_ready <= 1'b0;
       axil_arready <= 1'b0;
     end else begin
-      axil_awready <= take_write;
-      axil_wready <= take_write;
+      write_ready <= take_write;
       axil_arready <= take_read;
     end
   end
+
+  assign axil_awready = write_ready;
+  assign axil_wready = write_ready;
 
   // Hold the request for the core
   assign load_request = (state == LOAD);
@@ -127,7 +133,7 @@ module pdcp_axil_slave (
     end else begin
       case (state)
         IDLE: begin
-          if (axil_awready) begin
+          if (write_ready) begin
             state <= LOAD;
             write_taken <= 1'b1;
           end else if (axil_arready) begin

@@ -256,6 +256,7 @@ module pdcp_slice (
   logic                 alloc_timed;
   logic                 live_valid;
   logic [7:0]           live_entry;
+  logic                 live_expire;
   logic                 next_valid;
   logic [7:0]           next_chunk;
   logic                 chunk_take;
@@ -273,6 +274,7 @@ module pdcp_slice (
     .clk_core     (clk_core),
     .rst          (rst),
     .phase        (phase),
+    .tick_now     (tick_now_q),
     .beat_valid   (ing_hit),
     .beat_entry   (ing_entry_q),
     .beat_first   (ing_first_q),
@@ -290,6 +292,7 @@ module pdcp_slice (
     .alloc_timed  (alloc_timed),
     .live_valid   (live_valid),
     .live_entry   (live_entry),
+    .live_expire  (live_expire),
     .next_valid   (next_valid),
     .next_chunk   (next_chunk),
     .chunk_take   (chunk_take),
@@ -328,6 +331,7 @@ module pdcp_slice (
   // Entry state
   logic                 expire_valid;
   logic [7:0]           expire_entry;
+  logic [255:0]         expire_queued;
   logic                 walked_valid;
   logic [7:0]           walked_entry;
   logic                 a_drop;
@@ -359,6 +363,7 @@ module pdcp_slice (
     .alloc_timed     (alloc_timed),
     .live_valid      (live_valid),
     .live_entry      (live_entry),
+    .live_expire     (live_expire),
     .a_ack_valid     (a_ack_hit),
     .a_ack_entry     (a_ack_entry_q),
     .a_ack_delivered (a_ack_delivered_q),
@@ -369,6 +374,7 @@ module pdcp_slice (
     .b_drop          (b_drop),
     .expire_valid    (expire_valid),
     .expire_entry    (expire_entry),
+    .expire_queued   (expire_queued),
     .walked_valid    (walked_valid),
     .walked_entry    (walked_entry),
     .a_poll          (a_poll_hit),
@@ -410,6 +416,7 @@ module pdcp_slice (
     .release_start (release_start),
     .expire_valid  (expire_valid),
     .expire_entry  (expire_entry),
+    .expire_queued (expire_queued),
     .wheel_ce      (wheel_ce),
     .wheel_we      (wheel_we),
     .wheel_addr    (wheel_addr),

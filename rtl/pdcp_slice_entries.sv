@@ -12,6 +12,7 @@ module pdcp_slice_entries (
   input  logic               alloc_timed,
   input  logic               live_valid,
   input  logic [7:0]         live_entry,
+  input  logic               live_expire,
 
   // Reports
   input  logic               a_ack_valid,
@@ -26,6 +27,7 @@ module pdcp_slice_entries (
   // Expiry and free walk
   input  logic               expire_valid,
   input  logic [7:0]         expire_entry,
+  input  logic [255:0]       expire_queued,
   input  logic               walked_valid,
   input  logic [7:0]         walked_entry,
 
@@ -155,8 +157,17 @@ module pdcp_slice_entries (
         end
       end
 
+      // An expiry held over filling starts the release as the entry goes
+      // live, before any report or read can reach it
       if (live_hit[e]) begin
         state_next[e] = LIVE;
+        if (live_expire | expire_queued[e]) begin
+          release_start[e] = 1'b1;
+          state_next[e] = RELEASING;
+          expired_next[e] = 1'b1;
+          owe_a_next[e] = pend_a_next[e];
+          owe_b_next[e] = pend_b_next[e];
+        end
       end
 
       if (free_hit[e]) begin

@@ -4,6 +4,7 @@ module pdcp_slice_ingress (
   input  logic          clk_core,
   input  logic          rst,
   input  logic [1:0]    phase,
+  input  logic [9:0]    tick_now,
 
   // Beat for this slice
   input  logic          beat_valid,
@@ -25,6 +26,7 @@ module pdcp_slice_ingress (
   output logic          alloc_timed,
   output logic          live_valid,
   output logic [7:0]    live_entry,
+  output logic          live_expire,
 
   // Chunk pool
   input  logic          next_valid,
@@ -47,12 +49,16 @@ module pdcp_slice_ingress (
   logic [7:0]   fill_entry;
   logic [7:0]   fill_chunk;
   logic [7:0]   owner;
+  logic [9:0]   fill_expiry;
+  logic         fill_timed;
 
   logic         tail_valid;
   logic [7:0]   tail_chunk;
   logic [7:0]   tail_entry;
   logic [1:0]   tail_beat;
   logic [3:0]   tail_bytes;
+  logic [9:0]   tail_expiry;
+  logic         tail_timed;
   logic         tail_write;
 
   logic         desc_valid;
@@ -71,6 +77,8 @@ module pdcp_slice_ingress (
     end
     if (chunk_start & beat_first) begin
       fill_entry <= beat_entry;
+      fill_expiry <= beat_expiry;
+      fill_timed <= beat_timed;
     end
   end
 
@@ -108,6 +116,8 @@ module pdcp_slice_ingress (
       tail_entry <= owner;
       tail_beat <= phase;
       tail_bytes <= beat_bytes;
+      tail_expiry <= beat_first ? beat_expiry : fill_expiry;
+      tail_timed <= beat_first ? beat_timed : fill_timed;
     end
   end
 
@@ -128,9 +138,12 @@ module pdcp_slice_ingress (
     end
   end
 
-  // The entry goes live once its last link is written
+  // The entry goes live once its last link is written. If its timer has
+  // run out by then, the expiry takes effect in that cycle: the tick counter
+  // is at the SDU's expiry, or the expiry is already queued.
   assign live_valid = tail_write;
   assign live_entry = tail_entry;
+  assign live_expire = tail_write & tail_timed & (tail_expiry == tick_now);
 
   // Write the descriptor at phase 2 of the first frame
   always_ff @(posedge clk_core) begin

@@ -24,6 +24,7 @@ module pdcp_slice_wheel (
   // Expiry into the entries, one a cycle
   output logic               expire_valid,
   output logic [7:0]         expire_entry,
+  output logic [255:0]       expire_queued,
 
   // Wheel memory
   output logic               wheel_ce,
@@ -188,6 +189,7 @@ module pdcp_slice_wheel (
   // summary is a cycle old, and retired entries mark their group at once to save
   // that cycle, so a pick can find its group empty and wait a cycle.
   assign candidates = queued & live;
+  assign expire_queued = queued;
 
   pdcp_slice_first16 first_group (
     .bits  (group_busy),

@@ -577,8 +577,10 @@ package pdcp_agent_pkg;
           model.fail($sformatf("AXI4-Lite %s response %0d without a core reset", what, response));
       end else begin
         interrupted = 1;
-        // A response that rose on a clk_axil edge after one that sampled the reset low is SLVERR.
-        if ((answer >= start + RESET_ACT || answer > seen) && response != 2'b10)
+        // A response that rose on a clk_axil edge after one that sampled the reset low is SLVERR. The
+        // bench notes the reset at a clk_axil step that can come before or after that edge, so the rule
+        // applies two core cycles later.
+        if ((answer >= start + RESET_ACT || answer > seen + 2) && response != 2'b10)
           model.fail($sformatf("AXI4-Lite %s accepted in cycle %0d, answered in cycle %0d after the core reset of cycle %0d, with response %0d instead of SLVERR",
                                what, accept, answer, start, response));
         else if (response != 2'b00 && response != 2'b10)

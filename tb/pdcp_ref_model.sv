@@ -468,9 +468,17 @@ package pdcp_ref_pkg;
       return at >= release_earliest(s);
     endfunction
 
+    // An SDU whose timer has run out by the cycle in which its last beat is taken is released as it
+    // goes live, so reads and reports from the cycle after its handle find the release started.
+    function bit expired_on_issue(pdcp_sdu s);
+      return s.timer != 0 && s.timer_known && s.state != SDU_FILLING && s.expiry_hi <= s.last_cycle;
+    endfunction
+
     function bit expiry_certain(pdcp_sdu s, longint at);
       if (s.timer == 0 || !s.timer_known || s.slice < 0)
         return 0;
+      if (expired_on_issue(s))
+        return at > s.issue_cycle;
       return at > release_deadline(s);
     endfunction
 
@@ -785,7 +793,7 @@ package pdcp_ref_pkg;
             report_cause = CAUSE_DELIVERED;
         end
       expiry_can = s.timer != 0 && (!s.timer_known || release_earliest(s) <= last_report + REPORT_LATENCY_LIMIT);
-      reports_can = s.timer == 0 || !s.timer_known || last_report + 1 <= release_deadline(s);
+      reports_can = s.timer == 0 || !s.timer_known || (!expired_on_issue(s) && last_report + 1 <= release_deadline(s));
       if (!((cause == CAUSE_EXPIRED && expiry_can) || (cause == report_cause && reports_can)))
         fail($sformatf("%s returned with cause %0d; allowed: %s%s (timer %0d, last report cycle %0d, expiry window %0d to %0d)",
                        s.name(), cause, expiry_can ? "expired " : "", reports_can ? (report_cause == 0 ? "delivered" : "dropped") : "",

@@ -562,8 +562,9 @@ module pdcp_tb;
         core_reset_axil_seen = axil_cycle;
         axil.core_resets_seen.push_back(cycle);
       end
-      // The readies are flopped, so only the clk_axil edge that first samples rst_core_n low may still take an access.
-      if (core_phase != PHASE_RUN && axil_cycle > core_reset_axil_seen && accepted_access)
+      // The slave takes the synchronized reset into a flop before its readies, so the edge that first samples
+      // rst_core_n low and the one after it may still take an access.
+      if (core_phase != PHASE_RUN && axil_cycle > core_reset_axil_seen + 1 && accepted_access)
         model.fail($sformatf("the AXI4-Lite port accepted an access %0d clk_axil cycles into a core reset",
                              axil_cycle - core_reset_axil_seen));
       else if (core_phase != PHASE_RUN && cycle >= core_reset_start + RESET_WINDOW && accepted_access)
@@ -1539,6 +1540,7 @@ module pdcp_tb;
     release_held();
     wait_quiet("timers");
     stale_wheel_rows();
+    expiry_on_issue_sweep();
     check_counters("timers");
   endtask
 
@@ -1591,6 +1593,279 @@ module pdcp_tb;
     note("no SDU without a timer expired");
     release_held(STATUS_DROPPED);
     wait_quiet("stale wheel rows");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Expiry held over filling
+
+  // Cycles that a last beat offered after a gap of whole frames has waited for its bank's slot
+  int slot_wait;
+
+  // SDUs whose timer ran out before their last beat, with the case that each stands for
+  pdcp_sdu expired_on_issue_sdus[$];
+  string expired_on_issue_cases[$];
+
+  // Check a duplicated bearer's timer
+  function automatic bit timer_held(int bearer, int timer);
+    return model.bearer_value[bearer] == {14'd0, 1'b0, 1'b1, 6'd0, 10'(timer)};
+  endfunction
+
+  // Write the bearer only when its timer changes
+  task automatic set_timer(int bearer, int timer);
+    if (!timer_held(bearer, timer))
+      set_bearer(bearer, timer, 1'b1, 1'b0);
+  endtask
+
+  // Find the cycle in which a tick starts. An SDU whose first beat is taken in that cycle or later
+  // holds the new tick value as its start, so with ticks of 256 cycles its one-tick timer runs out a
+  // whole tick after those of the SDUs started before it. Ticks of eight cycles take over at the end
+  // of that tick, in step with it.
+  task automatic find_tick_start();
+    pdcp_item items[$];
+    longint tick;
+    longint first;
+    longint low;
+    longint high;
+    longint threshold;
+    longint boundary;
+    logic [31:0] value;
+    int count;
+    int later;
+    note("locating a tick start to the cycle");
+    set_timer(1, 1);
+    reg_write(ADDR_TICK_PERIOD, 255);
+    calibrate_ticks(1);
+
+    // Start one-tick SDUs in every cycle around the next tick
+    tick = model.tick_high(cycle) + 1;
+    if (model.tick_start_low(tick) < cycle + 8)
+      tick++;
+    low = model.tick_start_low(tick);
+    high = model.tick_start_high(tick);
+    threshold = model.tick_start_low(tick + 1);
+    first = low - 2;
+    count = int'(high - first) + 3;
+    for (int i = 0; i < count; i++)
+      items.push_back(send(16, 1, plan_of(POL_NOTICE, POL_NOTICE), first));
+
+    // Write the short period within that tick, so that it applies from the next
+    wait_cycle(high + 64);
+    reg_write(ADDR_TICK_PERIOD, 7);
+    if (cycle > threshold - 32) begin
+      model.fail("bench: the TICK_PERIOD write ended too near a tick");
+      return;
+    end
+    foreach (items[i]) begin
+      wait_issued(items[i]);
+      wait_returned(items[i].sdu);
+    end
+
+    // Split the SDUs by the tick at which they expired
+    boundary = -1;
+    later = 0;
+    foreach (items[i]) begin
+      if (items[i].sdu.first_cycle != first + i) begin
+        model.fail($sformatf("bench: %s started in cycle %0d, not %0d", items[i].sdu.name(),
+                             items[i].sdu.first_cycle, first + i));
+        return;
+      end
+      if (items[i].sdu.return_cycle >= threshold) begin
+        if (later == 0)
+          boundary = items[i].sdu.first_cycle;
+        later++;
+      end else if (later != 0) begin
+        model.fail($sformatf("%s, started in cycle %0d, expired a tick before an SDU started in cycle %0d",
+                             items[i].sdu.name(), items[i].sdu.first_cycle, boundary));
+      end
+    end
+    if (boundary < low || boundary > high) begin
+      model.fail($sformatf("the one-tick timers give a tick start in cycle %0d, outside cycles %0d to %0d",
+                           boundary, low, high));
+      return;
+    end
+    model.tick_calibrated(tick + 1, boundary + 256, 0);
+    note($sformatf("tick %0d starts in cycle %0d, ticks of 8 cycles from cycle %0d", tick, boundary,
+                   boundary + 256));
+    reg_read(ADDR_TICK_NOW, value);
+    reg_read(ADDR_TICK_NOW, value);
+  endtask
+
+  // Find a first beat and a gap before the last beat so that a timer of whole ticks runs out exactly
+  // 'ahead' cycles before the last beat is taken. Gaps are whole frames, so the last beat is offered in
+  // its bank's slot.
+  function automatic bit plan_expiry(int beats, int ahead, int gap_min, longint earliest, output longint start,
+                                     output int gap, output int timer);
+    longint last;
+    longint expiry;
+    for (start = earliest; start < earliest + 8; start++)
+      for (gap = 4 * ((gap_min + 3) / 4); gap <= 4 * ((gap_min + 3) / 4) + 16; gap += 4) begin
+        last = start + beats - 1 + gap + ((gap > 0) ? slot_wait : 0);
+        expiry = last - ahead;
+        if (model.tick_low(expiry) > model.tick_low(start)
+            && model.tick_start_low(model.tick_low(expiry)) == expiry) begin
+          timer = int'(model.tick_low(expiry) - model.tick_low(start));
+          return 1;
+        end
+      end
+    return 0;
+  endfunction
+
+  // Run one SDU of bearer 1 whose timer runs out 'ahead' cycles before its last beat is taken. In the
+  // cycle after its handle, leg A reads it with head set and no data beats, or both legs report it
+  // delivered. The read must get a single error beat, and the cause is checked once the sweep ends.
+  // With 'others' set, one-beat SDUs started before it at the same phase expire at the same tick, so
+  // the slice that it shares with them has their expiries queued. The legs report every SDU only
+  // when told to, which keeps the ports free for the reports under test.
+  task automatic expiry_on_issue(int beats, int ahead, bit by_reports, int others = 0, int gap_min = 0);
+    pdcp_item item;
+    pdcp_item crowd[$];
+    pdcp_request read;
+    pdcp_sdu s;
+    longint start;
+    longint earliest;
+    int gap;
+    int timer;
+    int spread;
+    int writes;
+    int realized;
+    int shared;
+    string what;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      // Leave time for the bearer writes that the plan needs
+      earliest = cycle + 12 + 4 * others;
+      do begin
+        if (!plan_expiry(beats, ahead, gap_min, earliest, start, gap, timer)) begin
+          model.fail($sformatf("bench: no plan for a %0d-beat SDU expiring %0d cycles before its last beat",
+                               beats, ahead));
+          return;
+        end
+        spread = int'(model.tick_low(start) - model.tick_low(start - 4 * others));
+        writes = !timer_held(1, timer);
+        for (int d = 0; d <= spread && others > 0; d++)
+          writes += !timer_held(8 + d, timer + d);
+        earliest = start + 1;
+      end while (start - 4 * others < cycle + 12 + 24 * writes);
+
+      // Give SDUs started ticks earlier as many more ticks
+      set_timer(1, timer);
+      for (int d = 0; d <= spread && others > 0; d++)
+        set_timer(8 + d, timer + d);
+      if (cycle >= start - 4 * others) begin
+        model.fail($sformatf("bench: bearers written by cycle %0d, after the planned start", cycle));
+        return;
+      end
+
+      // Queue the one-beat SDUs and then the SDU under test
+      crowd.delete();
+      for (int i = others; i >= 1; i--)
+        crowd.push_back(send(16, 8 + int'(model.tick_low(start) - model.tick_low(start - 4 * i)),
+                             plan_of(POL_NONE, POL_NONE), start - 4 * i));
+      item = make_item(16 * beats, 1, plan_of(POL_NONE, POL_NONE));
+      if (gap > 0) begin
+        item.gap_beat = beats - 1;
+        item.gap_cycles = gap;
+      end
+      item.not_before = start;
+      source.items.push_back(item);
+
+      // Read or report in the cycle after the handle
+      wait_issued(item);
+      s = item.sdu;
+      if (cycle != s.issue_cycle)
+        model.fail($sformatf("bench: %s seen issued in cycle %0d, not %0d", s.name(), cycle, s.issue_cycle));
+      if (by_reports)
+        report_both(s, STATUS_DELIVERED, STATUS_DELIVERED, cycle + 1);
+      else
+        read = legs[0].queue_request(head_request(s, 0), cycle + 1);
+      realized = int'(s.last_cycle - s.expiry_hi);
+      what = $sformatf("%s of %0d beats, timer out %0d cycles before its last beat", s.name(), beats, realized);
+      shared = 0;
+      foreach (crowd[i])
+        if (crowd[i].sdu.slice == s.slice && crowd[i].sdu.expiry_tick == s.expiry_tick)
+          shared++;
+      if (others > 0) begin
+        what = $sformatf("%s, with %0d SDUs of its slice expiring at that tick", what, shared);
+        if (shared < 3)
+          model.fail($sformatf("bench: %s shares its slice and tick with %0d SDUs, not 3 or more", s.name(), shared));
+      end
+
+      // Check the read or the reports, then report the rest
+      if (!by_reports) begin
+        wait_leg_idle(0);
+        if (read.burst == null || read.burst.taken_cycle != s.issue_cycle + 1)
+          model.fail($sformatf("bench: leg A read of %s not taken in the cycle after the handle", what));
+        else if (realized >= 0 && !(read.burst.errored && read.burst.delivered == 1))
+          model.fail($sformatf("leg A read of %s in the cycle after the handle got %0d beats, not a single error beat",
+                               what, read.burst.delivered));
+        report_both(s, STATUS_DROPPED, STATUS_DROPPED, cycle + 1);
+      end else begin
+        wait_cycles(2);
+        if (s.report_cycle[0] != s.issue_cycle + 1 || s.report_cycle[1] != s.issue_cycle + 1)
+          model.fail($sformatf("bench: reports of %s taken in cycles %0d and %0d, not in the cycle after the handle",
+                               what, s.report_cycle[0], s.report_cycle[1]));
+      end
+      foreach (crowd[i])
+        report_both(crowd[i].sdu, STATUS_DROPPED, STATUS_DROPPED, cycle + 1);
+      if (realized >= 0) begin
+        expired_on_issue_sdus.push_back(s);
+        expired_on_issue_cases.push_back($sformatf("%s, %s in the cycle after the handle,", what,
+                                                   by_reports ? "reported delivered on both legs" : "read on leg A"));
+      end
+
+      // Learn the slot wait from a miss, and try again
+      if (realized == ahead)
+        return;
+      if (gap > 0)
+        slot_wait += realized - ahead;
+      note($sformatf("%s, not %0d; planning again", what, ahead));
+    end
+    model.fail($sformatf("bench: a %0d-beat SDU did not expire %0d cycles before its last beat in three tries",
+                         beats, ahead));
+  endtask
+
+  // Expire SDUs while they fill, with the tick up to four cycles before the last beat, and read or
+  // report each in the cycle after its handle. Every one is released as expired.
+  task automatic expiry_on_issue_sweep();
+    int lengths[7] = '{2, 3, 4, 5, 6, 9, 66};
+    logic [31:0] delivered[2];
+    logic [31:0] expired[2];
+    int serial;
+    find_tick_start();
+    serial = model.next_serial;
+    expired_on_issue_sdus.delete();
+    expired_on_issue_cases.delete();
+    reg_read(ADDR_FREED_DELIVERED, delivered[0]);
+    reg_read(ADDR_FREED_EXPIRED, expired[0]);
+
+    note("two-beat SDU whose one-tick timer runs out in a gap of 24 cycles before its last beat");
+    expiry_on_issue(2, 22, 0, 0, 24);
+    expiry_on_issue(2, 22, 1, 0, 24);
+    foreach (lengths[i]) begin
+      note($sformatf("%0d-beat SDUs, timer out 0 to 4 cycles before the last beat", lengths[i]));
+      for (int ahead = 0; ahead <= 4; ahead++) begin
+        expiry_on_issue(lengths[i], ahead, 0);
+        expiry_on_issue(lengths[i], ahead, 1);
+      end
+    end
+    note("6-beat SDUs behind eight one-beat SDUs expiring at the same tick");
+    for (int ahead = 0; ahead <= 4; ahead++) begin
+      expiry_on_issue(6, ahead, 0, 8);
+      expiry_on_issue(6, ahead, 1, 8);
+    end
+    wait_quiet("expiry on issue");
+
+    // Require cause 2 for each, and count every SDU of the sweep as expired
+    foreach (expired_on_issue_sdus[i])
+      if (expired_on_issue_sdus[i].return_cause != CAUSE_EXPIRED)
+        model.fail($sformatf("%s came back with cause %0d", expired_on_issue_cases[i],
+                             expired_on_issue_sdus[i].return_cause));
+    reg_read(ADDR_FREED_DELIVERED, delivered[1]);
+    reg_read(ADDR_FREED_EXPIRED, expired[1]);
+    if (delivered[1] != delivered[0] || expired[1] - expired[0] != 32'(model.next_serial - serial))
+      model.fail($sformatf("FREED_DELIVERED went up by %0d and FREED_EXPIRED by %0d over %0d expired SDUs",
+                           delivered[1] - delivered[0], expired[1] - expired[0], model.next_serial - serial));
+    note($sformatf("%0d SDUs released as expired, %0d of them read or reported in the cycle after the handle",
+                   model.next_serial - serial, expired_on_issue_sdus.size()));
   endtask
 
   // ---------------------------------------------------------------------
@@ -2099,12 +2374,13 @@ module pdcp_tb;
     if (aborted == 0)
       model.fail("no access was aborted by the AXI4-Lite reset");
     scan_mode_resets();
+    core_reset_before_edge();
     check_counters("AXI4-Lite resets");
   endtask
 
   // Core resets with scan_mode high, each starting from four cycles before an access is offered
-  // to one cycle after. The reset then skips its synchronizer, so the port must refuse the access
-  // from the first edge and the core must leave reset two cycles sooner than in function.
+  // to one cycle after. The reset then skips its synchronizer, so the core must leave reset two
+  // cycles sooner than in function.
   task automatic scan_mode_resets();
     pdcp_axil_op op;
     int offset;
@@ -2150,6 +2426,97 @@ module pdcp_tb;
     scan_mode = 1'b0;
     note($sformatf("%0d of 12 accesses answered with SLVERR, the core out of reset %0d cycles after release",
                    refused, core_leave - core_release));
+  endtask
+
+  // A core reset that falls 10 ps before the clk_axil edge that first sees a write offered, and a second
+  // write offered once the first is answered. Each write must be taken whole and answered once, after its
+  // data, and the port may take a transfer only at the edge that samples the reset and at the next one.
+  task automatic core_reset_before_edge();
+    pdcp_axil_op first;
+    pdcp_axil_op second;
+    logic [31:0] value;
+    realtime fall;
+    realtime sampled;
+    int edge_count;
+    int addresses_taken;
+    int data_taken;
+    int responses_taken;
+    bit address_take;
+    bit data_take;
+    bit response_take;
+    note("core reset 10 ps before the clk_axil edge that first sees a write");
+    while (axil.busy())
+      @(step_done);
+    wait_cycles(8);
+
+    // Offer the first write, then drop rst_core_n just before the edge that sees it
+    first = new();
+    first.do_write = 1;
+    first.write_address = ADDR_BEARER;
+    first.write_data = 32'h0000_0123;
+    second = new();
+    second.do_write = 1;
+    second.write_address = ADDR_TICK_PERIOD;
+    second.write_data = 32'h0000_0456;
+    axil.ops.push_back(first);
+    wait_axil_edge();
+    if (axil_awvalid !== 1'b1 || axil_wvalid !== 1'b1 || axil_awready !== 1'b0 || axil_arready !== 1'b0)
+      model.fail("bench: the first write is not offered to an idle port");
+    addresses_taken = 0;
+    data_taken = 0;
+    responses_taken = 0;
+    fork
+      core_reset(40, int'(period_ns * 500.0) - 10);
+      begin
+        @(negedge rst_core_n);
+        fall = $realtime;
+        @(posedge clk_axil);
+        sampled = $realtime;
+        if (sampled - fall < 0.005 || sampled - fall > 0.015)
+          model.fail($sformatf("bench: rst_core_n fell %0.3f ns before the clk_axil edge, not 0.010", sampled - fall));
+      end
+      begin
+        // Count the handshakes of each edge after the one that samples the reset
+        edge_count = 0;
+        while (!second.done && edge_count < 400) begin
+          wait_axil_edge();
+          edge_count++;
+          if (first.done && !axil.busy())
+            axil.ops.push_back(second);
+          address_take = axil_awvalid && axil_awready === 1'b1;
+          data_take = axil_wvalid && axil_wready === 1'b1;
+          response_take = axil_bvalid === 1'b1 && axil_bready;
+          if (edge_count >= 2 && core_phase != PHASE_RUN && (address_take || data_take
+                                                            || (axil_arvalid && axil_arready === 1'b1)))
+            model.fail($sformatf("the AXI4-Lite port took a transfer %0d clk_axil edges after the one that sampled rst_core_n low",
+                                 edge_count));
+          if (response_take && (responses_taken >= addresses_taken || responses_taken >= data_taken))
+            model.fail($sformatf("AXI4-Lite write response %0d before its address and data were both taken (%0d, %0d)",
+                                 responses_taken + 1, addresses_taken, data_taken));
+          addresses_taken += int'(address_take);
+          data_taken += int'(data_take);
+          responses_taken += int'(response_take);
+        end
+      end
+    join
+
+    // Check each write once answered, then read both registers back
+    if (!first.done || !second.done) begin
+      model.fail($sformatf("AXI4-Lite writes around the core reset not answered (first %0b, second %0b)", first.done,
+                           second.done));
+      return;
+    end
+    if (addresses_taken != 2 || data_taken != 2 || responses_taken != 2)
+      model.fail($sformatf("two AXI4-Lite writes took %0d addresses, %0d data and %0d responses", addresses_taken,
+                           data_taken, responses_taken));
+    note($sformatf("first write taken in cycle %0d and answered with %0d, second taken in cycle %0d and answered with %0d",
+                   first.write_accept, first.write_response, second.write_accept, second.write_response));
+    reg_read(ADDR_TICK_PERIOD, value);
+    if (value != 32'h0000_0456)
+      model.fail($sformatf("TICK_PERIOD reads %08h after a write of 00000456", value));
+    reg_read(ADDR_BEARER, value);
+    if (first.write_response == 2'b10 && value != BEARER_RESET)
+      model.fail($sformatf("BEARER[0] reads %08h after a write answered with SLVERR in a core reset", value));
   endtask
 
   // ---------------------------------------------------------------------
