@@ -75,14 +75,16 @@ reset, alone or with the AXI4-Lite reset:
 * returns every register to its reset value and clears every counter.
 * clears the credits of both legs (see `Credits`_).
 * makes the AXI4-Lite port refuse new transfers (``axil_awready``,
-  ``axil_wready`` and ``axil_arready`` low) from the first ``clk_axil`` edge
+  ``axil_wready`` and ``axil_arready`` low) from the second ``clk_axil`` edge
   after the one that samples ``rst_core_n`` low, until the core leaves reset,
-  and for at most 4 ``clk_axil`` cycles after that. The readies come from
-  flops, so a transfer can still be taken at the edge that first samples the
-  reset, and it is then answered with SLVERR.
-  An access that was accepted before the core reset and has not been answered
-  is answered with SLVERR. A write answered so has no lasting effect, because
-  the core reset returns every register to its reset value.
+  and for at most 4 ``clk_axil`` cycles after that. The port takes the reset
+  through one flop and the readies come from flops, so a transfer can still be
+  taken at the edge that first samples the reset and at the next one, and it
+  is then answered with SLVERR.
+  An access that was accepted before the core reset and whose response is not
+  raised by the edge that first samples the reset is answered with SLVERR. A
+  write answered so has no lasting effect, because the core reset returns
+  every register to its reset value.
 
 An AXI4-Lite reset alone aborts the transaction in flight without a response,
 drops its ready outputs and ``axil_bvalid``/``axil_rvalid`` within two
@@ -96,7 +98,8 @@ Frame
 ~~~~~
 
 Each slice works in a 4-cycle frame. The frame count is 0 in the first cycle
-in which the core logic is out of reset and counts up modulo 4. Slice ``s`` is
+in which the core logic is out of reset, which is the cycle before the readies
+first rise, and counts up modulo 4. Slice ``s`` is
 at phase ``(frame + s) mod 4``. The phase is not visible at the ports, but
 read latency depends on it (see `Read latency`_).
 
@@ -142,15 +145,16 @@ When ingress stalls
 
 * No slice that is at phase 0 in that cycle has a free entry and a free chunk
   (all slices full, or the free port back-pressured so that released handles
-  are not yet returned).
+  are not yet returned). A new SDU then waits up to 3 cycles for a slice at
+  phase 0 with room.
 * Within an SDU, the SDU's slice has no free chunk for the next chunk. The SDU
   waits for its own slice, which frees chunks as other SDUs are released.
 * Within an SDU, after a cycle in which PDCP offered no beat. The next beat
   must go to a given bank of the slice, so the block waits for that bank's
   slot, which takes at most 3 more cycles.
 
-With ``pdcp_valid`` always high and room in the block, ingress takes one beat
-every cycle, across SDU boundaries too.
+With ``pdcp_valid`` always high and room in every slice, ingress takes one
+beat every cycle, across SDU boundaries too.
 
 Handle return
 ~~~~~~~~~~~~~
@@ -164,7 +168,8 @@ port                          dir  description
 
 Each SDU's handle is issued once, after its last beat has been written into
 the slice, between 1 and 8 cycles after the cycle in which the last beat is
-taken. Handles are issued in the order of the SDUs. The port has no ready
+taken. Handles are issued in the order of the SDUs. Which slice at phase 0
+and which free entry a new SDU takes is free. The port has no ready
 signal. A leg may read an SDU and report on it from the cycle after its handle
 is issued.
 
@@ -247,7 +252,7 @@ port                       dir  description
 ``legX_last``              out  last beat of the burst
 ``legX_end``               out  last beat of the SDU
 ``legX_bytes[3:0]``        out  valid bytes, 1 to 15, or 0 for 16
-``legX_token[9:0]``        out  with ``legX_last``: ``{chunk[7:0], beat[1:0]}`` of the next beat to read
+``legX_token[9:0]``        out  with ``legX_last``: ``{chunk[7:0], beat[1:0]}`` of the next beat to read. On a beat with ``legX_end`` high the token has no meaning.
 ``legX_credit``            in   one-cycle pulse: the leg grants one more beat of buffer
 =========================  ===  =========================================================
 
@@ -285,6 +290,9 @@ A burst is answered with a single error beat (kind 2, ``legX_last`` and
 * the token names a beat past the SDU's last beat in its last chunk,
 * head is 0 and beats is 0.
 
+The checks are made when the burst starts, against the SDU that then holds the
+handle, and the ownership check at each chunk.
+
 If the SDU is released while a burst of it is being sent, the beats already
 scheduled are sent as read. The ownership check is made for each chunk, so a
 burst that reaches a chunk that the SDU no longer owns ends there with an error
@@ -303,7 +311,9 @@ the block never sends a beat without one. The block reserves credits chunk by
 chunk: a chunk's beats (and the header beat) are sent only when credits for
 all of them are held, and otherwise the burst pauses for whole frames until
 they are. So a leg with a buffer of at least 5 beats can read a burst of any
-length. A burst that ends early returns its unspent reservations.
+length. With each credit returned in the cycle after its beat, a 200-beat
+burst leaves at one beat a cycle, without a pause, from 13 credits on (record
+leg-credits). A burst that ends early returns its unspent reservations.
 
 Read latency
 ~~~~~~~~~~~~
@@ -324,7 +334,7 @@ port                       dir  description
 =========================  ===  =====================================================
 ``legX_ack_valid``         in   a report is offered
 ``legX_ack_ready``         out  high except during a core reset
-``legX_ack[15:0]``         in   ``{handle[10:0], status[1:0], reserved[2:0]}``
+``legX_ack[15:0]``         in   ``{handle[10:0], status[1:0], reserved[2:0]}``; ``reserved[2:0]`` is ignored
 =========================  ===  =====================================================
 
 Status 1 is delivered and 2 is dropped. Each leg reports every SDU that it
@@ -337,7 +347,8 @@ is taken every cycle in which it is offered and reaches the slice's state
 within 6 cycles. It is dropped, and counted in the leg's
 ``DROPPED_REPORTS`` register, when the handle's slice is not present, the
 entry is not live or releasing, the leg is not pending for it, or the status is
-0 or 3.
+0 or 3. Reports of both legs taken in one
+cycle reach the slice in one cycle.
 
 Discard notices
 ~~~~~~~~~~~~~~~
@@ -479,10 +490,14 @@ address    name                    type  reset         fields
 0x100+4b   ``BEARER[b]``           RW    0x0001_0000   [9:0] timer in ticks (0: none), [16] duplication, [17] primary leg (0 A, 1 B)
 =========  ======================  ====  ============  ============================================================
 
+Bits outside the fields read 0 and ignore writes. ``TICK_PERIOD`` reads back as
+written, also below 7.
+
 Counters are 32 bits and wrap. A ``FREED_*`` counter counts a handle once PDCP
 has taken it (``pdcp_free_valid`` and ``pdcp_free_ready`` high), and not while
 it is offered. A change of ``BEARER[b]`` applies to SDUs whose
-first beat is taken from the second cycle after the write's response is sent.
+first beat is taken from the second ``clk_core`` cycle after the one in which
+``axil_bvalid`` rises.
 
 ``NOTICES_A`` and ``NOTICES_B`` count the notices of their own leg, and a cycle
 with a notice on both legs adds one to each. They were added in release 1.2,

@@ -189,9 +189,12 @@ for these reasons:
   a metastable synchronizer stage can add or remove. One cycle of reset at its
   input clears any flop or handshake of the block. The SRAM contents are not
   cleared and need not be, because a core reset frees every entry.
-* A core reset must also be seen by the ``clk_axil`` side on two of its edges
-  (4 core cycles), so that the AXI4-Lite port refuses transfers and a pending
-  access is answered with SLVERR. It needs 5 cycles with the metastable one.
+* A core reset must also be seen by the ``clk_axil`` side on three of its
+  edges (6 core cycles), so that the AXI4-Lite port refuses transfers and a
+  pending access is answered with SLVERR. The first edge takes the
+  synchronizer's copy into the one flop that the slave's logic reads, so that
+  every flop of the slave sees the reset from the same edge. It needs 7 cycles
+  with the metastable one.
 * An AXI4-Lite reset needs 3 ``clk_axil`` cycles, 2 for the port's ready and
   valid outputs to drop and 1 for metastability.
 * A reset takes at most 8 cycles from the pin to the last flop (synchronizer,

@@ -483,4 +483,5 @@ flat-timing            the flat timing of the routed design, the clocks and the 
 signoff-levels         the sign-off command's full runs on the routed slice and top, and the DRC draws
 eco1                   the ECO of release 1.2 on the routed top, its cells and figures
 eco1-function          the ECO's bench patch, and the runs that check it
+leg-credits            the fewest credits with which a 200-beat burst runs without a pause
 =====================  ===============================================================
