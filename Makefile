@@ -9,56 +9,24 @@ SIGNOFF_JOBS ?= 4
 SIM_BUILD := build/sim
 
 include tools/flow.mk
-include tools/eco.mk
 include tools/equiv.mk
 include tools/sim.mk
 include model/model.mk
 
-.PHONY: help eco1-src top-eco1 sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc views-check picture \
-	signoff ci ci-function ci-function-slice ci-function-top ci-flow ci-flow-slice ci-flow-top ci-early ci-checks clean
+.PHONY: help sim slice top levels flat-gds flat-timing targets views views-spef standalone-sdc views-check picture \
+	signoff ci ci-function ci-function-slice ci-function-top ci-sim ci-flow ci-flow-slice ci-flow-top ci-early ci-checks clean
 
 help:
 	@echo "make sim        testbench on the RTL, every run of tb/runs.txt"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make slice      slice flow to GDS and its abstract"
 	@echo "make top        top flow to GDS, on the slice's abstract"
-	@echo "make top-eco1   the ECO on the released top, and its flat GDS"
 	@echo "make flat-gds   flat GDS of the top with the slices' layout merged in"
-	@echo "make views      hand-off views of the ECO'd top (GDS, LEF, Liberty, netlists, SPEF, SDC)"
+	@echo "make views      hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC)"
 	@echo "make views-check  the top's views timed against its sign-off report"
 	@echo "make picture    floorplan picture for the README, from the routed top"
 	@echo "make ci         the checks that CI runs on every landing"
 	@echo "make signoff    every level from a clean build, then the sign-off command"
-
-# Sources of the top's first ECO: a copy of the released RTL and testbench
-# with the ECO's patches applied. The copy is built aside and replaces the
-# old one only when its content differs, so that a run reading the old copy
-# is not disturbed by a second call.
-ECO1_SRC := build/eco1/src
-ECO1_PATCHES := $(sort $(wildcard eco/pdcp_top_eco1_*.patch))
-
-eco1-src:
-	rm -rf $(ECO1_SRC).new
-	mkdir -p $(ECO1_SRC).new
-	cp -r rtl tb $(ECO1_SRC).new/
-	for patch in $(ECO1_PATCHES); do \
-	  echo "eco1-src: applying $$patch"; \
-	  patch -d $(ECO1_SRC).new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
-	done
-	mkdir -p $(ECO1_SRC).new/sim
-	for list in rtl/*.f; do \
-	  sed -e 's#^-f rtl/#-f $(ECO1_SRC)/sim/#' -e 's#^rtl/#$(ECO1_SRC)/rtl/#' $$list > $(ECO1_SRC).new/sim/$$(basename $$list); \
-	done
-	if diff -r $(ECO1_SRC).new $(ECO1_SRC) > /dev/null 2>&1; then \
-	  rm -rf $(ECO1_SRC).new; echo "eco1-src: $(ECO1_SRC) unchanged"; \
-	else \
-	  rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC) && echo "eco1-src: wrote $(ECO1_SRC)"; \
-	fi
-
-# The simulations of the ECO'd top take its patched sources and bench
-ECO1_SIM_VARS = SIM4_DESIGN="-f $(ECO1_SRC)/sim/pdcp_top_models.f -f $(ECO1_SRC)/sim/pdcp_top.f" \
-	SIM_DESIGN_JSON=designs/pdcp_top_eco1.json SIM4_BUILD=build/sim4-eco1 \
-	GATESIM_TOP_RESULTS=$(FLOW_WORK)/top/results/asap7/pdcp_top/eco1 GATESIM_BUILD=build/gatesim-eco1
 
 # Testbench on the RTL
 sim:
@@ -73,18 +41,9 @@ top: slice final-top
 
 levels: slice top
 
-# The top's first ECO, on the released top, and its flat GDS
-top-eco1: top eco1-src
-	$(MAKE) eco1
-	mkdir -p build/flat
-	$(PYTHON_EXE) scripts/merge_gds.py --top $(FLOW_WORK)/top/results/asap7/pdcp_top/eco1/6_final.gds \
-		--block pdcp_slice=$(call results,slice)/6_final.gds --out build/flat/pdcp_top_eco1_flat.gds
-
-# The top that the views and checks take: the released one (base) or its
-# ECO (eco1), and the flat GDS that goes with it
-TOP_VARIANT ?= eco1
-top_results = $(FLOW_WORK)/top/results/asap7/pdcp_top/$(TOP_VARIANT)
-top_flat_gds = build/flat/$(if $(filter base,$(TOP_VARIANT)),pdcp_top_flat.gds,pdcp_top_$(TOP_VARIANT)_flat.gds)
+# The routed top that the views and checks take
+top_results = $(call results,top)
+top_flat_gds = build/flat/pdcp_top_flat.gds
 
 # Flat GDS, the top with each slice's own layout
 PYTHON_EXE ?= python3
@@ -124,12 +83,11 @@ targets:
 		--bench-log $(BENCH_LOG) --flat-summary $(FLAT_WORK)/report/summary.json
 
 # Hand-off views
-views: $(if $(filter base,$(TOP_VARIANT)),levels,top-eco1)
+views: levels
 	$(MAKE) views-spef
-	$(MAKE) $(if $(filter base,$(TOP_VARIANT)),abstract-top,abstract-top-$(TOP_VARIANT)) standalone-sdc \
-		TOP_ABSTRACT_SPEF=$(abspath $(SPEF_OUT))/pdcp_top.spef
+	$(MAKE) abstract-top standalone-sdc TOP_ABSTRACT_SPEF=$(abspath $(SPEF_OUT))/pdcp_top.spef
 	python3 scripts/collect_views.py --flow-work $(FLOW_WORK) --spef $(SPEF_OUT) --sdc $(SDC_OUT) \
-		--top-variant $(TOP_VARIANT) --flat $(top_flat_gds) --out build/views
+		--flat $(top_flat_gds) --out build/views
 
 # Parasitics of each routed level, extracted as the sign-off extracts them.
 # The layout tool's own extraction put the top's clock arrival 23 ps early
@@ -186,7 +144,7 @@ standalone-sdc:
 
 # The top's hand-off views in a fresh timing session, against the sign-off's
 # figures of the same layout
-TOP_SIGNOFF ?= pdcp_top_eco1
+TOP_SIGNOFF ?= pdcp_top
 TOP_CONFIG ?= $(TOP_SIGNOFF)
 views-check:
 	LAYOUT_EXE=$(LAYOUT_EXE) python3 scripts/views_check.py --views build/views \
@@ -213,12 +171,19 @@ ci_done = @echo "$@: done in $$(( $$(date +%s) - $$(cat build/ci/$@.start) )) s"
 
 ci:
 	$(ci_start)
-	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-flow ci-function
+	$(MAKE) --no-print-directory -j 4 --output-sync=line ci-flow ci-function ci-sim
 	$(MAKE) --no-print-directory ci-early ci-checks
 	$(ci_done)
 	@echo "ci: 5 passed, 0 failed"
 
-ci-function: ci-function-slice ci-function-top ci-function-eco1
+ci-function: ci-function-slice ci-function-top
+
+# The project's own runs of the testbench, with the probe that the sign-off's
+# bench leaves out
+ci-sim:
+	$(ci_start)
+	python3 scripts/run_bench.py --build build/ci/sim --threads 2
+	$(ci_done)
 
 ci-function-slice:
 	$(ci_start)
@@ -230,14 +195,7 @@ ci-function-top: ci-function-slice ci-flow-slice
 	signoff run signoff/pdcp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.function
 	$(ci_done)
 
-# The ECO's function checks run on its patched sources, beside the top's
-ci-function-eco1: ci-function-slice ci-flow-slice
-	$(ci_start)
-	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/pdcp_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top_eco1.function
-	$(ci_done)
-
-ci-flow: ci-flow-slice ci-flow-top ci-flow-eco1
+ci-flow: ci-flow-slice ci-flow-top
 
 ci-flow-slice:
 	$(ci_start)
@@ -254,25 +212,10 @@ ci-flow-top: ci-flow-slice
 	$(ci_gate) --level top --stage $(call ci_top_gate_stage,$(CI_TOP_STAGE))
 	$(ci_done)
 
-# The ECO on the top that CI routed, its gate on the final stage with that
-# stage's own parasitics, and its proof against the patched RTL
-eco1_results := $(FLOW_WORK)/top/results/asap7/pdcp_top/eco1
-eco1_reports := $(FLOW_WORK)/top/reports/asap7/pdcp_top/eco1
-
-ci-flow-eco1: ci-flow-top
-	$(ci_start)
-	$(ci_flow_env) $(MAKE) --no-print-directory -j 1 top-eco1
-	$(ci_gate) --level top --stage 6_final --def $(eco1_results)/6_final.def --spef $(eco1_results)/6_final.spef \
-		--report $(eco1_reports)/6_finish.rpt --drc-report $$(ls -t $(eco1_reports)/5_*drc.rpt | head -1) \
-		--work build/ci/gate-eco1
-	$(MAKE) --no-print-directory -j 1 equiv-eco1
-	$(ci_done)
-
 ci-early:
 	$(ci_start)
 	signoff run signoff/pdcp_slice.toml --early $(call results,slice)/3_place.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_slice.early
 	signoff run signoff/pdcp_top.toml --early $(call results,top)/3_place.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top.early
-	signoff run signoff/pdcp_top_eco1.toml --early $(eco1_results)/6_final.def -j $(SIGNOFF_JOBS) --out build/ci/pdcp_top_eco1.early
 	$(ci_done)
 
 ci-checks:
@@ -299,35 +242,24 @@ ci-checks:
 		--config flow/slice/config.mk
 	scripts/check_floorplan.py --level top --cells-only --def $(call results,top)/6_final.def \
 		--config flow/top/config.mk --lef $(call results,slice)/pdcp_slice.lef
-	scripts/check_floorplan.py --level top --cells-only --def $(eco1_results)/6_final.def \
-		--config flow/top/config.mk --lef $(call results,slice)/pdcp_slice.lef
 	$(ci_done)
 
-# Sign-off from a clean build: every level, the released top and its ECO,
-# the sign-off command at each, then the project's own checks on the ECO'd
-# top, which the release hands over. Every step runs, and the target fails
-# at the end if any of them failed. SIGNOFF_FLAGS passes options to every
-# sign-off run, such as --release for a release.
-signoff_configs := pdcp_slice pdcp_top pdcp_top_eco1
+# Sign-off from a clean build: every level, the sign-off command at each,
+# then the project's own checks on the results. Every step runs, and the
+# target fails at the end if any of them failed. SIGNOFF_FLAGS passes options
+# to every sign-off run, such as --release for a release.
+signoff_configs := pdcp_slice pdcp_top
 
 signoff:
-	rm -rf build/flow build/signoff build/flat build/gatesim build/gatesim-eco1 build/sim4-eco1 build/views build/eco1
-	$(MAKE) views TOP_VARIANT=eco1
+	rm -rf build/flow build/signoff build/flat build/gatesim build/views
+	$(MAKE) views
 	status=0; \
 	for step in $(foreach config,$(signoff_configs),"signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(config)") \
-	  "$(MAKE) views-check TOP_SIGNOFF=pdcp_top_eco1" "$(MAKE) flat-timing TOP_SIGNOFF=pdcp_top_eco1" \
-	  "$(MAKE) scan-shift-slice scan-shift-top-eco1" "$(MAKE) sim-gate-latency-eco1" \
-	  "$(MAKE) sim-4state-eco1 sim-4state-gate-eco1" "$(MAKE) targets-eco1"; do \
+	  "$(MAKE) views-check" "$(MAKE) flat-timing" \
+	  "$(MAKE) scan-shift-slice scan-shift-top" "$(MAKE) sim-gate-latency" \
+	  "$(MAKE) sim-4state sim-4state-gate" "$(MAKE) targets"; do \
 	  echo "signoff: $$step"; $$step || { status=1; echo "signoff: failed: $$step"; }; \
 	done; exit $$status
 
-# The project's own checks on the ECO'd top
-.PHONY: scan-shift-top-eco1 sim-gate-latency-eco1 sim-4state-eco1 sim-4state-gate-eco1 targets-eco1
-scan-shift-top-eco1 sim-gate-latency-eco1 sim-4state-eco1 sim-4state-gate-eco1: eco1-src
-	$(MAKE) $(@:-eco1=) $(ECO1_SIM_VARS)
-
-targets-eco1:
-	$(MAKE) targets TOP_VARIANT=eco1 BENCH_LOG=build/gatesim-eco1/latency/netlist.log
-
 clean:
-	rm -rf build/flow build/sim build/ci build/signoff build/views build/spef build/sdc build/views_check build/eco1
+	rm -rf build/flow build/sim build/ci build/signoff build/views build/spef build/sdc build/views_check
