@@ -249,6 +249,12 @@ proc split_setup_wires {block} {
       if {[dict exists $loads [get_full_name $net]] && [get_full_name $pin] in [dict get $loads [get_full_name $net]]} {
         continue
       }
+
+      # Leave the loads that are kept from every change, such as clock taps
+      set load [$block findITerm [get_full_name $pin]]
+      if {$load ne "NULL" && [[$load getInst] isDoNotTouch]} {
+        continue
+      }
       unset_dont_touch $net
       dict lappend loads [get_full_name $net] [get_full_name $pin]
     }
@@ -266,7 +272,8 @@ proc split_setup_wires {block} {
       continue
     }
     set iterm [$block findITerm [get_full_name $pin]]
-    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [get_full_name $pin] in $pins} {
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [get_full_name $pin] in $pins
+        || [[$iterm getNet] isDoNotTouch]} {
       continue
     }
     lappend pins [get_full_name $pin]
@@ -277,6 +284,53 @@ proc split_setup_wires {block} {
     dict set ::split_places [get_full_name $buffer] $place
     puts [format "eco: %s drives %s" [get_full_name $buffer] [get_full_name $pin]]
   }
+}
+
+# Take out buffers that lead a wire far off its way and back: a buffer
+# with one load whose wires run more than ECO_DETOUR_LENGTH um further than
+# its driver's straight line to that load. Earlier repairs left one 115 um
+# away from both ends of its wire, and the two wires to it then shared the
+# last free track of a channel and shorted once rerouted (top run 63).
+proc remove_detours {block} {
+  set limit [expr {$::env(ECO_DETOUR_LENGTH) * [$block getDbUnitsPerMicron]}]
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [string match hold* $name]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$output getNet] getSigType] eq "CLOCK" || [llength [[$output getNet] getBTerms]]
+        || [llength [[$input getNet] getBTerms]]} {
+      continue
+    }
+    set drivers [lmap iterm [[$input getNet] getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}]
+    set sinks [lmap iterm [[$output getNet] getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+    if {[llength $drivers] != 1 || [llength $sinks] != 1} {
+      continue
+    }
+    lassign [[lindex $drivers 0] getAvgXY] found xd yd
+    lassign [$input getAvgXY] found xb yb
+    lassign [[lindex $sinks 0] getAvgXY] found xs ys
+    set way [expr {abs($xb - $xd) + abs($yb - $yd) + abs($xs - $xb) + abs($ys - $yb)}]
+    set straight [expr {abs($xs - $xd) + abs($ys - $yd)}]
+    if {$way - $straight > $limit} {
+      puts [format "eco: %s taken out, %.0f um of wire for %.0f um" $name \
+        [expr {$way / double([$block getDbUnitsPerMicron])}] [expr {$straight / double([$block getDbUnitsPerMicron])}]]
+      lappend names $name
+    }
+  }
+
+  # Name each buffer alone, since an empty or unmatched list would take out
+  # every buffer of the design
+  foreach name $names {
+    remove_buffers [string map {[ \\[ ] \\]} $name]
+  }
+  puts "eco: [llength $names] buffers taken off detours"
 }
 
 proc split_loads {block loads} {
@@ -457,6 +511,10 @@ if {$needs_repair} {
     source $::env(PRE_ECO_TCL)
   }
 
+  if {[info exists ::env(ECO_DETOUR_LENGTH)]} {
+    remove_detours $block
+  }
+
   if {"design" in $repairs} {
     repair_design
   }
@@ -473,6 +531,13 @@ if {$needs_repair} {
   }
   if {[info exists ::env(ECO_SPLIT_SETUP_SLACK)]} {
     split_setup_wires $block
+
+    # Repair setup once more, since the repair above ran before the
+    # splits. Alone it did not mend a scan input's wire to a slice, 33 ps
+    # short behind drive-2 and drive-3 buffers (top runs 65 and 66).
+    if {"setup" in $repairs} {
+      repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -verbose
+    }
   }
 
   # Take back hold padding on paths short of setup, one buffer a path, where
@@ -511,9 +576,28 @@ if {$needs_repair} {
         continue
       }
       set cell [get_name $inst]
-      set delay [expr {[get_property $point arrival] - [get_property [lindex [get_property $path points] 0] arrival]}]
-      if {$hold_slack > $takeback_hold} {
-        puts [format "eco: %s taken off the path to %s, hold slack %.1f ps" $cell [get_full_name $endpoint] $hold_slack]
+
+      # Keep the buffer that stands alone between an input port and its logic
+      set input_net [get_nets -of_objects [get_pins $cell/A]]
+      if {[llength [get_ports -quiet -of_objects $input_net]]} {
+        puts [format "eco: %s kept on the path to %s, the only buffer of its port" $cell [get_full_name $endpoint]]
+        break
+      }
+
+      # Weigh the buffer's own delay on the hold path against the margin
+      set arrivals {}
+      foreach hold_point [get_property $hold_path points] {
+        if {[get_full_name [get_property [get_property $hold_point pin] instance]] eq [get_full_name $inst]} {
+          lappend arrivals [get_property $hold_point arrival]
+        }
+      }
+      if {[llength $arrivals] != 2} {
+        break
+      }
+      set delay [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+      if {$hold_slack > $takeback_hold && $hold_slack - $delay >= $hold_margin} {
+        puts [format "eco: %s taken off the path to %s, hold slack %.1f ps, its delay %.1f ps" \
+          $cell [get_full_name $endpoint] $hold_slack $delay]
         remove_buffers $cell
       }
       break

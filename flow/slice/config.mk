@@ -55,6 +55,15 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
+# Every input keeps the buffer that the port buffering gave it, and those
+# that it left out get one after placement, tick_advance among them. The
+# scan inputs are left to their hold buffers, of which the ECO keeps the
+# last one: with a buffer of their own (slice run 15), the top's wires to
+# them missed setup by 33 ps (top runs 65 and 66); without (slice run 16),
+# the top met it (top run 67).
+export KEEP_PORT_BUFFERS = 1
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
+export PORT_BUFFER_SKIP = scan_in*
 
 # Clock tree and timing repair
 # Repair waits for the tree, so that port budgets count from the built tree.

@@ -163,4 +163,7 @@ export ECO_SPLIT_LENGTH = 100
 # Further rounds split the wires that still miss their slew limit once
 # routed, such as those whose buffers legalizing moved far (top run 41)
 export ECO_SLEW_ROUNDS = 3
+# A repair buffer whose two wires run over 150 um further than its driver's
+# straight line to its load is taken out first (top run 63)
+export ECO_DETOUR_LENGTH = 150
 
