@@ -25,7 +25,10 @@ WHEEL = "fakeram7_64x256"
 SLICE_MASTERS = [BANK, DESCRIPTORS, LINKS, WHEEL]
 
 # Slice shape
-SLICE_UTILIZATION = 0.63
+# The outline is a limit (22,850 um2). At 63% the logic of release 1.3, 4%
+# more cells than release 1.2's, widened the slice by 2.6 um to 23,130 um2,
+# so the target rises to 63.7%, which keeps release 1.2's 204.336 um.
+SLICE_UTILIZATION = 0.637
 SLICE_HEIGHT = 112.0
 SLICE_MARGIN = 0.54
 SLICE_MIN_CHANNEL = 10.0
@@ -40,9 +43,11 @@ STACK_GAP = 0.096
 
 # Top shape
 # The hub strip is sized for a low density, because every bus and the west
-# and north ports converge on it.
+# and north ports converge on it. With the notice counters in the RTL, 32%
+# widened it by 0.9 um and the block past its outline limit (176,100 um2),
+# so 32.5% keeps release 1.2's outline of 679.104 x 259.2 um.
 HUB_MIN_WIDTH = 40.0
-HUB_DENSITY = 0.32
+HUB_DENSITY = 0.325
 CHANNEL = 12.0
 TOP_MARGIN = 1.08
 
