@@ -64,6 +64,14 @@ foreach inst [$block getInsts] {
   } elseif {[string match *reset_sync* $name]} {
     dict set entry $inst 1
     dict set outside $inst 1
+  } elseif {[string match *u_axil.core_rst_seen* $name]} {
+    # Keep the AXI4-Lite slave's reset flop beside its synchronizer, so that
+    # the run to the slave starts at a flop that the repair can size. Left to
+    # the slave, the synchronizer's drive-1 flop drove the first 194 um and
+    # missed the slew limit (top run 68).
+    set axil_reset_flop $inst
+    dict set entry $inst 1
+    dict set outside $inst 1
   } elseif {[regexp {g_slice\[(\d+)\]\.u_reset_pipe\.stage\[(\d+)\]} $name -> index stage]} {
     dict lappend slice_stages $index [list $stage $inst]
     dict set outside $inst 1
@@ -82,6 +90,9 @@ foreach inst [$block getInsts] {
 set pending {}
 foreach stages [concat [dict values $slice_stages] [list $hub_stages]] {
   lappend pending [lindex [lsort -integer -index 0 $stages] 0 1]
+}
+if {[info exists axil_reset_flop]} {
+  lappend pending $axil_reset_flop
 }
 while {[llength $pending]} {
   set inst [lindex $pending end]
