@@ -426,7 +426,11 @@ ECO 1
 
 The notice counters and the revision field were worked through against the
 released layout and RTL before the ECO stage was written. These cases came
-from that reading and from the stage's first runs.
+from that reading and from the stage's first runs. Since release 1.3 the
+counters are part of the RTL and the ECO is no longer built: the runs named
+``eco1`` and ``make equiv-eco1`` below ran at commit ``5220999``, and the
+``registers`` run and the top's proof against the RTL now cover rows 40
+and 41.
 
 .. list-table::
    :header-rows: 1
@@ -479,3 +483,36 @@ from that reading and from the stage's first runs.
        every released cell and net, and shows that no new cell lies on a
        path from the reset ports.
      - ``eco1``
+
+Release 1.3
+-----------
+
+Two faults of release 1.2, found after its release. Record release-1.3
+gives their causes and runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 43
+     - An SDU whose timer runs out before its last beat is taken goes live
+       at the slice's next phase 0 and is released a few cycles later, so a
+       read or a report taken in the cycle after its handle reaches it first.
+       The SDU is served and freed as delivered.
+     - high
+     - The release starts in the cycle in which the entry goes live when
+       its expiry is queued or the tick counter stands at its expiry.
+     - ``timers`` (expiry on issue sweep)
+   * - 44
+     - The AXI4-Lite slave uses the core reset's asynchronously asserted
+       ``clk_axil`` copy as data in several flops, so a reset near an edge
+       splits them: W taken without AW, or B before W.
+     - high
+     - The copy is taken into one flop first, and both write readies come
+       from one flop; the refusal starts one edge later.
+     - ``axil`` (reset 10 ps before the edge, skew probe)

@@ -9,15 +9,17 @@ your grid to its straps on M8 and M9. Its behaviour at the ports and registers
 is specified in the "Interface" chapter, and its floorplan and clocking in the
 "Specification" chapter.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with one functional ECO on the routed top: the
-notice counters ``NOTICES_A`` and ``NOTICES_B`` and the revision field in
-``ID`` (see the "Interface" chapter, section Registers). The block's
-outline, pins, pin order and ports are those of release 1.1, and so are the
-slice's views, so you can replace a release 1.1 block with it in place. The
-top's netlist, GDS, SPEF, Liberty views and constraints are new.
+Release 1.3 mends two faults of release 1.2: an SDU whose timer ran out
+while it was filling could be served and freed as delivered, and a core
+reset close to a ``clk_axil`` edge could split the AXI4-Lite port's readies
+and responses. The port now refuses new transfers one ``clk_axil`` edge
+later after a core reset falls (see the "Interface" chapter, section What
+each reset does). Both levels were laid out again. The block's outline,
+pins, pin order and ports are those of release 1.2, so you can replace a
+release 1.2 block with it in place. Every view is new.
 
 Deliverables
 ------------
@@ -82,24 +84,26 @@ constraints declare ``clk_axil`` as a clock of its own on its port, with twice
 the period and its first rising edge at time zero, and time the paths between
 the two clocks as synchronous. No path inside the block leads from one clock
 port to the other, so a generated clock is not used. Any offset that your tree
-leaves between the two pins comes off the slack of those paths. The ECO'd
-top's worst slacks are +9.1 ps for setup and +9.8 ps for hold (record eco1).
+leaves between the two pins comes off the slack of those paths. The top's
+worst slacks are +15.4 ps for setup and +10.9 ps for hold, timed with the
+slices' Liberty views (record release-1.3).
 
 Both clocks enter at the southeast corner and reach the port registers on the
-west edge through the block's own tree. The flat timing of the ECO'd top
-with slice run 12 measures this insertion delay (record eco1):
+west edge through the block's own tree. The flat timing of top run 69 with
+slice run 17 measures this insertion delay (record release-1.3):
 
 ============  ======  ==================  ==========  =========  ======
 clock         corner  insertion (ps)      mean (ps)   skew (ps)  limit
 ============  ======  ==================  ==========  =========  ======
-``clk_core``  slow    511.1 to 626.2      557.5       115.1      650 ps
-``clk_axil``  slow    538.1 to 577.3      557.0       39.2       760 ps
-``clk_core``  fast    348.1 to 423.2      389.8       75.1
-``clk_axil``  fast    349.5 to 385.3      378.6       35.8
+``clk_core``  slow    512.8 to 650.8      561.5       137.9      650 ps
+``clk_axil``  slow    544.6 to 579.5      559.4       34.9       760 ps
+``clk_core``  fast    354.9 to 438.1      392.5       83.2
+``clk_axil``  fast    350.4 to 386.8      380.7       36.4
 ============  ======  ==================  ==========  =========  ======
 
-Both clocks meet their insertion and skew limits. Plan your tree with the
-measured figures.
+In this layout the core clock misses its insertion limit by 0.8 ps and its
+skew limit of 120 ps at the slow corner, and the block is not yet released.
+Plan your tree with the measured figures.
 
 Balance your tree against this insertion delay, because the port budgets below
 count from the mean clock arrival at the block's port registers and not from
@@ -174,9 +178,11 @@ cross them. You find the grid in ``flow/top/pdn.tcl`` and
 route your signals over it.
 
 The sign-off measures the power at the typical corner with the activity of
-the testbench's sustained workload. A slice draws 71.8 mW (release run of
-slice run 12). The ECO'd block draws 453.8 mW in all, that is about 650 mA
-at 0.70 V (record eco1). The SRAMs' share rests on their typical-only
+the testbench's sustained workload. In release 1.2 a slice drew 71.8 mW
+(release run of slice run 12) and the block 453.8 mW in all, that is about
+650 mA at 0.70 V (record eco1); slice run 16 of release 1.3 drew 71.7 mW
+(record signoff-levels), and the block of release 1.3 was not measured. The
+SRAMs' share rests on their typical-only
 views, so both figures are estimates.
 
 The static IR drop limit is 2.5% of the supply on each rail. Inside the block
@@ -191,23 +197,25 @@ slice  its M6 pins                      1.0%    0.52%            0.50%
 top    the M9 straps to the slice pins  1.5%    0.91%            0.84%
 =====  ===============================  ======  ===============  ===============
 
-The figures are from the release run of slice run 12 and top run 60 (record
+The figures are release 1.2's, from the release run of slice run 12 and top
+run 60, and were not measured on release 1.3's layouts (record
 signoff-levels). The drop of your grid down to the block's M9 straps comes on
 top of these and is not part of the 2.5%.
 
 Scan
 ----
 
-The block has 28 scan chains with 52,416 flip-flops in all. Each chain holds
-at most 2,000 flip-flops of one clock domain. Every flip-flop is on a chain
-except those of the three reset synchronizers (six in all).
+The block has 28 scan chains. Each chain holds at most 2,000 flip-flops of
+one clock domain. Every flip-flop is on a chain except those of the three
+reset synchronizers (six in all). The flip-flop counts of release 1.3 below
+come from the flat timing of slice run 17 and top run 69, which counts the
+registers on each clock; the chains of these netlists were not traced.
 
 ===========  ===================  ============  ==============================
-chains       flip-flops of        clock         length
+chains       flip-flops of        clock         flip-flops
 ===========  ===================  ============  ==============================
-0 to 23      slice s, chain 4s+k  ``clk_core``  1,935 or 1,936
-24 to 26     the top              ``clk_core``  1,920 or 1,921, and 1,984 on the chain
-                                                that holds the notice counters
+0 to 23      slice s, chain 4s+k  ``clk_core``  7,764 a slice
+24 to 26     the top              ``clk_core``  5,826
 27           the top              ``clk_axil``  132
 ===========  ===================  ============  ==============================
 
@@ -221,7 +229,8 @@ shift                    ``scan_mode`` and ``scan_en`` high, both clocks at 100 
 
 ``scan_en`` is also the test enable of each clock gate, and gated flip-flops
 shift with the rest. A shift simulation of the routed netlists of slice run
-12 and the ECO'd top passes a pattern through every chain.
+12 and release 1.2's top passes a pattern through every chain; it was not
+run on release 1.3's netlists, whose chain lengths differ.
 The block is timed in ``func`` and ``shift`` only, and no capture mode or
 test pattern is delivered.
 

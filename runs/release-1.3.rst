@@ -1,0 +1,215 @@
+Release 1.3: two design fixes, both levels laid out again
+==========================================================
+
+Release 1.3 mends two faults of the released design and lays out both
+levels again from the RTL. The counters and revision field of release 1.2
+were folded into ``rtl/`` and ``tb/`` from the ECO's patches as they stood
+(commit ``01d3ac2``), so the RTL now holds all of release 1.2's behaviour
+and the layout no longer needs an ECO.
+
+Expiry held over filling
+------------------------
+
+The interface specification (section Handle return) says that an expiry
+that comes before an SDU's last beat waits until the SDU is complete and
+then takes effect at once, and that a leg may read or report an SDU from
+the cycle after its handle is issued. The hub issues the handle a fixed
+five cycles after the last beat is taken. The slice makes the entry live
+only when it writes the last chunk's link at the next phase 0, up to four
+cycles after the last beat reaches it, and its expiry queue offers only
+live entries, through a group summary a cycle old. The release therefore
+started about three cycles after the entry went live. A report taken in the
+cycle after the handle reached the entry first and set the cause to
+delivered, and a read taken then found the entry live and was served. SDUs
+of 4n+1 and 4n+2 beats, whose last beat lands in bank 0 or 1, failed so.
+
+The fix is in the slice. When an entry goes live, its release starts in
+that same cycle if its expiry is already queued in the wheel or the slice's
+tick counter stands at the SDU's expiry. The ingress keeps the SDU's expiry
+and timer flag with its last chunk for that compare, and the wheel hands
+its queue to the entries. The entry goes from filling straight to
+releasing, marked expired, and owes a notice to each leg still pending.
+The tick reaches the slice one cycle after the hub and the last beat about
+four, and a tick lasts at least eight cycles, so every expiry that came
+before the last beat is caught by one of the two conditions whatever the
+other queued expiries of the slice.
+
+Core reset at the AXI4-Lite slave
+---------------------------------
+
+The ``clk_axil`` copy of the core reset comes from a synchronizer whose
+flops are cleared asynchronously, so it rises as soon as ``rst_core_n``
+falls. The slave used it as data into separate flops (the three readies,
+the state and the response flops). A fall close to a ``clk_axil`` edge could
+reach some of them before the edge and others after it, so that a write
+was taken by W and not by AW, or answered before its W. Zero-delay
+simulation never shows this, and the sign-off has no reset-domain check.
+
+The slave now takes the synchronizer's copy into one flop
+(``core_rst_seen``) before any flop uses it, and both write readies come
+from one flop (``write_ready``). The port therefore refuses new transfers
+from the second ``clk_axil`` edge after the one that samples the reset, one
+edge later than before, and the interface specification says so. A
+response raised at the edge that first samples the reset is now OKAY when
+the core acknowledged the access before the reset reached it.
+
+The other asynchronously asserted resets that reach more than one flop as
+data were read, and left as they are:
+
+* The ``clk_core`` copy (``core_rst_sync``) feeds the first stage of the
+  hub's reset pipeline and of each slice's. A fall near an edge can start
+  one slice's reset a cycle before another's. The release is synchronous,
+  so all leave reset in the same cycle, and every flop behind the pipelines
+  is reset for the whole pulse, so no state outlives the split. Adding a
+  flop there would delay the core's release by one cycle, which the
+  interface specification fixes.
+* The ``clk_axil`` reset (``axil_rst``) is the slave's synchronous reset.
+  A split lasts one edge, after which every flop of the slave is reset, and
+  the master is in reset too. The one-cycle request to the core that a split
+  could leave is also possible without a split, when the reset falls just
+  after the edge.
+
+The core logic and the slices are unchanged by this fix.
+
+Tests
+-----
+
+Both tests were added to existing runs of the testbench, which keeps its
+twelve runs.
+
+* ``timers`` gains a sweep of 82 SDUs whose timer runs out 0 to 4 cycles
+  before the last beat is taken (lengths 2 to 6, 9 and 66), each read by
+  leg A or reported delivered by both legs in the cycle after its handle,
+  and a 6-beat SDU behind eight one-beat SDUs of the same slice expiring at
+  the same tick. The reference model no longer lets such an SDU be released
+  late. On the RTL of commit ``01d3ac2`` the run fails:
+
+  .. code-block:: text
+
+     BENCH FAIL cycle 2245: leg A beat of kind 1 for handle 300 where an error beat was due
+     BENCH FAIL cycle 2314: SDU 24 (handle 301) returned with cause 0; allowed: expired (timer 1, ...)
+
+  With the fix it passes (``162 SDUs released as expired, 82 of them read or
+  reported in the cycle after the handle``). A wider sweep outside the
+  testbench (the tick from 4 cycles after to 24 cycles before the last
+  beat, lengths 2 to 10, 66 and 130, queued expiries of 3 to 6 beats, on
+  six and eight slices) found no failing case with the fix. On the old RTL
+  it also failed 3- and 4-beat SDUs when other expiries were queued.
+* ``axil`` gains a write offered with ``rst_core_n`` falling 10 ps before
+  the ``clk_axil`` edge that first sees it, then a second write after the
+  first is answered. It checks that every B follows its W, that both writes
+  are answered once, that the port refuses from the new edge, and the
+  registers' values afterwards. Zero-delay simulation cannot show the
+  split, so a probe (``tb/pdcp_axil_skew_probe.sv``) is bound into the
+  slave. It keeps a copy of ``core_down`` 20 ps late and fails when the
+  slave's decisions at an edge (``take_write``, ``take_read``, the
+  response in WAIT and the step out of DRAIN) differ with the late copy.
+  On the old RTL:
+
+  .. code-block:: text
+
+     BENCH FAIL cycle 7664: AXI4-Lite slave flops 20 ps apart disagree at the clk_axil edge at 7296.604 ns: take_write 0, 1 with core_down late
+
+  The probe is left out of builds that define ``FUNCTIONAL``, as the
+  sign-off command's bench, gate-level and mutant builds do, because its
+  design check refuses a bench that reaches inside the design. It runs in
+  ``make sim`` (and so in CI, which now runs it) and in the four-state
+  runs. Two bench checks moved to the new refusal edge: the per-cycle check
+  that no access is taken during a core reset, and the SLVERR check of a
+  response raised after the reset.
+
+The whole testbench passes on the fixed RTL: ``make sim`` on the tree of
+commit ``95a7877`` passed all twelve runs, in 107 s of runs beside two
+layout runs (``timers`` 14.7 s, ``fill`` 41.4 s).
+
+Layout
+------
+
+Both levels were laid out again from the RTL of commit ``95a7877`` on eight
+threads, slice runs 13 to 17 and top runs 62 to 69. The first runs met timing at the top but not the sign-off's
+electrical check at the slice, and the mends to the flow each changed the
+slice's views and so the whole top. Setup and hold are the sign-off
+command's (``--only slack,electrical``), in ps.
+
+=====  =====  ==================================================  ===============  ===============  ========================================
+slice  top    change                                              slice            top              result
+=====  =====  ==================================================  ===============  ===============  ========================================
+13     62     the RTL of release 1.3, flow as for release 1.2     +18.2, -2.1      +12.6, +13.0     slice: three ports without a buffer,
+                                                                                                     hold missed at ``scan_in[1]``
+14     63     each input keeps its port buffer; the hold          +7.3, +10.4      not routed       slice: ``tick_advance`` without a
+              take-back weighs the buffer's delay and keeps a                                        buffer; top: a short on M7 in the ECO
+              port's last buffer
+14     64     the ECO takes out detour buffers                    as above         +48.4, +9.4      slice still fails as above
+15     65     every input without a buffer gets one; the ECO      +23.8, +10.3     -33.5, +4.7      top: ``scan_in[13]`` to slice 3
+              leaves kept loads and nets alone                                                       missed setup, one slew miss
+15     66     setup repaired again after the ECO's splits         as above         -32.6, +3.4      as run 65
+16     67     the scan inputs left to their hold buffers          +30.0, +10.3     +20.0, +10.5     both pass; slice outline 23,130 um2,
+                                                                                                     block 178,263 um2, over their limits
+17     68     release 1.2's outlines kept: slice target 63.7%,    +22.2, +9.9      +41.6, +5.3      top: the slew limit missed at one pin
+              hub density 32.5%
+17     69     the slave's reset flop held beside its              as above         +15.4, +10.9     both pass; flat timing fails (below)
+              synchronizer
+=====  =====  ==================================================  ===============  ===============  ========================================
+
+The short of top run 63 came from a repair buffer placed near the south
+edge of the die, about 115 um south of both its driver and its load, so
+that its two wires ran down and back up the same channel. Rerouted in the
+ECO, they shared the last free M7 track there (``more nets than tracks``),
+and the final extraction stopped (RCX-0577). The ECO now takes out, before
+its repairs, every buffer whose two wires run more than 150 um further than
+the straight line from its driver to its load (ten in run 64, two in run
+67).
+
+In top runs 65 and 66 the scan input of slice 3's chain 1 was reached over
+a chain of ten buffers, most of drive 2 to 4, from the top's port, and
+missed setup at the slow corner by 33 ps. The slice's setup at that pin was
+55 ps in both. Without a port buffer of its own at the scan inputs (slice
+run 16) the top met setup by 20.0 ps. The cause of the top's weaker chain
+in runs 65 and 66 was not traced further.
+
+The release run rebuilt slice run 16 and top run 67 from commit
+``3768937`` byte for byte, and failed the slice's outline goal (record
+signoff-levels): the floorplan sizes the slice from its synthesized area at
+a 63% target, and the expiry fix adds about 1,700 cells. The floorplan's
+targets were then set to give release 1.2's outlines again (slice runs 17,
+top runs 68 and 69).
+
+In top run 68 the ECO's split of the wire from the synchronizer of the core
+reset's ``clk_axil`` copy to the slave's new reset flop found the south
+channel full at its midpoint, and its buffer was legalized 98 um away. The
+synchronizer's drive-1 flop then drove 194 um, and its load's slew was
+336.7 ps against the limit of 320 ps. Top run 69 holds the slave's reset
+flop in the reset entry region beside the synchronizer, so that the long
+run to the slave starts at a flop that the repair can size.
+
+``make flat-timing`` on the sign-off's netlists and parasitics of slice run
+17 and top run 69 fails, where run 67 with slice run 16 had passed:
+
+======================================  =================  =================
+figure (slow corner unless named)       runs 16 and 67     runs 17 and 69
+======================================  =================  =================
+core clock insertion, latest sink       581.9 ps           650.8 ps (limit 650)
+core clock skew                         118.4 ps           137.9 ps (limit 120)
+flat setup                              +19.6 ps           +12.9 ps
+flat hold, fast corner                  +7.1 ps            -6.6 ps
+hub-to-slice mean offset                14.0 ps            19.9 ps
+======================================  =================  =================
+
+The latest sink is ``u_ingress.stage_desc[31]`` in the hub, and the hold
+miss is at ``pdcp_desc[6]`` into ``u_ingress.desc_port[6]``. Runs 68 and 69
+narrowed the hub strip from 42.876 um to 42.228 um to keep the outline; the
+hub's clock branch is the likely cause, which was not traced.
+
+What was not checked
+--------------------
+
+* The fixes were simulated at zero delay only. The probe models unequal
+  arrival at the slave's flops by a late copy of one signal; no gate-delay
+  simulation of the slave was run.
+* The whole sign-off of slice run 17 and top run 69 under the release bars
+  was not run. The slice's whole run without the release bars, which renews
+  its figures in ``runs/signoff.csv``, is recorded in record
+  signoff-levels as far as it got.
+* The release run's DRC draw held 51 of the slice's 252 windows, on slice
+  run 16's layout. The full coverage recorded for release 1.2 was of
+  release 1.2's layouts and does not carry over.
