@@ -207,9 +207,9 @@ What was not checked
   arrival at the slave's flops by a late copy of one signal; no gate-delay
   simulation of the slave was run.
 * The whole sign-off of slice run 17 and top run 69 under the release bars
-  was not run. The slice's whole run without the release bars, which renews
-  its figures in ``runs/signoff.csv``, is recorded in record
-  signoff-levels as far as it got.
+  was not run. The slice passed a whole run without the release bars, which
+  renewed its figures in ``runs/signoff.csv`` (record signoff-levels); the
+  top had no whole run.
 * The release run's DRC draw held 51 of the slice's 252 windows, on slice
   run 16's layout. The full coverage recorded for release 1.2 was of
   release 1.2's layouts and does not carry over.

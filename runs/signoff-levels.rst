@@ -1,6 +1,69 @@
 Sign-off of both levels
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is not signed off yet. ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8`` ran in a fresh clone of commit ``3768937`` beside the
+project's folder, with an empty build folder. It rebuilt slice run 16 and
+top run 67 byte for byte (``6_final.def`` of both levels compared), wrote
+the views, and gave for the slice:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 1012 s
+           note: the runs took 112 s in all; over 40 s makes gatesim and mutants slow
+   PASS  drc          3 of 3 items passed, 1859 s
+           note: the deck ran on 51 of the die's 252 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2112 s
+           note: survivor 25 (all): rtl/pdcp_slice_wheel.sv:146: wheel.direct_bit[172] stuck at 0
+   FAIL  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 23130 (at most 22850)
+   FAIL  record       17 of 20 items passed, 0 s
+           fail cell_area_um2: 6766.8, recorded as 6591 (within 132)
+           fail synth_cells: 42563, recorded as 40879 (within 818)
+           fail wire_length_um: 5.7472e+05, recorded as 6.0116e+05 (within 1.2e+04)
+   SIGNOFF FAIL pdcp_slice (not signed off): 27 passed; failed: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The floorplan sizes the slice from its synthesized area at a 63% target, and
+the fix of the expiry held over filling adds about 1,700 cells (42,563
+against 40,879), so the slice came out 2.6 um wider and over its outline
+limit, and the block 8.6 um wider (178,263 um2 against its limit of 176,100
+um2). The run was stopped during the top's sign-off, whose goals would have
+failed the same way; its lock, placement, size, structure, design, equiv,
+parasitics, electrical, slack, corners, crossings, grid and macros groups
+had passed. The record items fail because the figures of
+``runs/signoff.csv`` are release 1.2's. A release refuses to record, so they
+are renewed by a run with ``--record`` before the release run.
+
+The floorplan's targets now keep release 1.2's outlines (slice 63.7%, hub
+32.5%). Those layouts, slice run 17 and top run 69, were checked by the
+groups named in record release-1.3 and not by a whole run under the release
+bars.
+
+A whole run of the slice's sign-off without the release bars and with
+``--record`` then ran in the project's folder on slice run 17 (commit
+``b77cabb``'s flow), and renewed the slice's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 3037 s
+           note: the deck ran on 51 of the die's 252 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3342 s
+           note: survivor 25 (all): rtl/pdcp_slice_wheel.sv:146: wheel.direct_bit[172] stuck at 0
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=42563 die_area_um2=22841 cell_area_um2=6726.5 wire_length_um=5.8538e+05 power_mw=71.691 setup_slack_ns=0.022232 hold_slack_ns=0.009927
+   SIGNOFF PASS pdcp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This is not the release's sign-off: it ran without the release bars and
+outside a clean clone. The top's rows were not renewed, and no whole run of
+the top ran on top run 69.
+
 Release 1.2
 -----------
 

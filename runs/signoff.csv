@@ -5,18 +5,18 @@ pdcp_slice,bench_lega_beats_per_burst_cycle,1
 pdcp_slice,bench_legb_beats_per_burst_cycle,1
 pdcp_slice,bench_read_latency_cycles,14
 pdcp_slice,bench_read_latency_slice_spread_cycles,0
-pdcp_slice,cell_area_um2,6591.03
+pdcp_slice,cell_area_um2,6726.45
 pdcp_slice,core_area_um2,22500.4
 pdcp_slice,die_area_um2,22840.7
 pdcp_slice,excepted_endpoints,0
 pdcp_slice,exceptions,1
-pdcp_slice,hold_slack_ns,0.010212
+pdcp_slice,hold_slack_ns,0.009927
 pdcp_slice,period_ns,0.9524
-pdcp_slice,power_mw,71.832
-pdcp_slice,setup_slack_ns,0.025038
-pdcp_slice,synth_cells,40879
-pdcp_slice,timed_endpoints,33464
-pdcp_slice,wire_length_um,601162
+pdcp_slice,power_mw,71.6912
+pdcp_slice,setup_slack_ns,0.022232
+pdcp_slice,synth_cells,42563
+pdcp_slice,timed_endpoints,33548
+pdcp_slice,wire_length_um,585378
 pdcp_top,bench_acks_per_offered_cycle,1
 pdcp_top,bench_ingress_beats_per_cycle,1
 pdcp_top,bench_lega_beats_per_burst_cycle,1
