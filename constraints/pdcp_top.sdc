@@ -118,4 +118,11 @@ foreach reset {rst_core_n rst_axil_n} {
     set_max_delay -ignore_clock_latency 400 -from [get_ports $reset] -to $clear_pins
     # Drop the hold check of the asynchronous reset, whose synchronizer takes any arrival.
     set_false_path -hold -from [get_ports $reset]
+    if {$mode eq "shift"} {
+        # While the chains shift, the tester holds the reset and changes it only between tests, at a core clock
+        # edge at the port. The bounds above time it from that edge, so it starts there, with no delay of its own
+        # and no tree latency. Without a clock, the AXI4-Lite slave's flop that takes the core reset's clk_axil
+        # copy, whose data in test modes comes from the pin alone, would be an endpoint that no clocked path reaches.
+        set_input_delay -clock clk_core 0 [get_ports $reset]
+    }
 }
