@@ -75,9 +75,33 @@ proc load_parasitics {tag} {
   puts "eco: parasitics of $tag from the open extraction ($base.spef)"
 }
 load_parasitics before
+
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# ECO_INPUT_HOLD names the constraints' variable that holds a clock's
+# arguments for the port budgets, a margin in ps and port patterns: the hold
+# of those input ports is repaired that much tighter, and read as the
+# constraints give it again before the repaired layout is timed. A level
+# whose registers are balanced against a hardened block's at the slow corner
+# reads its port inputs' hold better alone than with the block's registers in
+# the clock's mean arrival.
+set input_hold {}
+if {[info exists ::env(ECO_INPUT_HOLD)]} {
+  lassign $::env(ECO_INPUT_HOLD) hold_variable hold_extra
+  if {![info exists ::$hold_variable]} {
+    error "eco: the constraints set no $hold_variable, which ECO_INPUT_HOLD names"
+  }
+  set hold_inputs [get_ports -quiet -filter "direction == input" [lrange $::env(ECO_INPUT_HOLD) 2 end]]
+  if {![llength $hold_inputs]} {
+    error "eco: ECO_INPUT_HOLD names no input port"
+  }
+  set input_hold [list [set ::$hold_variable] $hold_inputs]
+  set_input_delay {*}[lindex $input_hold 0] -min [expr {-double($hold_extra)}] $hold_inputs
+  set hold_before [worst_slack -min]
+  puts [format "eco: hold of %d inputs read %s ps tighter, hold %.1f ps" [llength $hold_inputs] $hold_extra $hold_before]
+}
 
 # Record each net's pins and their places, so that nets whose pins changed or
 # moved can be found after the repair.
@@ -606,6 +630,11 @@ if {$needs_repair} {
   legalize_new $block $locked
 }
 
+# Read the inputs' hold as the constraints give it, whose minimum input
+# delay is 0
+if {[llength $input_hold]} {
+  set_input_delay {*}[lindex $input_hold 0] -min 0 [lindex $input_hold 1]
+}
 reroute_changed $block $before $drc_nets "round 1"
 load_parasitics after
 puts [format "eco: after round 1, setup %.1f ps, hold %.1f ps, %d pins over their slew limit" \

@@ -559,6 +559,51 @@ dict for {gate entry} $gated {
   dict set groups $gate [list $gate [get_pins [lindex $entry 1]] [expr {[lateness_of [lindex $entry 2]/gates] + $hub_lead}]]
 }
 
+# Take two stages out of a gated tree that comes later than the slices'
+# registers by more than CLOCK_LATE_GATE (ps): delay buffers can only bring a
+# group later. Its clock gate moves from the gates buffer's output to that
+# buffer's input, and the tree builder's root buffer comes out where it
+# drives only the next buffer. The gate of the ingress stage registers, whose
+# 216 registers span the hub's height below a tree two levels deeper than
+# the taps' trees, was the latest sink of the block when routed, 85 ps after
+# the slices' registers (top run 69); at placement the two stages took 48 ps
+# off its registers.
+if {[info exists ::env(CLOCK_LATE_GATE)]} {
+  set slice_target [expr {[tcl::mathfunc::max {*}$reference] / 2.0 + [tcl::mathfunc::min {*}$reference] / 2.0}]
+  dict for {gate entry} $gated {
+    set mean [mean_arrival [lindex [dict get $groups $gate] 1] [lindex [dict get $groups $gate] 2]]
+    if {$mean - $slice_target <= $::env(CLOCK_LATE_GATE)} {
+      continue
+    }
+    set clock_iterm [$block findITerm $gate]
+    set gates_net [$clock_iterm getNet]
+    set driver [$gates_net getFirstOutput]
+    if {$driver ne "NULL" && [string match [lindex $entry 2]_gates* [[$driver getInst] getName]]} {
+      set feed [[$block findITerm "[[$driver getInst] getName]/A"] getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $feed
+      puts "clock trunk: $gate moved ahead of [[$driver getInst] getName] to [$feed getName]"
+    }
+    set gated_net [$block findNet [lindex $entry 0]]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match clkbuf_0_* [[lindex $loads 0] getName]]} {
+      set root [get_cells [[lindex $loads 0] getName]]
+      if {[llength $root] == 1} {
+        puts "clock trunk: root buffer [get_full_name $root] taken out below $gate"
+        remove_buffers $root
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "clock trunk: %s mean %.1f ps, was %.1f" $gate \
+      [mean_arrival [lindex [dict get $groups $gate] 1] [lindex [dict get $groups $gate] 2]] $mean]
+  }
+}
+
 # Delay every group towards the mean arrival at the slices' registers, a
 # buffer at a time ahead of its root pin, while a buffer brings it nearer
 set delay_count 0

@@ -113,6 +113,10 @@ export CLOCK_ROUTE_LATENESS ?= clk_core/slices 9 clk_core/registers 28 clk_core/
 # registers off the mean arrival by which the port budgets and the port skew
 # are judged, so none is taken.
 export HUB_CLOCK_LEAD ?= 0
+# A gated tree later than the slices' registers by more than this (ps) at
+# placement loses its gates buffer and the tree builder's root buffer; the
+# ingress stage registers' gate came 60 ps late there (top run 69).
+export CLOCK_LATE_GATE ?= 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
@@ -148,6 +152,13 @@ export PRE_ECO_TCL = $(DESIGN_DIR)/eco_prep.tcl
 # clk_axil to clk_core with seven hold buffers, which then missed setup by
 # 6 ps at sign-off (top run 37).
 export ECO_HOLD_MARGIN = 15
+# The core clock's port inputs are repaired 18 ps tighter: in the flat
+# timing, whose clock mean takes in the slices' registers, the fast corner
+# read pdcp_desc[6] 17.6 ps worse than the top's own sign-off (top run 69,
+# -6.6 ps against +10.9). With 25 ps the worst flat hold was +2.2 ps, on
+# pdcp_free_ready, whose paths also bind setup, and setup lost 3 to 4 ps
+# (top run 71); with 18, +2.9 ps (top run 70).
+export ECO_INPUT_HOLD = core_clock 18 pdcp_* lega_* legb_*
 # Hold buffers come off paths short of setup, one a path, where 45 ps of
 # hold slack remain: the buffer's delay, the margin, and the 20 ps by which
 # this session reads port flops' hold better than the fast corner alone.
