@@ -23,19 +23,19 @@ pdcp_top,bench_lega_beats_per_burst_cycle,1
 pdcp_top,bench_legb_beats_per_burst_cycle,1
 pdcp_top,bench_read_latency_cycles,14
 pdcp_top,bench_read_latency_slice_spread_cycles,0
-pdcp_top,cell_area_um2,5608.14
+pdcp_top,cell_area_um2,5609.33
 pdcp_top,core_area_um2,174002
 pdcp_top,die_area_um2,176024
-pdcp_top,excepted_endpoints,234
+pdcp_top,excepted_endpoints,144
 pdcp_top,exceptions,5
-pdcp_top,hold_slack_ns,0.009555
+pdcp_top,hold_slack_ns,0.010875
 pdcp_top,max_delays_ns,9.16192
 pdcp_top,period_ns,0.9524
-pdcp_top,power_mw,453.208
-pdcp_top,setup_slack_ns,0.01904
-pdcp_top,synth_cells,20484
-pdcp_top,timed_endpoints,28212
-pdcp_top,wire_length_um,966871
+pdcp_top,power_mw,453.318
+pdcp_top,setup_slack_ns,0.019483
+pdcp_top,synth_cells,20837
+pdcp_top,timed_endpoints,28468
+pdcp_top,wire_length_um,980386
 pdcp_top_eco1,bench_acks_per_offered_cycle,1
 pdcp_top_eco1,bench_ingress_beats_per_cycle,1
 pdcp_top_eco1,bench_lega_beats_per_burst_cycle,1
