@@ -17,6 +17,7 @@ SRAMS = ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_64x25
 
 START_UTILIZATION = 63.0
 UTILIZATION_TOLERANCE = 2.0
+FLOORPLAN_SCRIPT = Path(__file__).resolve().parents[1] / "flow" / "floorplan.py"
 CHANNEL_MAX_UM = 12.0
 CHAIN_MAX_FLOPS = 2000
 ROUTING_TOP = {"slice": "M6", "top": "M7"}
@@ -153,7 +154,18 @@ def area(block, box):
 
 # Utilization
 
-def check_utilization(check, block, settings):
+def floorplan_target(script):
+    """The slice's utilization target in the floorplan script, in percent.
+
+    The plan starts the slice at 63%; the script raises its target where the
+    logic grows, to keep the outline limit."""
+    match = re.search(r"^SLICE_UTILIZATION = ([0-9.]+)$", Path(script).read_text(), re.M)
+    if not match:
+        raise RuntimeError(f"{script} sets no SLICE_UTILIZATION")
+    return 100.0 * float(match.group(1))
+
+
+def check_utilization(check, block, settings, script):
     check.group("utilization")
     setting = settings.get("CORE_UTILIZATION")
     if setting is not None:
@@ -168,8 +180,10 @@ def check_utilization(check, block, settings):
             continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     percent = 100.0 * used / area(block, core)
-    low, high = START_UTILIZATION - UTILIZATION_TOLERANCE, START_UTILIZATION + UTILIZATION_TOLERANCE
-    check.item("placed utilization", low <= percent <= high, f"{percent:.1f}% of the core (cells and macros), {low:g} to {high:g}")
+    target = floorplan_target(script)
+    low, high = target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE
+    check.item("placed utilization", low <= percent <= high,
+               f"{percent:.1f}% of the core (cells and macros), {low:g} to {high:g} around the floorplan's {target:g}%")
 
 
 # Keep-outs
@@ -612,6 +626,8 @@ def main():
     parser.add_argument("--config", action="append", required=True, help="the level's flow config.mk, and the floorplan's settings if apart")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as the slice's abstract at the top")
     parser.add_argument("--cells-only", action="store_true", help="check the barred cells alone, as on a routed DEF")
+    parser.add_argument("--floorplan", default=str(FLOORPLAN_SCRIPT),
+                        help="the floorplan script whose SLICE_UTILIZATION the placed slice is held to")
     args = parser.parse_args()
 
     check = Checker()
@@ -623,7 +639,7 @@ def main():
         if args.cells_only:
             pass
         elif args.level == "slice":
-            check_utilization(check, block, settings)
+            check_utilization(check, block, settings, args.floorplan)
             check_keepouts(check, block, settings)
             check_slice_pins(check, block)
             check_slice_macros(check, block)
