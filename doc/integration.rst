@@ -85,25 +85,21 @@ the period and its first rising edge at time zero, and time the paths between
 the two clocks as synchronous. No path inside the block leads from one clock
 port to the other, so a generated clock is not used. Any offset that your tree
 leaves between the two pins comes off the slack of those paths. The top's
-worst slacks are +15.4 ps for setup and +10.9 ps for hold, timed with the
+worst slacks are +19.5 ps for setup and +10.9 ps for hold, timed with the
 slices' Liberty views (record release-1.3).
 
 Both clocks enter at the southeast corner and reach the port registers on the
-west edge through the block's own tree. The flat timing of top run 69 with
+west edge through the block's own tree. The flat timing of top run 72 with
 slice run 17 measures this insertion delay (record release-1.3):
 
 ============  ======  ==================  ==========  =========  ======
 clock         corner  insertion (ps)      mean (ps)   skew (ps)  limit
 ============  ======  ==================  ==========  =========  ======
-``clk_core``  slow    512.8 to 650.8      561.5       137.9      650 ps
-``clk_axil``  slow    544.6 to 579.5      559.4       34.9       760 ps
-``clk_core``  fast    354.9 to 438.1      392.5       83.2
-``clk_axil``  fast    350.4 to 386.8      380.7       36.4
+``clk_core``  slow    527.7 to 618.0      575.5       90.3       650 ps
+``clk_axil``  slow    554.1 to 590.5      569.8       36.4       760 ps
+``clk_core``  fast    366.3 to 445.4      404.2       79.2
+``clk_axil``  fast    350.2 to 395.6      389.4       45.4
 ============  ======  ==================  ==========  =========  ======
-
-In this layout the core clock misses its insertion limit by 0.8 ps and its
-skew limit of 120 ps at the slow corner, and the block is not yet released.
-Plan your tree with the measured figures.
 
 Balance your tree against this insertion delay, because the port budgets below
 count from the mean clock arrival at the block's port registers and not from
@@ -208,7 +204,7 @@ Scan
 The block has 28 scan chains. Each chain holds at most 2,000 flip-flops of
 one clock domain. Every flip-flop is on a chain except those of the three
 reset synchronizers (six in all). The flip-flop counts of release 1.3 below
-come from the flat timing of slice run 17 and top run 69, which counts the
+come from the flat timing of slice run 17 and top run 72, which counts the
 registers on each clock; the chains of these netlists were not traced.
 
 ===========  ===================  ============  ==============================

@@ -301,22 +301,25 @@ total              259.2
 Slice size
 ~~~~~~~~~~
 
-The slice is sized from its synthesized netlist at a utilization of 63%,
-counting macros as the placer does:
+The slice is sized from its synthesized netlist at a utilization of 63.7%,
+counting macros as the placer does. The plan starts the slice at 63%; the
+logic of release 1.3 is about 4% larger than release 1.2's, and the target
+was raised so that the slice keeps its outline within the limit of 22,850
+um2:
 
-* 40,791 standard cells of 5,355 um2, an average of 0.131 um2,
-* 565 um2 more when the 7,743 flops become scan flops,
+* 42,563 standard cells of 5,525 um2, an average of 0.130 um2,
+* 566 um2 more when the 7,764 flops become scan flops,
 * 8,227 um2 of SRAM (see `Memories`_),
-* 14,147 um2 in all, so the core needs 14,147 / 0.63 = 22,455 um2.
+* 14,318 um2 in all, so the core needs 14,318 / 0.637 = 22,477 um2.
 
 The core height is 110.70 um, the planned 112 um less two margins of 0.54 um,
 snapped to whole row pairs. It is set by the 84-um payload banks placed along
 the north edge and a logic band of about 27 um along the south (spine) edge,
-in which a flop sits within 30 um of each pin. The core width is then 22,455 /
-110.70 = 202.85 um. The SRAM row takes 116.85 um of it, and the remaining 86.0
-um form three channels of 28.674 um. With the margins the die is 204.336 x
-111.78 um, and the planned utilization is 62.9%. The final slice run places at
-65% and reaches 66% after the tree (record slice-placement).
+in which a flop sits within 30 um of each pin. The core width follows from
+the area, and the SRAM row takes 116.85 um of it; the floorplan script snaps
+the rest to three channels of 28.782 um. With the margins the die is 204.336
+x 111.78 um, and the planned utilization is 63.6%. Slice run 17 places at
+65.4%.
 
 .. image:: images/slice_place.png
    :width: 70%

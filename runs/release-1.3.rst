@@ -126,7 +126,7 @@ Layout
 ------
 
 Both levels were laid out again from the RTL of commit ``95a7877`` on eight
-threads, slice runs 13 to 17 and top runs 62 to 69. The first runs met timing at the top but not the sign-off's
+threads, slice runs 13 to 17 and top runs 62 to 72. The first runs met timing at the top but not the sign-off's
 electrical check at the slice, and the mends to the flow each changed the
 slice's views and so the whole top. Setup and hold are the sign-off
 command's (``--only slack,electrical``), in ps.
@@ -149,6 +149,11 @@ slice  top    change                                              slice         
               hub density 32.5%
 17     69     the slave's reset flop held beside its              as above         +15.4, +10.9     both pass; flat timing fails (below)
               synchronizer
+17     70     a late gated tree loses two stages; the core        as above         +19.5, +10.9     both pass; flat timing passes (below)
+              clock's port inputs repaired 18 ps tighter                           (flow gate)
+17     71     as run 70, the inputs 25 ps tighter                 as above         +15.1, +10.9     flat hold +2.2 ps; run 70 kept
+                                                                                   (flow gate)
+17     72     as run 70                                           as above         +19.5, +10.9     the same figures as run 70
 =====  =====  ==================================================  ===============  ===============  ========================================
 
 The short of top run 63 came from a repair buffer placed near the south
@@ -196,9 +201,65 @@ hub-to-slice mean offset                14.0 ps            19.9 ps
 ======================================  =================  =================
 
 The latest sink is ``u_ingress.stage_desc[31]`` in the hub, and the hold
-miss is at ``pdcp_desc[6]`` into ``u_ingress.desc_port[6]``. Runs 68 and 69
-narrowed the hub strip from 42.876 um to 42.228 um to keep the outline; the
-hub's clock branch is the likely cause, which was not traced.
+miss is at ``pdcp_desc[6]`` into ``u_ingress.desc_port[6]``.
+
+The arrivals of run 69's flat timing, read per module, put the latest
+sinks behind one clock gate, ``u_ingress.u_stage_gate`` (179 sinks came
+later than 630 ps, and the 60 latest, which were listed, were all its
+registers). Its 216
+stage registers stand over the hub's whole height (45 to 232 um), and the
+tree builder gave its gate a root buffer of drive 3 with a single load and
+four more levels, two levels deeper than the trees of the hub's taps, all
+behind the gates buffer. The trunk's delay buffers can only bring a group
+later, so the group stayed 51 ps late at placement (594.0 ps against the
+slices' 542.6) and 85 ps late once routed. A trial on run 69's tree
+database, at placement estimates, took 18.5 ps off its registers by taking
+out the root buffer, and 48 ps with the gate moved ahead of the gates buffer as well. The trunk
+script now does both for a gate that comes more than ``CLOCK_LATE_GATE``
+(20 ps) late at placement; in run 70 only this gate did, and its mean fell
+to 536.1 ps.
+
+The hold miss comes from the clock's mean arrival, by which the port
+budgets count. The top's own sign-off takes the mean over the hub's
+registers alone, the flat timing over the slices' registers too, which
+come earlier at the fast corner: the reference arrival of ``pdcp_desc[6]``
+was 384.0 ps in the top's sign-off and 366.4 ps flat, 17.6 ps apart. The
+ECO now repairs the hold of the PDCP and leg inputs against a minimum
+input delay of -18 ps, and reads them as the constraints give them before
+it times its result. With -25 ps (run 71) the worst flat hold fell to
++2.2 ps at ``pdcp_free_ready``, whose paths also bind setup, so run 70's
+value was kept; run 72 rebuilt run 70 with the comments changed.
+
+``make flat-timing`` on the sign-off's netlists and parasitics of slice run
+17 and top run 72 passes:
+
+======================================  =================  =================
+figure (slow corner unless named)       runs 17 and 69     runs 17 and 72
+======================================  =================  =================
+core clock insertion, latest sink       650.8 ps           618.0 ps
+core clock insertion, earliest sink     512.8 ps           527.7 ps
+core clock skew                         137.9 ps           90.3 ps
+core clock skew, fast corner            83.2 ps            79.2 ps
+flat setup                              +12.9 ps           +27.3 ps
+flat hold, fast corner                  -6.6 ps            +2.9 ps
+hub-to-slice mean offset                19.9 ps            13.4 ps
+======================================  =================  =================
+
+The worst flat hold is now at ``legb_ack[12]`` into
+``u_leg_b.ack_port[12]``, and the worst flat setup at ``pdcp_free_ready``.
+
+Shift-mode constraints
+----------------------
+
+CI's flow gate found one endpoint without a clocked path in shift mode:
+``u_axil.core_rst_seen``, the slave's new reset flop. In test modes the
+synchronizer passes the pin straight through, so that flop's data comes
+from ``rst_core_n`` alone, which the constraints bound by a maximum delay
+but give no clock. In shift mode the resets now start at a core clock edge
+at the port with no delay of their own, so the bounds time them as before
+(shift setup stays +309.8 ps) and the gate finds no unconstrained endpoint.
+The sign-off's own check had passed the flop, as bounded by the maximum
+delay.
 
 What was not checked
 --------------------
