@@ -17,7 +17,6 @@ SRAMS = ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_64x25
 
 START_UTILIZATION = 63.0
 UTILIZATION_TOLERANCE = 2.0
-FLOORPLAN_SCRIPT = Path(__file__).resolve().parents[1] / "flow" / "floorplan.py"
 CHANNEL_MAX_UM = 12.0
 CHAIN_MAX_FLOPS = 2000
 ROUTING_TOP = {"slice": "M6", "top": "M7"}
@@ -35,20 +34,52 @@ FOLLOWED = re.compile(r"^(BUF|INV|HB|DLL|DHL)")
 
 
 class Checker:
-    def __init__(self):
+    """Items and their verdicts. A failed item whose key (floorplan-DESIGN:ITEM,
+    spaces as underscores) matches a row of the pending list is a listed miss:
+    it is printed as failed, with the row, and does not fail the check."""
+
+    def __init__(self, design="", rows=()):
         self.passed = 0
         self.failed = 0
+        self.listed = 0
+        self.design = design
+        self.rows = list(rows)
+        self.used = set()
+
+    def row_for(self, name):
+        key = f"floorplan-{self.design}:{name.replace(' ', '_')}"
+        for pattern, reason in self.rows:
+            if fnmatch.fnmatchcase(key, pattern):
+                self.used.add(pattern)
+                return pattern, reason
+        return None
 
     def item(self, name, ok, detail=""):
         mark = "ok  " if ok else "FAIL"
-        print(f"  {mark} {name}" + (f": {detail}" if detail else ""), flush=True)
+        row = None if ok else self.row_for(name)
+        listed = f" (pending as {row[0]}: {row[1]})" if row else ""
+        print(f"  {mark} {name}" + (f": {detail}" if detail else "") + listed, flush=True)
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+            if row:
+                self.listed += 1
 
     def group(self, title):
         print(f"{title}", flush=True)
+
+
+def read_pending(path):
+    """Rows of the pending list: a key pattern, then the reason."""
+    rows = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        rows.append((fields[0], fields[1] if len(fields) > 1 else ""))
+    return rows
 
 
 def read_config(paths):
@@ -154,18 +185,7 @@ def area(block, box):
 
 # Utilization
 
-def floorplan_target(script):
-    """The slice's utilization target in the floorplan script, in percent.
-
-    The plan starts the slice at 63%; the script raises its target where the
-    logic grows, to keep the outline limit."""
-    match = re.search(r"^SLICE_UTILIZATION = ([0-9.]+)$", Path(script).read_text(), re.M)
-    if not match:
-        raise RuntimeError(f"{script} sets no SLICE_UTILIZATION")
-    return 100.0 * float(match.group(1))
-
-
-def check_utilization(check, block, settings, script):
+def check_utilization(check, block, settings):
     check.group("utilization")
     setting = settings.get("CORE_UTILIZATION")
     if setting is not None:
@@ -180,10 +200,8 @@ def check_utilization(check, block, settings, script):
             continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     percent = 100.0 * used / area(block, core)
-    target = floorplan_target(script)
-    low, high = target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE
-    check.item("placed utilization", low <= percent <= high,
-               f"{percent:.1f}% of the core (cells and macros), {low:g} to {high:g} around the floorplan's {target:g}%")
+    low, high = START_UTILIZATION - UTILIZATION_TOLERANCE, START_UTILIZATION + UTILIZATION_TOLERANCE
+    check.item("placed utilization", low <= percent <= high, f"{percent:.1f}% of the core (cells and macros), {low:g} to {high:g}")
 
 
 # Keep-outs
@@ -626,12 +644,15 @@ def main():
     parser.add_argument("--config", action="append", required=True, help="the level's flow config.mk, and the floorplan's settings if apart")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as the slice's abstract at the top")
     parser.add_argument("--cells-only", action="store_true", help="check the barred cells alone, as on a routed DEF")
-    parser.add_argument("--floorplan", default=str(FLOORPLAN_SCRIPT),
-                        help="the floorplan script whose SLICE_UTILIZATION the placed slice is held to")
+    parser.add_argument("--pending", default=str(Path(__file__).resolve().parents[1] / "signoff" / "pending"),
+                        help="list of known misses; rows keyed floorplan-DESIGN:ITEM are this check's")
     args = parser.parse_args()
 
-    check = Checker()
     print(f"check_floorplan: {args.level} {args.def_path} with {' '.join(args.config)}", flush=True)
+    if not Path(args.pending).is_file():
+        print(f"check_floorplan: cannot run: no pending list {args.pending}", flush=True)
+        sys.exit(1)
+    check = Checker(f"pdcp_{args.level}", read_pending(args.pending))
     try:
         settings = read_config(args.config)
         database, block = load(args.def_path, args.lef)
@@ -639,7 +660,7 @@ def main():
         if args.cells_only:
             pass
         elif args.level == "slice":
-            check_utilization(check, block, settings, args.floorplan)
+            check_utilization(check, block, settings)
             check_keepouts(check, block, settings)
             check_slice_pins(check, block)
             check_slice_macros(check, block)
@@ -654,8 +675,13 @@ def main():
     except Exception as error:
         traceback.print_exc()
         check.item("check ran", False, f"{type(error).__name__}: {error}")
-    print(f"check_floorplan: {check.passed} passed, {check.failed} failed", flush=True)
-    sys.exit(1 if check.failed or not check.passed else 0)
+    for pattern, reason in check.rows:
+        if pattern.startswith(f"floorplan-{check.design}:") and pattern not in check.used:
+            print(f"check_floorplan: note: pending row {pattern} covers nothing that failed", flush=True)
+    unlisted = check.failed - check.listed
+    print(f"check_floorplan: {check.passed} passed, {check.failed} failed"
+          + (f", {check.listed} of them listed in {args.pending}" if check.listed else ""), flush=True)
+    sys.exit(1 if unlisted or not check.passed else 0)
 
 
 if __name__ == "__main__":

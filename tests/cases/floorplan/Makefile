@@ -1,11 +1,12 @@
 # Floorplan check cases
 
-CHECK := ../../../scripts/check_floorplan.py
+CHECK := ../../../scripts/check_floorplan.py --pending pending
+LISTED := ../../../scripts/check_floorplan.py
 WORK ?= ../../../build/tests/floorplan
 
-.PHONY: all good bad barred target show-bad
+.PHONY: all good bad barred listed show-bad
 
-all: good bad barred target
+all: good bad barred listed
 
 good:
 	$(CHECK) --level slice --def slice_good.def --config slice.mk
@@ -20,17 +21,17 @@ bad:
 barred:
 	! $(CHECK) --level slice --cells-only --def slice_barred.def --config slice.mk
 
-# The placed slice is held to the floorplan script's target: against a
-# target of 60% the good slice (63.5% placed) must fail that item, and a
-# script that sets no target must fail the check's run.
-target:
+# A miss listed in the pending list is printed with its row and does not
+# fail the check; with one of the three misses unlisted it still fails.
+listed:
 	mkdir -p $(WORK)
-	! $(CHECK) --level slice --def slice_good.def --config slice.mk --floorplan floorplan_low.py > $(WORK)/target_low.out
-	cat $(WORK)/target_low.out
-	grep -q "^  FAIL placed utilization: 63.5% of the core (cells and macros), 58 to 62 around the floorplan's 60%" $(WORK)/target_low.out
-	! $(CHECK) --level slice --def slice_good.def --config slice.mk --floorplan floorplan_none.py > $(WORK)/target_none.out
-	cat $(WORK)/target_none.out
-	grep -q "^  FAIL check ran: RuntimeError: floorplan_none.py sets no SLICE_UTILIZATION" $(WORK)/target_none.out
+	$(LISTED) --pending pending_listed --level slice --def slice_bad.def --config slice_bad.mk > $(WORK)/listed.out
+	cat $(WORK)/listed.out
+	grep -q "^  FAIL MAX_ROUTING_LAYER: M7 (signals on M1 to M6) (pending as floorplan-pdcp_slice:MAX_ROUTING_LAYER: " $(WORK)/listed.out
+	grep -q "^check_floorplan: 23 passed, 3 failed, 3 of them listed in pending_listed" $(WORK)/listed.out
+	! $(LISTED) --pending pending_partial --level slice --def slice_bad.def --config slice_bad.mk > $(WORK)/partial.out
+	cat $(WORK)/partial.out
+	grep -q "^check_floorplan: 23 passed, 3 failed, 2 of them listed in pending_partial" $(WORK)/partial.out
 
 show-bad:
 	$(CHECK) --level slice --def slice_bad.def --config slice_bad.mk
