@@ -174,11 +174,10 @@ cross them. You find the grid in ``flow/top/pdn.tcl`` and
 route your signals over it.
 
 The sign-off measures the power at the typical corner with the activity of
-the testbench's sustained workload. In release 1.2 a slice drew 71.8 mW
-(release run of slice run 12) and the block 453.8 mW in all, that is about
-650 mA at 0.70 V (record eco1); slice run 16 of release 1.3 drew 71.7 mW
-(record signoff-levels), and the block of release 1.3 was not measured. The
-SRAMs' share rests on their typical-only
+the testbench's sustained workload. In release 1.3 a slice draws 71.7 mW
+and the block 453.3 mW in all, that is about 650 mA at 0.70 V (release run
+of slice run 17 and top run 72, record signoff-levels). The SRAMs' share
+rests on their typical-only
 views, so both figures are estimates.
 
 The static IR drop limit is 2.5% of the supply on each rail. Inside the block
@@ -189,13 +188,12 @@ sign-off measured with ideal supplies at the level's own pins:
 =====  ===============================  ======  ===============  ===============
 level  measured from                    share   VDD              VSS
 =====  ===============================  ======  ===============  ===============
-slice  its M6 pins                      1.0%    0.52%            0.50%
-top    the M9 straps to the slice pins  1.5%    0.91%            0.84%
+slice  its M6 pins                      1.0%    0.40%            0.37%
+top    the M9 straps to the slice pins  1.5%    0.93%            0.82%
 =====  ===============================  ======  ===============  ===============
 
-The figures are release 1.2's, from the release run of slice run 12 and top
-run 60, and were not measured on release 1.3's layouts (record
-signoff-levels). The drop of your grid down to the block's M9 straps comes on
+The figures come from the release run of slice run 17 and top run 72
+(record signoff-levels). The drop of your grid down to the block's M9 straps comes on
 top of these and is not part of the 2.5%.
 
 Scan
