@@ -301,25 +301,28 @@ total              259.2
 Slice size
 ~~~~~~~~~~
 
-The slice is sized from its synthesized netlist at a utilization of 63.7%,
-counting macros as the placer does. The plan starts the slice at 63%; the
-logic of release 1.3 is about 4% larger than release 1.2's, and the target
-was raised so that the slice keeps its outline within the limit of 22,850
-um2:
+The slice is sized from its synthesized netlist at a utilization of 63%,
+counting macros as the placer does:
 
 * 42,563 standard cells of 5,525 um2, an average of 0.130 um2,
 * 566 um2 more when the 7,764 flops become scan flops,
 * 8,227 um2 of SRAM (see `Memories`_),
-* 14,318 um2 in all, so the core needs 14,318 / 0.637 = 22,477 um2.
+* 14,318 um2 in all, so the core needs 14,318 / 0.63 = 22,727 um2.
 
-The core height is 110.70 um, the planned 112 um less two margins of 0.54 um,
-snapped to whole row pairs. It is set by the 84-um payload banks placed along
-the north edge and a logic band of about 27 um along the south (spine) edge,
-in which a flop sits within 30 um of each pin. The core width follows from
-the area, and the SRAM row takes 116.85 um of it; the floorplan script snaps
-the rest to three channels of 28.782 um. With the margins the die is 204.336
-x 111.78 um, and the planned utilization is 63.6%. Slice run 17 places at
-65.4%.
+The core height is 111.24 um: the planned 112 um less one row of 0.27 um at
+the north and south edges, snapped to whole row pairs. The outer rows' rails
+are centred on the core's edge, and the row left free there keeps them inside
+the die. The core reaches the die's west and east edges, since the top's rows
+stop 6 um short of a slice's sides (``MACRO_ROWS_HALO_X`` of the top's
+layout settings). The height is set by the
+84-um payload banks placed along the north edge and a logic band of about 27
+um along the south (spine) edge, in which a flop sits within 30 um of each
+pin. The core width follows from the area, 204.31 um, rounded up to the
+0.432-um grid of the die: 204.336 um. The SRAM row takes 116.85 um of it, and
+the floorplan script rounds the rest down to three channels of 29.16 um. The
+die is 204.336 x 111.78 um (22,841 um2, within the outline limit of 22,850
+um2), and the core 22,730 um2, at a planned utilization of 63.0%. Slice run
+18 places at 64.8%.
 
 .. image:: images/slice_place.png
    :width: 70%

@@ -25,12 +25,17 @@ WHEEL = "fakeram7_64x256"
 SLICE_MASTERS = [BANK, DESCRIPTORS, LINKS, WHEEL]
 
 # Slice shape
-# The outline is a limit (22,850 um2). At 63% the logic of release 1.3, 4%
-# more cells than release 1.2's, widened the slice by 2.6 um to 23,130 um2,
-# so the target rises to 63.7%, which keeps release 1.2's 204.336 um.
-SLICE_UTILIZATION = 0.637
+# The outline is a limit (22,850 um2), and the core starts at 63%. The core
+# reaches the die's west and east edges, where nothing of the top comes
+# closer than the top's row halo. It stops one row short of the north and
+# south edges, since the rails of the outer rows are centred on the core's
+# edge and would reach past the die. The die's width is the utilization's
+# need rounded up to the grid, and the channels share what the SRAM row
+# leaves, rounded down to the site, so that the rounding never widens the die.
+SLICE_UTILIZATION = 0.63
 SLICE_HEIGHT = 112.0
-SLICE_MARGIN = 0.54
+SLICE_MARGIN_X = 0.0
+SLICE_MARGIN_Y = ROW
 SLICE_MIN_CHANNEL = 10.0
 SLICE_PIN_GAP = 2.0
 SLICE_MAX_PIN_TRACKS = 6
@@ -242,14 +247,13 @@ def plan_slice(args, sizes):
     row_width = 4 * bank_w + stack_w + wheel_w
 
     # Size the core for the utilization, at the planned height
-    core_h = snap_down(SLICE_HEIGHT - 2 * SLICE_MARGIN, 2 * ROW)
+    core_h = snap_down(SLICE_HEIGHT - 2 * SLICE_MARGIN_Y, 2 * ROW)
     needed = (logic_area + growth + sram_area) / args.utilization
     core_w = max(needed / core_h, row_width + 3 * SLICE_MIN_CHANNEL)
-    channel = snap_up((core_w - row_width) / 3, SITE)
-    core_w = row_width + 3 * channel
-    die_w = snap_up(core_w + 2 * SLICE_MARGIN, 0.432)
-    die_h = core_h + 2 * SLICE_MARGIN
-    core = (SLICE_MARGIN, SLICE_MARGIN, die_w - SLICE_MARGIN, die_h - SLICE_MARGIN)
+    die_w = snap_up(core_w + 2 * SLICE_MARGIN_X, 0.432)
+    die_h = core_h + 2 * SLICE_MARGIN_Y
+    core = (SLICE_MARGIN_X, SLICE_MARGIN_Y, die_w - SLICE_MARGIN_X, die_h - SLICE_MARGIN_Y)
+    channel = snap_down((core[2] - core[0] - row_width) / 3, SITE)
     die = (0.0, 0.0, die_w, die_h)
     # Macro pins land on M4 tracks only from a y on the track pitch
     top = core[3]
