@@ -327,21 +327,22 @@ um2), and the core 22,730 um2, at a planned utilization of 63.0%. Slice run
 .. image:: images/slice_place.png
    :width: 70%
 
-The picture shows the placed slice of the final run. The SRAMs stand along the
-north edge. Each west macro of a pair is mirrored
+The picture shows a placed slice of an early run, whose SRAMs stand in the
+same order and orientation as now; the table gives their places in slice run
+18. The SRAMs stand along the north edge. Each west macro of a pair is mirrored
 (MY), because the macro's pins stand on its left edge and must face the
 channel:
 
 ======================  =====================  ===========  ===========
 macro                   x, y (um)              orientation  faces
 ======================  =====================  ===========  ===========
-payload bank 0          0.540, 27.216          MY           channel 1
-payload bank 1          45.934, 27.216         R0           channel 1
-payload bank 2          62.654, 27.216         MY           channel 2
-payload bank 3          108.048, 27.216        R0           channel 2
-descriptor table        124.768, 69.216        MY           channel 3
-chunk-link list         133.128, 27.120        MY           channel 3
-timer wheel             170.162, 64.416        R0           channel 3
+payload bank 0          0.000, 27.504          MY           channel 1
+payload bank 1          45.880, 27.504         R0           channel 1
+payload bank 2          62.600, 27.504         MY           channel 2
+payload bank 3          108.480, 27.504        R0           channel 2
+descriptor table        125.200, 69.504        MY           channel 3
+chunk-link list         133.560, 27.408        MY           channel 3
+timer wheel             171.080, 64.704        R0           channel 3
 ======================  =====================  ===========  ===========
 
 The descriptor table is stacked over the chunk-link list, and both face the

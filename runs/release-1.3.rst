@@ -126,7 +126,7 @@ Layout
 ------
 
 Both levels were laid out again from the RTL of commit ``95a7877`` on eight
-threads, slice runs 13 to 17 and top runs 62 to 72. The first runs met timing at the top but not the sign-off's
+threads, slice runs 13 to 18 and top runs 62 to 74. The first runs met timing at the top but not the sign-off's
 electrical check at the slice, and the mends to the flow each changed the
 slice's views and so the whole top. Setup and hold are the sign-off
 command's (``--only slack,electrical``), in ps.
@@ -154,6 +154,10 @@ slice  top    change                                              slice         
 17     71     as run 70, the inputs 25 ps tighter                 as above         +15.1, +10.9     flat hold +2.2 ps; run 70 kept
                                                                                    (flow gate)
 17     72     as run 70                                           as above         +19.5, +10.9     the same figures as run 70
+18     73     the slice's core out to its die's sides and to one  +27.2, +10.1    +14.0, +13.4     both pass, slice starts at 63.0%;
+              row from its north and south edges, at 63%                                             flat skew 120.6 ps (limit 120)
+18     74     the middle column's strays with clock figures of    as above         +19.3, +10.1     both pass; flat timing passes (below)
+              their own
 =====  =====  ==================================================  ===============  ===============  ========================================
 
 The short of top run 63 came from a repair buffer placed near the south
@@ -265,15 +269,75 @@ Start utilization
 -----------------
 
 The requirements start the slice at 63% utilization. With the outline limit
-of 22,850 um2 held, the floorplan's target of 63.7% starts slice run 17 at
+of 22,850 um2 held, the floorplan's target of 63.7% started slice run 17 at
 63.6% (6,092 um2 of cells with their scan flops and 8,227 um2 of SRAM over
-22,500 um2 of core), and the placer brings it to 65.4%. ``make targets``
-fails that item, and CI's floorplan check, which holds the placed slice to
-61 to 65%, failed it too. The miss is listed in ``signoff/pending`` under a
-key of the floorplan check's own, which now prints such a failure with its
-row and passes; an unlisted failure still fails it. A 63% start would need
-about 144 um2 less logic at the same outline, or a larger outline than the
-limit.
+22,500 um2 of core), and the placer brought it to 65.4%. ``make targets``
+failed that item, and CI's floorplan check, which holds the placed slice to
+61 to 65%, failed it too; the miss was listed in ``signoff/pending`` under a
+key of the floorplan check's own.
+
+The core stood 0.54 um in from each of the die's edges, and those margins
+took 340 um2. In slice run 18 the core reaches the die's west and east
+edges, where the top's rows stop 6 um away (its row halo), and stops one row
+(0.27 um) short of the north and south edges, since the outer rows' rails are
+centred on the core's edge and would otherwise reach 9 nm past the die. The
+floorplan script's target is 63% again; it rounds the die's width up to its
+0.432-um grid and the channels down to the site, so the die stays 204.336 x
+111.78 um and the top's floorplan is unchanged. The core grows to 22,730
+um2: ``make targets`` reads a start of 63.0% (PASS), and the slice places
+at 64.8%, within the floorplan check's band. The pending row went. The
+slice's sign-off (``--only placement,electrical,slack``) passed with setup
++27.2 ps and hold +10.1 ps.
+
+Flat skew of top run 73
+-----------------------
+
+Top run 73, the unchanged top flow on slice run 18, passed its own sign-off
+(setup +14.0 ps, hold +13.4 ps), but ``make flat-timing`` failed the core
+clock's skew: 120.6 ps against 120, from 445.0 ps at
+``g_column[0].u_west_b/out_bus[142]`` to 565.6 ps at
+``u_ingress.stage_desc[33]``. Read per tap group on the top's sign-off
+netlist and SPEF (mean of each register's early and late arrival, slow
+corner):
+
+==============================  =========  =================  =================
+group                           registers  top run 72 (ps)    top run 73 (ps)
+==============================  =========  =================  =================
+hub registers                   3,379      587.7              547.0
+middle column, north strays     200, 225   563.3 (530 - 589)  474.4 (441 - 504)
+middle column, south strays     215        538.0              488.0
+other strays (four groups)      93 - 291   559 - 576          509 - 523
+==============================  =========  =================  =================
+
+The trunk script balances each group at placement by its estimate plus a
+figure for what routing adds (``CLOCK_ROUTE_LATENESS``); only the figures'
+differences count. Each taken against its own estimate and then against
+the hub's registers, the middle column's north strays came 9 ps (run 72)
+and 48 ps (run 73) early, and its south strays 34 and 38 ps, where the
+strays' common figure from top run 60 has them 12 ps late. The whole tree
+also came 41 ps earlier in run 73 than in run 72, the slices with it. Top
+run 74 gives the two groups figures of their own, the hub registers' 28
+less the two runs' mean: 0 ps (north) and -8 ps (south). The other four
+stray groups came between 4 ps late and 21 ps early in the same terms;
+their common figure was left as it is.
+
+``make flat-timing`` on the sign-off's netlists and parasitics of slice run
+18 and top run 74 (``--only slack,electrical`` runs) passes:
+
+======================================  =================  =================
+figure (slow corner unless named)       runs 17 and 72     runs 18 and 74
+======================================  =================  =================
+core clock insertion, latest sink       618.0 ps           579.8 ps
+core clock insertion, earliest sink     527.7 ps           501.2 ps
+core clock skew                         90.3 ps            78.6 ps
+flat setup                              +27.3 ps           +30.3 ps
+flat hold, fast corner                  +2.9 ps            +10.0 ps
+hub-to-slice mean offset                13.4 ps            9.0 to 18.3 ps
+======================================  =================  =================
+
+The worst flat setup is at ``legb_ack[5]`` into ``u_leg_b.ack_port[5]``,
+and the worst flat hold at ``u_free.captured_handle[3]`` into the scan input
+of ``u_leg_a.queue_0[0]``.
 
 What was not checked
 --------------------
@@ -281,7 +345,5 @@ What was not checked
 * The fixes were simulated at zero delay only. The probe models unequal
   arrival at the slave's flops by a late copy of one signal; no gate-delay
   simulation of the slave was run.
-* The DRC windows of the new layouts: the release run's draws held 51 of
-  the slice's 252 windows and 354 of the top's 1,768; further draws of the
-  slice bring it to 165 (record signoff-levels).
-* CI in this release's form has not run to its end.
+* The DRC windows of the new layouts: a release run's draw holds about a
+  fifth of each level's windows (record signoff-levels).

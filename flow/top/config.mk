@@ -104,9 +104,17 @@ export CLOCK_LEAF_SLEW ?= 40
 # own in that channel since top run 60, and all of them take the strays'
 # figure. Figures of their own from run 60's arrivals (run 61) put the
 # latest register at 669 ps, since the router then took the trunk's climb
-# up the gap 27 ps slower; the figures stay as in run 60.
+# up the gap 27 ps slower; the figures stay as in run 60. The middle
+# column's north and south strays have figures of their own from top runs
+# 72 and 73 (sign-off SPEF). Routed against their estimates, and taken
+# against the hub's registers, they came 9 and 48 ps early (north) and 34
+# and 38 ps early (south), where the strays' figure puts them 12 ps late;
+# the north group's earliest registers set the flat skew of run 73 (120.6
+# ps). Each figure is the hub registers' 28 less the mean of the two runs,
+# rounded.
 export CLOCK_ROUTE_LATENESS ?= clk_core/slices 9 clk_core/registers 28 clk_core/ports 32 clk_core/gates 11 \
-	clk_core/strays 40 clk_core/entry 4 clk_core/spine_strays 28 \
+	clk_core/strays 40 clk_core/middle_north_strays 0 clk_core/middle_south_strays -8 \
+	clk_core/entry 4 clk_core/spine_strays 28 \
 	clk_axil/registers 18 clk_axil/ports 13 clk_axil/gates -11 clk_axil/entry -75
 # The hub's registers may lead the slices' for the spine's paths. The spine
 # repeaters leave those paths over 40 ps to spare, and a lead takes the port
