@@ -85,20 +85,20 @@ the period and its first rising edge at time zero, and time the paths between
 the two clocks as synchronous. No path inside the block leads from one clock
 port to the other, so a generated clock is not used. Any offset that your tree
 leaves between the two pins comes off the slack of those paths. The top's
-worst slacks are +19.5 ps for setup and +10.9 ps for hold, timed with the
+worst slacks are +19.3 ps for setup and +10.1 ps for hold, timed with the
 slices' Liberty views (record release-1.3).
 
 Both clocks enter at the southeast corner and reach the port registers on the
-west edge through the block's own tree. The flat timing of top run 72 with
-slice run 17 measures this insertion delay (record release-1.3):
+west edge through the block's own tree. The flat timing of top run 74 with
+slice run 18 measures this insertion delay (record release-1.3):
 
 ============  ======  ==================  ==========  =========  ======
 clock         corner  insertion (ps)      mean (ps)   skew (ps)  limit
 ============  ======  ==================  ==========  =========  ======
-``clk_core``  slow    527.7 to 618.0      575.5       90.3       650 ps
-``clk_axil``  slow    554.1 to 590.5      569.8       36.4       760 ps
-``clk_core``  fast    366.3 to 445.4      404.2       79.2
-``clk_axil``  fast    350.2 to 395.6      389.4       45.4
+``clk_core``  slow    501.2 to 579.8      545.8       78.6       650 ps
+``clk_axil``  slow    543.1 to 576.8      561.5       33.7       760 ps
+``clk_core``  fast    328.1 to 409.4      377.7       81.3
+``clk_axil``  fast    349.1 to 395.9      386.2       46.8
 ============  ======  ==================  ==========  =========  ======
 
 Balance your tree against this insertion delay, because the port budgets below
@@ -175,8 +175,8 @@ route your signals over it.
 
 The sign-off measures the power at the typical corner with the activity of
 the testbench's sustained workload. In release 1.3 a slice draws 71.7 mW
-and the block 453.3 mW in all, that is about 650 mA at 0.70 V (release run
-of slice run 17 and top run 72, record signoff-levels). The SRAMs' share
+and the block 453.0 mW in all, that is about 650 mA at 0.70 V (release run
+of slice run 18 and top run 74, record signoff-levels). The SRAMs' share
 rests on their typical-only
 views, so both figures are estimates.
 
@@ -188,11 +188,11 @@ sign-off measured with ideal supplies at the level's own pins:
 =====  ===============================  ======  ===============  ===============
 level  measured from                    share   VDD              VSS
 =====  ===============================  ======  ===============  ===============
-slice  its M6 pins                      1.0%    0.40%            0.37%
-top    the M9 straps to the slice pins  1.5%    0.93%            0.82%
+slice  its M6 pins                      1.0%    0.48%            0.60%
+top    the M9 straps to the slice pins  1.5%    0.81%            0.89%
 =====  ===============================  ======  ===============  ===============
 
-The figures come from the release run of slice run 17 and top run 72
+The figures come from the release run of slice run 18 and top run 74
 (record signoff-levels). The drop of your grid down to the block's M9 straps comes on
 top of these and is not part of the 2.5%.
 
@@ -202,7 +202,7 @@ Scan
 The block has 28 scan chains. Each chain holds at most 2,000 flip-flops of
 one clock domain. Every flip-flop is on a chain except those of the three
 reset synchronizers (six in all). The flip-flop counts of release 1.3 below
-come from the flat timing of slice run 17 and top run 72, which counts the
+come from the flat timing of slice run 18 and top run 74, which counts the
 registers on each clock; the chains of these netlists were not traced.
 
 ===========  ===================  ============  ==============================

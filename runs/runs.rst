@@ -484,5 +484,5 @@ signoff-levels         the sign-off command's full runs on the routed slice and 
 eco1                   the ECO of release 1.2 on the routed top, its cells and figures
 eco1-function          the ECO's bench patch, and the runs that check it
 leg-credits            the fewest credits with which a 200-beat burst runs without a pause
-release-1.3            the two fixes of release 1.3, their tests, and slice runs 13 to 17 and top runs 62 to 72
+release-1.3            the two fixes of release 1.3, their tests, and slice runs 13 to 18 and top runs 62 to 74
 =====================  ===============================================================

@@ -4,7 +4,123 @@ Sign-off of both levels
 Release 1.3
 -----------
 
-Release 1.3 is signed off from commit ``d59a47e``. ``make signoff
+Release 1.3 is signed off from commit ``4ba49ee``. ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` ran in a fresh clone of it
+(``/work/rel14``, beside the project's folder, so that the ``lock`` check
+compared the locked files) with an empty build folder, from 00:52 to 03:23
+on eight threads, while DRC draws of the slice shared the machine for its
+first 45 minutes. It rebuilt slice run 18 and top run 74; their
+``6_final.def`` and ``6_final.v`` have the same SHA-256 as the project
+folder's runs. Both levels passed the whole sign-off under the release
+bars:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 280 s
+   PASS  lvs          7 of 7 items passed, 376 s
+   PASS  ir           2 of 2 items passed, 1862 s
+   PASS  drc          3 of 3 items passed, 2012 s
+           note: the deck ran on 51 of the die's 252 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2305 s
+           note: survivor 25 (all): rtl/pdcp_slice_wheel.sv:146: wheel.direct_bit[172] stuck at 0
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... synth_cells=42563 die_area_um2=22841 core_area_um2=22730 cell_area_um2=6745.3 wire_length_um=5.921e+05 power_mw=71.692 period_ns=0.9524 setup_slack_ns=0.027219 hold_slack_ns=0.010097
+   SIGNOFF PASS pdcp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  slack        42 of 42 items passed, 289 s
+   PASS  bench        16 of 16 items passed, 1079 s
+   PASS  ir           2 of 2 items passed, 1399 s
+   PASS  gatesim      24 of 24 items passed, 1529 s
+   PASS  mutants      2 of 2 items passed, 3440 s
+           note: survivor 19 (all): rtl/pdcp_sram_64x256.sv:12: g_slice[0].u_slice.entries.a_notice_picker.clk_core stuck at 1 at pin clk of g_slice[3].u_slice.timers.macro
+           note: survivor 93 (control): rtl/pdcp_hub_leg.sv:303: bit 0 of a constant inverted in '(head_beats == 10'd0) ? DRAIN : RUN', in the logic of u_leg_b.state (Yosys's $mux, pin B, bit 0 of 2)
+           note: survivor 97 (control): rtl/pdcp_slice_reader.sv:167: g_slice[3].u_slice.reader_b.data_go stuck at 1 as the condition of 'if (data_go) begin', in the logic of g_slice[3].u_slice.reader_b.chunk_first
+   PASS  drc          3 of 3 items passed, 4305 s
+           note: the deck ran on 354 of the die's 1768 windows; --seed draws others
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... synth_cells=20705 die_area_um2=1.7602e+05 core_area_um2=1.74e+05 cell_area_um2=5671.2 wire_length_um=9.7688e+05 power_mw=453.05 period_ns=0.9524 setup_slack_ns=0.019343 hold_slack_ns=0.010072
+   SIGNOFF PASS pdcp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks then ran on the rebuilt layouts, and all passed; the
+run ended without a failed step:
+
+.. code-block:: text
+
+   views_check: PASS pdcp_top
+   flat_timing: PASS
+   SCAN SHIFT PASS            (pdcp_slice, then pdcp_top)
+   GATE LATENCY PASS
+   sim-4state: 4 passed, 0 failed
+   sim-4state-gate: 4 passed, 0 failed
+     PASS slice utilization at the start of placement: 63.0% (at most 63%)
+     PASS widest top channel: 11.9 um (at most 12 um)
+     PASS SLVT share, both levels flat: 5.6% (at most 35%)
+     PASS placed cells, both levels flat: 337626 (at most 708000)
+     PASS clk_core skew across both levels, func_slow (ps): 78.6 (at most 120)
+     PASS hub-to-slice mean offset, func_slow (ps): 18.3 (at most 60)
+   targets: 6 checks, 0 failed items
+
+The slice meets setup by 27.2 ps and hold by 10.1 ps, and the top by 19.3 ps
+and 10.1 ps, with the slices' Liberty views; every figure agreed with
+``runs/signoff.csv`` within 2%. The static drop is 0.48% (VDD) and 0.60%
+(VSS) at the slice's M6 pins against 1%, and 0.81% and 0.89% at the top
+against 1.5%. The block draws 453.0 mW at the typical corner, each slice
+counted with its own run's 71.7 mW (an estimate, since the SRAMs have
+typical-only views). Flat timing: core clock insertion 501.2 to 579.8 ps,
+skew 78.6 ps, flat setup +30.3 ps (``legb_ack[5]``), flat hold +10.0 ps
+(``u_free.captured_handle[3]`` into a scan input of ``u_leg_a``), and the
+slice budget's worst margin at the six places +72.1 ps setup and +31.8 ps
+hold. The mutant draws left the same survivors as the first run.
+
+Survivor 25 of the slice was read in the RTL; no run has shown its
+difference. The wheel queues an SDU straight away (``direct``), without
+writing it into the wheel, when the expiry tick has come by the cycle
+after the allocation. With the mutant such an SDU in entry 172 is neither
+written nor queued. If it goes live within that tick, the live-time check
+of the tick counter (``live_expire``) still expires it; if it is still
+filling when the tick moves on, its timer never frees it, and the legs'
+reports free it as delivered. No test of the bench puts such an SDU in
+entry 172, so this is a gap in the bench: a test that gives every entry of
+a slice that case is not written.
+
+The figures had been renewed before by a whole run of the slice with
+``--record`` on slice run 18 (SIGNOFF PASS, 28 passed), and by a run of
+the top with ``--record`` on top run 74 of the checks that produce them
+(bench, size, placement, routing, power, parasitics, slack, electrical,
+sdc, constrained, exceptions, levels and goals, all passed). A first such
+top run, made while the slice's run under ``build/signoff`` was a partial
+one, failed levels (``no run of its own has judged this GDS``) and
+counted the slices without their power (22.9 mW); it was repeated after
+the whole slice run.
+
+DRC draws of slice run 18
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pdcp_slice.toml --only drc --seed N`` ran on slice
+run 18 in the project's folder, one draw at a time on three threads, with
+the seeds used for slice run 17. ``scripts/drc_union.py`` counted the
+windows of the passing draws, the whole run with ``--record`` (first row,
+the default draw, which the release run draws too) included:
+
+======  =======  =====  ======  =======
+seed    windows  union  result  seconds
+======  =======  =====  ======  =======
+-       51       51     pass    2,009
+18915   51       93     pass    1,295
+20854   51       119    pass    1,080
+24485   51       141    pass    1,340
+1831    51       153    pass    1,070
+18171   51       164    pass    1,057
+======  =======  =====  ======  =======
+
+164 of the slice's 252 windows lie in a passing draw, and 88 in none. No
+draw of top run 74 ran beyond the release run's.
+
+Release 1.3, first run
+----------------------
+
+An earlier release run signed off release 1.3 from commit ``d59a47e``, with
+the slice's floorplan that started it at 63.6%. ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` ran in a fresh clone of it
 (``/work/rel13``, beside the project's folder, so that the ``lock`` check
 compared the locked files) with an empty build folder, from 18:03 to 20:36
