@@ -154,7 +154,7 @@ slice  top    change                                              slice         
 17     71     as run 70, the inputs 25 ps tighter                 as above         +15.1, +10.9     flat hold +2.2 ps; run 70 kept
                                                                                    (flow gate)
 17     72     as run 70                                           as above         +19.5, +10.9     the same figures as run 70
-18     73     the slice's core out to its die's sides and to one  +27.2, +10.1    +14.0, +13.4     both pass, slice starts at 63.0%;
+18     73     the slice's core out to its die's sides and to one  +27.2, +10.1     +14.0, +13.4     both pass, slice starts at 63.0%;
               row from its north and south edges, at 63%                                             flat skew 120.6 ps (limit 120)
 18     74     the middle column's strays with clock figures of    as above         +19.3, +10.1     both pass; flat timing passes (below)
               their own
