@@ -497,7 +497,8 @@ Counters are 32 bits and wrap. A ``FREED_*`` counter counts a handle once PDCP
 has taken it (``pdcp_free_valid`` and ``pdcp_free_ready`` high), and not while
 it is offered. A change of ``BEARER[b]`` applies to SDUs whose
 first beat is taken from the second ``clk_core`` cycle after the one in which
-``axil_bvalid`` rises.
+``axil_bvalid`` rises. An SDU whose first beat is taken after the write's
+transfer and before that cycle gets the old or the new value.
 
 ``NOTICES_A`` and ``NOTICES_B`` count the notices of their own leg, and a cycle
 with a notice on both legs adds one to each. They were added in release 1.2,
